@@ -338,7 +338,9 @@ J1 traces are 64 or 16 bytes a path and J2 traces 16 bytes a VT. Both are
 held in single-port memories and fetched ahead of use, so a J1 or J2 byte is
 the trace's value at the time it was fetched. The fetch for the next byte
 is made at a later byte of the same path or VT, after the J1 or J2 that used
-the previous one, and completes within 4,000 core cycles of that byte. A
+the previous one, and completes within 4,000 core cycles of the J1 or J2
+byte that used the previous one, provided that bytes of the path or VT keep
+arriving in that time. A
 trace rewritten through the configuration link therefore reaches the line
 from the next byte fetched after the write. Bytes fetched before the write
 keep the old value, and the order of a write and a fetch of the same trace
@@ -595,7 +597,7 @@ Resets
    * - ``rst_core_n``
      - All ``clk_core`` logic: pipeline, output FIFO, high-order context and
        configuration, merge queues, trace engine, configuration decoder and
-       the core sides of both link FIFOs. After release, an initialization
+       both sides of both link FIFOs. After release, an initialization
        sweep of 1,024 core cycles clears the eight memories (VT context,
        labels, J1 and J2 traces). The receive link also drops the rest of a
        packet that the reset cut, and forgets reads that were not yet
@@ -606,7 +608,10 @@ Resets
        FIFOs and the count of unanswered reads. Through a synchronizer it
        also clears the configuration decoder's packet state and the core
        sides of both FIFOs, and drops answers not yet in the return FIFO.
-       The next word after release starts a new packet.
+       The next word after release starts a new packet. Updates already
+       queued in the lanes are kept and written, and ``rx_ready`` stays low
+       after the release until every lane has written them, so that the
+       merge credits restart from full.
      - All payload, context, configuration and trace state.
 
 No port takes a transfer while the logic behind it is in reset or
