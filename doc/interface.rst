@@ -609,9 +609,8 @@ Resets
        also clears the configuration decoder's packet state and the core
        sides of both FIFOs, and drops answers not yet in the return FIFO.
        The next word after release starts a new packet. Updates already
-       queued in the lanes are kept and written, and ``rx_ready`` stays low
-       after the release until every lane has written them, so that the
-       merge credits restart from full.
+       queued in the lanes are kept and written, and the link's credit
+       count restarts from what each lane still holds.
      - All payload, context, configuration and trace state.
 
 No port takes a transfer while the logic behind it is in reset or

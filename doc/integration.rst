@@ -1,0 +1,251 @@
+Integration notes
+=================
+
+Hatchetfish-TPOH is a hard block of about 4,120 by 1,030 um that fills the
+channel between the payload assembler to the north and the line framer to
+the south. Payload enters on the north edge and leaves on the south edge,
+the receive and return links use the east edge, and clocks, resets and scan
+use the west edge. The outline is derived in *Hatchetfish-TPOH specification*,
+"Floorplan", and the first synthesis will correct it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+     - Layer
+   * - North
+     - ``pay_in_data[8l+7:8l]``, ``pay_in_tag[16l+15:16l]`` of lane ``l``
+     - channel at the east end of tile ``l``
+     - Metal4
+   * - North
+     - ``pay_in_valid``, ``pay_in_ready``
+     - channel of tile 0
+     - Metal4
+   * - South
+     - ``pay_out_data[8l+7:8l]`` of lane ``l``
+     - channel at the west end of tile ``l``
+     - Metal4
+   * - South
+     - ``pay_out_valid``, ``pay_out_sof``, ``pay_out_ready``
+     - channel of tile 0
+     - Metal4
+   * - East
+     - ``rx_data``, ``rx_valid``, ``rx_ready``, ``ret_data``,
+       ``ret_valid``, ``ret_ready``
+     - spread over the height of the logic band
+     - Metal3
+   * - West
+     - ``clk_core``, ``clk_rx``, ``rst_core_n``, ``rst_rx_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - spread over the height of the logic band
+     - Metal3
+
+Tile ``l`` spans a quarter of the length, with lane 0 at the west end. The
+exact pin positions are in the LEF. Each lane's payload bytes enter and
+leave within its own tile, so you should route the assembler's byte ``l``
+and the framer's byte ``l`` to that tile and avoid crossing the lanes over
+the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source
+   * - ``clk_core``
+     - 100 MHz in the base revision, 104 MHz in the ECO revision
+     - The chip's core clock, which the payload assembler and the line
+       framer also use.
+   * - ``clk_rx``
+     - 77.76 MHz
+     - The receive line side, the clock of the receive monitor.
+
+The two clocks are asynchronous to each other, and all crossings are inside
+the block. The block is closed with a setup uncertainty of 3% of each
+period and a hold uncertainty of 50 ps, which must cover the jitter that the
+chip's clocks bring to the pins. The timing views carry the block's own
+clock insertion delay, so balance the chip's tree to the block pin with the
+latency that the views state.
+
+In scan shift both clocks run at 25 MHz.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and each is released
+through a synchronizer in its own domain. Both clocks must run while either
+reset is low, and each reset must stay low for at least 4 ``clk_rx`` cycles
+(51.5 ns). The derivation is in *Hatchetfish-TPOH specification*, "Resets
+and initialization".
+
+A start from power-up goes as follows.
+
+1. Start both clocks, and hold ``rst_core_n`` and ``rst_rx_n`` low for at
+   least 51.5 ns.
+2. Release the resets in either order.
+3. Wait for ``rx_ready``. It rises after the initialization sweep, which
+   clears every trace and context memory in 1,024 ``clk_core`` cycles.
+4. Write the ``HO_CFG`` registers, the VT labels and the traces over the
+   receive link. Every trace reads as zero until it is written.
+5. Start the payload once ``pay_in_ready`` is high.
+
+Either reset may also be asserted alone, in the middle of traffic. A core
+reset clears the payload path and all context, and the receive link then
+drops the rest of any packet that the reset cut. A receive reset clears the
+links and leaves payload, context and configuration as they were. The full
+list is in *Hatchetfish-TPOH interface*, "Resets". No port accepts a
+transfer while the logic behind it is in reset or initializing.
+
+Links
+-----
+
+The payload stream is one 32-bit word a ``clk_core`` cycle with a 64-bit
+tag, under valid and ready. Every word leaves exactly 7 cycles after it was
+taken while ``pay_out_ready`` is high, and the framer can align on that
+latency. When ``pay_out_ready`` is low, words wait in the block's output
+FIFO and ``pay_in_ready`` falls early enough that none is lost. The tag
+encoding and the rules that the stimulus must keep are in *Hatchetfish-TPOH
+interface*, "Payload stream".
+
+The receive link is a 32-bit valid and ready stream on ``clk_rx``. It
+carries one-word defect records from the receive monitor, and configuration
+packets (a header and its data words) share it. Reads are answered in order
+on the return link, also 32-bit valid and ready on ``clk_rx``. At most 8
+reads are outstanding, and ``rx_ready`` falls while 8 wait, so a slow return
+link never holds up a defect record. The formats are in *Hatchetfish-TPOH
+interface*, "Receive link" and "Return link".
+
+Both ``ready`` outputs are driven from registers. Both ``valid`` outputs,
+once high, hold with their data until taken.
+
+Port budgets
+------------
+
+Port delays are shares of the period of the clock that each port belongs
+to, counted from the mean clock arrival at the block's registers. The chip's
+share is given here, and the block keeps to the rest. The 104 MHz revision
+keeps the same shares of its shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Chip's share
+     - At 100 MHz (ns)
+     - At 104 MHz (ns)
+   * - ``pay_in_data``, ``pay_in_tag``, ``pay_in_valid``,
+       ``pay_out_ready`` (inputs)
+     - ``clk_core``
+     - 40% input delay
+     - 4.00
+     - 3.85
+   * - ``pay_out_data``, ``pay_out_sof``, ``pay_out_valid``,
+       ``pay_in_ready`` (outputs)
+     - ``clk_core``
+     - 45% output delay
+     - 4.50
+     - 4.33
+   * - ``rx_data``, ``rx_valid``, ``ret_ready`` (inputs)
+     - ``clk_rx``
+     - 55% input delay
+     - 7.07
+     - 7.07
+   * - ``ret_data``, ``ret_valid``, ``rx_ready`` (outputs)
+     - ``clk_rx``
+     - 50% output delay
+     - 6.43
+     - 6.43
+   * - Resets and scan ports
+     - their own clock
+     - 40% input, 45% output delay
+     -
+     -
+   * - Every port in scan shift
+     - 40 ns
+     - 40% input, 45% output delay
+     - 16.0, 18.0
+     - 16.0, 18.0
+
+Inputs are timed as driven by an ``sg13g2_buf_4``, and outputs with a load
+of 20 fF. If the chip drives weaker or loads more, the views give the
+effect.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. Its supply pins
+are vertical TopMetal1 straps that run the full height of the block. Below
+them the grid uses Metal5 and Metal1 only. The block has no shapes on
+TopMetal2, which is left to the chip. The chip's TopMetal2 straps connect to
+the block's TopMetal1 pins where they cross. Where two TopMetal2 lines wider
+than 5 um run side by side for more than 50 um, they must keep 5 um apart
+(the kit's TM2.bR rule), and that applies to the chip's straps over the
+block too.
+
+The block's static IR drop is held within 3% of the supply on each rail.
+That drop is computed with feed points where an assumed chip TopMetal2 grid
+crosses the block's TopMetal1 pins, at a strap pitch of 100 um for each
+rail. The pitch was chosen because the chip's grid is not known yet, and
+because it gives each TopMetal1 strap at least two feed points over the
+south macro row (220 um high) and at least three over the 390 um logic
+band. A finer chip pitch only lowers the block's drop. If your
+TopMetal2 straps are farther apart than 100 um, the block's drop must be
+analysed again with your pitch.
+
+The block's 3% counts from its TopMetal1 pins. The drop in the chip's own
+grid and package adds to it, so the chip must budget what is left of its
+limit for everything above the block.
+
+The SRAMs' BIST inputs are tied off inside the block, so the chip's memory
+test cannot reach them.
+
+Test
+----
+
+Scan has 8 chains. Bits 0 to 6 of ``scan_in`` and ``scan_out`` are the
+``clk_core`` chains and bit 7 is the ``clk_rx`` chain. ``scan_en`` shifts
+and also opens all clock gates, and ``scan_mode`` bypasses the reset
+synchronizers so that the reset pins control the flops directly. Hold both
+low in functional operation.
+
+Hand-off
+--------
+
+Each revision is delivered as its own database with these views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - The full layout, with the SRAM macros merged in.
+   * - LEF
+     - Outline, pins, supply pins on TopMetal1 and obstructions.
+   * - Liberty
+     - Timing model at the slow, typical and fast corners, each written in
+       a session of its own.
+   * - Netlist
+     - The routed gate-level Verilog, with scan chains and SRAM instances.
+   * - SPEF
+     - Extracted parasitics for each corner.
+   * - SDC
+     - The constraints of the modes ``func`` (functional) and ``shift``
+       (scan shift).
+
+The base revision, ``tpoh``, closes at 100 MHz. The 104 MHz revision,
+``tpoh_eco``, is a second database made from the routed base by timing ECO
+rounds, and it has its own Liberty, netlist, SPEF, SDC and GDS. Its
+outline, pins, macros and power grid are those of the base, because the ECO
+freezes them, so the LEF is the same. Pick the database that matches the
+chip's stepping. The instance count that each ECO round touched is kept in
+the run records.

@@ -1,0 +1,1014 @@
+Hatchetfish-TPOH specification
+==============================
+
+Hatchetfish-TPOH (``tpoh``) is the transmit path overhead generator of an
+STS-48/STM-16 channelized mapper. Payload comes in as one 32-bit word a
+cycle on ``clk_core``, one byte for each of four byte lanes, and each byte
+carries a 16-bit position tag. Each lane has a pipeline of eight register
+stages. The pipeline fills in J1, B3, C2 and G1 of the high-order
+paths and V5, J2 and K4 of the VT and VC-1x paths, and the word leaves on
+the south edge exactly 7 cycles after it was taken on the north edge. B3 and
+the V5 BIP-2 are computed on the bytes as they leave.
+
+Lane ``l`` carries byte ``l`` of each word. Under the G.707 interleave of
+an AUG-16 built from four AUG-4s, the lane of an STS-1 is its slot number
+modulo 4, so each lane owns the 12 STS-1s of one AUG-4. An STS-3c or an
+STS-12c therefore lies inside one lane and is accumulated there. Only an
+STS-48c spans all four lanes, and its partial BIP-8s are folded into lane 0.
+
+The receive monitor reaches the block over a 32-bit link on ``clk_rx``. It
+sends defect records (running REI totals, RDI and ERDI codes), and the same
+link carries configuration packets that write trace messages, signal labels
+and forced-insert controls. Reads are answered on a 32-bit return link. What
+you see at the ports and registers is specified in *Hatchetfish-TPOH interface*.
+
+The block is implemented flat, as one level named ``tpoh``, in IHP SG13G2.
+The base revision closes at 100 MHz at the slow corner (1.08 V, 125 C). A
+second revision, ``tpoh_eco``, reaches 104 MHz by timing ECO rounds on the
+routed base database.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Placed
+   * - Lane tile (pipeline, context access, output FIFO)
+     - ``tpoh_lane``, ``tpoh_lane_pipe``, ``tpoh_out_fifo``
+     - ``u_lane0`` to ``u_lane3``
+     - its lane tile
+   * - High-order context in flops
+     - ``tpoh_ho_ctx``
+     - one a lane, 12 slots each
+     - lane tile
+   * - Byte inserter
+     - ``tpoh_inserter``
+     - one a lane
+     - lane tile
+   * - Merge queue and trace-reply buffer
+     - ``tpoh_merge_queue``, ``tpoh_trace_reply``
+     - one of each a lane
+     - lane tile
+   * - Merge dispatch
+     - ``tpoh_merge``
+     - 1
+     - east end
+   * - Trace engine
+     - ``tpoh_trace``
+     - 1
+     - north side of the band
+   * - Configuration decoder
+     - ``tpoh_cfg``
+     - 1
+     - east end
+   * - Links and crossings
+     - ``tpoh_rx_link``, ``tpoh_ret_link``, ``tpoh_async_fifo``
+     - 1, 1, 2
+     - east end
+   * - STS-48c fold
+     - ``tpoh_fold``
+     - 1, one register stage a tile
+     - band
+   * - Initialization sweep
+     - ``tpoh_init``
+     - 1
+     - east end
+   * - Wrappers
+     - ``tpoh_vtctx_ram``, ``tpoh_trace_ram``, ``tpoh_sync``,
+       ``tpoh_reset_sync``, ``tpoh_clock_gate``
+     -
+     -
+
+SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Content
+     - Macro
+     - Count
+     - Address
+   * - VT context
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4, one a lane
+     - ``{slot_in_lane[3:0], vt[4:0]}``, 336 of 384 addressable words used
+   * - J2 traces, 16 bytes a VT
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 3
+     - ``slot[5:4]`` selects the macro, row ``{slot[3:0], vt[4:0], index[3]}``
+   * - J1 traces, 64 or 16 bytes a path
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 1
+     - ``{slot[5:0], index[5:3]}``, a 16-byte trace uses the first 2 words
+
+``slot_in_lane`` is ``slot[5:2]``, because ``slot[1:0]`` is the lane. No
+adder sits in front of a macro, and a tag with ``vt`` of 28 to 31 cannot
+alias another VT. In a trace word, byte ``index[2:0]`` is numbered from the
+top, with byte 0 in bits 63:56.
+
+Each memory wrapper registers the address and controls next to the macro
+pins, and captures DOUT in a register with no logic in between. Because the
+macro samples its inputs one edge after the wrapper register, a read takes
+two pipeline stages. The BIST inputs are tied off, and ``A_DLY`` and ``B_DLY``
+are tied to 1.
+
+
+Floorplan
+---------
+
+The chip leaves the block a channel between the payload assembler to the
+north and the line framer to the south. The core is therefore a strip about
+four times as long as it is high, cut into four lane tiles with lane 0 at
+the west end. Payload enters on the north edge and leaves on the south edge.
+The receive and return links use the east edge, and clocks, resets and scan
+use the west edge.
+
+.. code-block:: text
+
+        +--------------+----+--------------+----+--------------+----+--------------+----+
+        | J1 512x64    |in  | J2 1024x64   |in  | J2 1024x64   |in  | J2 1024x64   |in  |
+        |              | 0  |              | 1  |              | 2  |              | 3  |
+        +--------------+    |              |    |              |    |              |    |
+        |                   |              |    |              |    |              |    |
+   W    |                   +--------------+    +--------------+    +--------------+    |    E
+        |  trace engine, along the north side of the band                               |
+ clk_*  |                                                                               |  rx_*
+ rst_*  |  lane 0              lane 1              lane 2              lane 3           |  ret_*
+ scan_* |                                                                               |
+        |  band: pipelines, HO context, inserters, queues, reply buffers       link,    |
+        |                                                                      merge,   |
+        |                                                                      cfg      |
+        |      +------------+      +------------+      +------------+      +------------+
+        | out  | 2P 512x32  | out  | 2P 512x32  | out  | 2P 512x32  | out  | 2P 512x32  |
+        |  0   |            |  1   |            |  2   |            |  3   |            |
+        +------+------------+------+------------+------+------------+------+------------+
+
+In the figure, one character is about 51 um across and 64 um high. The
+channels marked "in l" and "out l" carry the payload pins of lane ``l``.
+
+The trace macros stand in the north row, unrotated, with their pins facing
+south into the band. Each stands at the west end of its tile, which
+leaves the channel for the input pins of lane ``l`` at the east end of tile
+``l``. The VT-context macros stand in the south row, mirrored about the x
+axis so that their pins face north, each at the east end of its tile. The
+channel for the output pins of lane ``l`` lies at the west end of tile
+``l``.
+The macros sit on the placement grid, flush with the core edge, and keep a
+40 um halo. Soft blockages keep the placer out of the channels between
+two macros, and the end channels stay open for the clock entry (west) and
+the link logic (east).
+
+Signals route on Metal1 to Metal5, and only Metal5 crosses a macro.
+
+Outline
+~~~~~~~
+
+The core is sized for 53% utilization, counting cells and macros over the
+core area. The macro area follows from the macro views of the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - 3
+     - 791,838
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 1
+     - 150,102
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 4
+     - 602,601
+   * - Total
+     -
+     - 8
+     - 1,544,541
+
+The first estimate of the logic is 7,000 flops and 24,000 other cells. The
+flops are counted at the size of their scan twin (``sg13g2_sdfrbpq_1``,
+63.5 um2), because the scan swap comes before placement. That gives
+7,000 x 63.5 um2 = 0.44 mm2. The other cells are taken at about 11 um2 each
+on average, or 0.26 mm2. The cells need 0.71 mm2 in all, and the core must
+hold 0.71 + 1.55 = 2.26 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Arithmetic
+     - Result
+   * - Core area at 53%
+     - 2.26 / 0.53
+     - 4.25 mm2
+   * - Core height at a 4:1 aspect
+     - sqrt(4.25 / 4)
+     - 1.03 mm, so the core is about 4,120 x 1,030 um
+   * - Tile width
+     - 4,120 / 4
+     - 1,030 um
+   * - North channel, edge between two trace macros
+     - 1,030 - 784.48
+     - 245.5 um
+   * - North channel outside the halos
+     - 245.5 - 2 x 40
+     - 165.5 um
+   * - South channel, edge between two context macros
+     - 1,030 - 685.49
+     - 344.5 um
+   * - South channel outside the halos
+     - 344.5 - 2 x 40
+     - 264.5 um
+   * - Band height
+     - 1,030 - 336.46 - 219.77 - 2 x 40
+     - 393.8 um
+
+The halos cover about 0.43 mm2, which leaves about 4.24 - 1.55 - 0.43 = 2.27
+mm2 for cells. The estimated 0.71 mm2 fills 31% of it, and the clock tree,
+repair buffers and hold buffers, which add 15 to 20% to the cell area, leave
+it below 40%. The floorplan script takes the areas from the synthesized
+netlist, and the first synthesis replaces these figures.
+
+Pins
+~~~~
+
+The 24 input pins of lane ``l`` (8 data and 16 tag bits) stand in the north
+channel of tile ``l``, and its 8 output pins in the south channel. The
+stream handshakes use the channels of tile 0. The 68 link pins spread over
+the band height on the east edge, and the 22 clock, reset and scan pins on
+the west edge. The full list is in *Integration notes*, "Pins".
+
+The busiest channel (tile 0 north) holds 26 pins on 245 um of edge, about
+9 um apart. The east edge holds 68 pins over about 390 um, about 6 um apart.
+Both spacings are far above the routing pitch.
+
+
+Lane pipeline
+-------------
+
+The pipeline does not stall, and each stage carries a valid bit. A word taken
+at edge ``t`` is captured in R0 at that edge and is in R7, at the lane's
+south pins, from edge ``t+7``. The macro's own input edge is one of the
+seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Work
+   * - R0
+     - ``t``
+     - Input register at the lane's north pins.
+   * - R1
+     - ``t+1``
+     - Tag decode. The VT-context address is registered at port A of the
+       macro.
+   * - R2
+     - ``t+2``
+     - The macro samples the address. The slot's HO fields are read into
+       flops.
+   * - R3
+     - ``t+3``
+     - DOUT is captured. The R2 address is compared with all queued
+       updates and with the port B register.
+   * - R4
+     - ``t+4``
+     - The newest matching merge fields are laid over DOUT, and the
+       overhead byte values are formed.
+   * - R5
+     - ``t+5``
+     - The byte is inserted and the forced-insert controls are applied.
+   * - R6
+     - ``t+6``
+     - BIP-2 and B3 are accumulated on the outgoing byte. The context
+       write-back is registered at port B.
+   * - R7
+     - ``t+7``
+     - Output register at the lane's south pins. The macro writes the
+       write-back on this edge.
+
+A byte whose tag is malformed (see *Hatchetfish-TPOH interface*, "Tag
+encoding") passes through unchanged and makes no context access. That
+includes a byte whose slot belongs to another lane.
+
+The VT context is read at R2 (edge ``t+2``) and written back on edge
+``t+7``. A later byte of the same VT must therefore be read no earlier than
+edge ``t+8``, which means it must be taken at ``t+6`` or later. That is the
+interface's rule of at least 6 words between two bytes of one VT in a lane,
+and it lets the lane work without a bypass for its write-backs. Real
+mappings keep far more apart. Two bytes of one VT2 reach a lane at least 252
+words apart (21 columns of 12 slots).
+
+Each read-modify-write of a high-order field is done within one stage,
+directly on the flops, so bytes of one HO slot may follow each other in
+consecutive words.
+
+Output FIFO
+~~~~~~~~~~~
+
+The output FIFO sits beside R7. It is written only when R7 holds a word that
+``pay_out_ready`` has not taken. A word that is not stalled therefore
+bypasses it, and the latency stays at 7. Words leave in order, from R7 first.
+``pay_in_ready`` is driven from a register and falls while the FIFO has less
+room than the words in flight plus the ready round trip. Those are the seven
+words in R0 to R6 and the two words that can still be taken after the
+register falls. The FIFO therefore holds at least nine words.
+
+
+Context and its writers
+-----------------------
+
+Each context field has a single writer. A writer selects its fields
+with the macro's bit mask (port B) or with the enable of its flops, so no
+writer can undo the change of another. Neither the merge nor the trace
+engine reads the context.
+
+VT context word
+~~~~~~~~~~~~~~~
+
+Port A of each VT-context macro only reads, and port B only writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Writer
+     - Meaning
+   * - 1:0
+     - ``bip2``
+     - lane
+     - Running BIP-2 since the last V5, the V5 included.
+   * - 5:2
+     - ``rei_sent``
+     - lane
+     - REI total already sent, modulo 16.
+   * - 6
+     - ``rei_sync``
+     - lane
+     - ``rei_sent`` has been aligned to ``rei_rcvd`` since the path became
+       known.
+   * - 10:7
+     - ``j2_index``
+     - lane
+     - Index of the trace byte held in ``trace_byte``.
+   * - 11
+     - ``trace_pending``
+     - lane
+     - The fetch for ``j2_index`` is still to be requested.
+   * - 19:12
+     - ``trace_byte``
+     - trace engine
+     - Prefetched J2 byte, written through the lane's trace-reply buffer.
+   * - 23:20
+     - ``rei_rcvd``
+     - merge
+     - Last received REI total, modulo 16.
+   * - 24
+     - ``rei_known``
+     - merge
+     - A record has been received since the core reset.
+   * - 25
+     - ``rdi``
+     - merge
+     - RDI bit for V5 bit 0.
+   * - 28:26
+     - ``erdi``
+     - merge
+     - ERDI code for K4 bits 3:1.
+   * - 31:29
+     - ``label``
+     - merge (configuration)
+     - V5 signal label.
+
+The lane's write-back uses mask bits 11:0, a trace reply bits 19:12 and a
+merge update a subset of bits 31:20. The initialization sweep writes each
+word with ``trace_pending`` set and all other bits 0, so the first access to
+a VT requests byte 0 of its trace.
+
+Port B is granted in this order: the lane's write-back, the merge queue, the
+trace-reply buffer. During the initialization sweep the sweep owns it. The
+queue and the reply buffer do not write the address that port A samples on
+the same edge, because the macro does not define a read of a word that the
+other port is writing.
+
+High-order context
+~~~~~~~~~~~~~~~~~~
+
+Each lane holds the context of its 12 slots in flops. Slot ``k`` of lane
+``l`` is STS-1 number ``4k + l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Writer
+     - Meaning
+   * - ``HO_CFG``
+     - 18
+     - configuration
+     - The slot's configuration register (see *Hatchetfish-TPOH
+       interface*, "Registers").
+   * - ``bip_run``, ``bip_prev``
+     - 8, 8
+     - lane
+     - Running BIP-8 and the BIP-8 of the previous SPE.
+   * - ``ho_sent``, ``ho_sync``
+     - 8, 1
+     - lane
+     - REI total already sent, modulo 256, and its alignment bit.
+   * - ``j1_index``, ``j1_pending``
+     - 6, 1
+     - lane
+     - Index of the J1 byte held in ``j1_byte``, and its fetch still to be
+       requested (1 after reset).
+   * - ``ho_rcvd``, ``ho_known``
+     - 8, 1
+     - merge
+     - Last received REI total, modulo 256, and whether one has been
+       received since the core reset.
+   * - ``ho_rdi``
+     - 3
+     - merge
+     - RDI code for G1 bits 3:1.
+   * - ``j1_byte``
+     - 8
+     - trace engine
+     - Prefetched J1 byte, written straight into the flops.
+
+A slot holds 70 bits, and the four lanes hold 3,360 flops of high-order
+context.
+
+The B3 of master slot ``k`` is the XOR of ``bip_prev`` over the lane's
+slots that name ``k`` as master and are not in the STS-48c path. This is at
+most 12 bytes, formed within one stage.
+
+REI
+~~~
+
+A defect record carries the monitor's running error total of the path, not
+the count of one frame. The merge writes the newest total. At each G1 the
+lane sends ``min(8, rcvd - sent)`` and adds that to ``sent``, and at
+each V5 it sends REI 1 when the two differ and adds 1. Several records that
+reach the block before one G1 or V5 therefore lose no error, and the rule is
+given in full in *Hatchetfish-TPOH interface*, "REI rule". After a core
+reset all totals are unknown. The first record sets ``known``, and the first
+G1 or V5 after it copies the received total into ``sent`` and sends REI 0,
+so no error counted before the reset is reported after it. High-order totals
+are 8 bits wide, because two records of 8 errors each would cancel modulo
+16.
+
+
+Remote updates and the merge
+----------------------------
+
+``tpoh_merge`` turns each defect record and each configuration write of a VT
+label or an ``HO_CFG`` register into an update (lane, address, field mask,
+value) and sends it west along the band, one register hop a tile. A
+high-order update is written straight into the HO flops of its lane without
+waiting. A VT update goes into that lane's merge queue, which writes it to
+port B in a free cycle.
+
+Credits
+~~~~~~~
+
+Each lane's queue has ``MERGE_DEPTH`` entries, and the link holds
+``MERGE_DEPTH`` credits for each lane. The receive link takes a credit when
+it accepts a VT record or a VT label write for that lane. The lane returns
+the credit when the queue writes the update to port B, or at once when the
+update merges into a queued entry for the same address. Returns are counted
+in ``clk_core`` for each lane and cross into ``clk_rx`` as Gray counters.
+
+``rx_ready`` is registered. It is high only while both domains are out of
+reset and initialized, the receive FIFO has room, fewer than 8 reads are
+unanswered, and each lane still has a free credit after this cycle's
+acceptance. An accepted record therefore does not wait for a full queue or
+hold up a record for another lane, and the link takes up to
+``MERGE_DEPTH`` VT updates for one lane however long its port B stays busy.
+
+Merge queue
+~~~~~~~~~~~
+
+An update whose address matches a queued entry merges into it. The masked
+fields take the new values and the credit is returned. A queued update stays
+in the forwarding compare until the edge on which the macro writes it,
+including the cycle it spends in the port B register. Any lane read whose
+macro sample (R2) comes at least one edge after the update entered the queue
+therefore sees it, whether it is still queued, in the port B register or
+already in the macro.
+
+Update timing
+~~~~~~~~~~~~~
+
+The interface promises that a record accepted at time ``T`` (the ``clk_rx``
+edge that takes its last word) is carried by each G1 or V5 of its path that
+is taken at ``pay_in`` 240 ns or more after ``T``. The plan allows the
+following path, in ``clk_core`` cycles unless stated. The cycle count of the
+RTL is to be measured in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - 100 MHz (ns)
+     - 104 MHz (ns)
+   * - Receive register to receive FIFO write
+     - 1 ``clk_rx``
+     - 12.9
+     - 12.9
+   * - Write pointer through the two-flop synchronizer, worst phase
+     - 3
+     - 30.0
+     - 28.8
+   * - FIFO read, decode and dispatch
+     - 6
+     - 60.0
+     - 57.7
+   * - Band to lane 0, one hop a tile
+     - 4
+     - 40.0
+     - 38.5
+   * - Queue entry written
+     - 1
+     - 10.0
+     - 9.6
+   * - Acceptance to queue
+     -
+     - 152.9
+     - 147.5
+   * - Take at ``pay_in``, whose R2 read two edges later must follow the
+       queue write by one edge
+     - -1
+     - 142.9
+     - 137.9
+
+A word taken 143 ns after ``T`` carries the update, against the 240 ns
+bound. The margin of about 97 ns, or 9 core cycles, lets the RTL add
+register stages in the crossing or along the band without a change to the
+interface.
+
+The requirement is stated at the output. An update must appear in the next
+G1 or V5 of its path that leaves 64 or more core cycles after ``T``. A word
+that leaves at that point was taken ``64 - 7 - s`` cycles after ``T``, where
+``s`` is the time it waited in the output FIFO. It carries the update if
+that is at least 240 ns. At 104 MHz, 240 ns is 24.96 cycles, so the take
+must be at cycle 25 or later, and ``64 - 7 - s >= 25`` gives ``s <= 32``. At
+100 MHz the same sum allows 33. The interface therefore states 32 cycles for
+both revisions as the longest output stall for which the rule holds.
+
+A longer stall holds a G1 or V5 that was formed at R4 with the older values.
+No design change can help, because B3 and the BIP-2 have already counted the
+byte as it was formed at R6 and must cover the byte that is actually sent.
+The update then appears in the next G1 or V5 of the path.
+
+
+Trace prefetch
+--------------
+
+J1 and J2 bytes are read from single-port macros ahead of use. When a lane
+inserts a J2 byte, it advances the VT's ``j2_index`` and sets
+``trace_pending`` in its write-back. At a later byte of the same VT (V5,
+N2, K4 or a VT payload byte) it requests the byte for the new index, if it
+may, and clears ``trace_pending``. If it may not, the bit stays set and a
+later byte tries again. J1 works the same way with ``j1_index`` and
+``j1_pending`` in the HO flops.
+
+A lane makes at most one trace request, J1 or J2, in 16 cycles. A J2
+request also needs a credit of the lane's trace-reply buffer, which has 16
+entries and 16 credits. The credit is taken at the request and returned when
+the entry has been written to port B. A J1 reply needs no credit, because it
+is written straight into the HO flops.
+
+The trace engine serves the four lanes' requests and the configuration
+accesses to trace words round robin, one access a cycle for each macro. It
+returns a J2 byte to the lane's reply buffer, which writes it to port B at
+the lowest priority, and a J1 byte straight into the HO flops. Trace replies
+do not use the merge queue or its credits. The next byte of a trace is needed
+a frame (J1) or a superframe (J2) later. The request and reply paths can
+therefore be pipelined along the whole strip without a timing exception.
+
+A configuration write of a trace word and a prefetch read of it meet at a
+single-port macro and are served in arrival order. The fetch returns either
+the old or the new bytes, and a rewritten trace reaches the line from the
+next byte fetched after the write.
+
+Prefetch rates
+~~~~~~~~~~~~~~
+
+With rows back to back, the lane writes back its context on almost every
+word, so port B is free only in words that carry no VT byte for the lane. In
+each row, those are 6 of the 90 columns of each of the lane's 12 STS-1s
+(section and line overhead, path overhead and fixed stuff), or 72 words.
+In a lane carrying VC-12s in VC-4s the count is the same, 18 columns of each
+of the 4 VC-4s. Each row begins with the three overhead columns of the
+lane's 12 slots, a gap of 36 words. That gap holds the 16 writes of a full
+merge queue and the 16 of a full reply buffer.
+
+The reply buffer therefore empties at least once a row, and it passes at
+least 16 replies a row, which is 16 x 36 = 576 replies a superframe for each
+lane. A negative pointer justification turns H3 bytes into payload and
+shortens the gap. Because a pointer moves at most once in four frames, the
+12 slots of a lane lose at most 12 words of gap a superframe, which costs at
+most 8 replies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapping in the lane
+     - J2 bytes needed a superframe
+     - Visits of each VT a superframe
+     - Margin over 576
+   * - 12 STS-1s of VT1.5
+     - 12 x 28 = 336
+     - 108
+     - 1.7
+   * - 12 STS-1s of VT2
+     - 12 x 21 = 252
+     - 144
+     - 2.3
+   * - 4 VC-4s of VC-12
+     - 4 x 63 = 252
+     - 144
+     - 2.3
+
+The worst case is equal pointers on all STS-1s. Each lane then meets its
+336 J2 bytes back to back, and each VT has 107 further visits in which to
+make its request. Pacing allows one request in 16 cycles, about 2,400 in a
+superframe of 38,880 words, so the credits, not the pacing, set the rate.
+The 48 J1 requests of a lane's 12 slots in a superframe need no credit and
+add little to the pacing.
+
+A J2 reply reaches the reply buffer within about 20 cycles of its request
+(four hops to the trace engine, the round robin, the two-edge macro read and
+four hops back). It then waits at most one row, 1,080 words, for a free
+port B cycle. A fetch therefore completes well within the 4,000 core cycles
+that the interface allows.
+
+
+STS-48c fold
+------------
+
+Each lane keeps the BIP-8 of its slots that are in the STS-48c path, and
+registers their XOR as ``fold_partial``. ``tpoh_fold`` carries the partials
+west along the band with one register stage in each tile and XORs them into
+``fold_total``, which lane 0 inserts as the B3 of slot 0. The total is
+complete at most five cycles after the last ``spe_first`` byte of the path
+has been counted at R6, which is well inside the 16 words that the interface
+keeps between the ``spe_first`` bytes and the B3. In a real frame, B3 comes
+about a row (1,080 words) later.
+
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Logic
+   * - ``clk_core``
+     - 10.0 ns (100 MHz), 9.615 ns (104 MHz) in ``tpoh_eco``
+     - west edge
+     - All logic other than that listed for ``clk_rx``.
+   * - ``clk_rx``
+     - 12.86 ns (77.76 MHz)
+     - west edge
+     - Receive and return link registers, the write side of the receive
+       FIFO, the read side of the return FIFO, the count of unanswered
+       reads and the credit count.
+
+The two clocks are asynchronous. In the scan shift mode both run at 40 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+The root of ``clk_core`` drives a wire from the west pin to the middle of
+the band. From there a balanced spine runs both ways, with a tap for each
+tile and one for the east end, so that all tiles see equal insertion delay.
+The tree builder makes the leaves below the taps, and the SRAM clock pins
+are balanced to the registers that capture their DOUT.
+
+The port registers (R0 and R7 of the four lanes) are spread over the whole
+4.1 mm. Sign-off allows them 500 ps about their mean arrival, because the
+block contains macros. A buffered clock trunk takes about 0.2 ns a
+millimetre at the slow corner, so a spine fed from the west end would spread
+them over about 0.8 ns. Fed from the middle, the spine has equal halves and
+the spread comes from the leaves only. The figure is to be measured after
+clock tree synthesis.
+
+``clk_rx`` also enters on the west edge and runs a trunk to the east end,
+where all its registers sit. Its insertion delay is long but common to all
+its registers, and the link budgets count from the mean clock arrival.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - What crosses
+     - Direction
+     - How
+   * - Receive FIFO words
+     - ``clk_rx`` to ``clk_core``
+     - Asynchronous FIFO, Gray pointers through two-flop synchronizers.
+   * - Return FIFO words (8 entries)
+     - ``clk_core`` to ``clk_rx``
+     - As above.
+   * - Merge credit returns
+     - ``clk_core`` to ``clk_rx``
+     - One Gray counter a lane, through two-flop synchronizers.
+   * - End of the initialization sweep
+     - ``clk_core`` to ``clk_rx``
+     - Level through a two-flop synchronizer.
+   * - Each domain's reset
+     - both ways
+     - Asynchronous assertion, release through the other domain's
+       synchronizer.
+
+Nothing else crosses. Each Gray counter is registered in its source domain
+at the east end, beside its synchronizer, so that the crossing paths are
+short. The crossings are bounded by ``set_max_delay -ignore_clock_latency``
+below the ``clk_core`` period, with ``set_false_path -hold``. The bound
+keeps the bits of each Gray pointer within one sampling edge of each other.
+No clock groups or other false paths are used, because they would remove
+the bound.
+
+The receive FIFO must cover the round trip of its pointers and the
+registered ``rx_ready``, so that the link can run at one word a ``clk_rx``
+cycle.
+
+
+Timing budgets
+--------------
+
+All figures are at the slow corner with 5% derating and the setup
+uncertainty of 3% of the period (0.30 ns at 100 MHz, 0.29 ns at 104 MHz).
+The capture register's setup is taken as 0.33 ns, the slow-corner value of
+``sg13g2_sdfrbpq_1`` at fast slews.
+
+SRAM reads
+~~~~~~~~~~
+
+DOUT goes straight into the capture register of the wrapper. The read path
+is therefore the clock-to-DOUT time of the macro and one short wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to DOUT (ns)
+     - With 5% derate (ns)
+     - Left at 100 MHz (ns)
+     - Left at 104 MHz (ns)
+   * - 1P 1024x64
+     - 7.30
+     - 7.67
+     - 1.70
+     - 1.33
+   * - 1P 512x64
+     - 6.50
+     - 6.83
+     - 2.54
+     - 2.17
+   * - 2P 512x32
+     - 6.60
+     - 6.93
+     - 2.44
+     - 2.07
+
+The left time is the period less the derated clock-to-DOUT, the uncertainty
+and the setup (for example 10.0 - 7.67 - 0.30 - 0.33 = 1.70 ns). It must
+cover the wire from DOUT to the capture register and the clock skew between
+the macro and that register. The clock-to-DOUT figures are the kit's slow
+Liberty at a light load.
+
+The macros' input hold times (0.35 to 1.0 ns) are longer than the short
+paths from the wrapper registers beside their pins at the fast corner. Those
+paths get hold buffers, with a hold margin in the flow.
+
+Ports
+~~~~~
+
+The chip's shares of the port delays are listed in *Integration notes*,
+"Port budgets". Most ports meet a register beside their pin. Two inputs fan
+out along the strip instead. ``pay_out_ready`` reaches the output stage of
+all four lanes, and ``pay_in_valid`` the input stage of all four. Both pins
+sit in the channels of tile 0, about 3.1 mm from the farthest load in
+tile 3.
+
+For ``pay_out_ready`` at 104 MHz, the 40% input delay leaves
+9.615 - 3.85 - 0.29 - 0.33 = 5.15 ns for the wire, the fan-out and the
+logic. The buffered wire takes about 0.6 ns at 0.2 ns a millimetre, a
+fan-out tree to some 60 loads about 0.4 ns, and four gate levels of hold
+and FIFO control about 1.0 ns. These are estimates until placed timing.
+They leave about 3 ns, enough to absorb a wire three times slower than
+assumed. If placed timing shows otherwise, the handshake pins can move to
+the middle of the strip, which halves the distance. ``pay_in_valid`` has
+the same budget and a shorter logic path.
+
+Band
+~~~~
+
+Buses between the east end and the tiles (updates, trace requests and
+replies, the fold, the initialization sweep and HO_CFG read answers) get one
+register hop a tile, about 1 mm of wire. After clock-to-output, setup and
+uncertainty, a hop keeps about 9 ns for that wire, so no multicycle path or
+timing exception is needed. The merge queue compare
+(16 entries, 9-bit address) is local to the lane and takes one cycle.
+
+Placed timing, with scan flops, clock gates, derating and uncertainty, must
+come within 5% of the period before routing. The base flow repairs setup
+with about 0.4 ns of margin. That covers what 104 MHz takes, which is the
+0.385 ns of shorter period less the 0.012 ns of smaller uncertainty, or
+0.37 ns, and keeps the ECO rounds within their 3% instance budget.
+
+
+Power grid
+----------
+
+The standard cells get Metal1 rails. Metal5 carries horizontal straps over
+the whole core, across the macros too, where they reach the macros'
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. ``VDDARRAY!`` is joined
+to ``VDD``, because the block has a single core supply. Vertical TopMetal1
+straps carry the current across the height of the block and are the block's
+supply pins. TopMetal1 has a fifth of Metal5's sheet resistance (0.021
+against 0.103 ohm a square), so Metal5 only spreads the current between
+the TopMetal1 straps and over the macros. TopMetal2 is left to the chip.
+
+Static IR drop must stay within 3% of the supply on each rail. The drop is
+judged with feed points where an assumed chip TopMetal2 grid crosses the
+TopMetal1 pins. The pitch of that grid, and why it was chosen, are stated in
+*Integration notes*. The drop itself is to be measured on the placed design
+with the workload's activity.
+
+Straps of VDD and VSS on TopMetal1 keep at least 5 um between them where
+they run side by side, as the kit's TM2.bR rule asks for wide TopMetal2
+lines.
+
+
+Sizing
+------
+
+The cell count is an estimate until the first synthesis. The storage that
+this specification fixes already comes close to the 7,000 flops of that
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - Arithmetic
+     - Flops
+   * - High-order context
+     - 48 slots x 70 bits
+     - 3,360
+   * - Merge queues
+     - 4 lanes x ``MERGE_DEPTH`` (16) x 34 bits (valid, address 9, mask 12,
+       value 12)
+     - 2,176
+   * - Trace-reply buffers
+     - 4 lanes x 16 x 18 bits (valid, address 9, byte 8)
+     - 1,152
+   * - Return FIFO
+     - 8 x 32 bits
+     - 256
+   * - Total
+     -
+     - 6,944
+
+The pipelines, the memory wrappers, the band registers, the receive FIFO and
+the output FIFOs come on top, and are to be measured at first synthesis. The
+estimate is therefore likely to be low.
+
+``MERGE_DEPTH`` is the parameter that moves the size most. Each step of 8
+entries changes 4 x 8 x 34 = 1,088 flops, with their compare and merge
+logic, about 2,700 cells in all, a figure to be measured at first synthesis.
+After the first synthesis, ``MERGE_DEPTH`` is set within the accepted range
+of 8 to 32 to bring the count nearest 31,000. If the count is still off, the
+planned size is corrected, and no logic is added to reach it. You can read
+the built value at the identity register (configuration target 15).
+
+A smaller queue changes only how many VT updates for one lane the link
+absorbs before ``rx_ready`` falls. Nothing is ever dropped.
+
+
+Resets and initialization
+-------------------------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in the domain that they reset. Both clocks must run while
+either reset is low. What each reset clears is given in *Hatchetfish-TPOH
+interface*, "Resets". This section says how.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - In its domain, at once
+     - In the other domain
+   * - ``rst_core_n``
+     - All ``clk_core`` logic. This includes the pipelines, output FIFOs,
+       HO context and ``HO_CFG``, merge queues, reply buffers, trace engine,
+       configuration decoder and the core sides of both FIFOs.
+     - The ``clk_rx`` sides of both FIFOs are held in reset. The receive link
+       drops the rest of a packet that the reset cut, clears the count of
+       unanswered reads and restores the credits of all lanes to
+       ``MERGE_DEPTH``.
+   * - ``rst_rx_n``
+     - The receive and return link registers, the ``clk_rx`` sides of both
+       FIFOs, the count of unanswered reads.
+     - The core sides of both FIFOs, the configuration decoder's packet
+       state, and answers not yet in the return FIFO.
+
+A reset of either domain resets both sides of both FIFOs. The far side holds
+its pointers in reset until the near side's reset has been seen through a
+synchronizer.
+
+The receive link follows packet boundaries itself, from each header's type
+and target. After a core reset it discards the remaining words of a packet
+that was open. No word then reaches the decoder until a packet boundary,
+and trace text cannot be taken as a record. A trace, label or ``HO_CFG`` write
+takes effect only when its last word has arrived, so a packet cut by either
+reset changes nothing.
+
+After ``rst_rx_n`` alone, the lane queues can still hold updates that were
+dispatched before the reset, and their credits come back later. The credit
+count in ``clk_rx`` must therefore restart from the number of updates that
+each lane still holds, never from ``MERGE_DEPTH``, or a queue could
+overflow.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must stay low for at least 4 ``clk_rx`` cycles (51.5 ns), which
+is just over five ``clk_core`` cycles. A reset clears the flops of its
+domain by its asynchronous assertion, whatever its length, so no pipeline
+or handshake sets the minimum. The logic of the other domain that must
+react (the receive link's packet tracker and read count after a core reset,
+the decoder and the FIFO sides after a receive reset) samples the reset
+level through a two-flop synchronizer. Its first flop may go metastable and
+resolve to the old value, so the level must span two rising edges of the
+sampling clock. With any phase, that needs a little over two periods of the
+slower clock, 25.7 ns plus setup and hold. The rest of the 4 cycles is
+margin, and it covers the reset synchronizers of both domains as they
+assert and settle.
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_core_n`` is released, ``tpoh_init`` clears all eight memories in
+1,024 cycles (10.24 us at 100 MHz). It writes 0 to all words of the trace
+macros, and through port B it writes each VT-context word with only
+``trace_pending`` set. Addresses with bit 9 set are skipped for the 512-word
+macros. The HO flops take their reset values directly, with ``j1_pending``
+set.
+
+``pay_in_ready`` and ``rx_ready`` stay low until the sweep has ended and,
+for ``rx_ready``, until the end has crossed into ``clk_rx``. No port takes a
+transfer while the logic behind it is in reset or initializing, and a word
+offered in the first cycle that a ready is high is taken normally.
+
+
+Scan and clock gating
+---------------------
+
+Both domains have full scan, with 7 chains on ``clk_core`` (``scan_in[6:0]``
+and ``scan_out[6:0]``) and 1 on ``clk_rx`` (bit 7). The flops are swapped
+for mux-D scan flops after the floorplan and stitched by location after a
+first global placement. No chain mixes domains or ends on the first stage
+of a synchronizer. ``scan_mode`` bypasses the reset synchronizers so that
+the resets are controlled from their pins in test. Shift runs at 25 MHz
+(40 ns) on both clocks. The SRAMs are not on the chains, and their BIST
+inputs are tied off.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``tpoh_clock_gate``
+wrapper, with the functional enable on GATE and ``scan_en`` on SCE, so that
+shift opens all gates. They are used in both domains, wherever one enable
+covers a register group. That covers the HO slot registers, merge queue
+entries, output FIFO words, link FIFO words and configuration registers.
+
+
+Protocol models
+---------------
+
+The protocol between the receive link, the credits, the lane queues, the
+trace replies and the lane's read-modify-write of the VT context is checked
+in two Murphi models at the smallest size where requests collide. The first
+(``model/tpoh_messages.m``) holds the messages, with any unexpected message
+an error. The second (``model/tpoh_pipeline.m``) holds the lane pipeline
+cycle by cycle, with its queue entries, the port B arbiter and the
+forwarding compare. What they check, what they found and what they leave
+out is described on the page of the protocol models.
