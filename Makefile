@@ -1,0 +1,116 @@
+# Hatchetfish-TPOH build
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+FLOW = $(BUILD)/flow
+FLOW_SDC = constraints/func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+FLOW_ENV = FLOW_DIR=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS)
+PICTURE = runs/img/placed.png
+
+.PHONY: all flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
+
+all: flow
+
+flow: placed-report check-floorplan
+
+floorplan: $(FLOW)/1_floorplan.odb
+
+place: $(FLOW)/placed.odb
+
+placed-report: $(FLOW)/reports/placed_summary.txt
+
+picture: $(PICTURE)
+
+# Stamp a stage's inputs by content
+# The stamp changes only when a sum changes, so a stage reruns on new content and never on a
+# touched file alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
+endef
+
+# Run a stage script
+define stage
+	@echo "flow: $(1) stage"
+	@mkdir -p $(FLOW)/reports
+	$(FLOW_ENV) $(PNR_RUN) $(PNR_LOG_FLAG) $(FLOW)/$(1).log flow/$(1).tcl
+endef
+
+# Floorplan
+$(FLOW)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl)
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sha256
+	$(call stage,floorplan)
+
+# Scan flop swap
+$(FLOW)/scan_swap.sha256: $(FLOW)/1_floorplan.odb FORCE
+	$(call stamp,$(FLOW)/floorplan.sha256 flow/settings.tcl flow/scan_swap.tcl)
+
+$(FLOW)/2_scan.odb: $(FLOW)/scan_swap.sha256
+	$(call stage,scan_swap)
+
+# Power grid
+$(FLOW)/pdn.sha256: $(FLOW)/2_scan.odb FORCE
+	$(call stamp,$(FLOW)/scan_swap.sha256 flow/settings.tcl flow/pdn.tcl)
+
+$(FLOW)/3_pdn.odb: $(FLOW)/pdn.sha256
+	$(call stage,pdn)
+
+# Placement with scan stitching
+$(FLOW)/place.sha256: $(FLOW)/3_pdn.odb FORCE
+	$(call stamp,$(FLOW)/pdn.sha256 $(FLOW_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl)
+
+$(FLOW)/placed.odb $(FLOW)/placed.def $(FLOW)/placed.v &: $(FLOW)/place.sha256
+	$(call stage,place)
+
+# Placed timing and checks
+$(FLOW)/report_placed.sha256: $(FLOW)/placed.odb FORCE
+	$(call stamp,$(FLOW)/place.sha256 $(FLOW_SDC) flow/settings.tcl flow/report_placed.tcl)
+
+$(FLOW)/reports/placed_summary.txt: $(FLOW)/report_placed.sha256
+	rm -f $@
+	$(call stage,report_placed)
+
+# Picture of the placed layout
+# The picture is cut to 64 colours to stay small enough to commit.
+$(FLOW)/picture.sha256: $(FLOW)/placed.def FORCE
+	$(call stamp,$(FLOW)/place.sha256 flow/picture.tcl)
+
+$(PICTURE): $(FLOW)/picture.sha256
+	@mkdir -p $(@D)
+	$(FLOW_ENV) PICTURE_FILE=$(FLOW)/placed.png PICTURE_WIDTH=1200.0 $(PICTURE_RUN) -gui flow/picture.tcl
+	convert $(FLOW)/placed.png -colors 64 $@
+	@echo "flow: $@ is $$(stat -c %s $@) bytes"
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW)/placed.def
+	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --settings flow/settings.tcl
+
+# Expect the floorplan check to reject a bad layout
+# The case breaks every target once, and each must be reported.
+BAD_CASE = tests/cases/floorplan_bad.def
+BAD_CASE_FAILURES = utilization "not N" "not FS" "flush with the north" halo "south side, not north" \
+  "west side, not east" "on TopMetal1" "tracks on Metal5" "not clk_core alone" "synchronizer first stage" \
+  "no net on scan_in"
+
+check-floorplan-bad:
+	@mkdir -p $(FLOW)
+	@echo "flow: floorplan check on $(BAD_CASE), expecting failures"
+	@python3 flow/check_floorplan.py --def $(BAD_CASE) --settings flow/settings.tcl \
+	    > $(FLOW)/check_floorplan_bad.log 2>&1; status=$$?; cat $(FLOW)/check_floorplan_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "flow: expected exit 1 from the check, got $$status"; exit 1; fi
+	@for failure in $(BAD_CASE_FAILURES); do \
+	  grep -q "FAIL.*$$failure" $(FLOW)/check_floorplan_bad.log || { echo "flow: not reported: $$failure"; exit 1; }; \
+	done
+	@echo "flow: bad layout rejected as expected"
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(FLOW)

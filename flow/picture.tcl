@@ -1,0 +1,60 @@
+# Placed layout picture
+
+source [file join [file dirname [info script]] settings.tcl]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+}
+read_def $flow_dir/placed.def
+
+# Show cells, macros and pins
+# The supply straps are left out, because they hide the cells.
+foreach {control visible} {
+  Layers/* false
+  Layers/Metal3 true
+  Layers/Metal4 true
+  Nets/Power false
+  Nets/Ground false
+  Tracks/* false
+  Misc/Instances/Names true
+} {
+  gui::set_display_controls $control visible $visible
+}
+
+# Label the pin groups
+# Pins are too small to see at this scale, so each group gets a label at its mean place.
+# A label is centred on its point, so points are kept clear of the die edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set groups [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(pay_in|pay_out)_(data|tag)\[(\d+)\]} $name -> bus field bit]} {
+    set group "$bus [expr {$field eq "tag" ? $bit / 16 : $bit / 8}]"
+  } elseif {[regexp {^(rx|ret)_} $name]} {
+    set group "rx ret"
+  } elseif {[regexp {^(clk|rst|scan)_} $name]} {
+    set group "clk rst scan"
+  } else {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok x y
+  dict lappend groups $group [list $x $y]
+}
+set die [$block getDieArea]
+dict for {group points} $groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / double($dbu)}]
+  set x [expr {min(max($x, 200.0), [$die xMax] / double($dbu) - 200.0)}]
+  set y [expr {min(max($y, 25.0), [$die yMax] / double($dbu) - 25.0)}]
+  gui::add_label $x $y $group
+}
+
+# Save the whole die
+# The view is fitted first, because an offscreen window that was never drawn saves nothing.
+gui::fit
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set picture [file normalize $::env(PICTURE_FILE)]
+save_image -area $area -resolution [expr {[lindex $area 2] / $::env(PICTURE_WIDTH)}] $picture
+puts "picture: written $picture"
