@@ -36,7 +36,7 @@ routed base database.
      - Placed
    * - Lane tile (pipeline, context access, output FIFO)
      - ``tpoh_lane``, ``tpoh_lane_pipe``, ``tpoh_out_fifo``
-     - ``u_lane0`` to ``u_lane3``
+     - ``g_lane[0].u_lane`` to ``g_lane[3].u_lane``
      - its lane tile
    * - High-order context in flops
      - ``tpoh_ho_ctx``
