@@ -117,3 +117,12 @@ $(EQ_DIR)/placed/result.txt: $(EQ_PLACED_NETLIST) tools/eqcheck.yaml.in
 	cp -r $(SYNTH_STAGES) $(@D)/in/stages
 	$(call eq_job,$(@D),'in/stages',{scan_en: 0})
 	$(call eq_run,$(@D))
+
+# Check that every tool of the flow is installed
+TOOL_COMMANDS = gatesyn laypnr eqcheck openroad signoff verilator yosys python3
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$tool at $$(command -v $$tool)"; \
+	done
