@@ -10,7 +10,7 @@ export FLOW_HOME
 FLOW_ENV = FLOW_DIR=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS)
 PICTURE = runs/img/placed.png
 
-.PHONY: all flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
+.PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
 
 all: flow
 
@@ -111,6 +111,10 @@ check-floorplan-bad:
 
 model:
 	$(MAKE) -C model
+
+# Landing checks
+ci:
+	bash scripts/ci_checks.sh
 
 clean:
 	rm -rf $(FLOW)
