@@ -1,7 +1,7 @@
 // Transmit path overhead generator
 
 module tpoh #(
-  parameter int MERGE_DEPTH = 16
+  parameter int MERGE_DEPTH = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_rx,
@@ -214,6 +214,7 @@ module tpoh #(
 
   // Link FIFOs between the clocks
   logic        rx_fifo_write;
+  logic [31:0] rx_fifo_data;
   logic [3:0]  rx_fifo_used;
   logic        rx_fifo_empty;
   logic [31:0] rx_fifo_word;
@@ -234,7 +235,7 @@ module tpoh #(
     .wr_clk(clk_rx),
     .wr_rst_n(rx_link_rst_n),
     .wr_en(rx_fifo_write),
-    .wr_data(rx_data),
+    .wr_data(rx_fifo_data),
     .wr_used(rx_fifo_used),
     .rd_clk(clk_core),
     .rd_rst_n(core_link_rst_n),
@@ -271,10 +272,12 @@ module tpoh #(
     .clk(clk_rx),
     .rst_n(rx_rst_n),
     .link_rst_n(rx_link_rst_n),
+    .scan_en(scan_en),
     .rx_data(rx_data),
     .rx_valid(rx_valid),
     .rx_ready(rx_ready),
     .fifo_write(rx_fifo_write),
+    .fifo_word(rx_fifo_data),
     .fifo_used(rx_fifo_used),
     .core_ready(init_done),
     .dispatched_gray(dispatched_gray),
@@ -310,7 +313,7 @@ module tpoh #(
   logic        cfg_trace_half;
   logic [2:0]  cfg_trace_tag;
   logic [63:0] cfg_trace_data;
-  logic        cfg_trace_ready;
+  logic        cfg_trace_taken;
   logic        trace_answer_valid;
   logic [2:0]  trace_answer_tag;
   logic [31:0] trace_answer_data;
@@ -336,7 +339,7 @@ module tpoh #(
     .trace_half(cfg_trace_half),
     .trace_tag(cfg_trace_tag),
     .trace_data(cfg_trace_data),
-    .trace_ready(cfg_trace_ready),
+    .trace_taken(cfg_trace_taken),
     .trace_answer_valid(trace_answer_valid),
     .trace_answer_tag(trace_answer_tag),
     .trace_answer_data(trace_answer_data),
@@ -505,6 +508,7 @@ module tpoh #(
   tpoh_trace u_trace (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .cfg_rst_n(core_link_rst_n),
     .init_run(init_run),
     .init_addr(init_addr),
     .lane_req_valid(east_req_valid),
@@ -524,7 +528,7 @@ module tpoh #(
     .cfg_half(cfg_trace_half),
     .cfg_tag(cfg_trace_tag),
     .cfg_data(cfg_trace_data),
-    .cfg_ready(cfg_trace_ready),
+    .cfg_taken(cfg_trace_taken),
     .answer_valid(trace_answer_valid),
     .answer_tag(trace_answer_tag),
     .answer_data(trace_answer_data)

@@ -3,7 +3,7 @@
 module tpoh_cfg
   import tpoh_pkg::*;
 #(
-  parameter int MERGE_DEPTH = 16
+  parameter int MERGE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,7 +27,7 @@ module tpoh_cfg
   output logic        trace_half,
   output logic [2:0]  trace_tag,
   output logic [63:0] trace_data,
-  input  logic        trace_ready,
+  input  logic        trace_taken,
   input  logic        trace_answer_valid,
   input  logic [2:0]  trace_answer_tag,
   input  logic [31:0] trace_answer_data,
@@ -138,15 +138,14 @@ module tpoh_cfg
   logic       needs_trace;
   logic       answers_full;
   logic       answer_slot_busy;
-  logic [3:0] answer_wait;
+  logic [3:0] due_taken;
   logic [LANE0_ANSWER_WAIT:0] answer_due;
   logic [LANE0_ANSWER_WAIT:0][2:0] answer_due_tag;
 
   assign needs_trace = read_trace || trace_write_done;
-  assign answer_wait = 4'(LANE0_ANSWER_WAIT) - {1'b0, slot[1:0], 1'b0};
-  assign answer_slot_busy = answer_wait != 4'(LANE0_ANSWER_WAIT) && answer_due[answer_wait + 1'b1];
+  assign answer_slot_busy = due_taken[slot[1:0]];
   assign consume = word_valid
-                && !(needs_trace && trace_valid && !trace_ready)
+                && !(needs_trace && trace_valid && !trace_taken)
                 && !(is_read && answers_full)
                 && !(read_ho_cfg && answer_slot_busy);
 
@@ -236,7 +235,7 @@ module tpoh_cfg
       trace_valid <= 1'b0;
     end else if (trace_load) begin
       trace_valid <= 1'b1;
-    end else if (trace_ready) begin
+    end else if (trace_taken) begin
       trace_valid <= 1'b0;
     end
   end
@@ -271,21 +270,31 @@ module tpoh_cfg
   end
 
   // Book the cycle in which an HO_CFG answer reaches the east end
+  // The answer of lane 0 comes last, so its cycle is always free.
+  assign due_taken[0] = 1'b0;
+  for (genvar l = 1; l < 4; l++) begin : g_due_taken
+    assign due_taken[l] = answer_due[LANE0_ANSWER_WAIT - 2 * l + 1];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_due <= '0;
     end else begin
       answer_due <= {1'b0, answer_due[LANE0_ANSWER_WAIT:1]};
-      if (consume && read_ho_cfg) begin
-        answer_due[answer_wait] <= 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        if (consume && read_ho_cfg && slot[1:0] == 2'(l)) begin
+          answer_due[LANE0_ANSWER_WAIT - 2 * l] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     answer_due_tag <= {3'd0, answer_due_tag[LANE0_ANSWER_WAIT:1]};
-    if (consume && read_ho_cfg) begin
-      answer_due_tag[answer_wait] <= alloc_ptr;
+    for (int l = 0; l < 4; l++) begin
+      if (consume && read_ho_cfg && slot[1:0] == 2'(l)) begin
+        answer_due_tag[LANE0_ANSWER_WAIT - 2 * l] <= alloc_ptr;
+      end
     end
   end
 

@@ -131,6 +131,9 @@ module tpoh_ho_ctx (
   end
 
   // Slot registers, one clock gate for each group and writer
+  // Every gate is held open during reset. A simulation that starts with the
+  // reset already low sees no falling edge, and resets these flops only on a
+  // clock edge.
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic        cfg_clk;
     logic        remote_clk;
@@ -156,7 +159,7 @@ module tpoh_ho_ctx (
 
     tpoh_clock_gate u_cfg_gate (
       .clk     (clk),
-      .enable  (upd_valid && upd_op == OP_CFG_WRITE && upd_slot == 4'(k)),
+      .enable  ((upd_valid && upd_op == OP_CFG_WRITE && upd_slot == 4'(k)) || !rst_n),
       .scan_en (scan_en),
       .gclk    (cfg_clk)
     );
@@ -171,7 +174,7 @@ module tpoh_ho_ctx (
 
     tpoh_clock_gate u_remote_gate (
       .clk     (clk),
-      .enable  (upd_valid && upd_op == OP_REMOTE && upd_slot == 4'(k)),
+      .enable  ((upd_valid && upd_op == OP_REMOTE && upd_slot == 4'(k)) || !rst_n),
       .scan_en (scan_en),
       .gclk    (remote_clk)
     );
@@ -190,7 +193,7 @@ module tpoh_ho_ctx (
 
     tpoh_clock_gate u_rei_gate (
       .clk     (clk),
-      .enable  (g1 && sel[k]),
+      .enable  ((g1 && sel[k]) || !rst_n),
       .scan_en (scan_en),
       .gclk    (rei_clk)
     );
@@ -207,7 +210,7 @@ module tpoh_ho_ctx (
 
     tpoh_clock_gate u_run_gate (
       .clk     (clk),
-      .enable  (count_here),
+      .enable  (count_here || !rst_n),
       .scan_en (scan_en),
       .gclk    (run_clk)
     );
@@ -222,7 +225,7 @@ module tpoh_ho_ctx (
 
     tpoh_clock_gate u_prev_gate (
       .clk     (clk),
-      .enable  (count_here && count_first),
+      .enable  ((count_here && count_first) || !rst_n),
       .scan_en (scan_en),
       .gclk    (prev_clk)
     );
@@ -237,7 +240,7 @@ module tpoh_ho_ctx (
 
     tpoh_clock_gate u_index_gate (
       .clk     (clk),
-      .enable  ((j1 || j1_request) && sel[k]),
+      .enable  (((j1 || j1_request) && sel[k]) || !rst_n),
       .scan_en (scan_en),
       .gclk    (index_clk)
     );
@@ -254,7 +257,7 @@ module tpoh_ho_ctx (
 
     tpoh_clock_gate u_byte_gate (
       .clk     (clk),
-      .enable  (j1_reply && j1_reply_slot == 4'(k)),
+      .enable  ((j1_reply && j1_reply_slot == 4'(k)) || !rst_n),
       .scan_en (scan_en),
       .gclk    (byte_clk)
     );

@@ -2,7 +2,7 @@
 
 module tpoh_lane #(
   parameter int LANE = 0,
-  parameter int MERGE_DEPTH = 16
+  parameter int MERGE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

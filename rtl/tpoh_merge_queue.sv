@@ -1,7 +1,7 @@
 // Lane merge queue
 
 module tpoh_merge_queue #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,21 +3,21 @@
 module tpoh_rx_link
   import tpoh_pkg::*;
 #(
-  parameter int MERGE_DEPTH = 16,
+  parameter int MERGE_DEPTH = 8,
   parameter int FIFO_DEPTH_LOG2 = 3,
   parameter int MAX_READS = 8
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     link_rst_n,
+  input  logic                     scan_en,
 
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]              rx_data,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic                     rx_valid,
   output logic                     rx_ready,
 
   output logic                     fifo_write,
+  output logic [31:0]              fifo_word,
   input  logic [FIFO_DEPTH_LOG2:0] fifo_used,
 
   input  logic                     core_ready,
@@ -57,23 +57,50 @@ module tpoh_rx_link
     .q({dispatched_seen, returned_seen})
   );
 
+  // Capture the accepted word at the port
+  // The word is parsed in the next cycle. Its valid bit is cleared by the
+  // receive reset alone, so a word taken just before a core reset still
+  // moves the packet count.
+  logic accept;
+  logic word_valid;
+  logic word_clk;
+
+  assign accept = rx_valid && rx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= accept;
+    end
+  end
+
+  tpoh_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gclk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    fifo_word <= rx_data;
+  end
+
   // Follow packet boundaries
-  logic       accept;
   logic [1:0] words_left;
   logic       at_header;
   logic       drop_rest;
   logic [3:0] word_type;
   logic [1:0] header_words;
 
-  assign accept = rx_valid && rx_ready;
   assign at_header = words_left == 2'd0;
-  assign word_type = rx_data[31:28];
-  assign header_words = word_type == TYPE_WRITE ? write_data_words(rx_data[27:24]) : 2'd0;
+  assign word_type = fifo_word[31:28];
+  assign header_words = word_type == TYPE_WRITE ? write_data_words(fifo_word[27:24]) : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_left <= '0;
-    end else if (accept) begin
+    end else if (word_valid) begin
       words_left <= at_header ? header_words : words_left - 1'b1;
     end
   end
@@ -84,12 +111,12 @@ module tpoh_rx_link
       drop_rest <= 1'b0;
     end else if (!core_up && !at_header) begin
       drop_rest <= 1'b1;
-    end else if (accept && words_left == 2'd1) begin
+    end else if (word_valid && words_left == 2'd1) begin
       drop_rest <= 1'b0;
     end
   end
 
-  assign fifo_write = accept && !drop_rest;
+  assign fifo_write = word_valid && !drop_rest;
 
   // Take a merge credit for each VT update
   logic       vt_update;
@@ -97,26 +124,28 @@ module tpoh_rx_link
 
   always_comb begin
     vt_update = 1'b0;
-    update_lane = rx_data[19:18];
+    update_lane = fifo_word[19:18];
     if (word_type == TYPE_VT_RECORD) begin
-      vt_update = slot_ok(rx_data[27:22]) && vt_ok(rx_data[21:17]);
-      update_lane = rx_data[23:22];
-    end else if (word_type == TYPE_WRITE && rx_data[27:24] == TARGET_LABEL) begin
-      vt_update = slot_ok(rx_data[23:18]) && vt_ok(rx_data[17:13]);
+      vt_update = slot_ok(fifo_word[27:22]) && vt_ok(fifo_word[21:17]);
+      update_lane = fifo_word[23:22];
+    end else if (word_type == TYPE_WRITE && fifo_word[27:24] == TARGET_LABEL) begin
+      vt_update = slot_ok(fifo_word[23:18]) && vt_ok(fifo_word[17:13]);
     end
   end
 
   logic [3:0][5:0] taken;
   logic [3:0]      take_credit;
-  logic [3:0]      lane_has_credit;
+  logic [3:0]      credit_for_one;
+  logic [3:0]      credit_for_two;
 
-  // Compare the counts before this cycle's word, so the port only drives a select
+  // Count the credits in use after this edge
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [5:0] in_use;
 
     assign take_credit[l] = fifo_write && at_header && vt_update && update_lane == 2'(l);
-    assign in_use = taken[l] - from_gray(returned_seen[l]);
-    assign lane_has_credit[l] = take_credit[l] ? in_use < 6'(MERGE_DEPTH - 1) : in_use < 6'(MERGE_DEPTH);
+    assign in_use = taken[l] + 6'(take_credit[l]) - from_gray(returned_seen[l]);
+    assign credit_for_one[l] = in_use < 6'(MERGE_DEPTH);
+    assign credit_for_two[l] = in_use < 6'(MERGE_DEPTH - 1);
   end
 
   // Restart from the core's count while the link is closed, which forgets updates lost in a cleared FIFO
@@ -132,43 +161,46 @@ module tpoh_rx_link
 
   // Count reads not yet answered
   logic [3:0] reads;
+  logic [3:0] reads_next;
   logic       read_taken;
-  logic       reads_ok;
 
   assign read_taken = fifo_write && at_header && word_type == TYPE_READ;
+  assign reads_next = reads + 4'(read_taken) - 4'(answered);
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       reads <= '0;
-    end else if (read_taken && !answered) begin
-      reads <= reads + 1'b1;
-    end else if (answered && !read_taken) begin
-      reads <= reads - 1'b1;
+    end else begin
+      reads <= reads_next;
     end
   end
 
-  always_comb begin
-    if (read_taken && !answered) begin
-      reads_ok = reads < 4'(MAX_READS - 1);
-    end else if (answered && !read_taken) begin
-      reads_ok = 1'b1;
-    end else begin
-      reads_ok = reads < 4'(MAX_READS);
-    end
-  end
+  // Count the FIFO places in use after this edge
+  logic [FIFO_DEPTH_LOG2+1:0] fifo_next;
+
+  assign fifo_next = (FIFO_DEPTH_LOG2 + 2)'(fifo_used) + (FIFO_DEPTH_LOG2 + 2)'(fifo_write);
 
   // Open the link for the next cycle
-  logic fifo_ok;
+  // A word taken at this edge is known only in the next cycle, so it is
+  // counted as a read, a FIFO word and a VT update for every lane. Only the
+  // rx_valid and rx_ready pair reaches the register from the port.
+  logic room_for_one;
+  logic room_for_two;
 
-  assign fifo_ok = fifo_write
-                 ? fifo_used < (FIFO_DEPTH_LOG2 + 1)'((1 << FIFO_DEPTH_LOG2) - 1)
-                 : fifo_used < (FIFO_DEPTH_LOG2 + 1)'(1 << FIFO_DEPTH_LOG2);
+  assign room_for_one = core_up
+                     && fifo_next < (FIFO_DEPTH_LOG2 + 2)'(1 << FIFO_DEPTH_LOG2)
+                     && reads_next < 4'(MAX_READS)
+                     && &credit_for_one;
+  assign room_for_two = core_up
+                     && fifo_next < (FIFO_DEPTH_LOG2 + 2)'((1 << FIFO_DEPTH_LOG2) - 1)
+                     && reads_next < 4'(MAX_READS - 1)
+                     && &credit_for_two;
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       rx_ready <= 1'b0;
     end else begin
-      rx_ready <= core_up && fifo_ok && reads_ok && &lane_has_credit;
+      rx_ready <= accept ? room_for_two : room_for_one;
     end
   end
 

@@ -3,6 +3,7 @@
 module tpoh_trace (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            cfg_rst_n,
 
   input  logic            init_run,
   input  logic [9:0]      init_addr,
@@ -26,7 +27,7 @@ module tpoh_trace (
   input  logic            cfg_half,
   input  logic [2:0]      cfg_tag,
   input  logic [63:0]     cfg_data,
-  output logic            cfg_ready,
+  output logic            cfg_taken,
 
   output logic            answer_valid,
   output logic [2:0]      answer_tag,
@@ -102,7 +103,7 @@ module tpoh_trace (
         req_row[l] = {slot[3:0], pending_addr[l][4:0], pending_index[l][3]};
       end
     end
-    request[CFG] = cfg_valid;
+    request[CFG] = cfg_valid && !cfg_taken;
     needs_slot[CFG] = !cfg_write;
     req_half[CFG] = cfg_half;
     if (cfg_j1) begin
@@ -114,62 +115,115 @@ module tpoh_trace (
     end
   end
 
-  // Pick round robin
-  logic [2:0] turn;
-  logic [2:0] pick;
-  logic       found;
+  // Find the requests whose return slot is free
+  // A read from tile t arrives 2t cycles sooner than one from tile 0, whose
+  // slot is the last one and always free.
+  return_slot_t          return_slots [LAST_SLOT + 1];
+  logic [3:0]            slot_taken;
+  logic [REQUESTERS-1:0] eligible;
+
+  assign slot_taken[0] = 1'b0;
+  for (genvar t = 1; t < 4; t++) begin : g_slot_taken
+    assign slot_taken[t] = return_slots[LAST_SLOT - 2 * t + 1].valid;
+  end
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_eligible
+    assign eligible[r] = request[r] && !(needs_slot[r] && slot_taken[req_tile[r]]);
+  end
+
+  // Pick round robin, from the requester after the last grant
+  // The sweep blocks the grant only at the end, because init_run has a large
+  // fan-out and would otherwise start the longest path of the arbiter.
+  logic [REQUESTERS-1:0] after_last;
+  logic [REQUESTERS-1:0] preferred;
+  logic [REQUESTERS-1:0] candidates;
+  logic [REQUESTERS-1:0] chosen;
+  logic [REQUESTERS-1:0] chosen_below;
+  logic                  grant;
+
+  assign preferred = eligible & after_last;
+  assign candidates = |preferred ? preferred : eligible;
+  assign grant = |eligible && !init_run;
 
   always_comb begin
-    pick = turn;
-    found = 1'b0;
-    for (int i = 0; i < REQUESTERS; i++) begin
-      int candidate;
-      candidate = int'(turn) + i;
-      if (candidate >= REQUESTERS) begin
-        candidate = candidate - REQUESTERS;
+    logic seen;
+    seen = 1'b0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      chosen[r] = candidates[r] && !seen && !init_run;
+      chosen_below[r] = seen;
+      seen = seen || candidates[r];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else if (grant) begin
+      after_last <= chosen_below;
+    end
+  end
+
+  assign lane_req_grant = chosen[3:0];
+
+  // Tell the decoder one cycle after its grant
+  // The decoder holds the request until then, and the request is masked in
+  // that cycle. This keeps the arbiter out of the decoder's timing paths.
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_taken <= 1'b0;
+    end else begin
+      cfg_taken <= chosen[CFG];
+    end
+  end
+
+  // Forget the decoder's reads while its reset is asserted, so that no late
+  // answer fills an entry of the restarted decoder.
+  logic cfg_up;
+
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_up <= 1'b0;
+    end else begin
+      cfg_up <= 1'b1;
+    end
+  end
+
+  // Select the chosen request
+  return_slot_t booking;
+  logic [3:0]   booked_tile;
+  logic [1:0]   chosen_tile;
+  logic [9:0]   chosen_row;
+  logic         chosen_half;
+
+  always_comb begin
+    booking = '0;
+    booking.valid = 1'b1;
+    booking.to_cfg = chosen[CFG];
+    booking.lane = {chosen[2] || chosen[3], chosen[1] || chosen[3]};
+    booking.tag = cfg_tag;
+    for (int l = 0; l < 4; l++) begin
+      booking.j1 = booking.j1 | (chosen[l] & pending_j1[l]);
+      booking.addr = booking.addr | ({9{chosen[l]}} & pending_addr[l]);
+      booking.byte_index = booking.byte_index | ({2{chosen[l]}} & pending_index[l][1:0]);
+    end
+  end
+
+  always_comb begin
+    booked_tile = '0;
+    chosen_tile = '0;
+    chosen_row = '0;
+    chosen_half = 1'b0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      for (int t = 0; t < 4; t++) begin
+        booked_tile[t] = booked_tile[t] | (chosen[r] & needs_slot[r] & req_tile[r] == 2'(t));
       end
-      if (!found && request[candidate]) begin
-        found = 1'b1;
-        pick = 3'(candidate);
-      end
+      chosen_tile = chosen_tile | ({2{chosen[r]}} & req_tile[r]);
+      chosen_row = chosen_row | ({10{chosen[r]}} & req_row[r]);
+      chosen_half = chosen_half | (chosen[r] & req_half[r]);
     end
   end
 
   // Book the cycle in which the result reaches the east end
-  return_slot_t return_slots [LAST_SLOT + 1];
-  logic [3:0]   delay;
-  logic         slot_free;
-  logic         grant;
-
-  assign delay = 4'(LAST_SLOT) - {1'b0, req_tile[pick], 1'b0};
-  assign slot_free = !needs_slot[pick] || delay == 4'(LAST_SLOT) || !return_slots[delay + 1'b1].valid;
-  assign grant = found && slot_free && !init_run;
-
-  for (genvar r = 0; r < 4; r++) begin : g_grant
-    assign lane_req_grant[r] = grant && pick == 3'(r);
-  end
-  assign cfg_ready = grant && pick == 3'(CFG);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      turn <= '0;
-    end else if (grant) begin
-      turn <= (pick == 3'(REQUESTERS - 1)) ? 3'd0 : pick + 3'd1;
-    end
-  end
-
-  return_slot_t booking;
-
-  always_comb begin
-    booking.valid = 1'b1;
-    booking.to_cfg = pick == 3'(CFG);
-    booking.lane = pick[1:0];
-    booking.j1 = pending_j1[pick[1:0]];
-    booking.addr = pending_addr[pick[1:0]];
-    booking.byte_index = pending_index[pick[1:0]][1:0];
-    booking.tag = cfg_tag;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i <= LAST_SLOT; i++) begin
@@ -178,10 +232,15 @@ module tpoh_trace (
     end else begin
       for (int i = 0; i < LAST_SLOT; i++) begin
         return_slots[i] <= return_slots[i + 1];
+        if (!cfg_up && return_slots[i + 1].to_cfg) begin
+          return_slots[i].valid <= 1'b0;
+        end
       end
       return_slots[LAST_SLOT] <= '0;
-      if (grant && needs_slot[pick]) begin
-        return_slots[delay] <= booking;
+      for (int t = 0; t < 4; t++) begin
+        if (booked_tile[t]) begin
+          return_slots[LAST_SLOT - 2 * t] <= booking;
+        end
       end
     end
   end
@@ -196,10 +255,10 @@ module tpoh_trace (
     end else begin
       stage[3].valid <= init_run || grant;
       stage[3].init <= init_run;
-      stage[3].write <= init_run || (pick == 3'(CFG) && cfg_write);
-      stage[3].tile <= req_tile[pick];
-      stage[3].row <= init_run ? init_addr : req_row[pick];
-      stage[3].half <= req_half[pick];
+      stage[3].write <= init_run || (chosen[CFG] && cfg_write);
+      stage[3].tile <= chosen_tile;
+      stage[3].row <= init_run ? init_addr : chosen_row;
+      stage[3].half <= chosen_half;
     end
   end
 
