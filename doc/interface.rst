@@ -504,7 +504,7 @@ Flow control
 ``rx_ready`` is low while either domain is in reset or the core is
 initializing, while the receive FIFO is full, while 8 reads are waiting for
 their answers, and while some lane has no free merge credit. Each lane has
-``MERGE_DEPTH`` credits (16 in this build). A VT record or a VT label write
+``MERGE_DEPTH`` credits (8 in this build). A VT record or a VT label write
 for the lane takes one, and the lane returns it when the update is written
 to the VT context memory or merged into a queued update for the same VT.
 High-order records and writes take no credit and never wait. The link

@@ -488,12 +488,16 @@ the credit when the queue writes the update to port B, or at once when the
 update merges into a queued entry for the same address. Returns are counted
 in ``clk_core`` for each lane and cross into ``clk_rx`` as Gray counters.
 
-``rx_ready`` is registered. It is high only while both domains are out of
-reset and initialized, the receive FIFO has room, fewer than 8 reads are
-unanswered, and each lane still has a free credit after this cycle's
-acceptance. An accepted record therefore does not wait for a full queue or
-hold up a record for another lane, and the link takes up to
-``MERGE_DEPTH`` VT updates for one lane however long its port B stays busy.
+The receive link captures each accepted word in a register at the port and
+parses it one ``clk_rx`` cycle later. ``rx_ready`` is registered. It is high
+only while both domains are out of reset and initialized, the receive FIFO
+has room, fewer than 8 reads are unanswered, and each lane still has a free
+credit. The word in the capture register, not yet parsed, is counted as a
+read, a FIFO word and a credit in every lane, so every limit holds exactly.
+When that word turns out to need none of them, ``rx_ready`` can be low for
+one cycle more than needed. An accepted record therefore does not wait for a
+full queue, and the link takes up to ``MERGE_DEPTH`` VT updates for one lane
+however long its port B stays busy.
 
 Merge queue
 ~~~~~~~~~~~
@@ -827,7 +831,7 @@ replies, the fold, the initialization sweep and HO_CFG read answers) get one
 register hop a tile, about 1 mm of wire. After clock-to-output, setup and
 uncertainty, a hop keeps about 9 ns for that wire, so no multicycle path or
 timing exception is needed. The merge queue compare
-(16 entries, 9-bit address) is local to the lane and takes one cycle.
+(``MERGE_DEPTH`` entries, 9-bit address) is local to the lane and takes one cycle.
 
 Placed timing, with scan flops, clock gates, derating and uncertainty, must
 come within 5% of the period before routing. The base flow repairs setup
@@ -876,8 +880,8 @@ estimate.
      - 48 slots x 70 bits
      - 3,360
    * - Merge queues
-     - 4 lanes x ``MERGE_DEPTH`` (16) x 34 bits (valid, address 9, mask 12,
-       value 12)
+     - 4 lanes x ``MERGE_DEPTH`` (16 planned) x 34 bits (valid, address 9,
+       mask 12, value 12)
      - 2,176
    * - Trace-reply buffers
      - 4 lanes x 16 x 18 bits (valid, address 9, byte 8)
@@ -903,6 +907,31 @@ the built value at the identity register (configuration target 15).
 
 A smaller queue changes only how many VT updates for one lane the link
 absorbs before ``rx_ready`` falls. Nothing is ever dropped.
+
+The first synthesis (slow corner, 10 ns) measured these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MERGE_DEPTH``
+     - All cells
+     - Flops
+   * - 8
+     - 32,161
+     - 11,535
+   * - 16
+     - 37,075
+     - 12,623
+   * - 32
+     - 47,366
+     - to be measured
+
+``MERGE_DEPTH`` is therefore 8 in this build. After the link and trace-engine
+changes of the same round, synthesis gives 31,514 cells, of which 30,027 are
+logic cells without buffers and ties, and 11,572 flops. The flop count is
+well above the first estimate of 7,000, because the high-order context, the
+queues and the reply buffers alone take about 6,000. The planned size of
+31,000 cells is met without adding or removing function.
 
 
 Resets and initialization
