@@ -1,0 +1,1493 @@
+// Hatchetfish-TPOH top-level testbench
+
+module tpoh_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tpoh_model_pkg::*;
+  import tpoh_frame_pkg::*;
+
+  localparam real RX_PERIOD = 12.86;
+  localparam real RESET_MIN = 51.5;
+  localparam int INIT_CYCLES = 1024;
+  localparam int RETURN_DEPTH = 8;
+
+  // Clocks and resets
+  real core_period = 10.0;
+  real rx_phase;
+  logic clk_core = 0;
+  logic clk_rx = 0;
+  logic rst_core_n = 1;
+  logic rst_rx_n = 1;
+
+  // Ports
+  logic [31:0] pay_in_data = 0;
+  logic [63:0] pay_in_tag = 0;
+  logic pay_in_valid = 0;
+  wire pay_in_ready;
+  wire [31:0] pay_out_data;
+  wire pay_out_sof;
+  wire pay_out_valid;
+  logic pay_out_ready = 1;
+  logic [31:0] rx_data = 0;
+  logic rx_valid = 0;
+  wire rx_ready;
+  wire [31:0] ret_data;
+  wire ret_valid;
+  logic ret_ready = 1;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  tpoh dut (
+    .clk_core(clk_core),
+    .clk_rx(clk_rx),
+    .rst_core_n(rst_core_n),
+    .rst_rx_n(rst_rx_n),
+    .pay_in_data(pay_in_data),
+    .pay_in_tag(pay_in_tag),
+    .pay_in_valid(pay_in_valid),
+    .pay_in_ready(pay_in_ready),
+    .pay_out_data(pay_out_data),
+    .pay_out_sof(pay_out_sof),
+    .pay_out_valid(pay_out_valid),
+    .pay_out_ready(pay_out_ready),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .rx_ready(rx_ready),
+    .ret_data(ret_data),
+    .ret_valid(ret_valid),
+    .ret_ready(ret_ready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tpoh_model model;
+  frame_gen gen;
+  string test_name;
+  int seed;
+  int bench_errors;
+  bit checking;
+
+  // ---------------------------------------------------------------
+  // Errors
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 20) $display("ERROR bench %0t: %s", $realtime, message);
+  endfunction
+
+  function automatic int error_total();
+    return bench_errors + ((model == null) ? 0 : model.errors);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    int phase_seed;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    rx_phase = 0.61 + (phase_seed % 37) * 0.317;
+    #(rx_phase);
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      forever #(RX_PERIOD / 2.0) clk_rx = ~clk_rx;
+    join_none
+  end
+
+  // Payload state
+  word_t expected[$];
+  longint core_edge;
+  longint serial_in;
+  real core_release_time = -1.0e9;
+  longint last_out_edge;
+  bit head_shown;
+  longint head_edge;
+  bit held_valid;
+  logic [31:0] held_data;
+  bit held_sof;
+  bit ever_stalled;
+  int latency_low = 1000;
+  int latency_high = -1;
+  longint sof_edge = -1;
+  int frame_cycles = -1;
+  bit frame_stalled;
+  int in_ready_stuck;
+  longint words_out;
+  real last_in_time;
+  real last_out_time;
+
+  // ---------------------------------------------------------------
+  // Payload driver
+
+  bit gen_on;
+  longint gen_words_left;
+  int gen_idle_percent;
+  bit offer_taken;
+
+  always @(negedge clk_core) begin
+    logic [31:0] data;
+    logic [63:0] tags;
+    if (!(pay_in_valid && !offer_taken)) begin
+      offer_taken = 0;
+      if (gen_on && gen_words_left > 0 && $urandom_range(99) >= gen_idle_percent) begin
+        gen.next(data, tags);
+        gen_words_left--;
+        pay_in_data = data;
+        pay_in_tag = tags;
+        pay_in_valid = 1;
+      end else begin
+        pay_in_valid = 0;
+        pay_in_data = $urandom;
+        pay_in_tag = {$urandom, $urandom};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Output back-pressure
+
+  int stall_percent;
+  int stall_longest = 8;
+  int stall_left;
+  longint stall_serial = -1;
+  int stall_length;
+
+  always @(negedge clk_core) begin
+    if (stall_left == 0 && stall_serial >= 0 && pay_out_valid === 1'b1 && expected.size() > 0 &&
+        expected[0].serial == stall_serial) begin
+      stall_left = stall_length;
+      stall_serial = -1;
+    end
+    if (stall_left == 0 && stall_percent > 0 && $urandom_range(99) < stall_percent)
+      stall_left = $urandom_range(stall_longest, 1);
+    if (stall_left > 0) begin
+      pay_out_ready = 0;
+      stall_left--;
+    end else begin
+      pay_out_ready = 1;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Payload monitor
+
+  always @(posedge clk_core) begin
+    word_t word;
+    longint latency;
+    longint due;
+    core_edge++;
+
+    if (checking) begin
+      // Check reset and sweep
+      if (!rst_core_n) begin
+        if (pay_in_ready !== 1'b0) fail("pay_in_ready high during core reset");
+        if (pay_out_valid !== 1'b0) fail("pay_out_valid high during core reset");
+        expected.delete();
+        head_shown = 0;
+        held_valid = 0;
+        sof_edge = -1;
+      end else if ($realtime < core_release_time + INIT_CYCLES * core_period) begin
+        if (pay_in_ready !== 1'b0) fail("pay_in_ready high during the initialization sweep");
+      end
+
+      // Take input words
+      if (rst_core_n && pay_in_valid && pay_in_ready === 1'b1) begin
+        word.data = pay_in_data;
+        word.tag = pay_in_tag;
+        word.edge_in = core_edge;
+        word.t_in = $realtime;
+        word.serial = serial_in++;
+        last_in_time = $realtime;
+        model.note_input(word);
+        expected.push_back(word);
+        offer_taken = 1;
+      end
+
+      // Check that pay_in_ready stays high without a stall, and comes back once the FIFO drains
+      if (rst_core_n && $realtime > core_release_time + (INIT_CYCLES + 100) * core_period) begin
+        if (!pay_out_ready) ever_stalled = 1;
+        if (pay_in_ready !== 1'b1 && !ever_stalled) fail("pay_in_ready low with pay_out_ready always high");
+        if (pay_in_ready !== 1'b1 && pay_out_ready) in_ready_stuck++;
+        else in_ready_stuck = 0;
+        if (in_ready_stuck == 100) fail("pay_in_ready low for 100 cycles with pay_out_ready high");
+      end
+
+      // Check output words held while not ready
+      if (rst_core_n && held_valid) begin
+        if (pay_out_valid !== 1'b1 || pay_out_data !== held_data || pay_out_sof !== held_sof)
+          fail("pay_out word changed while pay_out_ready was low");
+      end
+      held_valid = 0;
+
+      // Check output words
+      if (rst_core_n && pay_out_valid === 1'b1) begin
+        if (expected.size() == 0) begin
+          fail("pay_out_valid with no word in flight");
+        end else begin
+          if (!head_shown) begin
+            head_shown = 1;
+            head_edge = core_edge - 1;
+            due = expected[0].edge_in + 7;
+            if (last_out_edge > due) due = last_out_edge;
+            if (head_edge != due)
+              fail($sformatf("word %0d shown %0d cycles after it was taken, expected %0d", expected[0].serial,
+                             head_edge - expected[0].edge_in, due - expected[0].edge_in));
+            if (last_out_edge <= expected[0].edge_in + 7) begin
+              latency = head_edge - expected[0].edge_in;
+              if (latency < latency_low) latency_low = int'(latency);
+              if (latency > latency_high) latency_high = int'(latency);
+            end
+          end
+          if (pay_out_ready) begin
+            word = expected.pop_front();
+            model.check_word(word, pay_out_data, pay_out_sof, $realtime);
+            words_out++;
+            last_out_time = $realtime;
+            last_out_edge = core_edge;
+            head_shown = 0;
+            if (pay_out_sof) begin
+              if (sof_edge >= 0 && frame_cycles < 0 && !frame_stalled) frame_cycles = int'(core_edge - sof_edge);
+              sof_edge = core_edge;
+              frame_stalled = 0;
+            end
+          end else begin
+            held_valid = 1;
+            held_data = pay_out_data;
+            held_sof = pay_out_sof;
+            frame_stalled = 1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Receive link driver
+
+  typedef struct {
+    logic [31:0] data;
+    bit continues;
+  } link_word_t;
+
+  link_word_t rx_queue[$];
+  int rx_idle_percent;
+  bit rx_taken;
+  int ret_stall_percent;
+  bit ret_hold;
+
+  always @(negedge clk_rx) begin
+    if (!(rx_valid && !rx_taken)) begin
+      rx_taken = 0;
+      if (rx_queue.size() > 0 && $urandom_range(99) >= rx_idle_percent) begin
+        rx_data = rx_queue[0].data;
+        rx_valid = 1;
+      end else begin
+        rx_data = $urandom;
+        rx_valid = 0;
+      end
+    end
+    ret_ready = !ret_hold && !(ret_stall_percent > 0 && $urandom_range(99) < ret_stall_percent);
+  end
+
+  // ---------------------------------------------------------------
+  // Receive and return link monitor
+
+  longint rx_edge;
+  int reads_open;
+  bit rx_ready_strict;
+  longint rx_accept_edge[$];
+  real last_rx_accept_time;
+  bit ret_held;
+  logic [31:0] ret_held_data;
+  int rx_ready_low_count;
+
+  always @(posedge clk_rx) begin
+    rx_edge++;
+    if (checking) begin
+      // Check reset and sweep
+      if (!rst_rx_n || !rst_core_n) begin
+        if (rx_ready !== 1'b0) fail("rx_ready high during a reset");
+        if (ret_valid !== 1'b0) fail("ret_valid high during a reset");
+        ret_held = 0;
+      end else if ($realtime < core_release_time + INIT_CYCLES * core_period) begin
+        if (rx_ready !== 1'b0) fail("rx_ready high during the initialization sweep");
+      end
+
+      // Take link words
+      if (rst_rx_n && rst_core_n && rx_valid && rx_ready === 1'b1) begin
+        if (reads_open >= RETURN_DEPTH) fail("word taken while 8 reads were unanswered");
+        if (rx_data[31:28] == 4'(TYPE_READ) && !rx_queue[0].continues) reads_open++;
+        model.rx_word(rx_data, $realtime);
+        rx_accept_edge.push_back(rx_edge);
+        last_rx_accept_time = $realtime;
+        void'(rx_queue.pop_front());
+        rx_taken = 1;
+      end
+
+      // Check that rx_ready is high where it must be
+      if (rx_ready_strict && rst_rx_n && rst_core_n && rx_ready !== 1'b1 && reads_open < RETURN_DEPTH) begin
+        rx_ready_low_count++;
+        if (rx_ready_low_count <= 3) fail("rx_ready low with a free merge credit in every lane");
+      end
+
+      // Check answers held while not ready
+      if (ret_held && rst_rx_n && rst_core_n) begin
+        if (ret_valid !== 1'b1 || ret_data !== ret_held_data) fail("ret word changed while ret_ready was low");
+      end
+      ret_held = 0;
+
+      // Check answers
+      if (rst_rx_n && rst_core_n && ret_valid === 1'b1) begin
+        if (ret_ready) begin
+          model.ret_word(ret_data);
+          if (reads_open > 0) reads_open--;
+        end else begin
+          ret_held = 1;
+          ret_held_data = ret_data;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Link requests
+
+  task automatic send(logic [31:0] data, bit continues = 0);
+    link_word_t entry;
+    entry.data = data;
+    entry.continues = continues;
+    rx_queue.push_back(entry);
+  endtask
+
+  task automatic write_config(int target, int slot, int vt, int word, logic [31:0] first = 0,
+                              logic [31:0] second = 0);
+    int words;
+    words = data_words(target);
+    send(write_header(target, slot, vt, word));
+    if (words > 0) send(first, 1);
+    if (words > 1) send(second, 1);
+  endtask
+
+  task automatic write_trace(bit j2, int slot, int vt, int word, logic [63:0] value);
+    write_config(j2 ? TARGET_J2 : TARGET_J1, slot, vt, word, value[63:32], value[31:0]);
+  endtask
+
+  task automatic read_config(int target, int slot, int vt, int word, bit half);
+    send(read_request(target, slot, vt, word, half));
+  endtask
+
+  // Wait until the link has sent everything and every read is answered
+  task automatic drain_link(real limit_ns = 200000.0);
+    real start;
+    start = $realtime;
+    while ((rx_queue.size() > 0 || model.reads_waiting() > 0) && $realtime - start < limit_ns) @(posedge clk_rx);
+    if (rx_queue.size() > 0 || model.reads_waiting() > 0)
+      fail($sformatf("link not drained: %0d words to send, %0d reads waiting", rx_queue.size(), model.reads_waiting()));
+  endtask
+
+  // Let a configuration write reach every byte that follows
+  task automatic settle();
+    drain_link();
+    #(CONFIG_SETTLE_NS + TRACE_SETTLE_NS);
+  endtask
+
+  task automatic read_identity();
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    drain_link();
+    $display("identity: MERGE_DEPTH %0d", model.merge_depth);
+    if (model.merge_depth < 0) fail("identity read gave no MERGE_DEPTH");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Payload control
+
+  task automatic run_words(longint count);
+    gen_words_left += count;
+    gen_on = 1;
+  endtask
+
+  task automatic wait_words(real limit_ns = 10000000.0);
+    real start;
+    start = $realtime;
+    while ((gen_words_left > 0 || expected.size() > 0 || pay_in_valid) && $realtime - start < limit_ns)
+      @(posedge clk_core);
+    if (gen_words_left > 0 || expected.size() > 0)
+      fail($sformatf("payload stuck: %0d words to send, %0d in flight", gen_words_left, expected.size()));
+  endtask
+
+  // Run the generator up to a word of a frame
+  task automatic run_to(int frame, int word);
+    longint count;
+    count = gen.words_until(frame, word) - gen_words_left;
+    if (count > 0) run_words(count);
+  endtask
+
+  task automatic wait_gen(int frame, int word);
+    while (gen.frame < frame || (gen.frame == frame && gen.word < word)) @(posedge clk_core);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets
+
+  task automatic wait_ready(real limit_ns);
+    real start;
+    start = $realtime;
+    while (!(pay_in_ready === 1'b1 && rx_ready === 1'b1) && $realtime - start < limit_ns) @(posedge clk_core);
+    if (!(pay_in_ready === 1'b1 && rx_ready === 1'b1)) fail("pay_in_ready or rx_ready did not rise after reset");
+  endtask
+
+  // Reset edges keep clear of clock edges, so that the monitors never race an asynchronous clear
+  task automatic assert_core_reset();
+    #(0.137);
+    rst_core_n = 0;
+    model.core_reset($realtime, 1);
+  endtask
+
+  task automatic release_core_reset();
+    #(0.211);
+    rst_core_n = 1;
+    core_release_time = $realtime;
+    ever_stalled = 0;
+  endtask
+
+  // Drop what is left of a packet that an rx reset cut
+  task automatic assert_rx_reset();
+    #(0.137);
+    rst_rx_n = 0;
+    model.rx_reset($realtime);
+    reads_open = 0;
+    if (rx_valid && !rx_taken) begin
+      rx_valid = 0;
+      rx_taken = 0;
+    end
+    while (rx_queue.size() > 0 && rx_queue[0].continues) void'(rx_queue.pop_front());
+  endtask
+
+  task automatic release_rx_reset();
+    #(0.211);
+    rst_rx_n = 1;
+  endtask
+
+  // Each reset leaves a read waiting, so that the link is offered a word on the first cycle it can take one
+  task automatic core_reset(real length_ns = RESET_MIN);
+    assert_core_reset();
+    reads_open = 0;
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    #(length_ns);
+    release_core_reset();
+  endtask
+
+  task automatic rx_reset(real length_ns = RESET_MIN);
+    assert_rx_reset();
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    #(length_ns);
+    release_rx_reset();
+  endtask
+
+  task automatic both_reset(real length_ns = RESET_MIN);
+    assert_core_reset();
+    assert_rx_reset();
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    #(length_ns);
+    release_rx_reset();
+    #(0.37);
+    release_core_reset();
+  endtask
+
+  // Check that rx_ready comes back after an rx reset alone
+  task automatic expect_rx_ready(real limit_ns);
+    real start;
+    start = $realtime;
+    while (rx_ready !== 1'b1 && $realtime - start < limit_ns) @(posedge clk_rx);
+    if (rx_ready !== 1'b1) fail($sformatf("rx_ready still low %0.0f ns after release", limit_ns));
+  endtask
+
+  // Leave both resets released for a few cycles first, because a synchronizer that starts at 0
+  // would otherwise see no falling edge and leave flops on gated clocks uncleared.
+  task automatic power_up();
+    #(8 * RX_PERIOD);
+    assert_core_reset();
+    assert_rx_reset();
+    #(4 * RX_PERIOD);
+    checking = 1;
+    #(60.0);
+    release_rx_reset();
+    #(7.3);
+    release_core_reset();
+    wait_ready((INIT_CYCLES + 200) * core_period);
+    $display("%s: out of reset at %0.0f ns", test_name, $realtime);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Configuration helpers
+
+  // Write HO_CFG of every slot from the mapping, with extra fields per slot
+  task automatic configure_paths(logic [31:0] extra[NUM_SLOTS]);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      write_config(TARGET_HO_CFG, slot, 0, 0, gen.path_config(slot) | extra[slot]);
+  endtask
+
+  function automatic logic [63:0] random_text();
+    return {$urandom, $urandom};
+  endfunction
+
+  task automatic write_j1_traces(bit long_trace);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      if (gen.master[slot] == slot)
+        for (int word = 0; word < (long_trace ? 8 : 2); word++) write_trace(0, slot, 0, word, random_text());
+  endtask
+
+  task automatic write_j2_traces(int every);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      for (int vt = 0; vt < gen.vt_count(slot); vt++)
+        if ((slot * NUM_VTS + vt) % every == 0) begin
+          write_trace(1, slot, vt, 0, random_text());
+          write_trace(1, slot, vt, 1, random_text());
+        end
+  endtask
+
+  task automatic write_labels(int every);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      for (int vt = 0; vt < gen.vt_count(slot); vt++)
+        if ((slot * NUM_VTS + vt) % every == 0) write_config(TARGET_LABEL, slot, vt, 0, $urandom_range(7));
+  endtask
+
+  // Pick a slot in a lane that is a path master
+  function automatic int master_slot(int lane);
+    int slot;
+    for (int tries = 0; tries < 200; tries++) begin
+      slot = 4 * $urandom_range(11) + lane;
+      if (gen.master[slot] == slot) return slot;
+    end
+    return gen.master[slot];
+  endfunction
+
+  function automatic int vt_slot(int lane);
+    int slot;
+    int tries;
+    tries = 0;
+    do begin
+      slot = 4 * $urandom_range(11) + lane;
+      tries++;
+    end while (gen.vt_count(slot) == 0 && tries < 200);
+    return slot;
+  endfunction
+
+  // Background link traffic: records, reads and some writes
+  bit background_on;
+  int background_gap = 40;
+  bit background_vt = 1;
+  bit background_writes = 1;
+  int ho_total[NUM_SLOTS];
+  int vt_total[NUM_SLOTS * NUM_VTS];
+
+  task automatic background();
+    int choice;
+    int slot;
+    int vt;
+    while (background_on) begin
+      repeat ($urandom_range(2 * background_gap, 1)) @(posedge clk_rx);
+      if (!background_on) break;
+      if (rx_queue.size() > 16) continue;
+      choice = $urandom_range(99);
+      slot = $urandom_range(NUM_SLOTS - 1);
+      if (choice < 35) begin
+        slot = master_slot(slot % 4);
+        ho_total[slot] = (ho_total[slot] + $urandom_range(12)) % 256;
+        send(ho_record(slot, ho_total[slot], $urandom_range(7)));
+      end else if (choice < 65 && background_vt) begin
+        slot = vt_slot(slot % 4);
+        if (gen.vt_count(slot) == 0) continue;
+        vt = $urandom_range(gen.vt_count(slot) - 1);
+        vt_total[slot * NUM_VTS + vt] = (vt_total[slot * NUM_VTS + vt] + $urandom_range(2)) % 16;
+        send(vt_record(slot, vt, vt_total[slot * NUM_VTS + vt], $urandom_range(1), $urandom_range(7)));
+      end else if (choice < 80) begin
+        read_config(TARGET_HO_CFG, slot, 0, 0, 0);
+      end else if (choice < 85) begin
+        read_config(TARGET_J1, slot, 0, $urandom_range(7), $urandom_range(1));
+      end else if (choice < 88) begin
+        read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+      end else if (choice < 93 && background_writes) begin
+        slot = vt_slot(slot % 4);
+        if (gen.vt_count(slot) > 0 && background_vt)
+          write_config(TARGET_LABEL, slot, $urandom_range(gen.vt_count(slot) - 1), 0, $urandom_range(7));
+      end else if (background_writes) begin
+        slot = master_slot(slot % 4);
+        write_trace(0, slot, 0, $urandom_range(1), random_text());
+      end
+    end
+  endtask
+
+  task automatic start_background();
+    background_on = 1;
+    fork
+      background();
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------
+  // End of run
+
+  task automatic finish_run();
+    background_on = 0;
+    gen_words_left = 0;
+    wait_words();
+    drain_link();
+    repeat (20) @(posedge clk_core);
+    if (expected.size() > 0) fail($sformatf("%0d payload words never left", expected.size()));
+    if (latency_high >= 0) begin
+      $display("FIGURE latency_cycles %0d", (latency_high != 7) ? latency_high : latency_low);
+      if (latency_low != 7 || latency_high != 7)
+        fail($sformatf("latency from %0d to %0d cycles", latency_low, latency_high));
+    end
+    $display("%s: %0d words checked, %0d records, %0d writes, %0d answers, %0d G1 REI, %0d V5 REI",
+             test_name, words_out, model.count_records, model.count_writes, model.count_answers,
+             model.rei_sent_ho, model.rei_sent_vt);
+    $display("%s: kinds checked J1 %0d B3 %0d C2 %0d G1 %0d V5 %0d J2 %0d K4 %0d malformed spoiled %0d",
+             test_name, model.count_kind[KIND_J1], model.count_kind[KIND_B3], model.count_kind[KIND_C2],
+             model.count_kind[KIND_G1], model.count_kind[KIND_V5], model.count_kind[KIND_J2],
+             model.count_kind[KIND_K4], gen.malformed_count.sum());
+    if (error_total() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_total());
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  real watchdog_ns = 3.0e6;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------
+  // Runs
+
+  int frames_override;
+
+  function automatic int frames_or(int default_frames);
+    return (frames_override > 0) ? frames_override : default_frames;
+  endfunction
+
+  function automatic logic [31:0] random_c2();
+    return 32'($urandom_range(255)) << 5;
+  endfunction
+
+  // Workload: mixed mapping at full rate, with records and configuration traffic
+  task automatic run_workload();
+    logic [31:0] extra[NUM_SLOTS];
+    int frames;
+    frames = frames_or(4);
+    watchdog_ns = (frames + 3) * WORDS_PER_FRAME * core_period * 1.5;
+
+    // Map the four lanes
+    gen.map_concat(0, 0, 12, $urandom_range(782));
+    gen.map_concat(1, 0, 3, $urandom_range(782));
+    gen.map_concat(1, 3, 3, $urandom_range(782));
+    gen.map_vc4(1, 6, $urandom_range(782), 0, 139);
+    gen.map_vc4(1, 9, $urandom_range(782), 0, 139);
+    for (int in_lane = 0; in_lane < 12; in_lane++) begin
+      gen.map_vt(4 * in_lane + 2, 0, $urandom_range(782), 0, 1);
+      if (in_lane < 8) gen.map_vt(4 * in_lane + 3, 1, $urandom_range(782), 0, 1);
+      else gen.map_sts1(4 * in_lane + 3, $urandom_range(782));
+    end
+    foreach (extra[slot]) extra[slot] = random_c2() | (($urandom_range(1) == 1) ? (1 << CFG_J1_LONG) : 0);
+
+    power_up();
+    read_identity();
+    configure_paths(extra);
+    write_j1_traces(1);
+    write_j2_traces(3);
+    write_labels(2);
+    settle();
+
+    // Run full frames back to back
+    $display("workload: %0d frames", frames);
+    start_background();
+    gen.start(0, 0);
+    for (int frame = 0; frame < frames; frame++) begin
+      run_words(WORDS_PER_FRAME);
+      while (gen_words_left > 0) @(posedge clk_core);
+      $display("workload: frame %0d sent, %0d words checked, %0d errors", frame, words_out, error_total());
+    end
+    wait_words();
+    if (frame_cycles < 0) fail("no frame passed without a stall");
+    else $display("FIGURE frame_cycles %0d", frame_cycles);
+  endtask
+
+  // STS-48c: one path over all 48 slots, B3 folded across the lanes
+  task automatic run_sts48c();
+    logic [31:0] extra[NUM_SLOTS];
+    watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
+    gen.map_sts48c(40);
+    foreach (extra[slot]) extra[slot] = 0;
+    extra[0] = random_c2() | (1 << CFG_J1_LONG);
+
+    power_up();
+    read_identity();
+    configure_paths(extra);
+    write_trace(0, 0, 0, 0, random_text());
+    write_trace(0, 0, 0, 1, random_text());
+    settle();
+
+    // Run from just before the first J1 to the B3 of the third SPE
+    background_vt = 0;
+    start_background();
+    gen.start(0, 3 * WORDS_PER_ROW - 30);
+    run_to(1, 5 * WORDS_PER_ROW);
+    wait_gen(1, 5 * WORDS_PER_ROW);
+    $display("sts48c: second B3 sent, forcing B3 inverted");
+    write_config(TARGET_HO_CFG, 0, 0, 0, gen.path_config(0) | extra[0] | (1 << CFG_FORCE_B3));
+    run_to(2, 5 * WORDS_PER_ROW);
+    wait_words();
+  endtask
+
+  // Equal pointers on 48 VT1.5 STS-1s: J2 bytes of a lane back to back
+  task automatic run_vt_equal_ptr();
+    logic [31:0] extra[NUM_SLOTS];
+    int superframes;
+    superframes = 1;
+    watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) gen.map_vt(slot, 0, 20, 0, 0);
+    foreach (extra[slot]) extra[slot] = random_c2();
+
+    power_up();
+    read_identity();
+    configure_paths(extra);
+    write_j1_traces(0);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      for (int vt = 0; vt < NUM_VTS; vt++) write_trace(1, slot, vt, 0, random_text());
+    settle();
+
+    // Run the SPE with the J2 burst, in two superframes
+    background_vt = 0;
+    background_writes = 0;
+    background_gap = 60;
+    rx_ready_strict = 1;
+    start_background();
+    gen.start(2, 2 * WORDS_PER_ROW);
+    run_to(3, 4 * WORDS_PER_ROW);
+    wait_gen(2, 4 * WORDS_PER_ROW);
+    $display("vt_equal_ptr: first J2 burst sent, %0d J2 bytes checked, rewriting traces in use",
+             model.count_kind[KIND_J2]);
+    for (int index = 0; index < 24; index++) begin
+      write_trace(1, $urandom_range(47), $urandom_range(27), 0, random_text());
+      repeat (100) @(posedge clk_rx);
+    end
+    write_trace(0, 5, 0, 0, random_text());
+    wait_words();
+
+    // Skip the three SPEs without J2
+    gen.start(2 + 4 * superframes, 2 * WORDS_PER_ROW);
+    run_to(2 + 4 * superframes, 4 * WORDS_PER_ROW);
+    wait_words();
+    $display("vt_equal_ptr: second J2 burst sent, %0d J2 bytes checked", model.count_kind[KIND_J2]);
+    rx_ready_strict = 0;
+  endtask
+
+  // REI totals: two records between insertions, backlogs, 8-bit totals, core reset
+  task automatic run_rei_totals();
+    int frames;
+    int g1_words[int];
+    int slot_pair;
+    int slot_backlog;
+    int slot_wrap;
+    int slot_double;
+    int total;
+    frames = frames_or(5);
+    watchdog_ns = (frames + 3) * WORDS_PER_FRAME * core_period * 1.5;
+    for (int in_lane = 0; in_lane < 12; in_lane++) begin
+      gen.map_sts1(4 * in_lane, 0);
+      gen.map_sts1(4 * in_lane + 1, $urandom_range(86));
+      gen.map_vt(4 * in_lane + 2, 0, $urandom_range(86), 0, 1);
+      gen.map_vt(4 * in_lane + 3, 1, $urandom_range(86), 0, 1);
+    end
+    slot_pair = 0;
+    slot_backlog = 4;
+    slot_wrap = 8;
+    slot_double = 12;
+
+    power_up();
+    read_identity();
+    settle();
+    background_gap = 30;
+    start_background();
+    foreach (gen.row_on[row]) gen.row_on[row] = (row >= 3 && row <= 7);
+    gen.start(0, 3 * WORDS_PER_ROW);
+
+    // Send records after each frame's G1 row, so every G1 sees them settled
+    for (int frame = 0; frame < frames; frame++) begin
+      run_to(frame, 7 * WORDS_PER_ROW);
+      wait_gen(frame, 7 * WORDS_PER_ROW);
+      case (frame)
+        0: begin
+          send(ho_record(slot_pair, 5, 1));
+          send(ho_record(slot_backlog, 10, 0));
+          send(ho_record(slot_wrap, 250, 2));
+          send(ho_record(slot_double, 100, 0));
+        end
+        1: begin
+          send(ho_record(slot_pair, 8, 1));
+          send(ho_record(slot_pair, 11, 3));
+          send(ho_record(slot_backlog, 40, 0));
+          send(ho_record(slot_wrap, 4, 2));
+          send(ho_record(slot_double, 108, 0));
+          send(ho_record(slot_double, 116, 0));
+        end
+        2: begin
+          $display("rei_totals: core reset after the third G1 row");
+          core_reset();
+          wait_ready((INIT_CYCLES + 200) * core_period);
+          send(ho_record(slot_pair, 77, 4));
+          send(ho_record(slot_backlog, 3, 0));
+        end
+        3: begin
+          send(ho_record(slot_pair, 80, 4));
+          send(ho_record(slot_backlog, 30, 0));
+          send(ho_record(slot_wrap, 9, 0));
+        end
+        default: ;
+      endcase
+
+      // Two VT records per VT between its V5s
+      for (int index = 0; index < 24; index++) begin
+        int slot;
+        int vt;
+        slot = 4 * $urandom_range(11) + 2 + $urandom_range(1);
+        vt = $urandom_range(gen.vt_count(slot) - 1);
+        total = vt_total[slot * NUM_VTS + vt];
+        total = (total + $urandom_range(5)) % 16;
+        send(vt_record(slot, vt, total, $urandom_range(1), $urandom_range(7)));
+        total = (total + $urandom_range(5)) % 16;
+        send(vt_record(slot, vt, total, $urandom_range(1), $urandom_range(7)));
+        vt_total[slot * NUM_VTS + vt] = total;
+      end
+      $display("rei_totals: frame %0d, %0d G1 REI and %0d V5 REI sent, %0d errors", frame, model.rei_sent_ho,
+               model.rei_sent_vt, error_total());
+    end
+    run_to(frames, 7 * WORDS_PER_ROW);
+    wait_words();
+  endtask
+
+  // Merge race: a lane's queue filled during a long VT run, and updates timed at V5 reads
+  task automatic run_merge_race();
+    logic [15:0] tag;
+    int spe;
+    int detail;
+    int v5_words[int];
+    int targets[$];
+    int send_word[$];
+    logic [31:0] send_record[$];
+    longint first_edge;
+    int depth;
+    int slot;
+    int vt;
+    int order[$];
+    watchdog_ns = 5 * WORDS_PER_FRAME * core_period * 1.5;
+
+    // Lane 0 carries VT1.5 with every V5 in one row, lane 3 the same one row later
+    for (int in_lane = 0; in_lane < 12; in_lane++) begin
+      gen.map_vt(4 * in_lane, 0, 0, 45, 0);
+      gen.map_vt(4 * in_lane + 1, 1, $urandom_range(782), 0, 1);
+      gen.map_sts1(4 * in_lane + 2, $urandom_range(782));
+      gen.map_vt(4 * in_lane + 3, 0, 0, 48, 0);
+    end
+
+    power_up();
+    read_identity();
+    depth = model.merge_depth;
+    write_labels(5);
+    settle();
+    background_vt = 0;
+    background_gap = 50;
+    start_background();
+    gen.start(2, WORDS_PER_ROW);
+    run_to(3, 3 * WORDS_PER_ROW);
+
+    // Fill lane 0's queue with updates to VTs whose bytes are in flight
+    wait_gen(2, 5 * WORDS_PER_ROW + 400);
+    background_on = 0;
+    while (rx_queue.size() > 0) @(posedge clk_rx);
+    repeat (200) @(posedge clk_core);
+    for (int index = 0; index < depth; index++) begin
+      tag = gen.tag_at(gen.frame, gen.word + 4 + index, 0, spe, detail);
+      slot = int'(tag[10:5]);
+      vt = int'(tag[4:0]);
+      if (int'(tag[15:12]) < KIND_V5 || index % 5 == 4) begin
+        slot = 4 * $urandom_range(11);
+        vt = $urandom_range(27);
+      end
+      if (index % 4 == 0) write_config(TARGET_LABEL, slot, vt, 0, $urandom_range(7));
+      else send(vt_record(slot, vt, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
+    end
+    rx_accept_edge.delete();
+    while (rx_queue.size() > 0) @(posedge clk_rx);
+    first_edge = rx_accept_edge[0];
+    foreach (rx_accept_edge[i]) $write(" %0d", rx_accept_edge[i] - first_edge); $display("");
+    if (rx_accept_edge[rx_accept_edge.size() - 1] - first_edge != rx_accept_edge.size() - 1)
+      fail($sformatf("%0d VT updates to one lane took %0d rx cycles", rx_accept_edge.size(),
+                     rx_accept_edge[rx_accept_edge.size() - 1] - first_edge + 1));
+    $display("merge_race: %0d updates to lane 0 taken without back-pressure", rx_accept_edge.size());
+
+    // Go beyond the depth, with records for other lanes behind
+    for (int index = 0; index < depth; index++) begin
+      tag = gen.tag_at(gen.frame, gen.word + 4 + index, 0, spe, detail);
+      if (int'(tag[15:12]) >= KIND_V5)
+        send(vt_record(int'(tag[10:5]), int'(tag[4:0]), $urandom_range(15), $urandom_range(1), $urandom_range(7)));
+      if (index % 3 == 0) send(ho_record(4 * $urandom_range(11) + 2, $urandom_range(255), $urandom_range(7)));
+      if (index % 3 == 1) begin
+        slot = 4 * $urandom_range(11) + 1;
+        send(vt_record(slot, $urandom_range(20), $urandom_range(15), $urandom_range(1), $urandom_range(7)));
+      end
+    end
+    while (rx_queue.size() > 0) @(posedge clk_rx);
+
+    // Time updates into the V5 reads after the fixed-stuff column, sweeping the offset
+    gen.find(3, KIND_V5, v5_words);
+    for (int in_lane = 0; in_lane < 12; in_lane++)
+      for (int column = 0; column < 2; column++) targets.push_back((4 * in_lane) * 32 + column);
+    for (int in_lane = 0; in_lane < 12; in_lane++) targets.push_back((4 * in_lane + 3) * 32);
+    foreach (targets[index]) begin
+      if (!v5_words.exists(targets[index])) begin
+        fail($sformatf("no V5 found for key %0d", targets[index]));
+        continue;
+      end
+      send_word.push_back(v5_words[targets[index]] - (8 + 4 * index));
+      send_record.push_back(vt_record(targets[index] / 32, targets[index] % 32, $urandom_range(15), $urandom_range(1),
+                                      $urandom_range(7)));
+    end
+    order.delete();
+    foreach (send_word[i]) order.push_back(i);
+    order.sort() with (send_word[item]);
+    foreach (order[i]) begin
+      wait_gen(3, send_word[order[i]]);
+      send(send_record[order[i]]);
+    end
+    $display("merge_race: %0d updates timed at V5 reads, %0d V5 checked", order.size(), model.count_kind[KIND_V5]);
+    wait_words();
+  endtask
+
+  // Output stalls: random, and exactly 32 cycles at the 64-cycle boundary
+  task automatic run_out_stall();
+    int g1_words[int];
+    int slot;
+    int frame;
+    real accepted;
+    real taken_after[3];
+    int stall[3];
+    watchdog_ns = 5 * WORDS_PER_FRAME * core_period * 1.5;
+    for (int in_lane = 0; in_lane < 12; in_lane++) begin
+      gen.map_sts1(4 * in_lane, $urandom_range(400));
+      gen.map_vt(4 * in_lane + 1, 0, $urandom_range(782), 0, 1);
+      gen.map_concat(2, 3 * (in_lane % 4), 3, 100 + in_lane);
+      gen.map_vt(4 * in_lane + 3, 1, $urandom_range(782), 0, 1);
+    end
+
+    power_up();
+    read_identity();
+    settle();
+    start_background();
+
+    // Random stalls over one frame
+    stall_percent = 4;
+    stall_longest = 40;
+    gen.start(0, 0);
+    run_words(WORDS_PER_FRAME);
+    wait_words();
+    stall_percent = 0;
+    $display("out_stall: random stalls done, %0d words checked", words_out);
+
+    // One G1 taken 240 ns after its record and held 32 cycles, then shorter and longer cases
+    background_on = 0;
+    drain_link();
+    frame = 1;
+    gen.find(frame, KIND_G1, g1_words);
+    taken_after = '{UPDATE_NS, 100.0, 50.0};
+    stall = '{32, 32, 60};
+    for (int index = 0; index < 3; index++) begin
+      slot = 4 * (2 * index + 1);
+      run_to(frame, g1_words[slot * 32]);
+      wait_words();
+      rx_accept_edge.delete();
+      send(ho_record(slot, 16 * index + 9, 5 + index));
+      while (rx_accept_edge.size() == 0) @(posedge clk_rx);
+      accepted = last_rx_accept_time;
+      while ($realtime + core_period < accepted + taken_after[index]) @(posedge clk_core);
+      stall_serial = serial_in;
+      stall_length = stall[index];
+      run_words(1);
+      wait_words();
+      $display("out_stall: G1 of slot %0d taken %0.0f ns after its record, held %0d cycles, left after %0.0f ns",
+               slot, last_in_time - accepted, stall[index], last_out_time - accepted);
+      if (index == 0 && last_out_time < accepted + 64 * core_period - 0.01)
+        fail("the boundary G1 left before the 64th cycle");
+    end
+    run_to(frame + 1, 8 * WORDS_PER_ROW);
+    wait_words();
+  endtask
+
+  // Return link held back: eight unanswered reads, then RDI records
+  task automatic run_ret_backpressure();
+    int slot_early;
+    int slot_late;
+    longint offered;
+    watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) gen.map_sts1(slot, 10);
+    slot_early = 5;
+    slot_late = 22;
+
+    power_up();
+    read_identity();
+    settle();
+    gen.start(0, 0);
+    run_to(1, 8 * WORDS_PER_ROW);
+
+    // Hold the return link with seven reads open, then a record must pass at once
+    wait_gen(0, WORDS_PER_ROW);
+    ret_hold = 1;
+    for (int index = 0; index < 7; index++) read_config(TARGET_HO_CFG, index, 0, 0, 0);
+    while (rx_queue.size() > 0) @(posedge clk_rx);
+    repeat (20) @(posedge clk_rx);
+    rx_accept_edge.delete();
+    offered = rx_edge;
+    send(ho_record(slot_early, 0, 6));
+    while (rx_queue.size() > 0) @(posedge clk_rx);
+    if (rx_accept_edge[0] - offered > 3) fail("record waited behind seven open reads");
+
+    // Fill the return FIFO and hold it for 200 cycles
+    read_config(TARGET_J1, 3, 0, 1, 1);
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    read_config(TARGET_LABEL, 2, 5, 0, 0);
+    read_config(9, 2, 0, 0, 0);
+    read_config(TARGET_HO_CFG, 40, 0, 0, 0);
+    repeat (200) @(posedge clk_rx);
+    if (reads_open != RETURN_DEPTH) fail($sformatf("%0d reads open with the return link held", reads_open));
+    if (rx_queue.size() != 4) fail($sformatf("%0d reads still queued, expected 4", rx_queue.size()));
+    $display("ret_backpressure: %0d reads open, rx_ready %b after 200 cycles", reads_open, rx_ready);
+    ret_hold = 0;
+    drain_link();
+
+    // An RDI record after the backlog, checked against the next G1
+    wait_gen(0, 3 * WORDS_PER_ROW);
+    send(ho_record(slot_late, 0, 3));
+    ret_stall_percent = 30;
+    for (int index = 0; index < 20; index++) read_config(TARGET_HO_CFG, $urandom_range(47), 0, 0, 0);
+    drain_link();
+    ret_stall_percent = 0;
+    wait_words();
+  endtask
+
+  // Malformed tags and malformed link words
+  task automatic run_malformed();
+    logic [31:0] extra[NUM_SLOTS];
+    watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
+    for (int in_lane = 0; in_lane < 12; in_lane++) begin
+      gen.map_vt(4 * in_lane, 0, $urandom_range(782), 0, 1);
+      gen.map_vt(4 * in_lane + 1, 1, $urandom_range(782), 0, 1);
+      if (in_lane % 2 == 0) gen.map_vt(4 * in_lane + 3, 0, $urandom_range(782), 0, 1);
+      else gen.map_sts1(4 * in_lane + 3, $urandom_range(782));
+    end
+    for (int first = 0; first < 12; first += 3) gen.map_concat(2, first, 3, $urandom_range(782));
+    foreach (extra[slot]) extra[slot] = random_c2();
+
+    power_up();
+    read_identity();
+    configure_paths(extra);
+    write_j1_traces(0);
+    write_j2_traces(2);
+    write_labels(3);
+    settle();
+
+    // Link words that must be dropped whole
+    send(ho_record(50, 7, 7));
+    send(vt_record(10, 29, 3, 1, 5));
+    send(vt_record(60, 1, 3, 1, 5));
+    write_config(TARGET_HO_CFG, 55, 0, 0, ho_record(0, 9, 7));
+    write_config(TARGET_J1, 49, 0, 0, ho_record(4, 9, 7), read_request(TARGET_IDENTITY, 0, 0, 0, 0));
+    write_config(TARGET_J2, 3, 30, 0, vt_record(3, 0, 1, 1, 1), ho_record(8, 1, 7));
+    write_config(TARGET_LABEL, 3, 31, 0, ho_record(12, 3, 7));
+    write_config(7, 3, 0, 0);
+    send(ho_record(16, 0, 5));
+    write_config(TARGET_IDENTITY, 0, 0, 0);
+    send(ho_record(20, 0, 6));
+    send(32'h0123_4567);
+    send(32'h5000_0000 | ho_record(24, 0, 7));
+    send(32'h9FFF_FFFF);
+    send(32'hF000_0001);
+    read_config(TARGET_LABEL, 4, 3, 0, 0);
+    read_config(6, 4, 0, 0, 0);
+    write_config(TARGET_HO_CFG, 7, 19, 0, gen.path_config(7) | extra[7] | (1 << CFG_FORCE_RDI));
+    read_config(TARGET_HO_CFG, 7, 0, 0, 0);
+    settle();
+
+    // Frames with spoiled tags
+    gen.malformed_rate = 25;
+    start_background();
+    gen.start(0, 0);
+    run_words(2 * WORDS_PER_FRAME);
+    wait_words();
+    $display("malformed: spoiled tags: %0d reserved, %0d other lane, %0d slot over 47, %0d vt over 27",
+             gen.malformed_count[0], gen.malformed_count[1], gen.malformed_count[2], gen.malformed_count[3]);
+  endtask
+
+  // Configuration: registers, labels, traces, identity and forced inserts
+  task automatic run_config();
+    logic [31:0] extra[NUM_SLOTS];
+    logic [31:0] value;
+    int slot;
+    int vt;
+    watchdog_ns = 6 * WORDS_PER_FRAME * core_period * 1.5;
+    for (int in_lane = 0; in_lane < 12; in_lane++) begin
+      gen.map_sts1(4 * in_lane, $urandom_range(80));
+      gen.map_sts1(4 * in_lane + 1, $urandom_range(80));
+      gen.map_vt(4 * in_lane + 2, 0, $urandom_range(80), 0, 1);
+      gen.map_vt(4 * in_lane + 3, 1, $urandom_range(80), 0, 1);
+    end
+    foreach (extra[slot]) extra[slot] = random_c2() | ((slot % 3 == 0) ? (1 << CFG_J1_LONG) : 0);
+
+    power_up();
+    read_identity();
+
+    // Registers: reset values, then writes read back in link order
+    for (int slot = 0; slot < NUM_SLOTS; slot++) read_config(TARGET_HO_CFG, slot, 0, 0, 0);
+    configure_paths(extra);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) read_config(TARGET_HO_CFG, slot, 0, 0, 0);
+    write_config(TARGET_HO_CFG, 9, 0, 0, 32'h0003_FFFF);
+    read_config(TARGET_HO_CFG, 9, 0, 0, 0);
+    write_config(TARGET_HO_CFG, 9, 0, 0, gen.path_config(9) | extra[9]);
+    read_config(TARGET_HO_CFG, 9, 0, 0, 0);
+    drain_link();
+    $display("config: HO_CFG written and read back");
+
+    // Labels, identity and unused targets
+    write_labels(1);
+    for (int index = 0; index < 8; index++) read_config(TARGET_LABEL, 4 * index + 2, index, 0, 0);
+    for (int target = 4; target < 15; target++) read_config(target, target, 0, 0, 0);
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    drain_link();
+
+    // Traces: 64-byte and 16-byte J1, and J2, each read back in halves
+    write_j1_traces(1);
+    write_j2_traces(1);
+    settle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      for (int word = 0; word < 8; word++) begin
+        read_config(TARGET_J1, slot, 0, word, 0);
+        read_config(TARGET_J1, slot, 0, word, 1);
+      end
+    for (int index = 0; index < 40; index++) begin
+      slot = 4 * $urandom_range(11) + 2 + $urandom_range(1);
+      vt = $urandom_range(gen.vt_count(slot) - 1);
+      read_config(TARGET_J2, slot, vt, index % 2, index / 2 % 2);
+    end
+    drain_link();
+    $display("config: traces read back, %0d answers", model.count_answers);
+
+    // A trace written and read at once
+    write_trace(0, 1, 0, 0, random_text());
+    read_config(TARGET_J1, 1, 0, 0, 0);
+    write_trace(1, 3, 4, 1, random_text());
+    read_config(TARGET_J2, 3, 4, 1, 1);
+    settle();
+
+    // Forced inserts turned on during traffic
+    start_background();
+    gen.start(0, 0);
+    run_to(0, 8 * WORDS_PER_ROW);
+    wait_gen(0, 8 * WORDS_PER_ROW);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      value = gen.path_config(slot) | extra[slot];
+      case (slot % 4)
+        0: value |= 1 << CFG_FORCE_B3;
+        1: value |= 1 << CFG_FORCE_RDI;
+        2: value |= 1 << CFG_FORCE_VT_RDI;
+        default: value |= 1 << CFG_FORCE_BIP2;
+      endcase
+      if (slot % 8 < 4) write_config(TARGET_HO_CFG, slot, 0, 0, value);
+    end
+    run_to(2, 0);
+    wait_gen(2, 0);
+    $display("config: forced inserts checked for one frame");
+
+    // Only the rows of J1, B3, C2 and G1 from here on, to wrap 16-byte and 64-byte traces.
+    // Four rows keep two J1 of a path more than 4,000 words apart, the time a fetch may take.
+    background_on = 0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      write_config(TARGET_HO_CFG, slot, 0, 0, gen.path_config(slot) | extra[slot]);
+    drain_link();
+    wait_words();
+    foreach (gen.row_on[row]) gen.row_on[row] = (row >= 3 && row <= 6);
+    for (int frame = 2; frame < 20; frame++) begin
+      run_to(frame + 1, 0);
+      if (frame == 9) begin
+        wait_gen(frame, 0);
+        write_trace(0, 4, 0, 1, random_text());
+        write_trace(0, 12, 0, 3, random_text());
+        $display("config: J1 traces rewritten in use");
+      end
+    end
+    wait_words();
+  endtask
+
+  // VC-12s in 16 VC-4s, rows without idle cycles, two superframes of J2
+  task automatic run_vc12_rows();
+    watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
+    for (int lane = 0; lane < 4; lane++)
+      for (int first = 0; first < 12; first += 3) gen.map_vc4(lane, first, $urandom_range(86), 0, 34);
+
+    power_up();
+    read_identity();
+    configure_paths('{default: 0});
+    write_j1_traces(0);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      for (int vt = 0; vt < 21; vt++) write_trace(1, slot, vt, 0, random_text());
+    write_labels(2);
+    settle();
+
+    // Run the SPE that carries every J2, in two superframes
+    background_vt = 0;
+    start_background();
+    for (int superframe = 0; superframe < 2; superframe++) begin
+      gen.start(2 + 4 * superframe, 2 * WORDS_PER_ROW);
+      run_to(3 + 4 * superframe, 5 * WORDS_PER_ROW);
+      wait_words();
+      $display("vc12_rows: J2 SPE of superframe %0d sent, %0d J2 bytes checked, %0d errors", superframe,
+               model.count_kind[KIND_J2], error_total());
+    end
+  endtask
+
+  // Mapping and set-up shared by the reset runs
+  logic [31:0] reset_extra[NUM_SLOTS];
+
+  task automatic reset_setup();
+    for (int in_lane = 0; in_lane < 12; in_lane++) begin
+      gen.map_vt(4 * in_lane, 0, $urandom_range(782), 0, 1);
+      gen.map_vt(4 * in_lane + 2, 1, $urandom_range(782), 0, 1);
+      gen.map_sts1(4 * in_lane + 3, $urandom_range(782));
+    end
+    for (int first = 0; first < 12; first += 3) gen.map_concat(1, first, 3, $urandom_range(782));
+    foreach (reset_extra[slot]) reset_extra[slot] = random_c2();
+  endtask
+
+  task automatic reconfigure();
+    configure_paths(reset_extra);
+    write_j1_traces(0);
+    write_labels(7);
+  endtask
+
+  // Wait for a count of link words to be taken
+  task automatic wait_taken(int count);
+    while (rx_accept_edge.size() < count) @(posedge clk_rx);
+  endtask
+
+  // Resets of the core domain, alone and with the rx domain
+  task automatic run_resets_core();
+    int slot;
+    watchdog_ns = 3.0e6;
+    reset_setup();
+    power_up();
+    read_identity();
+    reconfigure();
+    settle();
+    start_background();
+    gen.start(0, $urandom_range(WORDS_PER_FRAME - 1));
+    run_words(1000000);
+
+    // Core reset alone in mid-traffic, at the minimum length
+    for (int index = 0; index < 2; index++) begin
+      repeat ($urandom_range(3000, 500)) @(posedge clk_core);
+      #($urandom_range(9000) / 1000.0);
+      $display("resets_core: core reset in mid-traffic at %0.3f ns", $realtime);
+      core_reset();
+      wait_ready((INIT_CYCLES + 200) * core_period);
+      reconfigure();
+    end
+
+    // Core reset after each word of a trace write whose text looks like link packets
+    for (int cut = 1; cut <= 3; cut++) begin
+      background_on = 0;
+      drain_link();
+      rx_accept_edge.delete();
+      slot = master_slot(cut);
+      write_trace(0, slot, 0, 0, {ho_record(slot, 0, 7), read_request(TARGET_IDENTITY, 0, 0, 0, 0)});
+      wait_taken(cut);
+      #($urandom_range(12000) / 1000.0);
+      $display("resets_core: core reset after word %0d of a trace write", cut);
+      core_reset();
+      wait_ready((INIT_CYCLES + 200) * core_period);
+      drain_link();
+      read_config(TARGET_J1, slot, 0, 0, 0);
+      read_config(TARGET_HO_CFG, slot, 0, 0, 0);
+      drain_link();
+      reconfigure();
+      start_background();
+    end
+
+    // Core reset with a read outstanding
+    background_on = 0;
+    drain_link();
+    ret_hold = 1;
+    rx_accept_edge.delete();
+    read_config(TARGET_HO_CFG, 3, 0, 0, 0);
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    wait_taken(2);
+    repeat ($urandom_range(40, 1)) @(posedge clk_rx);
+    $display("resets_core: core reset with two reads outstanding");
+    core_reset();
+    ret_hold = 0;
+    wait_ready((INIT_CYCLES + 200) * core_period);
+    read_identity();
+    reconfigure();
+
+    // Core reset swept over the crossing of one record
+    for (int step = 0; step < 12; step++) begin
+      drain_link();
+      rx_accept_edge.delete();
+      slot = master_slot(step % 4);
+      send(ho_record(slot, step, 7));
+      wait_taken(1);
+      #(0.9 + 5.3 * step);
+      core_reset();
+      send(ho_record(master_slot(3), step + 1, 3));
+      wait_ready((INIT_CYCLES + 200) * core_period);
+      reconfigure();
+    end
+    $display("resets_core: core reset swept over a record crossing");
+
+    // Both resets together, at the minimum length, from random states
+    start_background();
+    for (int index = 0; index < 3; index++) begin
+      repeat ($urandom_range(2000, 300)) @(posedge clk_core);
+      #($urandom_range(9000) / 1000.0);
+      $display("resets_core: both resets at %0.3f ns", $realtime);
+      both_reset();
+      wait_ready((INIT_CYCLES + 200) * core_period);
+      reconfigure();
+    end
+    repeat (3000) @(posedge clk_core);
+    gen_words_left = 0;
+  endtask
+
+  // Resets of the rx domain alone
+  task automatic run_resets_rx();
+    int slot;
+    logic [63:0] text;
+    watchdog_ns = 2.0e6;
+    reset_setup();
+    power_up();
+    read_identity();
+    reconfigure();
+    settle();
+    start_background();
+    gen.start(0, $urandom_range(WORDS_PER_FRAME - 1));
+    run_words(1000000);
+
+    // Rx reset alone in mid-traffic, at the minimum length
+    for (int index = 0; index < 4; index++) begin
+      repeat ($urandom_range(2000, 200)) @(posedge clk_core);
+      #($urandom_range(9000) / 1000.0);
+      $display("resets_rx: rx reset in mid-traffic at %0.3f ns", $realtime);
+      rx_reset();
+      expect_rx_ready(50 * RX_PERIOD);
+    end
+
+    // Rx reset after each word of a trace write
+    for (int cut = 1; cut <= 3; cut++) begin
+      background_on = 0;
+      drain_link();
+      rx_accept_edge.delete();
+      slot = master_slot(cut);
+      text = {ho_record(slot, 0, 7), read_request(TARGET_IDENTITY, 0, 0, 0, 0)};
+      write_trace(0, slot, 0, 0, text);
+      send(ho_record(slot, 1, 2));
+      wait_taken(cut);
+      #($urandom_range(12000) / 1000.0);
+      $display("resets_rx: rx reset after word %0d of a trace write", cut);
+      rx_reset();
+      expect_rx_ready(50 * RX_PERIOD);
+      #(TRACE_SETTLE_NS);
+      read_config(TARGET_J1, slot, 0, 0, 0);
+      read_config(TARGET_J1, slot, 0, 0, 1);
+      drain_link();
+      start_background();
+    end
+
+    // Rx reset with a read outstanding
+    background_on = 0;
+    drain_link();
+    ret_hold = 1;
+    rx_accept_edge.delete();
+    read_config(TARGET_HO_CFG, 6, 0, 0, 0);
+    read_config(TARGET_J1, 6, 0, 0, 0);
+    wait_taken(2);
+    repeat ($urandom_range(40, 1)) @(posedge clk_rx);
+    $display("resets_rx: rx reset with two reads outstanding");
+    read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+    rx_reset();
+    ret_hold = 0;
+    expect_rx_ready(50 * RX_PERIOD);
+    drain_link();
+
+    // Rx reset swept over the crossing of one record
+    for (int step = 0; step < 16; step++) begin
+      drain_link();
+      rx_accept_edge.delete();
+      send(ho_record(master_slot(step % 4), step, step % 8));
+      send(vt_record(4 * $urandom_range(11), $urandom_range(27), step, 1, step % 8));
+      wait_taken(1);
+      #(0.7 + 3.3 * step);
+      rx_reset();
+      expect_rx_ready(50 * RX_PERIOD);
+    end
+    $display("resets_rx: rx reset swept over a record crossing");
+
+    // Random times with background traffic
+    start_background();
+    for (int index = 0; index < 6; index++) begin
+      repeat ($urandom_range(1500, 100)) @(posedge clk_core);
+      #($urandom_range(9000) / 1000.0);
+      rx_reset($urandom_range(2) == 0 ? 200.0 : RESET_MIN);
+      expect_rx_ready(50 * RX_PERIOD);
+    end
+    repeat (3000) @(posedge clk_core);
+    gen_words_left = 0;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("frames=%d", frames_override));
+    void'($urandom(seed));
+    model = new();
+    gen = new();
+    $display("%s: seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "sts48c": run_sts48c();
+      "vt_equal_ptr": run_vt_equal_ptr();
+      "rei_totals": run_rei_totals();
+      "merge_race": run_merge_race();
+      "out_stall": run_out_stall();
+      "ret_backpressure": run_ret_backpressure();
+      "malformed": run_malformed();
+      "config": run_config();
+      "vc12_rows": run_vc12_rows();
+      "resets_core": run_resets_core();
+      "resets_rx": run_resets_rx();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
