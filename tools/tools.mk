@@ -21,6 +21,12 @@ PNR_RUN ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_LOG_FLAG ?= -log
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
+# GDS merge
+GDS_RUN ?= QT_QPA_PLATFORM=offscreen klayout -b -zz
+
+# Options of the layout tool's own, read by the layout stages
+PNR_HOOKS ?= tools/layout_hooks.tcl
+
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
