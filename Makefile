@@ -7,10 +7,13 @@ FLOW = $(BUILD)/flow
 FLOW_SDC = constraints/func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-FLOW_ENV = FLOW_DIR=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS)
+FLOW_ENV = FLOW_DIR=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
+  FLOW_HOOKS=$(PNR_HOOKS)
 PICTURE = runs/img/placed.png
+ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
+.PHONY: cts clock-report route gds final routed-picture
 
 all: flow
 
@@ -23,6 +26,18 @@ place: $(FLOW)/placed.odb
 placed-report: $(FLOW)/reports/placed_summary.txt
 
 picture: $(PICTURE)
+
+cts: $(FLOW)/4_cts.odb
+
+clock-report: $(FLOW)/reports/clock_cts.txt $(FLOW)/reports/clock_final.txt
+
+route: $(FLOW)/final.def
+
+gds: $(FLOW)/final.gds
+
+final: gds clock-report $(FLOW)/power_sources.toml routed-picture
+
+routed-picture: $(ROUTED_PICTURE)
 
 # Stamp a stage's inputs by content
 # The stamp changes only when a sum changes, so a stage reruns on new content and never on a
@@ -85,6 +100,55 @@ $(PICTURE): $(FLOW)/picture.sha256
 	@mkdir -p $(@D)
 	$(FLOW_ENV) PICTURE_FILE=$(FLOW)/placed.png PICTURE_WIDTH=1200.0 $(PICTURE_RUN) -gui flow/picture.tcl
 	convert $(FLOW)/placed.png -colors 64 $@
+	@echo "flow: $@ is $$(stat -c %s $@) bytes"
+
+# Clock tree with timing repair
+$(FLOW)/cts.sha256: $(FLOW)/placed.odb FORCE
+	$(call stamp,$(FLOW)/place.sha256 $(FLOW_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOKS))
+
+$(FLOW)/4_cts.odb: $(FLOW)/cts.sha256
+	$(call stage,cts)
+
+# Global and detailed routing
+$(FLOW)/route.sha256: $(FLOW)/4_cts.odb FORCE
+	$(call stamp,$(FLOW)/cts.sha256 $(FLOW_SDC) flow/settings.tcl flow/route.tcl)
+
+$(FLOW)/5_route.odb: $(FLOW)/route.sha256
+	$(call stage,route)
+
+# Fill, checks and final views
+$(FLOW)/finish.sha256: $(FLOW)/5_route.odb FORCE
+	$(call stamp,$(FLOW)/route.sha256 $(FLOW_SDC) flow/settings.tcl flow/finish.tcl)
+
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef &: $(FLOW)/finish.sha256
+	$(call stage,finish)
+
+# Clock skew and insertion delay after the tree and at the end
+$(FLOW)/reports/clock_cts.txt: $(FLOW)/4_cts.odb flow/report_clock.tcl
+	$(FLOW_ENV) CLOCK_STAGE=cts $(PNR_RUN) $(PNR_LOG_FLAG) $(FLOW)/report_clock_cts.log flow/report_clock.tcl
+
+$(FLOW)/reports/clock_final.txt: $(FLOW)/final.odb flow/report_clock.tcl
+	$(FLOW_ENV) CLOCK_STAGE=final $(PNR_RUN) $(PNR_LOG_FLAG) $(FLOW)/report_clock_final.log flow/report_clock.tcl
+
+# GDS from the final DEF and the kit's cell and memory layouts
+$(FLOW)/gds.sha256: $(FLOW)/final.def FORCE
+	$(call stamp,$(FLOW)/finish.sha256 flow/def2gds.py)
+
+$(FLOW)/final.gds: $(FLOW)/gds.sha256
+	@echo "flow: gds stage"
+	set -o pipefail; $(GDS_RUN) -rd def_file=$(FLOW)/final.def -rd gds_file=$@ -rd pdk_root=$(PDK_ROOT) -rd macros="$(SRAM_MASTERS)" \
+	    -r flow/def2gds.py 2>&1 | tee $(FLOW)/gds.log
+
+# Supply feed points for sign-off
+$(FLOW)/power_sources.toml: $(FLOW)/final.def flow/power_sources.tcl
+	$(FLOW_ENV) $(PNR_RUN) $(PNR_LOG_FLAG) $(FLOW)/power_sources.log flow/power_sources.tcl
+
+# Picture of the routed layout
+$(ROUTED_PICTURE): $(FLOW)/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW)/final.def PICTURE_FILE=$(FLOW)/routed.png PICTURE_WIDTH=1200.0 \
+	    $(PICTURE_RUN) -gui flow/picture.tcl
+	convert $(FLOW)/routed.png -colors 64 $@
 	@echo "flow: $@ is $$(stat -c %s $@) bytes"
 
 # Floorplan and scan targets

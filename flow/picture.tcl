@@ -6,7 +6,11 @@ read_lef $cell_lef
 foreach master $macro_masters {
   read_lef $kit_ref/sg13g2_sram/lef/$master.lef
 }
-read_def $flow_dir/placed.def
+if {[info exists ::env(PICTURE_DEF)]} {
+  read_def $::env(PICTURE_DEF)
+} else {
+  read_def $flow_dir/placed.def
+}
 
 # Show cells, macros and pins
 # The supply straps are left out, because they hide the cells.

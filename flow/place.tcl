@@ -41,6 +41,6 @@ check_placement -verbose
 global_connect
 
 write_db $flow_dir/placed.odb
-write_def $flow_dir/placed.def
+write_layout_def $flow_dir/placed.def
 write_verilog $flow_dir/placed.v
 puts "place: written $flow_dir/placed.odb, placed.def and placed.v"

@@ -19,6 +19,7 @@ set vt_context_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_masters [list $trace_j1_master $trace_j2_master $vt_context_master]
 set lane_pattern {lane\W{0,2}(\d)}
 set wire_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Read kit views
 proc read_views {} {
@@ -31,6 +32,30 @@ proc read_views {} {
   read_liberty $cell_lib
   foreach master $macro_masters {
     read_liberty $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+}
+
+# Read kit views at both corners
+# The later stages time setup at the slow corner and hold at both. The memories have no fast view
+# at -40 C, so the fast corner takes their -55 C view.
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+proc read_corner_views {} {
+  global tech_lef cell_lef kit_ref macro_masters corner_views
+  define_corners {*}[dict keys $corner_views]
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+  }
+  dict for {corner views} $corner_views {
+    lassign $views cell_view macro_view
+    read_liberty -corner $corner $kit_ref/sg13g2_stdcell/lib/$cell_view.lib
+    foreach master $macro_masters {
+      read_liberty -corner $corner $kit_ref/sg13g2_sram/lib/${master}_$macro_view.lib
+    }
   }
 }
 
@@ -73,5 +98,114 @@ set tm1_strap_pitch 120.0
 
 # Placement
 set placement_density 0.60
-set dont_use_cells {sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+# Latches stay out. Delay gates stay in for hold repair.
+set dont_use_cells {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+# A file of the layout tool's own options may add to the tree builder's.
+set tree_options {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+set spine_cell sg13g2_buf_16
+set spine_stage 560.0
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_cluster_size 8
+
+# Timing repair
+set setup_margin 0.4
+set hold_margin 0.05
+set macro_hold_margin 0.10
+
+# Widen hold into the memories
+# Their input hold times are long and vary with the slew at the pin, so the repair keeps a margin
+# on top of the constraints' hold uncertainty of 50 ps.
+proc widen_macro_hold {} {
+  global macro_hold_margin
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [get_pins $pins]
+}
+
+# Routing and finishing
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Write a DEF that any copy of the technology LEF can read
+# Generated vias are written as drawn shapes. A DEF that names a via rule can only be read with a
+# technology LEF that has a rule of that name, and the copies in use name the TopVia1 rule differently.
+proc write_layout_def {file} {
+  write_def $file
+  set shapes {}
+  foreach via [[ord::get_db_block] getVias] {
+    if {[$via getViaGenerateRule] eq "NULL"} {
+      continue
+    }
+    set rects {}
+    foreach box [$via getBoxes] {
+      append rects [format " + RECT %s ( %d %d ) ( %d %d )" [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set shapes [$via getName] $rects
+  }
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nVIAS " $text]
+  set end [string first "\nEND VIAS" $text]
+  if {$start < 0 || $end < 0} {
+    return
+  }
+  set vias {}
+  foreach line [split [string range $text $start+1 $end-1] "\n"] {
+    if {[regexp {^\s*- (\S+) \+ VIARULE } $line -> name] && [dict exists $shapes $name]} {
+      set line "    - $name[dict get $shapes $name] ;"
+    }
+    lappend vias $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [string range $text 0 $start]
+  puts -nonewline $channel [join $vias "\n"]
+  puts -nonewline $channel [string range $text $end end]
+  close $channel
+}
+
+# Report slack at both corners
+proc report_stage_timing {stage} {
+  global flow_dir corner_views
+  set file $flow_dir/reports/${stage}_timing.rpt
+  set summary {}
+  foreach {command label} {
+    {report_worst_slack -max -digits 3} setup_wns
+    {report_tns -max -digits 3} setup_tns
+    {report_worst_slack -min -digits 3} hold_wns
+  } {
+    tee -variable text -quiet $command
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value
+    lappend summary $label $value
+  }
+  set channel [open $file w]
+  puts $channel "$stage: $summary"
+  close $channel
+  foreach corner [dict keys $corner_views] {
+    foreach delay {max min} {
+      tee -file $file -append -quiet [list report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3]
+    }
+  }
+  foreach delay {max min} {
+    tee -file $file -append -quiet [list report_checks -path_delay $delay -group_path_count 5 \
+      -format full_clock_expanded -fields {slew capacitance fanout} -digits 3]
+  }
+  puts "$stage timing: $summary, paths in $file"
+  return $summary
+}

@@ -1,0 +1,206 @@
+# Tpoh clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+read_corner_views
+read_db $flow_dir/placed.odb
+read_sdc $func_sdc
+source $wire_rc
+set_dont_use $dont_use_cells
+file mkdir $flow_dir/reports
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set tile_width [expr {($core_right - $core_left) / $tile_count}]
+
+# Find the band between the macro rows
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set band_bottom [expr {[$core yMin] / double($dbu)}]
+set band_top [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] / double($dbu) < $core_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu) + $macro_halo)}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin] / double($dbu) - $macro_halo)}]
+  }
+}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+puts [format "clock tree: band %.1f to %.1f um" $band_bottom $band_top]
+
+# Add a spine buffer and return the net it drives
+proc add_spine_buffer {name point input} {
+  global db block dbu spine_cell spine_buffers
+  lassign $point x y
+  set inst [odb::dbInst_create $block [$db findMaster $spine_cell] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lappend spine_buffers $inst
+  return $output
+}
+
+# Run the spine from one point to another
+# Buffers stand at equal steps of at most one spine stage, the last one on the far point.
+proc add_spine_run {name from to input} {
+  global spine_stage
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set steps [expr {max(1, int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / $spine_stage)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set point [list [expr {$x1 + ($x2 - $x1) * $step / double($steps)}] \
+      [expr {$y1 + ($y2 - $y1) * $step / double($steps)}]]
+    set net [add_spine_buffer ${name}_$step $point $net]
+  }
+  return $net
+}
+
+# Move sinks to the nearest tap
+proc hang_sinks {sinks taps} {
+  global dbu
+  set counts {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    set nearest ""
+    foreach {name tap} $taps {
+      lassign $tap point net
+      set distance [expr {abs($x / double($dbu) - [lindex $point 0])}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $name
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex [dict get $taps $nearest] 1]
+    dict incr counts $nearest
+  }
+  return $counts
+}
+
+# Find the root pin
+proc clock_root {port} {
+  global block dbu core_left
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] ok x y
+  return [list [$bterm getNet] [list [expr {$core_left + 2.0}] [expr {$y / double($dbu)}]]]
+}
+
+set spine_buffers {}
+set unit [expr {$tile_width / 2}]
+
+# Build the clk_core spine
+# The root drives to the middle of the band. From there each half reaches the boundary between its
+# two tiles, and one stage on drives each tile's tap, so every tile sees the same stages and wire.
+lassign [clock_root clk_core] core_net root_point
+set core_sinks [$core_net getITerms]
+set root_net [add_spine_buffer clk_core_root $root_point $core_net]
+set middle [list [expr {$core_left + 4 * $unit}] $band_middle]
+set middle_net [add_spine_run clk_core_trunk $root_point $middle $root_net]
+set core_taps {}
+foreach {side quarter tiles} {west 2 {0 1} east 6 {2 3}} {
+  set node [list [expr {$core_left + $quarter * $unit}] $band_middle]
+  set node_net [add_spine_run clk_core_$side $middle $node $middle_net]
+  dict set nodes $side [list $node $node_net]
+  foreach tile $tiles {
+    set point [list [expr {$core_left + (2 * $tile + 1) * $unit}] $band_middle]
+    dict set core_taps tile$tile [list $point [add_spine_run clk_core_tile$tile $node $point $node_net]]
+  }
+}
+
+# Add the east end tap
+# The link, merge and configuration logic sits in the last half tile. Its tap is fed from the east
+# node over one more stage, because it lies farther out than the tile taps.
+lassign [dict get $nodes east] node node_net
+set point [list [expr {$core_right - $unit / 2}] $band_middle]
+dict set core_taps east [list $point [add_spine_run clk_core_end $node $point $node_net]]
+foreach {tap count} [hang_sinks $core_sinks $core_taps] {
+  puts "clock tree: clk_core tap $tap drives $count sinks"
+}
+
+# Build the clk_rx trunk
+# Its registers sit at the east end, so the trunk runs straight to their centre.
+lassign [clock_root clk_rx] rx_net root_point
+set rx_sinks [$rx_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $rx_sinks {
+  lassign [$iterm getAvgXY] ok x y
+  set sum_x [expr {$sum_x + $x / double($dbu)}]
+  set sum_y [expr {$sum_y + $y / double($dbu)}]
+}
+set point [list [expr {$sum_x / [llength $rx_sinks]}] [expr {$sum_y / [llength $rx_sinks]}]]
+set root_net [add_spine_buffer clk_rx_root $root_point $rx_net]
+set rx_taps [dict create east [list $point [add_spine_run clk_rx_trunk $root_point $point $root_net]]]
+foreach {tap count} [hang_sinks $rx_sinks $rx_taps] {
+  puts "clock tree: clk_rx tap $tap drives $count sinks"
+}
+puts "clock tree: [llength $spine_buffers] spine buffers"
+
+# Legalize the spine and hold it
+detailed_placement
+foreach inst $spine_buffers {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $spine_buffers {$inst getName}]
+
+# Hold the tree to the kit's fanout limit
+set_max_fanout 8 [current_design]
+
+# Build the gated branches
+# Their trees are built first, so that the taps' trees can start each gate early by the delay
+# of the branch behind it.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells \
+  -sink_clustering_size $leaf_cluster_size {*}$tree_options
+puts "clock tree: [llength $gated_nets] gated branches built"
+
+# Build the leaves below the taps
+# The kit's fanout limit of 8 holds on clock nets too.
+set tap_nets {}
+foreach tap [concat [dict values $core_taps] [dict values $rx_taps]] {
+  lappend tap_nets [[lindex $tap 1] getName]
+}
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_cells \
+  -sink_clustering_size $leaf_cluster_size {*}$tree_options
+puts "clock tree: leaves built below [llength $tap_nets] taps"
+
+# Read the constraints for the built tree
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $wire_rc
+estimate_parasitics -placement
+report_stage_timing tree
+
+# Repair setup, then hold at both corners
+widen_macro_hold
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing cts
+
+write_db $flow_dir/4_cts.odb
+puts "clock tree: written $flow_dir/4_cts.odb"
