@@ -1,10 +1,12 @@
 # Hatchetfish-TPOH sign-off, base revision at 100 MHz
 
-include = "signoff/tpoh.limits.toml"
+include = ["signoff/tpoh.limits.toml", "signoff/tpoh_power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/tpoh.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Modes
 [[mode]]
