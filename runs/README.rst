@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something has a record beside this page. Slack is at
+the slow corner (setup) and the fast corner (hold) with 5% OCV and the
+specification's uncertainty, in the ``func`` mode. Area is the standard-cell
+area without fill, and the macros add 1,544,541 um2 to every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 2839956
+     - synthesis
+     - -0.297 (ideal)
+     - -3.865
+     - not timed
+     - n/a
+     - n/a
+     - 36,405
+     - 867,360
+   * - `r02 <r02_first_placement.rst>`_
+     - 2839956 and a draft of the rx port register
+     - global placement
+     - -1.762
+     - -1,730.9
+     - not timed
+     - n/a
+     - n/a
+     - 48,631
+     - 1,144,592
+   * - `r03 <r03_sizing.rst>`_
+     - 78ee995
+     - synthesis
+     - +0.125 (ideal)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 31,514
+     - 774,095
+   * - `r04 <r04_first_route.rst>`_
+     - 78ee995
+     - GDS
+     - +1.564
+     - 0
+     - +0.079
+     - 0
+     - 0 (router)
+     - 44,308
+     - 1,128,300
