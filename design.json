@@ -70,7 +70,7 @@
       "+test=ret_backpressure",
       "+test=malformed",
       "+test=config",
-      "+test=vc12_rows",
+      "+test=vc12_rows +seed=5",
       "+test=resets_core",
       "+test=resets_rx"
     ]

@@ -231,7 +231,7 @@ package tpoh_frame_pkg;
     endfunction
 
     // Input value of one byte
-    function logic [7:0] value_of(logic [15:0] tag, int spe, int detail, int lane);
+    function logic [7:0] value_of(logic [15:0] tag, int spe, int detail);
       int kind;
       int slot;
       kind = int'(tag[15:12]);
@@ -241,7 +241,6 @@ package tpoh_frame_pkg;
         KIND_TOH: begin
           if (detail == 0) return 8'hF6;
           if (detail == 1) return 8'h28;
-          if (detail == 9) return {4'b0110, 2'b00, 2'(pointer[(lane + 4 * $urandom_range(11)) % 48] >> 8)};
           return 8'($urandom);
         end
         KIND_POH: return (detail == 5) ? {6'b111111, 2'(spe)} : 8'($urandom);
@@ -264,7 +263,7 @@ package tpoh_frame_pkg;
 
       for (int lane = 0; lane < 4; lane++) begin
         tag = tag_at(frame, word, lane, spe, detail);
-        data[8 * lane +: 8] = value_of(tag, spe, detail, lane);
+        data[8 * lane +: 8] = value_of(tag, spe, detail);
         if (malformed_rate > 0 && $urandom_range(999) < malformed_rate) tag = spoil(tag, lane);
         tags[16 * lane +: 16] = tag;
       end

@@ -116,10 +116,11 @@ package tpoh_model_pkg;
   typedef struct {
     real t;
     bit optional;
-    bit label;
+    bit label_only;
     int rei;
     int rdi;
     int erdi;
+    int label;
   } update_t;
 
   // One possible state of a path's remote fields and REI bookkeeping
@@ -177,8 +178,8 @@ package tpoh_model_pkg;
     function remote_t apply(remote_t state, update_t update);
       remote_t result;
       result = state;
-      if (update.label) begin
-        result.label = update.rei;
+      if (update.label_only) begin
+        result.label = update.label;
       end else begin
         result.rcvd = update.rei;
         result.known = 1;
@@ -514,7 +515,8 @@ package tpoh_model_pkg;
           slot = int'(word[27:22]);
           count_records++;
           if (slot < NUM_SLOTS) begin
-            update = '{t: t, optional: 0, label: 0, rei: int'(word[21:14]), rdi: int'(word[13:11]), erdi: 0};
+            update = '{t: t, optional: 0, label_only: 0, rei: int'(word[21:14]), rdi: int'(word[13:11]), erdi: 0,
+                       label: 0};
             ho_remote[slot].add(update);
           end
         end
@@ -523,8 +525,8 @@ package tpoh_model_pkg;
           vt = int'(word[21:17]);
           count_records++;
           if (slot < NUM_SLOTS && vt < NUM_VTS) begin
-            update = '{t: t, optional: 0, label: 0, rei: int'(word[16:13]), rdi: int'(word[12]),
-                       erdi: int'(word[11:9])};
+            update = '{t: t, optional: 0, label_only: 0, rei: int'(word[16:13]), rdi: int'(word[12]),
+                       erdi: int'(word[11:9]), label: 0};
             vt_remote[slot * NUM_VTS + vt].add(update);
           end
         end
@@ -591,7 +593,7 @@ package tpoh_model_pkg;
         end
         TARGET_LABEL: begin
           if (vt < NUM_VTS) begin
-            update = '{t: t, optional: 0, label: 1, rei: int'(packet_data[0][2:0]), rdi: 0, erdi: 0};
+            update = '{t: t, optional: 0, label_only: 1, rei: 0, rdi: 0, erdi: 0, label: int'(packet_data[0][2:0])};
             vt_remote[slot * NUM_VTS + vt].add(update);
           end
         end

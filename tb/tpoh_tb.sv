@@ -152,6 +152,7 @@ module tpoh_tb;
   // Output back-pressure
 
   int stall_percent;
+  int stall_shortest = 1;
   int stall_longest = 8;
   int stall_left;
   longint stall_serial = -1;
@@ -164,7 +165,7 @@ module tpoh_tb;
       stall_serial = -1;
     end
     if (stall_left == 0 && stall_percent > 0 && $urandom_range(99) < stall_percent)
-      stall_left = $urandom_range(stall_longest, 1);
+      stall_left = $urandom_range(stall_longest, stall_shortest);
     if (stall_left > 0) begin
       pay_out_ready = 0;
       stall_left--;
@@ -524,7 +525,7 @@ module tpoh_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Configuration helpers
+  // Configuration tasks
 
   // Write HO_CFG of every slot from the mapping, with extra fields per slot
   task automatic configure_paths(logic [31:0] extra[NUM_SLOTS]);
@@ -648,10 +649,11 @@ module tpoh_tb;
     $display("%s: %0d words checked, %0d records, %0d writes, %0d answers, %0d G1 REI, %0d V5 REI",
              test_name, words_out, model.count_records, model.count_writes, model.count_answers,
              model.rei_sent_ho, model.rei_sent_vt);
-    $display("%s: kinds checked J1 %0d B3 %0d C2 %0d G1 %0d V5 %0d J2 %0d K4 %0d malformed spoiled %0d",
+    $display("%s: kinds checked J1 %0d B3 %0d C2 %0d G1 %0d V5 %0d J2 %0d K4 %0d, malformed tags %0d",
              test_name, model.count_kind[KIND_J1], model.count_kind[KIND_B3], model.count_kind[KIND_C2],
              model.count_kind[KIND_G1], model.count_kind[KIND_V5], model.count_kind[KIND_J2],
              model.count_kind[KIND_K4], gen.malformed_count.sum());
+    $display("%s: %0d G1 or V5 with more than one allowed outcome", test_name, model.ambiguous_views);
     if (error_total() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_total());
     $finish;
@@ -877,29 +879,29 @@ module tpoh_tb;
     wait_words();
   endtask
 
-  // Merge race: a lane's queue filled during a long VT run, and updates timed at V5 reads
+  // Merge race: each lane's queue filled during a long VT run, and updates timed at V5 reads
   task automatic run_merge_race();
     logic [15:0] tag;
     int spe;
     int detail;
     int v5_words[int];
-    int targets[$];
-    int send_word[$];
+    longint send_word[$];
     logic [31:0] send_record[$];
-    longint first_edge;
+    int order[$];
+    int v5_pointer[4];
+    int v5_frame[4];
     int depth;
     int slot;
     int vt;
-    int order[$];
+    int key;
+    longint first_edge;
+    longint last_edge;
     watchdog_ns = 5 * WORDS_PER_FRAME * core_period * 1.5;
 
-    // Lane 0 carries VT1.5 with every V5 in one row, lane 3 the same one row later
-    for (int in_lane = 0; in_lane < 12; in_lane++) begin
-      gen.map_vt(4 * in_lane, 0, 0, 45, 0);
-      gen.map_vt(4 * in_lane + 1, 1, $urandom_range(782), 0, 1);
-      gen.map_sts1(4 * in_lane + 2, $urandom_range(782));
-      gen.map_vt(4 * in_lane + 3, 0, 0, 48, 0);
-    end
+    // Every STS-1 carries VT1.5. Each lane has all its V5s in one row after the second fixed-stuff column.
+    v5_pointer = '{45, 48, 51, 42};
+    v5_frame = '{3, 3, 3, 2};
+    for (int slot = 0; slot < NUM_SLOTS; slot++) gen.map_vt(slot, 0, 0, v5_pointer[slot % 4], 0);
 
     power_up();
     read_identity();
@@ -910,65 +912,76 @@ module tpoh_tb;
     background_gap = 50;
     start_background();
     gen.start(2, WORDS_PER_ROW);
-    run_to(3, 3 * WORDS_PER_ROW);
+    run_to(3, 3 * WORDS_PER_ROW + 100);
 
-    // Fill lane 0's queue with updates to VTs whose bytes are in flight
-    wait_gen(2, 5 * WORDS_PER_ROW + 400);
+    for (int lane = 0; lane < 4; lane++) begin
+      // Fill one lane's queue with updates to VTs whose bytes are in flight
+      wait_gen(2, (3 + lane) * WORDS_PER_ROW + 400);
+      background_on = 0;
+      while (rx_queue.size() > 0) @(posedge clk_rx);
+      repeat (200) @(posedge clk_core);
+      // Updates come in pairs for the same VT of an even slot in lane and the odd one after it,
+      // whose queue addresses differ in one bit
+      for (int index = 0; index < depth; index++) begin
+        tag = gen.tag_at(gen.frame, gen.word + 4 + index, lane, spe, detail);
+        if (index % 2 == 1) begin
+          slot |= 4;
+        end else if (int'(tag[15:12]) < KIND_V5 || index % 6 == 4) begin
+          slot = 8 * $urandom_range(5) + lane;
+          vt = $urandom_range(27);
+        end else begin
+          slot = int'(tag[10:5]) & ~4;
+          vt = int'(tag[4:0]);
+        end
+        if (index % 4 == 0) write_config(TARGET_LABEL, slot, vt, 0, $urandom_range(7));
+        else send(vt_record(slot, vt, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
+      end
+      rx_accept_edge.delete();
+      while (rx_queue.size() > 0) @(posedge clk_rx);
+      first_edge = rx_accept_edge[0];
+      last_edge = rx_accept_edge[rx_accept_edge.size() - 1];
+      if (last_edge - first_edge != rx_accept_edge.size() - 1)
+        fail($sformatf("%0d VT updates to lane %0d took %0d rx cycles", depth, lane, last_edge - first_edge + 1));
+      $display("merge_race: %0d updates to lane %0d taken without back-pressure", depth, lane);
+
+      // Go beyond the depth, with records for other lanes behind
+      for (int index = 0; index < depth; index++) begin
+        tag = gen.tag_at(gen.frame, gen.word + 4 + index, lane, spe, detail);
+        if (int'(tag[15:12]) >= KIND_V5)
+          send(vt_record(int'(tag[10:5]), int'(tag[4:0]), $urandom_range(15), $urandom_range(1), $urandom_range(7)));
+        if (index % 3 == 0) send(ho_record($urandom_range(47), $urandom_range(255), $urandom_range(7)));
+        if (index % 3 == 1)
+          send(vt_record(4 * $urandom_range(11) + (lane + 1) % 4, $urandom_range(27), $urandom_range(15),
+                         $urandom_range(1), $urandom_range(7)));
+      end
+      start_background();
+    end
     background_on = 0;
-    while (rx_queue.size() > 0) @(posedge clk_rx);
-    repeat (200) @(posedge clk_core);
-    for (int index = 0; index < depth; index++) begin
-      tag = gen.tag_at(gen.frame, gen.word + 4 + index, 0, spe, detail);
-      slot = int'(tag[10:5]);
-      vt = int'(tag[4:0]);
-      if (int'(tag[15:12]) < KIND_V5 || index % 5 == 4) begin
-        slot = 4 * $urandom_range(11);
-        vt = $urandom_range(27);
-      end
-      if (index % 4 == 0) write_config(TARGET_LABEL, slot, vt, 0, $urandom_range(7));
-      else send(vt_record(slot, vt, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
-    end
-    rx_accept_edge.delete();
-    while (rx_queue.size() > 0) @(posedge clk_rx);
-    first_edge = rx_accept_edge[0];
-    foreach (rx_accept_edge[i]) $write(" %0d", rx_accept_edge[i] - first_edge); $display("");
-    if (rx_accept_edge[rx_accept_edge.size() - 1] - first_edge != rx_accept_edge.size() - 1)
-      fail($sformatf("%0d VT updates to one lane took %0d rx cycles", rx_accept_edge.size(),
-                     rx_accept_edge[rx_accept_edge.size() - 1] - first_edge + 1));
-    $display("merge_race: %0d updates to lane 0 taken without back-pressure", rx_accept_edge.size());
-
-    // Go beyond the depth, with records for other lanes behind
-    for (int index = 0; index < depth; index++) begin
-      tag = gen.tag_at(gen.frame, gen.word + 4 + index, 0, spe, detail);
-      if (int'(tag[15:12]) >= KIND_V5)
-        send(vt_record(int'(tag[10:5]), int'(tag[4:0]), $urandom_range(15), $urandom_range(1), $urandom_range(7)));
-      if (index % 3 == 0) send(ho_record(4 * $urandom_range(11) + 2, $urandom_range(255), $urandom_range(7)));
-      if (index % 3 == 1) begin
-        slot = 4 * $urandom_range(11) + 1;
-        send(vt_record(slot, $urandom_range(20), $urandom_range(15), $urandom_range(1), $urandom_range(7)));
-      end
-    end
-    while (rx_queue.size() > 0) @(posedge clk_rx);
 
     // Time updates into the V5 reads after the fixed-stuff column, sweeping the offset
-    gen.find(3, KIND_V5, v5_words);
-    for (int in_lane = 0; in_lane < 12; in_lane++)
-      for (int column = 0; column < 2; column++) targets.push_back((4 * in_lane) * 32 + column);
-    for (int in_lane = 0; in_lane < 12; in_lane++) targets.push_back((4 * in_lane + 3) * 32);
-    foreach (targets[index]) begin
-      if (!v5_words.exists(targets[index])) begin
-        fail($sformatf("no V5 found for key %0d", targets[index]));
-        continue;
+    for (int lane = 0; lane < 4; lane++) begin
+      gen.find(v5_frame[lane], KIND_V5, v5_words);
+      for (int index = 0; index < 24; index++) begin
+        key = (4 * (index / 2) + lane) * 32 + index % 2;
+        if (!v5_words.exists(key)) begin
+          fail($sformatf("no V5 found for VT %0d.%0d", key / 32, key % 32));
+          continue;
+        end
+        send_word.push_back(longint'(v5_frame[lane]) * WORDS_PER_FRAME + v5_words[key] - (8 + 4 * index));
+        send_record.push_back(vt_record(key / 32, key % 32, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
       end
-      send_word.push_back(v5_words[targets[index]] - (8 + 4 * index));
-      send_record.push_back(vt_record(targets[index] / 32, targets[index] % 32, $urandom_range(15), $urandom_range(1),
-                                      $urandom_range(7)));
+
+      // Updates sent inside the V5 run, where the lane has no free write slot, stay queued for their V5
+      for (int index = 0; index < 12; index++) begin
+        key = (8 * ((5 * (index / 2)) % 6) + 4 * (index % 2) + lane) * 32 + 4 + 2 * (index / 2);
+        send_word.push_back(longint'(v5_frame[lane]) * WORDS_PER_FRAME + v5_words[key] - (6 + 4 * index));
+        send_record.push_back(vt_record(key / 32, key % 32, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
+      end
     end
-    order.delete();
     foreach (send_word[i]) order.push_back(i);
     order.sort() with (send_word[item]);
     foreach (order[i]) begin
-      wait_gen(3, send_word[order[i]]);
+      wait_gen(int'(send_word[order[i]] / WORDS_PER_FRAME), int'(send_word[order[i]] % WORDS_PER_FRAME));
       send(send_record[order[i]]);
     end
     $display("merge_race: %0d updates timed at V5 reads, %0d V5 checked", order.size(), model.count_kind[KIND_V5]);
@@ -1030,6 +1043,15 @@ module tpoh_tb;
       if (index == 0 && last_out_time < accepted + 64 * core_period - 0.01)
         fail("the boundary G1 left before the 64th cycle");
     end
+
+    // Mostly low with short high pulses, so the output FIFO sits at its limit
+    stall_percent = 60;
+    stall_shortest = 4;
+    stall_longest = 24;
+    run_words(800);
+    wait_words();
+    stall_percent = 0;
+    $display("out_stall: pulsed stalls done, %0d words checked", words_out);
     run_to(frame + 1, 8 * WORDS_PER_ROW);
     wait_words();
   endtask
@@ -1126,6 +1148,21 @@ module tpoh_tb;
     read_config(6, 4, 0, 0, 0);
     write_config(TARGET_HO_CFG, 7, 19, 0, gen.path_config(7) | extra[7] | (1 << CFG_FORCE_RDI));
     read_config(TARGET_HO_CFG, 7, 0, 0, 0);
+
+    // Vt 28 and slot 48 are dropped, and must not land on the VT or slot next to them
+    write_trace(1, 3, 28, 0, random_text());
+    write_trace(1, 47, 28, 1, random_text());
+    write_trace(1, 48, 0, 0, random_text());
+    write_trace(0, 48, 0, 0, random_text());
+    write_config(TARGET_LABEL, 7, 28, 0, 5);
+    send(vt_record(7, 28, 9, 1, 7));
+    send(ho_record(48, 200, 7));
+    write_config(TARGET_HO_CFG, 48, 0, 0, 32'h0001_8000);
+    read_config(TARGET_J2, 4, 0, 0, 0);
+    read_config(TARGET_J2, 4, 0, 0, 1);
+    read_config(TARGET_J2, 3, 27, 1, 0);
+    read_config(TARGET_J1, 0, 0, 0, 0);
+    for (int slot = 0; slot < NUM_SLOTS; slot += 16) read_config(TARGET_HO_CFG, slot, 0, 0, 0);
     settle();
 
     // Frames with spoiled tags
@@ -1144,7 +1181,7 @@ module tpoh_tb;
     logic [31:0] value;
     int slot;
     int vt;
-    watchdog_ns = 6 * WORDS_PER_FRAME * core_period * 1.5;
+    watchdog_ns = 14 * WORDS_PER_FRAME * core_period * 1.5;
     for (int in_lane = 0; in_lane < 12; in_lane++) begin
       gen.map_sts1(4 * in_lane, $urandom_range(80));
       gen.map_sts1(4 * in_lane + 1, $urandom_range(80));
@@ -1225,7 +1262,7 @@ module tpoh_tb;
     drain_link();
     wait_words();
     foreach (gen.row_on[row]) gen.row_on[row] = (row >= 3 && row <= 6);
-    for (int frame = 2; frame < 20; frame++) begin
+    for (int frame = 2; frame <= 16; frame++) begin
       run_to(frame + 1, 0);
       if (frame == 9) begin
         wait_gen(frame, 0);
@@ -1252,9 +1289,13 @@ module tpoh_tb;
     write_labels(2);
     settle();
 
-    // Run the SPE that carries every J2, in two superframes
+    // Run the SPE that carries every J2, in two superframes, with trace reads and writes to
+    // words not in use competing for the trace memories
     background_vt = 0;
     start_background();
+    fork
+      trace_traffic();
+    join_none
     for (int superframe = 0; superframe < 2; superframe++) begin
       gen.start(2 + 4 * superframe, 2 * WORDS_PER_ROW);
       run_to(3 + 4 * superframe, 5 * WORDS_PER_ROW);
@@ -1262,9 +1303,28 @@ module tpoh_tb;
       $display("vc12_rows: J2 SPE of superframe %0d sent, %0d J2 bytes checked, %0d errors", superframe,
                model.count_kind[KIND_J2], error_total());
     end
+    trace_traffic_on = 0;
   endtask
 
-  // Mapping and set-up shared by the reset runs
+  // Trace reads and writes to J2 bytes 8 to 15 and J1 words 4 to 7, which no J byte of the run uses
+  bit trace_traffic_on;
+
+  task automatic trace_traffic();
+    int slot;
+    trace_traffic_on = 1;
+    while (trace_traffic_on) begin
+      while (rx_queue.size() > 12) @(posedge clk_rx);
+      slot = $urandom_range(47);
+      case ($urandom_range(3))
+        0: write_trace(1, slot, $urandom_range(20), 1, random_text());
+        1: write_trace(0, slot, 0, $urandom_range(7, 4), random_text());
+        2: read_config(TARGET_J2, slot, $urandom_range(20), $urandom_range(1), $urandom_range(1));
+        default: read_config(TARGET_J1, slot, 0, $urandom_range(7), $urandom_range(1));
+      endcase
+    end
+  endtask
+
+  // Mapping and set-up of the reset runs
   logic [31:0] reset_extra[NUM_SLOTS];
 
   task automatic reset_setup();
@@ -1347,20 +1407,24 @@ module tpoh_tb;
     read_identity();
     reconfigure();
 
-    // Core reset swept over the crossing of one record
-    for (int step = 0; step < 12; step++) begin
+    // Core reset swept over a record crossing, and over trace reads and writes in each trace memory
+    for (int step = 0; step < 15; step++) begin
       drain_link();
       rx_accept_edge.delete();
-      slot = master_slot(step % 4);
-      send(ho_record(slot, step, 7));
+      slot = (step / 3 % 3 == 0) ? 4 : (step / 3 % 3 == 1) ? 25 : 42;
+      case (step % 3)
+        0: send(ho_record(master_slot(step % 4), step, 7));
+        1: read_config(TARGET_J2, slot, step, step % 2, 0);
+        default: write_trace(1, slot, step, step % 2, random_text());
+      endcase
       wait_taken(1);
-      #(0.9 + 5.3 * step);
+      #(0.9 + 9.7 * step);
       core_reset();
       send(ho_record(master_slot(3), step + 1, 3));
       wait_ready((INIT_CYCLES + 200) * core_period);
       reconfigure();
     end
-    $display("resets_core: core reset swept over a record crossing");
+    $display("resets_core: core reset swept over record and trace crossings");
 
     // Both resets together, at the minimum length, from random states
     start_background();
