@@ -35,10 +35,11 @@ set band_middle [expr {($band_bottom + $band_top) / 2}]
 puts [format "clock tree: band %.1f to %.1f um" $band_bottom $band_top]
 
 # Add a spine buffer and return the net it drives
+# The buffer and its net get different names, because a netlist reader refuses a cell and a net of one name.
 proc add_spine_buffer {name point input} {
   global db block dbu spine_cell spine_buffers
   lassign $point x y
-  set inst [odb::dbInst_create $block [$db findMaster $spine_cell] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $spine_cell] ${name}_buffer]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
