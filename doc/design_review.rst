@@ -9,7 +9,7 @@ come from a second review of the fixed plan, and their fixes changed the
 receive link, the trace-reply buffer and the REI totals.
 
 Bench runs are named by their ``+test=`` argument in the testbench's run
-list. Flow runs marked "planned" do not exist yet.
+list. Flow runs are named by their record in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ list. Flow runs marked "planned" do not exist yet.
      - ``rst_rx_n``, through a synchronizer, clears the decoder's packet
        state and drops answers not yet in the return FIFO. A trace or label
        write takes effect only with its last word.
-     - ``+test=resets``
+     - ``+test=resets_rx``
    * - DR9
      - A tag with ``vt`` 28 to 31, or with the slot of another lane, was
        addressed as ``slot * 28 + vt`` and overwrote the BIP-2 and trace
@@ -116,7 +116,8 @@ list. Flow runs marked "planned" do not exist yet.
        synthesis settings alone move the count by half. The design is sized
        to about 31,000 cells by ``MERGE_DEPTH``, and the count is reported
        against the estimate.
-     - First synthesis cell count in the run records (planned).
+     - First synthesis cell count against 31,000 in run records r01 and
+       r03 (31,514 cells at ``MERGE_DEPTH`` 8).
    * - DR11
      - A ``clk_core`` spine fed from the west end spreads the port
        registers over about 0.8 ns, more than the 500 ps that sign-off
@@ -124,14 +125,14 @@ list. Flow runs marked "planned" do not exist yet.
      - serious
      - The root drives a wire to the middle of the band, and a balanced
        spine runs both ways with a tap for each tile.
-     - Clock tree run (planned), with the skew at the port registers, and
-       the sign-off clock check.
+     - Run record r04: port registers within 0.143 ns of the mean at the
+       slow corner, and the sign-off clocks check passed.
    * - DR12
      - The SRAM input hold times (0.35 to 1.0 ns) fail at the fast corner
        against registers placed beside the macro pins.
      - minor
      - Hold buffers on those paths, with a hold margin in the flow.
-     - Fast-corner hold in sign-off (planned).
+     - Sign-off slack at the fast corner in run r04 (hold +0.079 ns).
    * - DR13
      - A core reset alone cuts a configuration packet, the sender goes on
        with it, and the decoder takes trace text as a defect record. Reads
@@ -150,7 +151,8 @@ list. Flow runs marked "planned" do not exist yet.
      - serious
      - Trace-reply buffer of 16 entries with 16 credits, which passes at
        least 576 replies a superframe.
-     - ``+test=vc12_rows``
+     - ``+test=vc12_rows +seed=5``, which still fails: some J2 bytes of
+       lane 2 are never fetched. Listed as open in the pending list.
    * - DR15
      - After a core reset the sent totals start again while the monitor's
        totals do not, so the paths send false REI for errors counted before
@@ -159,7 +161,7 @@ list. Flow runs marked "planned" do not exist yet.
      - Every total is unknown after a core reset. The first record sets it,
        and the first G1 or V5 after that aligns the sent total to the
        received one and sends REI 0.
-     - ``+test=rei_totals``, ``+test=resets``
+     - ``+test=rei_totals``, ``+test=resets_core``
    * - DR16
      - Two HO records of 8 errors each, before one G1, move a 4-bit total by
        16, which cancels modulo 16, and the 16 errors are lost.
