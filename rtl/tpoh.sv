@@ -184,7 +184,9 @@ module tpoh #(
 
   // The lanes run in lockstep, so lane 0 speaks for the word
   assign pay_out_valid = out_valid[0];
-  assign pay_out_sof = out_sof[0];
+  // Qualify sof with valid
+  // The lanes carry sof beside each word without a reset, so it is unknown while no word is shown.
+  assign pay_out_sof = out_valid[0] && out_sof[0];
   assign pay_out_data = out_data;
 
   // Carry the sweep west, one hop a tile
