@@ -125,10 +125,13 @@ $(EQ_DIR)/placed/result.txt: $(EQ_PLACED_NETLIST) tools/eqcheck.yaml.in
 	$(call eq_run,$(@D))
 
 # Check that every tool of the flow is installed
-TOOL_COMMANDS = gatesyn laypnr eqcheck openroad signoff verilator yosys python3
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy openroad signoff verilator yosys klayout python3
 .PHONY: check-tools
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	  echo "tools: $$tool at $$(command -v $$tool)"; \
 	done
+
+# Scan shift and four-state checks
+include tools/dft.mk
