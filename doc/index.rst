@@ -13,4 +13,5 @@ STS-48/STM-16 channelized mapper, a hard block in IHP SG13G2 that runs at
    integration
    design_review
    model
-   runs
+   test
+   ../runs/README
