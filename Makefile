@@ -13,7 +13,7 @@ PICTURE = runs/img/placed.png
 ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
-.PHONY: cts clock-report route gds final routed-picture
+.PHONY: cts clock-report route gds final routed-picture report-period
 
 all: flow
 
@@ -129,6 +129,11 @@ $(FLOW)/reports/clock_cts.txt: $(FLOW)/4_cts.odb flow/report_clock.tcl
 
 $(FLOW)/reports/clock_final.txt: $(FLOW)/final.odb flow/report_clock.tcl
 	$(FLOW_ENV) CLOCK_STAGE=final $(PNR_RUN) $(PNR_LOG_FLAG) $(FLOW)/report_clock_final.log flow/report_clock.tcl
+
+# Timing of the routed layout at the 104 MHz revision's period
+ECO_PERIOD_NS = 9.615
+report-period: $(FLOW)/final.odb flow/report_period.tcl
+	$(FLOW_ENV) CORE_PERIOD_NS=$(ECO_PERIOD_NS) $(PNR_RUN) $(PNR_LOG_FLAG) $(FLOW)/report_period.log flow/report_period.tcl
 
 # GDS from the final DEF and the kit's cell and memory layouts
 $(FLOW)/gds.sha256: $(FLOW)/final.def FORCE

@@ -1,7 +1,11 @@
 # Functional mode of tpoh
 
 # clk_core
+# The 104 MHz revision sets CORE_PERIOD_NS in the environment.
 set core_period 10.0
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
