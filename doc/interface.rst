@@ -338,16 +338,20 @@ J1 traces are 64 or 16 bytes a path and J2 traces 16 bytes a VT. Both are
 held in single-port memories and fetched ahead of use, so a J1 or J2 byte is
 the trace's value at the time it was fetched. The fetch for the next byte
 is made at a later byte of the same path or VT, after the J1 or J2 that used
-the previous one, and completes within 4,000 core cycles of the J1 or J2
+the previous one, and completes within 8,000 core cycles of the J1 or J2
 byte that used the previous one, provided that bytes of the path or VT keep
-arriving in that time. A
+arriving in that time. The bound covers a lane whose 336 VTs all need a
+fetch at once, at one request every 16 cycles. A
 trace rewritten through the configuration link therefore reaches the line
 from the next byte fetched after the write. Bytes fetched before the write
 keep the old value, and the order of a write and a fetch of the same trace
 word is free.
 
 After a core reset every trace index is 0 and every trace memory is cleared
-to 0. Write the traces before you start traffic if the first bytes matter.
+to 0. The first J1 or J2 byte of each path after a core reset is 00 when its
+fetch has not completed by then, which can take up to 8,000 cycles from the
+path's first byte. Write the traces before you start traffic if the first
+bytes matter.
 
 Receive link
 ------------
@@ -507,7 +511,9 @@ their answers, and while some lane has no free merge credit. Each lane has
 ``MERGE_DEPTH`` credits (8 in this build). A VT record or a VT label write
 for the lane takes one, and the lane returns it when the update is written
 to the VT context memory or merged into a queued update for the same VT.
-High-order records and writes take no credit and never wait. The link
+A label write takes its credit when its header is taken, so a label write
+that takes a lane's last credit has its data word held until a credit
+returns. High-order records and writes take no credit and never wait. The link
 therefore takes up to ``MERGE_DEPTH`` VT updates for one lane without
 back-pressure, however long the lane's context memory is busy. Only beyond
 that is ``rx_ready`` held low, for every record, until the lane returns a

@@ -961,19 +961,20 @@ module tpoh_tb;
     // Time updates into the V5 reads after the fixed-stuff column, sweeping the offset
     for (int lane = 0; lane < 4; lane++) begin
       gen.find(v5_frame[lane], KIND_V5, v5_words);
-      for (int index = 0; index < 24; index++) begin
-        key = (4 * (index / 2) + lane) * 32 + index % 2;
+      for (int index = 0; index < 8; index++) begin
+        key = (4 * (index + index / 4) + lane) * 32;
         if (!v5_words.exists(key)) begin
           fail($sformatf("no V5 found for VT %0d.%0d", key / 32, key % 32));
           continue;
         end
-        send_word.push_back(longint'(v5_frame[lane]) * WORDS_PER_FRAME + v5_words[key] - (8 + 4 * index));
+        send_word.push_back(longint'(v5_frame[lane]) * WORDS_PER_FRAME + v5_words[key] - (8 + 12 * index));
         send_record.push_back(vt_record(key / 32, key % 32, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
       end
 
-      // Updates sent inside the V5 run, where the lane has no free write slot, stay queued for their V5
-      for (int index = 0; index < 12; index++) begin
-        key = (8 * ((5 * (index / 2)) % 6) + 4 * (index % 2) + lane) * 32 + 4 + 2 * (index / 2);
+      // Updates sent inside the V5 run, where the lane has no free write slot, stay queued while
+      // their V5 and the V5 of the same VT in the next slot are read
+      for (int index = 0; index < 10; index++) begin
+        key = (8 * ((5 * index) % 6) + lane) * 32 + 4 + 2 * index;
         send_word.push_back(longint'(v5_frame[lane]) * WORDS_PER_FRAME + v5_words[key] - (6 + 4 * index));
         send_record.push_back(vt_record(key / 32, key % 32, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
       end
