@@ -59,3 +59,13 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (router)
      - 44,308
      - 1,128,300
+   * - `r05 <r05_first_signoff.rst>`_
+     - 78ee995
+     - whole sign-off
+     - +1.564
+     - 0
+     - +0.079
+     - 0
+     - 0 (deck and router)
+     - 44,300
+     - 1,128,266
