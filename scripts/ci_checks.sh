@@ -36,7 +36,7 @@ signoff_step() {
 }
 
 step "tools installed" make check-tools
-step "sign-off lock, design, bench and mutants" signoff_step build/signoff/ci-function --only lock,design,bench,mutants -j 8
+step "sign-off lock, design, bench, coverage and mutants" signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 step "flow through placement" make flow
 step "floorplan check rejects a bad layout" make check-floorplan-bad
 step "equivalence of the placed netlist with the RTL" make eqcheck-placed
