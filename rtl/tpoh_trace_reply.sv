@@ -17,14 +17,22 @@ module tpoh_trace_reply (
   output logic       credit_ok
 );
 
-  localparam int DEPTH = 16;
+  // With VC-12s back to back, port B is free in 72 words of a row, and 36 of
+  // them come together at the row start. Only replies already held can use
+  // that gap, so the buffer is twice the 16 entries that the rates suggest.
+  localparam int DEPTH = 32;
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
 
-  logic [4:0]             wr_ptr;
-  logic [4:0]             rd_ptr;
-  logic [4:0]             outstanding;
-  logic [DEPTH-1:0][8:0]  entry_addr;
-  logic [DEPTH-1:0][7:0]  entry_byte;
-  logic                   empty;
+  logic [INDEX_WIDTH:0]  wr_ptr;
+  logic [INDEX_WIDTH:0]  rd_ptr;
+  logic [INDEX_WIDTH:0]  outstanding;
+  logic [DEPTH-1:0][8:0] entry_addr;
+  logic [DEPTH-1:0][7:0] entry_byte;
+  logic                  stored;
+  logic                  head_valid;
+  logic [8:0]            head_addr;
+  logic [7:0]            head_byte;
+  logic                  load;
 
   // Store replies in arrival order
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -34,7 +42,7 @@ module tpoh_trace_reply (
 
     tpoh_clock_gate u_gate (
       .clk     (clk),
-      .enable  (reply_valid && wr_ptr[3:0] == 4'(i)),
+      .enable  (reply_valid && wr_ptr[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i)),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
@@ -48,35 +56,49 @@ module tpoh_trace_reply (
     assign entry_byte[i] = byte_q;
   end
 
-  // Offer the oldest reply to port B
-  assign empty = (wr_ptr == rd_ptr);
-  assign drain_addr = entry_addr[rd_ptr[3:0]];
-  assign drain_byte = entry_byte[rd_ptr[3:0]];
-  assign drain = port_free & !empty & !(read_en & (read_addr == drain_addr));
+  // Offer the registered head to port B
+  // The head comes from flops so that the compare with the port A address
+  // does not follow the entry select.
+  assign drain = port_free & head_valid & !(read_en & (read_addr == head_addr));
+  assign drain_addr = head_addr;
+  assign drain_byte = head_byte;
+
+  // Refill the head from the oldest stored reply
+  assign stored = (wr_ptr != rd_ptr);
+  assign load = stored & (!head_valid | drain);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_ptr <= 5'd0;
-      rd_ptr <= 5'd0;
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (reply_valid) begin
-        wr_ptr <= wr_ptr + 5'd1;
+        wr_ptr <= wr_ptr + 1'b1;
       end
-      if (drain) begin
-        rd_ptr <= rd_ptr + 5'd1;
+      if (load) begin
+        rd_ptr <= rd_ptr + 1'b1;
       end
+      head_valid <= load | (head_valid & !drain);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_addr <= entry_addr[rd_ptr[INDEX_WIDTH-1:0]];
+      head_byte <= entry_byte[rd_ptr[INDEX_WIDTH-1:0]];
     end
   end
 
   // Count credits from request to port B write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      outstanding <= 5'd0;
+      outstanding <= '0;
     end else if (credit_take != drain) begin
-      outstanding <= credit_take ? outstanding + 5'd1 : outstanding - 5'd1;
+      outstanding <= credit_take ? outstanding + 1'b1 : outstanding - 1'b1;
     end
   end
 
-  assign credit_ok = !outstanding[4];
+  assign credit_ok = !outstanding[INDEX_WIDTH];
 
 endmodule
