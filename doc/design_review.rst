@@ -149,10 +149,11 @@ list. Flow runs are named by their record in the run table.
        credits fetched 208 of the 252 J2 bytes that a lane needs in a
        superframe.
      - serious
-     - Trace-reply buffer of 16 entries with 16 credits, which passes at
-       least 576 replies a superframe.
-     - ``+test=vc12_rows +seed=5``, which still fails: some J2 bytes of
-       lane 2 are never fetched. Listed as open in the pending list.
+     - Trace-reply buffer of 32 entries with 32 credits, and its head entry
+       in flops. The replies held at the start of a row must cover the
+       36-word gap in which no request is made.
+     - ``+test=vc12_rows +seed=5``, which failed with 16 entries. With 32
+       entries the run passes at seeds 1 to 12.
    * - DR15
      - After a core reset the sent totals start again while the monitor's
        totals do not, so the paths send false REI for errors counted before

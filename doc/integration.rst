@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Hatchetfish-TPOH is a hard block of about 4,120 by 1,030 um that fills the
+Hatchetfish-TPOH is a hard block of 4,421.76 by 1,118.88 um that fills the
 channel between the payload assembler to the north and the line framer to
 the south. Payload enters on the north edge and leaves on the south edge,
 the receive and return links use the east edge, and clocks, resets and scan
 use the west edge. The outline is derived in *Hatchetfish-TPOH specification*,
-"Floorplan", and the first synthesis will correct it.
+"Floorplan", and the figures here are those recorded at RTL freeze.
 
 Pins
 ----
@@ -184,21 +184,22 @@ Power
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. Its supply pins
 are vertical TopMetal1 straps that run the full height of the block. Below
-them the grid uses Metal5 and Metal1 only. The block has no shapes on
-TopMetal2, which is left to the chip. The chip's TopMetal2 straps connect to
-the block's TopMetal1 pins where they cross. Where two TopMetal2 lines wider
-than 5 um run side by side for more than 50 um, they must keep 5 um apart
-(the kit's TM2.bR rule), and that applies to the chip's straps over the
-block too.
+them the grid has Metal1 rails, and Metal5 straps over the memories only.
+The block has no shapes on TopMetal2, which is left to the chip. The chip's
+TopMetal2 straps connect to the block's TopMetal1 pins where they cross.
+Where two TopMetal2 lines wider than 5 um run side by side for more than
+50 um, they must keep 5 um apart (the kit's TM2.bR rule), and that applies
+to the chip's straps over the block too.
 
 The block's static IR drop is held within 3% of the supply on each rail.
-That drop is computed with feed points where an assumed chip TopMetal2 grid
-crosses the block's TopMetal1 pins, at a strap pitch of 100 um for each
-rail. The pitch was chosen because the chip's grid is not known yet, and
-because it gives each TopMetal1 strap at least two feed points over the
-south macro row (220 um high) and at least three over the 390 um logic
-band. A finer chip pitch only lowers the block's drop. If your
-TopMetal2 straps are farther apart than 100 um, the block's drop must be
+That drop is computed against an assumed chip grid of horizontal TopMetal2
+straps at a pitch of 100 um for each net. VDD and VSS alternate every 50 um,
+and the first VDD strap lies at y = 25 um from the block's south edge. A feed
+point is placed wherever one of these straps crosses a vertical TopMetal1
+strap of the same net. The pitch is that of a typical chip grid on the top
+layer, and it gives every TopMetal1 strap of the block a feed point in each
+100 um of its length. A finer chip pitch only lowers the block's drop. If
+your TopMetal2 straps are farther apart than 100 um, the block's drop must be
 analysed again with your pitch.
 
 The block's 3% counts from its TopMetal1 pins. The drop in the chip's own

@@ -145,7 +145,7 @@ use the west edge.
         |  0   |            |  1   |            |  2   |            |  3   |            |
         +------+------------+------+------------+------+------------+------+------------+
 
-In the figure, one character is about 51 um across and 64 um high. The
+In the figure, one character is about 55 um across and 69 um high. The
 channels marked "in l" and "out l" carry the payload pins of lane ``l``.
 
 The trace macros stand in the north row, unrotated, with their pins facing
@@ -236,6 +236,23 @@ repair buffers and hold buffers, which add 15 to 20% to the cell area, leave
 it below 40%. The floorplan script takes the areas from the synthesized
 netlist, and the first synthesis replaces these figures.
 
+The outline recorded at RTL freeze is the following. Utilization counts
+cells and macros over the core, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 4,421.76 x 1,118.88 um
+   * - Core
+     - 4,402.56 x 1,103.76 um (4 to 1)
+   * - Tile width
+     - 1,100.64 um
+   * - Utilization after placement
+     - 54.5% (target 53%)
+
 Pins
 ~~~~
 
@@ -245,9 +262,9 @@ stream handshakes use the channels of tile 0. The 68 link pins spread over
 the band height on the east edge, and the 22 clock, reset and scan pins on
 the west edge. The full list is in *Integration notes*, "Pins".
 
-The busiest channel (tile 0 north) holds 26 pins on 245 um of edge, about
-9 um apart. The east edge holds 68 pins over about 390 um, about 6 um apart.
-Both spacings are far above the routing pitch.
+At RTL freeze the busiest channel (tile 0 north) holds 26 pins on 316 um of
+edge, about 9 um apart. The east edge holds 68 pins over about 460 um, about
+7 um apart. Both spacings are far above the routing pitch.
 
 
 Lane pipeline
@@ -588,10 +605,15 @@ later byte tries again. J1 works the same way with ``j1_index`` and
 ``j1_pending`` in the HO flops.
 
 A lane makes at most one trace request, J1 or J2, in 16 cycles. A J2
-request also needs a credit of the lane's trace-reply buffer, which has 16
-entries and 16 credits. The credit is taken at the request and returned when
-the entry has been written to port B. A J1 reply needs no credit, because it
-is written straight into the HO flops.
+request also needs a credit of the lane's trace-reply buffer, which has 32
+entries and 32 credits. The credit is taken at the request and returned when
+the entry has been written to port B, and a request is allowed while fewer
+than 32 credits are out. A J1 reply needs no credit, because it is written
+straight into the HO flops.
+
+The head entry of the reply buffer is held in flops. Its address is compared
+with the port A read address before it is offered to port B, and the
+register keeps that compare off the entry select.
 
 The trace engine serves the four lanes' requests and the configuration
 accesses to trace words round robin, one access a cycle for each macro. It
@@ -610,53 +632,62 @@ Prefetch rates
 ~~~~~~~~~~~~~~
 
 With rows back to back, the lane writes back its context on almost every
-word, so port B is free only in words that carry no VT byte for the lane. In
+word, so port B is free only in words that carry no VT byte of the lane. In
 each row, those are 6 of the 90 columns of each of the lane's 12 STS-1s
 (section and line overhead, path overhead and fixed stuff), or 72 words.
 In a lane carrying VC-12s in VC-4s the count is the same, 18 columns of each
 of the 4 VC-4s. Each row begins with the three overhead columns of the
-lane's 12 slots, a gap of 36 words. That gap holds the 16 writes of a full
-merge queue and the 16 of a full reply buffer.
+lane's 12 slots, a gap of 36 words, and the other 36 free words are spread
+over the row.
 
-The reply buffer therefore empties at least once a row, and it passes at
-least 16 replies a row, which is 16 x 36 = 576 replies a superframe for each
-lane. A negative pointer justification turns H3 bytes into payload and
-shortens the gap. Because a pointer moves at most once in four frames, the
-12 slots of a lane lose at most 12 words of gap a superframe, which costs at
-most 8 replies.
+No VT byte passes in the gap at the row start, so the lane makes no request
+there. Only replies that the buffer already holds can use the gap, and they
+share it with the writes of the lane's merge queue. With 16 entries, fewer
+than 16 replies a row got through in the bench run
+``+test=vc12_rows +seed=5`` (VC-12s in VC-4s, rows back to back). The J2
+bytes of VT 22.0 stayed 00, as did those of three more VTs of lane 2. With
+32 entries that run passes at seeds 1 to 12, and so do ``+test=workload``
+and ``+test=rei_totals``. No lower bound on the replies a row is derived for
+32 entries, so the rate rests on those runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Mapping in the lane
      - J2 bytes needed a superframe
+     - J2 bytes needed a row
      - Visits of each VT a superframe
-     - Margin over 576
    * - 12 STS-1s of VT1.5
      - 12 x 28 = 336
+     - 9.3
      - 108
-     - 1.7
    * - 12 STS-1s of VT2
      - 12 x 21 = 252
+     - 7
      - 144
-     - 2.3
    * - 4 VC-4s of VC-12
      - 4 x 63 = 252
+     - 7
      - 144
-     - 2.3
 
-The worst case is equal pointers on all STS-1s. Each lane then meets its
-336 J2 bytes back to back, and each VT has 107 further visits in which to
-make its request. Pacing allows one request in 16 cycles, about 2,400 in a
-superframe of 38,880 words, so the credits, not the pacing, set the rate.
-The 48 J1 requests of a lane's 12 slots in a superframe need no credit and
-add little to the pacing.
+A superframe has 36 rows. The worst case is equal pointers on all STS-1s.
+Each lane then meets its 336 J2 bytes back to back, and each VT has 107
+further visits in which to make its request. Pacing allows one request in 16
+cycles, about 2,400 in a superframe of 38,880 words, so the pacing does not
+limit the rate. The 48 J1 requests of a lane's 12 slots in a superframe need
+no credit and add little to the pacing.
+
+A negative pointer justification turns H3 bytes into payload and shortens
+the gap. A pointer moves at most once in four frames, so the 12 slots of a
+lane lose at most 12 words of gap a superframe. No bench run makes a
+justification, and this case is not measured.
 
 A J2 reply reaches the reply buffer within about 20 cycles of its request
 (four hops to the trace engine, the round robin, the two-edge macro read and
-four hops back). It then waits at most one row, 1,080 words, for a free
-port B cycle. A fetch therefore completes well within the 4,000 core cycles
-that the interface allows.
+four hops back). It then waits in the buffer, behind the replies ahead of
+it, for a free port B word. No bound on that wait is derived for 32 entries.
+The runs named above check every J2 byte that leaves, so a fetch that comes
+too late for its J2 shows there as a wrong byte.
 
 
 STS-48c fold
@@ -702,13 +733,15 @@ The root of ``clk_core`` drives a wire from the west pin to the middle of
 the band. From there a balanced spine runs both ways, with a tap for each
 tile and one for the east end, so that all tiles see equal insertion delay.
 The tree builder makes the leaves below the taps, and the SRAM clock pins
-are balanced to the registers that capture their DOUT.
+are balanced to the registers that capture their DOUT. The constraints set
+no slew limit on the clock paths beyond the library's own, so no separate
+slew report of the tree is kept.
 
 The port registers (R0 and R7 of the four lanes) are spread over the whole
-4.1 mm. Sign-off allows them 500 ps about their mean arrival, because the
+4.4 mm. Sign-off allows them 500 ps about their mean arrival, because the
 block contains macros. A buffered clock trunk takes about 0.2 ns a
 millimetre at the slow corner, so a spine fed from the west end would spread
-them over about 0.8 ns. Fed from the middle, the spine has equal halves and
+them over about 0.9 ns. Fed from the middle, the spine has equal halves and
 the spread comes from the leaves only. The figure is to be measured after
 clock tree synthesis.
 
@@ -843,14 +876,23 @@ with about 0.4 ns of margin. That covers what 104 MHz takes, which is the
 Power grid
 ----------
 
-The standard cells get Metal1 rails. Metal5 carries horizontal straps over
-the whole core, across the macros too, where they reach the macros'
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. ``VDDARRAY!`` is joined
-to ``VDD``, because the block has a single core supply. Vertical TopMetal1
-straps carry the current across the height of the block and are the block's
-supply pins. TopMetal1 has a fifth of Metal5's sheet resistance (0.021
-against 0.103 ohm a square), so Metal5 only spreads the current between
-the TopMetal1 straps and over the macros. TopMetal2 is left to the chip.
+The core grid uses two layers. The standard cells get Metal1 follow-pin
+rails, 0.44 um wide. Vertical TopMetal1 straps, 8 um wide, carry the current
+across the height of the block and are its supply pins. One VDD and one VSS
+strap repeat every 120 um, 8 um apart, and the first lies 30 um (a quarter
+pitch) from the core edge. The 8 um keeps them above the 5 um that the kit's
+TM2.bR rule asks between wide top-metal lines running side by side. The
+rails are joined straight to the TopMetal1 straps through via stacks. No
+Metal5 straps run over the logic, because Metal5 runs the same way as the
+rails and could not feed them.
+
+A second grid covers the memories only. The macros bring ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` up as Metal4 columns, and horizontal Metal5
+straps, 2.4 um wide, cross them at a pitch of 60.48 um for each net, with VDD
+and VSS alternating every 30.24 um. The Metal5 straps connect down to the
+Metal4 columns and up to the TopMetal1 straps. ``VDDARRAY!`` is joined to
+``VDD``, because the block has a single core supply. TopMetal2 is left to the
+chip.
 
 Static IR drop must stay within 3% of the supply on each rail. The drop is
 judged with feed points where an assumed chip TopMetal2 grid crosses the
@@ -858,17 +900,12 @@ TopMetal1 pins. The pitch of that grid, and why it was chosen, are stated in
 *Integration notes*. The drop itself is to be measured on the placed design
 with the workload's activity.
 
-Straps of VDD and VSS on TopMetal1 keep at least 5 um between them where
-they run side by side, as the kit's TM2.bR rule asks for wide TopMetal2
-lines.
-
 
 Sizing
 ------
 
 The cell count is an estimate until the first synthesis. The storage that
-this specification fixes already comes close to the 7,000 flops of that
-estimate.
+this specification fixes already exceeds the 7,000 flops of that estimate.
 
 .. list-table::
    :header-rows: 1
@@ -884,14 +921,14 @@ estimate.
        mask 12, value 12)
      - 2,176
    * - Trace-reply buffers
-     - 4 lanes x 16 x 18 bits (valid, address 9, byte 8)
-     - 1,152
+     - 4 lanes x 32 x 18 bits (valid, address 9, byte 8)
+     - 2,304
    * - Return FIFO
      - 8 x 32 bits
      - 256
    * - Total
      -
-     - 6,944
+     - 8,096
 
 The pipelines, the memory wrappers, the band registers, the receive FIFO and
 the output FIFOs come on top, and are to be measured at first synthesis. The
@@ -926,12 +963,30 @@ The first synthesis (slow corner, 10 ns) measured these counts:
      - 47,366
      - to be measured
 
-``MERGE_DEPTH`` is therefore 8 in this build. After the link and trace-engine
-changes of the same round, synthesis gives 31,514 cells, of which 30,027 are
-logic cells without buffers and ties, and 11,572 flops. The flop count is
-well above the first estimate of 7,000, because the high-order context, the
-queues and the reply buffers alone take about 6,000. The planned size of
-31,000 cells is met without adding or removing function.
+``MERGE_DEPTH`` is therefore 8 in this build, the lowest value of the
+accepted range. The link and trace-engine changes of the same round gave the
+counts of run r03, and the trace-reply buffers of 32 entries came after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Run r03
+     - Synthesis at RTL freeze
+   * - All cells
+     - 31,514
+     - 33,950
+   * - Logic cells without buffers and ties
+     - 30,027
+     - 32,352
+   * - Flops
+     - 11,572
+     - 12,744
+
+The count at RTL freeze is about 9.5% above the planned 31,000 cells.
+``MERGE_DEPTH`` cannot go lower, and no logic is added or removed to reach a
+size. The flop count is well above the first estimate of 7,000, because the
+high-order context, the queues and the reply buffers alone take about 6,800.
 
 
 Resets and initialization

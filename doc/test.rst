@@ -6,7 +6,7 @@ Every flop of the block is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or
 first global placement, and no chain mixes the two clock domains. The layout
 flow writes the order it chose to ``build/flow/reports/scan_chains.txt``, one
 line a chain with its clock, its length and its first and last flop. The
-routed layout has these chains, 11,572 flops in all.
+routed layout has these chains, 12,744 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -16,25 +16,25 @@ routed layout has these chains, 11,572 flops in all.
      - Flops
    * - 0
      - ``clk_core``
-     - 1,583
+     - 1,750
    * - 1
      - ``clk_core``
-     - 1,583
+     - 1,751
    * - 2
      - ``clk_core``
-     - 1,584
+     - 1,751
    * - 3
      - ``clk_core``
-     - 1,583
+     - 1,751
    * - 4
      - ``clk_core``
-     - 1,584
+     - 1,751
    * - 5
      - ``clk_core``
-     - 1,583
+     - 1,751
    * - 6
      - ``clk_core``
-     - 1,584
+     - 1,751
    * - 7
      - ``clk_rx``
      - 488
