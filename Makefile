@@ -13,7 +13,7 @@ PICTURE = runs/img/placed.png
 ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
-.PHONY: cts clock-report route gds final routed-picture report-period
+.PHONY: cts clock-report route gds final routed-picture report-period signoff
 
 all: flow
 
@@ -180,6 +180,14 @@ check-floorplan-bad:
 
 model:
 	$(MAKE) -C model
+
+# Whole sign-off of the base revision
+# The layout is rebuilt where its inputs changed, then the project's own
+# checks run, then the sign-off command in a folder of its own.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+signoff: final check-floorplan scan-shift xcheck report-period
+	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # Landing checks
 ci:
