@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this page. Slack is at
+Each run that decided something has a record beside this page. The file
+``signoff.csv`` holds the main figures of the last whole sign-off run, as
+``signoff run signoff/tpoh.toml --record`` writes them, and the command's
+``record`` check compares later runs with it. Slack is at
 the slow corner (setup) and the fast corner (hold) with 5% OCV and the
 specification's uncertainty, in the ``func`` mode. Area is the standard-cell
 area without fill, and the macros add 1,544,541 um2 to every row.
@@ -69,3 +72,13 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 44,300
      - 1,128,266
+   * - `r06 <r06_freeze_signoff.rst>`_
+     - e2e2dcd
+     - whole sign-off
+     - +1.449
+     - 0
+     - +0.057
+     - 0
+     - 0 (deck and router)
+     - 49,211
+     - 1,245,698
