@@ -325,37 +325,48 @@ Edges are counted from the first rule of the trace.
        moves into the port B register, which the arbiter allows because R0
        holds word 1. During the next cycle the compare finds the queue empty
        and the read is stale.
-     - ``+test=merge_race``: VT bytes back to back in one lane keep port B
-       busy while a VT record for VT X waits in the queue. The only word
-       without a VT byte is placed 4 words before the V5 of X, and the word
-       after the V5 carries another VT, so the entry moves into port B on
-       the edge on which the V5 is read. Sweep the free word and the record
-       over the cycles around the read, and check that each V5 carries the
-       record when it was accepted before the read.
+     - ``+test=merge_race``, timed updates: in each lane, 8 records are sent
+       8 to 92 words before the V5 of a VT that comes just after a
+       fixed-stuff column, and 10 more inside the V5 run, where they wait in
+       the queue while their V5 is read. In the queue fills of the second
+       superframe, every entry waits while the V5 or K4 of its own VT is
+       read. In the free-word sweep, a record for VT X waits in the queue
+       while a VT run keeps port B busy, and then hand-made words carry
+       one word without a VT byte followed by VT bytes, with the V5 of X
+       3 to 7 words after the free word. At 4 the entry moves into port B
+       on the edge on which the V5 is read. Each V5 and K4 must carry a
+       record accepted 240 ns or more before its word was taken.
    * - ``merge-race``
      - Edge 1 accepts a record for word 0 while R0 takes a byte of word 1.
        On edge 2 the entry moves into the port B register and a second
        record for word 0 merges into it. The port B register holds the
        older value and the queue is empty.
-     - ``+test=merge_same_edge``: two records for one VT, with a different
-       RDI and an error in each, the second reaching the lane in the cycle
-       in which the first one's entry gets its free port B cycle. Sweep the
-       second record over the free cycle and check the next V5's RDI and
-       the REI sum.
+     - ``+test=merge_race``, same-edge sweep: in each lane, 16 VTs get two
+       records each, with a different RDI and ERDI and one more error in
+       the second. The first is queued during a VT run, and the second is
+       sent from 12 words before to 3 words after the start of the
+       fixed-stuff column that follows, so that over the 16 VTs it reaches
+       the queue from about 9 cycles before to 9 cycles after the entry's
+       first free port B cycle, that cycle included. The next K4 and V5 of
+       each VT are checked against the reference model.
    * - ``block-race``
      - Edge 1 takes a byte of word 0 into R0 and a reply for word 0 into
        the reply buffer. On edge 2 the byte moves to R1 and the reply moves
        into the port B register. On edge 3 port A samples word 0 while port
        B writes it.
-     - ``+test=merge_race`` with the word without a VT byte placed 5 words
-       before the V5 of X, so that port B is free on the edge on which the
-       V5 enters R1 and the entry for X must wait one more cycle. The
-       testbench also asserts at the VT-context wrapper that port A and
-       port B never address one word on the same edge.
+     - ``+test=merge_race``, free-word sweep (see ``pipeline-race``) with
+       the free word 5 words before the V5 of X, so that port B is free on
+       the edge on which the V5 enters R1 and the entry for X must wait one
+       more cycle. The testbench sees only the ports, so a read that meets
+       a write shows as a stale V5. No assertion at the VT-context wrapper
+       has been written.
    * - ``gap-race``
      - A byte of word 0 enters R0 on edge 1 and another on edge 6. The
        first byte's write-back is loaded into port B on edge 7, and on edge
        8 port A samples word 0 while port B writes it.
-     - ``+test=vt_gap``: two bytes of one VT exactly 6 words apart, the
-       second a V5, checking its BIP-2 and REI against the reference model.
-       The testbench's stimulus assertion rejects a gap of 5.
+     - ``+test=merge_race``, VT gap: after the V5 runs, one error is sent
+       for a VT of each lane, then 25 hand-made words are inserted that
+       carry bytes of that VT exactly 6 words apart (V5, VT byte, V5, K4,
+       V5). BIP-2, REI and ERDI are checked against the reference model.
+       With ``+vt_gap=5`` the stimulus check reports every pair, and the
+       design also returns wrong V5 bytes.

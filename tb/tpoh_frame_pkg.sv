@@ -37,6 +37,10 @@ package tpoh_frame_pkg;
     int malformed_rate;
     int malformed_count[4];
 
+    // Hand-made words, sent ahead of the next frame word
+    logic [31:0] extra_data[$];
+    logic [63:0] extra_tags[$];
+
     function new();
       for (int slot = 0; slot < NUM_SLOTS; slot++) map_sts1(slot, 0);
       foreach (row_on[r]) row_on[r] = 1;
@@ -257,6 +261,12 @@ package tpoh_frame_pkg;
       logic [15:0] tag;
       int spe;
       int detail;
+
+      if (extra_data.size() > 0) begin
+        data = extra_data.pop_front();
+        tags = extra_tags.pop_front();
+        return;
+      end
 
       // Skip rows that the run leaves out
       while (!row_on[word / WORDS_PER_ROW]) step();

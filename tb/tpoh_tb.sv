@@ -134,9 +134,9 @@ module tpoh_tb;
     logic [63:0] tags;
     if (!(pay_in_valid && !offer_taken)) begin
       offer_taken = 0;
-      if (gen_on && gen_words_left > 0 && $urandom_range(99) >= gen_idle_percent) begin
+      if (gen_on && (gen_words_left > 0 || gen.extra_data.size() > 0) && $urandom_range(99) >= gen_idle_percent) begin
+        if (gen.extra_data.size() == 0) gen_words_left--;
         gen.next(data, tags);
-        gen_words_left--;
         pay_in_data = data;
         pay_in_tag = tags;
         pay_in_valid = 1;
@@ -415,7 +415,8 @@ module tpoh_tb;
   task automatic wait_words(real limit_ns = 10000000.0);
     real start;
     start = $realtime;
-    while ((gen_words_left > 0 || expected.size() > 0 || pay_in_valid) && $realtime - start < limit_ns)
+    while ((gen_words_left > 0 || gen.extra_data.size() > 0 || expected.size() > 0 || pay_in_valid) &&
+           $realtime - start < limit_ns)
       @(posedge clk_core);
     if (gen_words_left > 0 || expected.size() > 0)
       fail($sformatf("payload stuck: %0d words to send, %0d in flight", gen_words_left, expected.size()));
@@ -987,6 +988,191 @@ module tpoh_tb;
     end
     $display("merge_race: %0d updates timed at V5 reads, %0d V5 checked", order.size(), model.count_kind[KIND_V5]);
     wait_words();
+    merge_superframe();
+  endtask
+
+  // Newest remote state of a VT, with every update taken so far applied
+  function automatic remote_t newest_vt(int slot, int vt);
+    remote_path path;
+    remote_t state;
+    path = model.vt_remote[slot * NUM_VTS + vt];
+    state = path.states[path.states.size() - 1];
+    while (state.next < path.updates.size()) state = path.apply(state, path.updates[state.next]);
+    return state;
+  endfunction
+
+  // A VT record that changes RDI and ERDI and adds errors to the total
+  function automatic logic [31:0] changed_record(int slot, int vt, remote_t state, int errors, int erdi_step);
+    return vt_record(slot, vt, (state.rcvd + errors) % 16, !state.rdi[0], (state.erdi + erdi_step) % 8);
+  endfunction
+
+  // Second superframe of merge_race, on the rows that hold the VT runs of the V5 rows only
+  localparam int MERGE_LANE_ROW[4] = '{0, 1, 2, 8};
+
+  task automatic merge_superframe();
+    longint step_at[$];
+    int step_action[$];
+    int step_lane[$];
+    int step_index[$];
+    int order[$];
+    int trial_rows[8][2];
+    logic [31:0] second[4][16];
+    int fill_slot[4][2][8];
+    int fill_vt[4][2][8];
+    int gap_slot[4];
+    int gap_vt[4];
+    int gap_words;
+    int frame;
+    int word;
+    int column;
+    int offset;
+    int slot;
+    int vt;
+    remote_t state;
+    logic [31:0] data;
+    logic [63:0] tags;
+    if (!$value$plusargs("vt_gap=%d", gap_words)) gap_words = 6;
+    trial_rows = '{'{3, 8}, '{4, 0}, '{4, 1}, '{4, 2}, '{4, 8}, '{5, 0}, '{5, 1}, '{5, 2}};
+    foreach (gen.row_on[row]) gen.row_on[row] = (row <= 2 || row == 8);
+
+    // Plan the same-edge sweep: in each lane, a record queued during a VT run and a second one for
+    // the same VT swept over the first free port B cycle of the fixed-stuff column that follows
+    for (int trial = 0; trial < 16; trial++) begin
+      frame = trial_rows[trial / 2][0];
+      column = (trial % 2 == 0) ? 3 + 29 : 3 + 58;
+      word = trial_rows[trial / 2][1] * WORDS_PER_ROW + 12 * column;
+      for (int lane = 0; lane < 4; lane++) begin
+        offset = (trial + 4 * lane) % 16 - 3;
+        step_at.push_back(longint'(frame) * WORDS_PER_FRAME + word - 150);
+        step_action.push_back(0);
+        step_lane.push_back(lane);
+        step_index.push_back(trial);
+        step_at.push_back(longint'(frame) * WORDS_PER_FRAME + word - offset);
+        step_action.push_back(1);
+        step_lane.push_back(lane);
+        step_index.push_back(trial);
+      end
+    end
+
+    // Plan the queue fills: 8 records at the start of each lane's K4 run and V5 run, where port B
+    // stays busy for 336 words. Entry k holds one address in the K4 run and its complement in the
+    // V5 run, so every address bit of every entry is compared both ways while it waits.
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 8; k++) begin
+        fill_slot[lane][0][k] = 4 * (4 + k) + lane;
+        fill_vt[lane][0][k] = 4 + (5 * k + 3 * lane) % 24;
+        fill_slot[lane][1][k] = 4 * (11 - k) + lane;
+        fill_vt[lane][1][k] = 31 - fill_vt[lane][0][k];
+      end
+      for (int fill = 0; fill < 2; fill++) begin
+        frame = (lane == 3) ? 5 + fill : 6 + fill;
+        step_at.push_back(longint'(frame) * WORDS_PER_FRAME + MERGE_LANE_ROW[lane] * WORDS_PER_ROW + 12 * (3 + 59));
+        step_action.push_back(2);
+        step_lane.push_back(lane);
+        step_index.push_back(fill);
+      end
+
+      // The vt_gap VT of the lane is the V5-fill VT whose V5 comes first
+      gap_slot[lane] = fill_slot[lane][1][0];
+      gap_vt[lane] = fill_vt[lane][1][0];
+      for (int k = 1; k < 8; k++)
+        if (12 * fill_vt[lane][1][k] + fill_slot[lane][1][k] / 4 < 12 * gap_vt[lane] + gap_slot[lane] / 4) begin
+          gap_slot[lane] = fill_slot[lane][1][k];
+          gap_vt[lane] = fill_vt[lane][1][k];
+        end
+    end
+
+    // Plan the free-word sweep: at the end of a VT run, one word without a VT byte is inserted 3 to 7
+    // words before a V5 whose record still waits in the queue. At 4 the entry leaves the queue as the
+    // V5 is read, and at 5 it must wait for the V5 in R0.
+    for (int block = 0; block < 5; block++) begin
+      frame = trial_rows[block][0];
+      word = trial_rows[block][1] * WORDS_PER_ROW;
+      step_at.push_back(longint'(frame) * WORDS_PER_FRAME + word + 900);
+      step_action.push_back(5);
+      step_lane.push_back(0);
+      step_index.push_back(block);
+      step_at.push_back(longint'(frame) * WORDS_PER_FRAME + word + 1078);
+      step_action.push_back(6);
+      step_lane.push_back(0);
+      step_index.push_back(block);
+    end
+
+    // Plan the VT gap: one error for each lane's VT after its V5, then the hand-made words
+    step_at.push_back(7 * WORDS_PER_FRAME + 2 * WORDS_PER_ROW + 1000);
+    step_action.push_back(3);
+    step_lane.push_back(0);
+    step_index.push_back(0);
+    step_at.push_back(7 * WORDS_PER_FRAME + 8 * WORDS_PER_ROW + 12);
+    step_action.push_back(4);
+    step_lane.push_back(0);
+    step_index.push_back(0);
+
+    // Carry out the plan in word order
+    run_to(8, 0);
+    foreach (step_at[i]) order.push_back(i);
+    order.sort() with (step_at[item]);
+    foreach (order[i]) begin
+      int lane;
+      int index;
+      lane = step_lane[order[i]];
+      index = step_index[order[i]];
+      wait_gen(int'(step_at[order[i]] / WORDS_PER_FRAME), int'(step_at[order[i]] % WORDS_PER_FRAME));
+      case (step_action[order[i]])
+        0: begin
+          slot = 4 * (index % 4) + lane;
+          vt = 4 + index;
+          state = newest_vt(slot, vt);
+          send(changed_record(slot, vt, state, 1, 1));
+          second[lane][index] = vt_record(slot, vt, (state.rcvd + 2) % 16, state.rdi[0], (state.erdi + 2) % 8);
+        end
+        1: send(second[lane][index]);
+        2: for (int k = 0; k < 8; k++) begin
+          slot = fill_slot[lane][index][k];
+          vt = fill_vt[lane][index][k];
+          send(changed_record(slot, vt, newest_vt(slot, vt), 1, 1 + $urandom_range(6)));
+        end
+        3: for (int l = 0; l < 4; l++) begin
+          state = newest_vt(gap_slot[l], gap_vt[l]);
+          send(vt_record(gap_slot[l], gap_vt[l], (state.started ? state.sent : state.rcvd) + 1, state.rdi[0],
+                         state.erdi));
+        end
+        5: for (int l = 0; l < 4; l++) begin
+          slot = 44 + l;
+          vt = 5 + index;
+          send(changed_record(slot, vt, newest_vt(slot, vt), 1, 1));
+        end
+        6: for (int position = 0; position < index + 6; position++) begin
+          for (int l = 0; l < 4; l++) begin
+            data[8 * l +: 8] = $urandom;
+            if (position == 0) tags[16 * l +: 16] = {4'(KIND_TOH), 12'($urandom)};
+            else if (position == index + 3) tags[16 * l +: 16] = make_tag(KIND_V5, 0, 44 + l, 5 + index);
+            else tags[16 * l +: 16] = make_tag(KIND_VT_BYTE, 0, 4 * position + l, 1);
+          end
+          gen.extra_data.push_back(data);
+          gen.extra_tags.push_back(tags);
+        end
+        default: begin
+          // Bytes of each lane's VT exactly gap_words apart: V5, VT byte, V5, K4, V5
+          for (int position = 0; position <= 4 * gap_words; position++) begin
+            for (int l = 0; l < 4; l++) begin
+              data[8 * l +: 8] = $urandom;
+              tags[16 * l +: 16] = {4'(KIND_TOH), 12'($urandom)};
+              if (position % gap_words == 0)
+                tags[16 * l +: 16] = make_tag((position / gap_words == 1) ? KIND_VT_BYTE
+                                              : (position / gap_words == 3) ? KIND_K4 : KIND_V5,
+                                              0, gap_slot[l], gap_vt[l]);
+            end
+            gen.extra_data.push_back(data);
+            gen.extra_tags.push_back(tags);
+          end
+        end
+      endcase
+    end
+    $display("merge_race: 64 record pairs swept over a free port B cycle, 8 queue fills, 20 free words swept");
+    $display("merge_race: VT bytes %0d words apart", gap_words);
+    wait_words();
+    foreach (gen.row_on[row]) gen.row_on[row] = 1;
   endtask
 
   // Output stalls: random, and exactly 32 cycles at the 64-cycle boundary
