@@ -182,7 +182,7 @@ configuration reads and the return link, the pacing timer, configuration
 writes of trace words and the clock-domain crossing itself. It assumes that
 a J2 comes only after the fetch for its byte has been written, because the
 next J2 of a VT comes a superframe later and a fetch completes within
-4,000 cycles (see *Hatchetfish-TPOH specification*, "Prefetch rates").
+8,000 cycles (see *Hatchetfish-TPOH interface*, "Traces").
 
 Pipeline model
 --------------
