@@ -142,7 +142,7 @@ list. Flow runs are named by their record in the run table.
      - The receive link follows packet boundaries itself. After a core
        reset it drops the rest of a cut packet and clears the unanswered
        count.
-     - ``+test=resets``
+     - ``+test=resets_core``
    * - DR14
      - With VC-12s in VC-4s and rows back to back, port B is free only in
        the 72 words of each row that carry no VC-12 byte. Four reply-buffer
