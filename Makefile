@@ -13,7 +13,7 @@ PICTURE = runs/img/placed.png
 ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
-.PHONY: cts clock-report route gds final routed-picture report-period signoff
+.PHONY: cts clock-report route gds final routed-picture report-period signoff density
 
 all: flow
 
@@ -180,6 +180,17 @@ check-floorplan-bad:
 
 model:
 	$(MAKE) -C model
+
+# Layer densities of the GDS, with the kit's own density deck
+# The block carries no fill, so the minima fail here and the report gives
+# what the chip's fill must add. The deck exits 1 on any violation.
+PYTHON_EXE ?= python3
+DENSITY_DIR = $(BUILD)/density
+density: $(FLOW)/final.gds
+	@mkdir -p $(DENSITY_DIR)
+	set -o pipefail; $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	    --path=$(abspath $(FLOW)/final.gds) --topcell=tpoh --density_only --density_thr=$(PNR_THREADS) \
+	    --run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR)/density.log
 
 # Whole sign-off of the base revision
 # The layout is rebuilt where its inputs changed, then the project's own

@@ -209,6 +209,52 @@ limit for everything above the block.
 The SRAMs' BIST inputs are tied off inside the block, so the chip's memory
 test cannot reach them.
 
+Fill and density
+----------------
+
+The block carries no metal or active fill, and its GDS is clean against the
+kit's DRC deck without the density rules. Fill is left to the chip, which
+must fill over the block as it does elsewhere. The kit's density deck
+(``make density``) on the GDS of run r06 gives these global densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's range
+   * - Activ
+     - 31.6%
+     - 35 to 55%
+   * - GatPoly
+     - 22.1%
+     - at least 15%
+   * - Metal1
+     - 26.5%
+     - 35 to 60%
+   * - Metal2
+     - 16.2%
+     - 35 to 60%
+   * - Metal3
+     - 19.4%
+     - 35 to 60%
+   * - Metal4
+     - 17.1%
+     - 35 to 60%
+   * - Metal5
+     - 6.3%
+     - 35 to 60%
+   * - TopMetal1
+     - 13.4%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+
+Every layer but GatPoly is below its minimum, and the local density rules
+fail with them. The block's timing is signed off without fill, so your fill
+must keep the spacing to signal wires that the kit's fill rules give.
+
 Test
 ----
 
