@@ -13,7 +13,7 @@ PICTURE = runs/img/placed.png
 ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
-.PHONY: cts clock-report route gds final routed-picture report-period signoff density
+.PHONY: cts clock-report route gds final routed-picture report-period signoff density views
 
 all: flow
 
@@ -191,6 +191,24 @@ density: $(FLOW)/final.gds
 	set -o pipefail; $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
 	    --path=$(abspath $(FLOW)/final.gds) --topcell=tpoh --density_only --density_thr=$(PNR_THREADS) \
 	    --run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR)/density.log
+
+# Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+views: final
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/views_func.sdc
+	grep -v '^set_driving_cell' constraints/shift.sdc > $(VIEWS)/views_shift.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/views_func.sdc \
+	    $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	$(FLOW_ENV) VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/views_shift.sdc \
+	  $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/views_shift.log flow/views.tcl
+	cp $(FLOW)/final.gds $(VIEWS)/tpoh.gds
+	cp $(FLOW)/final.v $(VIEWS)/tpoh.v
+	cp $(FLOW)/final.spef $(VIEWS)/tpoh.spef
+	@echo "views: $$(ls $(VIEWS) | grep -c '^tpoh') views in $(VIEWS)"
 
 # Whole sign-off of the base revision
 # The layout is rebuilt where its inputs changed, then the project's own

@@ -268,26 +268,43 @@ Hand-off
 --------
 
 Each revision is delivered as its own database with these views.
+``make views`` writes those of the base revision into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``tpoh.gds``
      - The full layout, with the SRAM macros merged in.
    * - LEF
-     - Outline, pins, supply pins on TopMetal1 and obstructions.
+     - ``tpoh.lef``
+     - Outline, pins, supply pins on TopMetal1, and each used layer
+       blocked over the die.
    * - Liberty
+     - ``tpoh_slow.lib``, ``tpoh_typ.lib``, ``tpoh_fast.lib``
      - Timing model at the slow, typical and fast corners, each written in
-       a session of its own.
+       a session with only that corner loaded.
    * - Netlist
+     - ``tpoh.v``
      - The routed gate-level Verilog, with scan chains and SRAM instances.
    * - SPEF
-     - Extracted parasitics for each corner.
+     - ``tpoh.spef``
+     - Parasitics of the routed layout from one extraction with the kit's
+       rules, used at every corner.
    * - SDC
+     - ``tpoh_func.sdc``, ``tpoh_shift.sdc``
      - The constraints of the modes ``func`` (functional) and ``shift``
-       (scan shift).
+       (scan shift), with the port budgets resolved against the block's
+       own clock arrivals.
+
+The timing models and the SDC views are written without the input driving
+cell of the block's own constraints, because your top drives the pins with
+its own cells. The timing models leave out the block's path exceptions
+that use ``-through`` or ``-to``, so they can be tighter than the block's
+own sign-off at those ports.
 
 The base revision, ``tpoh``, closes at 100 MHz. The 104 MHz revision,
 ``tpoh_eco``, is a second database made from the routed base by timing ECO

@@ -1,0 +1,49 @@
+# Hand-off views of the routed block
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Load one corner only
+# With several corners loaded, a timing model can take the slow clock-to-output into the fast view,
+# which hides hold misses at the chip top. Each corner's view is therefore written in a session of its own.
+set corner $::env(VIEW_CORNER)
+set views_dir $::env(VIEW_DIR)
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corner_libs $corner] cell_view macro_view
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+}
+read_liberty $kit_ref/sg13g2_stdcell/lib/$cell_view.lib
+foreach master $macro_masters {
+  read_liberty $kit_ref/sg13g2_sram/lib/${master}_$macro_view.lib
+}
+read_db $flow_dir/final.odb
+
+# Time the routed block with its own tree
+# The constraints come without the input driving cell, so that no arc of the model counts a cell
+# that the chip top replaces with its own driver.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $flow_dir/final.spef
+
+# Write the scan shift constraints, or the views of this corner
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+  write_sdc -map_hpins $views_dir/${design}_shift.sdc
+  puts "views: wrote $views_dir/${design}_shift.sdc"
+} else {
+  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+  puts "views: wrote $views_dir/${design}_$corner.lib"
+
+  # Write the corner-free views once
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    write_sdc -map_hpins $views_dir/${design}_func.sdc
+    puts "views: wrote $views_dir/$design.lef and $views_dir/${design}_func.sdc"
+  }
+}
