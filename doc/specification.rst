@@ -533,8 +533,10 @@ Update timing
 The interface promises that a record accepted at time ``T`` (the ``clk_rx``
 edge that takes its last word) is carried by each G1 or V5 of its path that
 is taken at ``pay_in`` 240 ns or more after ``T``. The plan allows the
-following path, in ``clk_core`` cycles unless stated. The cycle count of the
-RTL is to be measured in simulation.
+following path, in ``clk_core`` cycles unless stated. The bench checks the
+240 ns rule on every G1 and V5 (``+test=out_stall`` holds a G1 taken 240 ns
+after its record), on the RTL and in gate-level simulation of both
+netlists in run r06.
 
 .. list-table::
    :header-rows: 1
@@ -742,8 +744,9 @@ The port registers (R0 and R7 of the four lanes) are spread over the whole
 block contains macros. A buffered clock trunk takes about 0.2 ns a
 millimetre at the slow corner, so a spine fed from the west end would spread
 them over about 0.9 ns. Fed from the middle, the spine has equal halves and
-the spread comes from the leaves only. The figure is to be measured after
-clock tree synthesis.
+the spread comes from the leaves only. In run r06 the port registers lie
+within 0.141 ns of the mean arrival at the slow corner (2.198 ns), and the
+skew over all ``clk_core`` registers is 0.254 ns.
 
 ``clk_rx`` also enters on the west edge and runs a trunk to the east end,
 where all its registers sit. Its insertion delay is long but common to all
@@ -897,8 +900,8 @@ chip.
 Static IR drop must stay within 3% of the supply on each rail. The drop is
 judged with feed points where an assumed chip TopMetal2 grid crosses the
 TopMetal1 pins. The pitch of that grid, and why it was chosen, are stated in
-*Integration notes*. The drop itself is to be measured on the placed design
-with the workload's activity.
+*Integration notes*. With the workload's activity, run r06 gives a static
+drop of 0.045% on VDD and 0.050% on VSS.
 
 
 Sizing
