@@ -175,3 +175,13 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - n/a
      - n/a
      - n/a
+   * - `r08 <r08_clean_signoff.rst>`_
+     - e2e2dcd, from a clean checkout
+     - whole sign-off
+     - +1.449
+     - 0
+     - +0.057
+     - 0
+     - 0 (deck and router)
+     - 49,211
+     - 1,245,698
