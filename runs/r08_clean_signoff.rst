@@ -4,7 +4,7 @@ r08: make signoff from a clean checkout
 A fresh clone of commit 23ad742 (RTL of e2e2dcd, bench of 97e4dd4), with
 an empty build folder, ran ``make signoff`` once. It synthesized the RTL,
 built the layout to GDS, ran the project's own checks and then the whole
-sign-off command, in 99 minutes on 8 threads, most of them in the kit's
+sign-off command, in 63 minutes on 8 threads, most of them in the kit's
 DRC deck.
 
 .. code-block:: text
