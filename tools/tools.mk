@@ -36,7 +36,7 @@ SYNTH_SDC ?= constraints/func.sdc
 SYNTH_THREADS ?= 4
 SYNTH_INPUTS = $(sort $(wildcard rtl/*)) tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
 
-.PHONY: synth eqcheck eqcheck-placed FORCE
+.PHONY: synth eqcheck eqcheck-placed equiv equiv-placed FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -92,7 +92,9 @@ define eq_run
 endef
 
 # Prove the synthesized netlist against the RTL
+# equiv and equiv-placed are the names that the rest of the project uses.
 eqcheck: $(EQ_DIR)/synth/result.txt
+equiv: eqcheck
 
 $(EQ_DIR)/synth/result.txt: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	rm -rf $(@D)
@@ -108,6 +110,7 @@ $(EQ_DIR)/synth/result.txt: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 # Shift is held off by scan_en, and scan_out is taken off both sides, since
 # the chains drive it only in the netlist.
 eqcheck-placed: $(EQ_DIR)/placed/result.txt
+equiv-placed: eqcheck-placed
 
 # Turn scan_out into a wire on the netlist copy
 EQ_DROP_SCAN_OUT = s{(module\s+$(TOP)\s*\()(.*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/\s*\bscan_out\b\s*,// or $$ports =~ s/,\s*\bscan_out\b\s*$$//; "$$head$$ports$$tail"}se; s{^(\s*)output(\s*\[7:0\]\s*scan_out\s*;)}{$$1wire$$2}m
