@@ -39,7 +39,7 @@ step "tools installed" make check-tools
 step "sign-off lock, design, bench, coverage and mutants" signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 step "flow through placement" make flow
 step "floorplan check rejects a bad layout" make check-floorplan-bad
-step "equivalence of the placed netlist with the RTL" make eqcheck-placed
+step "equivalence of the placed netlist with the RTL" make equiv-placed
 step "early sign-off on the placed layout" signoff_step build/signoff/ci-early --early build/flow/placed.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
