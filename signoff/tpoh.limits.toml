@@ -80,3 +80,9 @@ max = 7
 [[goal]]
 figure = "bench_min_latency_cycles"
 min = 7
+
+# Outline at RTL freeze: the strip that a 53% starting utilization gives,
+# die 4,421.76 x 1,118.88 um (4,947,419 um2). Later work keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 4950000
