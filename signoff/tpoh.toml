@@ -1,7 +1,12 @@
 # Hatchetfish-TPOH sign-off, base revision at 100 MHz
 
-include = ["signoff/tpoh.limits.toml", "signoff/tpoh_power.toml"]
+include = ["signoff/tpoh.limits.toml", "signoff/tpoh_block.toml", "signoff/tpoh_power.toml"]
 design = "design.json"
+
+# Time-outs
+# The mutant proof stops at its bound on time frames, not on time: at 20 it gave the same
+# verdicts as at 1. Twice the stock time-outs leave room for a slower machine at 34,000 cells.
+patience = 2
 
 [files]
 synth = "build/synth/tpoh.v"
@@ -16,52 +21,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# Memories
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
-
-# Crossings between clk_core and clk_rx
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_init.init_done", "u_merge.dispatched_gray", "u_merge.returned_gray", "u_ret_fifo.rd_gray", "u_ret_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_rx_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers and per-lane credit counts, and the level that ends the initialization sweep, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_fifo.g_word[*].stored"]
-to = ["u_cfg.word"]
-reason = "receive FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ret_fifo.g_word[*].stored"]
-to = ["u_ret_link.ret_data"]
-reason = "return FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_core_n"]
-to = ["u_rx_link_reset.held", "u_rx_link_reset.meta"]
-reason = "a core reset also resets the clk_rx sides of both FIFOs through the link's reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_rx_n"]
-to = ["u_core_link_reset.held", "u_core_link_reset.meta"]
-reason = "a receive reset also resets the clk_core sides of both FIFOs and the decoder through the core's link reset synchronizer"
