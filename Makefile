@@ -14,6 +14,7 @@ ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
 .PHONY: cts clock-report route gds final routed-picture report-period signoff density views
+.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco
 
 all: flow
 
@@ -192,31 +193,140 @@ density: $(FLOW)/final.gds
 	    --path=$(abspath $(FLOW)/final.gds) --topcell=tpoh --density_only --density_thr=$(PNR_THREADS) \
 	    --run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR)/density.log
 
-# Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+# 104 MHz revision by timing ECO on the routed base
+# The round reads the sign-off's own parasitics of the routed base, extracted in a run of their own.
+ECO = $(BUILD)/eco
+ECO_RC = $(ECO)/base_rc
+ECO_ROUNDS = round1
+ECO_ENV = FLOW_DIR=$(ECO) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
+  ECO_DIR=$(ECO) ECO_START=$(FLOW)/final.odb ECO_RC_DIR=$(ECO_RC)/parasitics ECO_SDC=eco/uncertainty.sdc \
+  CORE_PERIOD_NS=$(ECO_PERIOD_NS)
+ECO_PICTURE = runs/img/eco_routed.png
+SIGNOFF_JOBS ?= 8
+
+eco: $(ECO)/final.gds $(ECO)/design.json
+
+$(ECO_RC)/parasitics/slow_1p08V_125C.spef: $(FLOW)/final.def
+	signoff run signoff/tpoh.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_RC)
+	@test -s $@ || { echo "eco: no sign-off parasitics in $(ECO_RC)"; exit 1; }
+
+$(ECO)/round1.sha256: $(FLOW)/final.odb $(ECO_RC)/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(FLOW)/finish.sha256 $(FLOW_SDC) flow/settings.tcl eco/uncertainty.sdc eco/round1.tcl)
+
+$(ECO)/final.def $(ECO)/final.v &: $(ECO)/round1.sha256
+	@echo "eco: round1 at $(ECO_PERIOD_NS) ns"
+	$(ECO_ENV) $(PNR_RUN) $(PNR_LOG_FLAG) $(ECO)/round1.log eco/round1.tcl
+	@cat $(ECO)/reports/round1_changes.txt | head -1
+
+$(ECO)/gds.sha256: $(ECO)/final.def FORCE
+	$(call stamp,$(ECO)/round1.sha256 flow/def2gds.py)
+
+$(ECO)/final.gds: $(ECO)/gds.sha256
+	@echo "eco: gds stage"
+	set -o pipefail; $(GDS_RUN) -rd def_file=$(ECO)/final.def -rd gds_file=$@ -rd pdk_root=$(PDK_ROOT) -rd macros="$(SRAM_MASTERS)" \
+	    -r flow/def2gds.py 2>&1 | tee $(ECO)/gds.log
+
+$(ECO)/design.json: design.json eco/design_json.py
+	@mkdir -p $(@D)
+	python3 eco/design_json.py design.json $(ECO_PERIOD_NS) > $@
+
+# Prove the revision's routed netlist against the frozen RTL
+equiv-eco: $(ECO)/final.v
+	$(MAKE) equiv-placed EQ_PLACED_NETLIST=$(ECO)/final.v EQ_DIR=$(ECO)/equiv
+
+# Hold the revision's outline, pins and instance budget to the base
+# The sign-off's frozen check compares netlists. This check compares the two DEFs and adds the
+# moved cells of every round to the budget of 3% of the base's 49,219 instances.
+ECO_BUDGET = 1476
+ECO_CHANGES = $(foreach round,$(ECO_ROUNDS),$(ECO)/reports/$(round)_changes.txt)
+check-eco: $(ECO)/final.def
+	python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \
+	    --budget $(ECO_BUDGET)
+
+# Expect the ECO check to reject a moved pin and an overspent budget
+ECO_BAD = $(ECO)/bad
+check-eco-bad: $(ECO)/final.def
+	@mkdir -p $(ECO_BAD)
+	perl -pe 's/^(\s+\+ FIXED \( )838560 1118520( \) N ;)/$${1}839040 1118520$$2/ if $$pin; $$pin = /^    - pay_in_data\[0\] / if /^    - /' \
+	    $(ECO)/final.def > $(ECO_BAD)/final.def
+	echo "round1: of 49219 instances (fill cells aside): 0 resized, 900 added, 600 moved, 0 removed" > $(ECO_BAD)/round1_changes.txt
+	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO_BAD)/final.def \
+	    --rounds $(ECO_BAD)/round1_changes.txt --budget $(ECO_BUDGET) > $(ECO_BAD)/check.log 2>&1; status=$$?; \
+	  cat $(ECO_BAD)/check.log; \
+	  test $$status -eq 1 || { echo "eco: expected exit 1 from the check, got $$status"; exit 1; }; \
+	  grep -q "FAIL pins: pay_in_data\[0\] moved" $(ECO_BAD)/check.log || { echo "eco: moved pin not reported"; exit 1; }; \
+	  grep -q "FAIL budget" $(ECO_BAD)/check.log || { echo "eco: overspent budget not reported"; exit 1; }
+	@echo "eco: bad revision rejected as expected"
+
+# Shift through every chain of the revision's routed netlist
+scan-shift-eco: $(ECO)/final.v
+	$(MAKE) scan-shift SCAN_NETLISTS=$(ECO)/final.v DFT_DIR=$(ECO)/dft
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO)/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(FLOW_ENV) PICTURE_DEF=$(ECO)/final.def PICTURE_FILE=$(ECO)/routed.png PICTURE_WIDTH=1200.0 \
+	    $(PICTURE_RUN) -gui flow/picture.tcl
+	convert $(ECO)/routed.png -colors 64 $@
+	@echo "eco: $@ is $$(stat -c %s $@) bytes"
+
+# Hand-off views of both revisions
+# Each revision gets a folder of its own. Each corner's Liberty is written in a session with that
+# corner alone and the sign-off's own parasitics of that corner, which its SPEF view also carries.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
-views: final
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/views_func.sdc
-	grep -v '^set_driving_cell' constraints/shift.sdc > $(VIEWS)/views_shift.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/views_func.sdc \
-	    $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	$(FLOW_ENV) VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/views_shift.sdc \
-	  $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/views_shift.log flow/views.tcl
-	cp $(FLOW)/final.gds $(VIEWS)/tpoh.gds
-	cp $(FLOW)/final.v $(VIEWS)/tpoh.v
-	cp $(FLOW)/final.spef $(VIEWS)/tpoh.spef
-	@echo "views: $$(ls $(VIEWS) | grep -c '^tpoh') views in $(VIEWS)"
+VIEW_SPEF_slow = slow_1p08V_125C.spef
+VIEW_SPEF_typ = typ_1p20V_25C.spef
+VIEW_SPEF_fast = fast_1p32V_m40C.spef
+VIEW_REVISIONS = tpoh tpoh_eco
+VIEW_DB_tpoh = $(FLOW)/final.odb
+VIEW_DB_tpoh_eco = $(ECO)/round1.odb
+VIEW_GDS_tpoh = $(FLOW)/final.gds
+VIEW_GDS_tpoh_eco = $(ECO)/final.gds
+VIEW_NETLIST_tpoh = $(FLOW)/final.v
+VIEW_NETLIST_tpoh_eco = $(ECO)/final.v
+VIEW_RC_tpoh = $(BUILD)/views/tpoh_rc/parasitics
+VIEW_RC_tpoh_eco = $(BUILD)/views/tpoh_eco_rc/parasitics
+VIEW_CONFIG_tpoh = signoff/tpoh.toml
+VIEW_CONFIG_tpoh_eco = signoff/tpoh_eco.toml
+VIEW_PERIOD_tpoh = 10.0
+VIEW_PERIOD_tpoh_eco = $(ECO_PERIOD_NS)
+VIEW_EXTRA_SDC_tpoh =
+VIEW_EXTRA_SDC_tpoh_eco = eco/uncertainty.sdc
 
-# Whole sign-off of the base revision
-# The layout is rebuilt where its inputs changed, then the project's own
-# checks run, then the sign-off command in a folder of its own.
-SIGNOFF_JOBS ?= 8
+views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
+
+views-%: final eco
+	@mkdir -p $(VIEWS)/$*
+	signoff run $(VIEW_CONFIG_$*) --only parasitics -j $(SIGNOFF_JOBS) --out $(VIEWS)/$*_rc
+	cat $(FLOW_SDC) $(VIEW_EXTRA_SDC_$*) | grep -v '^set_driving_cell' > $(VIEWS)/$*/views_func.sdc
+	grep -v '^set_driving_cell' constraints/shift.sdc > $(VIEWS)/$*/views_shift.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) spef=$(VIEW_RC_$*)/$(VIEW_SPEF_slow);; typ) spef=$(VIEW_RC_$*)/$(VIEW_SPEF_typ);; \
+	    fast) spef=$(VIEW_RC_$*)/$(VIEW_SPEF_fast);; esac; \
+	  test -s $$spef || { echo "views: no parasitics $$spef"; exit 1; }; \
+	  cp $$spef $(VIEWS)/$*/tpoh_$$corner.spef; \
+	  $(FLOW_ENV) CORE_PERIOD_NS=$(VIEW_PERIOD_$*) VIEW_DB=$(VIEW_DB_$*) VIEW_SPEF=$$spef VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(VIEWS)/$* VIEW_SDC=$(VIEWS)/$*/views_func.sdc \
+	    $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/$*/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	$(FLOW_ENV) CORE_PERIOD_NS=$(VIEW_PERIOD_$*) VIEW_DB=$(VIEW_DB_$*) VIEW_SPEF=$(VIEW_RC_$*)/$(VIEW_SPEF_slow) \
+	  VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(VIEWS)/$* VIEW_SDC=$(VIEWS)/$*/views_shift.sdc \
+	  $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/$*/views_shift.log flow/views.tcl
+	cp $(VIEW_GDS_$*) $(VIEWS)/$*/tpoh.gds
+	cp $(VIEW_NETLIST_$*) $(VIEWS)/$*/tpoh.v
+	@echo "views: $$(ls $(VIEWS)/$* | grep -c '^tpoh') views of $* in $(VIEWS)/$*"
+
+# Whole sign-off of both revisions
+# Both layouts are rebuilt where their inputs changed, the project's own checks run on both, then
+# the sign-off command runs on each in a folder of its own, the base first.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
-signoff: final check-floorplan scan-shift xcheck report-period
-	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_full
+SIGNOFF_FLAGS ?=
+signoff: final eco eco-picture check-floorplan scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad
+	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run signoff/tpoh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 # Landing checks
 ci:

@@ -22,7 +22,7 @@ read_liberty $kit_ref/sg13g2_stdcell/lib/$cell_view.lib
 foreach master $macro_masters {
   read_liberty $kit_ref/sg13g2_sram/lib/${master}_$macro_view.lib
 }
-read_db $flow_dir/final.odb
+read_db $::env(VIEW_DB)
 
 # Time the routed block with its own tree
 # The constraints come without the input driving cell, so that no arc of the model counts a cell
@@ -30,7 +30,7 @@ read_db $flow_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.spef
+read_spef $::env(VIEW_SPEF)
 
 # Write the scan shift constraints, or the views of this corner
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {

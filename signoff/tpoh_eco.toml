@@ -1,0 +1,34 @@
+# Hatchetfish-TPOH sign-off, 104 MHz revision by timing ECO
+
+include = ["signoff/tpoh.limits.toml", "signoff/tpoh_eco.targets.toml", "signoff/tpoh_block.toml", "signoff/tpoh_power.toml"]
+name = "tpoh_eco"
+design = "build/eco/design.json"
+
+# Time-outs, as in the base
+patience = 2
+
+[files]
+synth = "build/synth/tpoh.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# Modes
+# The revision's clk_core period reaches the functional constraints through the environment, and
+# the second file keeps the base's setup uncertainty at the shorter period.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "eco/uncertainty.sdc"]
+vars = { CORE_PERIOD_NS = "9.615" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Frozen since the routed base
+# The start is the routed base's netlist. The command refuses a start DEF that equals the final
+# one byte for byte, which is what a round that changes no cell leaves. Pins, pin order, the
+# outline and moved cells are compared by the project's own ECO check on the two DEFs.
+[frozen]
+start = "build/flow/final.v"
+keep = ["ports", "logic", "netlist", "clock_tree"]
+reason = "the revision reaches 104 MHz by timing ECO on the routed base, which keeps the netlist function, ports and clock tree"
