@@ -4,8 +4,10 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 FLOW = $(BUILD)/flow
+ECO = $(BUILD)/eco
 FLOW_SDC = constraints/func.sdc
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 export FLOW_HOME
 FLOW_ENV = FLOW_DIR=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
   FLOW_HOOKS=$(PNR_HOOKS)
@@ -14,7 +16,7 @@ ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
 .PHONY: cts clock-report route gds final routed-picture report-period signoff density views
-.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco
+.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad
 
 all: flow
 
@@ -179,13 +181,27 @@ check-floorplan-bad:
 	done
 	@echo "flow: bad layout rejected as expected"
 
+# No TopMetal2 shape in either revision's GDS
+check-layers: $(FLOW)/final.gds $(ECO)/final.gds
+	$(PYTHON_EXE) flow/check_layers.py $(FLOW)/final.gds
+	$(PYTHON_EXE) flow/check_layers.py $(ECO)/final.gds
+
+# Expect the layer check to reject a TopMetal2 strap
+check-layers-bad:
+	@mkdir -p $(BUILD)/layers
+	$(PYTHON_EXE) tests/cases/tm2_shape.py $(BUILD)/layers/tm2_shape.gds
+	@$(PYTHON_EXE) flow/check_layers.py $(BUILD)/layers/tm2_shape.gds > $(BUILD)/layers/bad.log 2>&1; status=$$?; \
+	  cat $(BUILD)/layers/bad.log; \
+	  test $$status -eq 1 && grep -q "FAIL 1 shapes on TopMetal2" $(BUILD)/layers/bad.log || \
+	    { echo "layers: the TopMetal2 strap was not reported"; exit 1; }
+	@echo "layers: bad layout rejected as expected"
+
 model:
 	$(MAKE) -C model
 
 # Layer densities of the GDS, with the kit's own density deck
 # The block carries no fill, so the minima fail here and the report gives
 # what the chip's fill must add. The deck exits 1 on any violation.
-PYTHON_EXE ?= python3
 DENSITY_DIR = $(BUILD)/density
 density: $(FLOW)/final.gds
 	@mkdir -p $(DENSITY_DIR)
@@ -195,7 +211,6 @@ density: $(FLOW)/final.gds
 
 # 104 MHz revision by timing ECO on the routed base
 # The round reads the sign-off's own parasitics of the routed base, extracted in a run of their own.
-ECO = $(BUILD)/eco
 ECO_RC = $(ECO)/base_rc
 ECO_ROUNDS = round1
 ECO_ENV = FLOW_DIR=$(ECO) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
@@ -324,7 +339,7 @@ views-%: final eco
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_full
 SIGNOFF_FLAGS ?=
-signoff: final eco eco-picture check-floorplan scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad
+signoff: final eco eco-picture check-floorplan scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad check-layers check-layers-bad
 	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	signoff run signoff/tpoh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
