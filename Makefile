@@ -1,6 +1,7 @@
 # Hatchetfish-TPOH build
 
 include tools/tools.mk
+include scripts/views.mk
 .DEFAULT_GOAL := all
 
 FLOW = $(BUILD)/flow
@@ -336,8 +337,8 @@ views-%: final eco
 # Whole sign-off of both revisions
 # Both layouts are rebuilt where their inputs changed, the project's own checks run on both, then
 # the sign-off command runs on each in a folder of its own, the base first.
-SIGNOFF_OUT ?= $(BUILD)/signoff/full
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_full
+SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
 signoff: final eco eco-picture check-floorplan scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad check-layers check-layers-bad
 	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)

@@ -18,9 +18,19 @@ read_lef $cell_lef
 foreach master $macro_masters {
   read_lef $kit_ref/sg13g2_sram/lef/$master.lef
 }
-read_liberty $kit_ref/sg13g2_stdcell/lib/$cell_view.lib
+
+# Read the Liberty files that the sign-off times with
+# The sign-off takes the cells and the single-port memories from the flow platform's library
+# folder, which holds an older release of the cell views than the kit, and the two-port memory
+# from the kit. The views follow it, so that they agree with the sign-off's own timing.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $platform_lib/$cell_view.lib
 foreach master $macro_masters {
-  read_liberty $kit_ref/sg13g2_sram/lib/${master}_$macro_view.lib
+  if {[file exists $platform_lib/${master}_$macro_view.lib]} {
+    read_liberty $platform_lib/${master}_$macro_view.lib
+  } else {
+    read_liberty $kit_ref/sg13g2_sram/lib/${master}_$macro_view.lib
+  }
 }
 read_db $::env(VIEW_DB)
 
