@@ -17,7 +17,7 @@ ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
 .PHONY: cts clock-report route gds final routed-picture report-period signoff density views
-.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad
+.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad clock-slack
 
 all: flow
 
@@ -343,6 +343,11 @@ SIGNOFF_FLAGS ?=
 signoff: final eco eco-picture check-floorplan scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad check-layers check-layers-bad
 	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	signoff run signoff/tpoh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+# Worst slack of each clock and kind in a whole sign-off run
+clock-slack:
+	python3 scripts/slack_by_clock.py $(SIGNOFF_OUT)
+	python3 scripts/slack_by_clock.py $(ECO_SIGNOFF_OUT)
 
 # Landing checks
 ci:
