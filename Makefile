@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include scripts/views.mk
+include scripts/paths.mk
 .DEFAULT_GOAL := all
 
 FLOW = $(BUILD)/flow
