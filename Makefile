@@ -18,7 +18,7 @@ ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
 .PHONY: cts clock-report route gds final routed-picture report-period signoff density views
-.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad clock-slack
+.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad clock-slack release
 
 all: flow
 
@@ -342,8 +342,18 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
 signoff: final eco eco-picture check-floorplan scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad check-layers check-layers-bad
-	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-	signoff run signoff/tpoh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/tpoh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# Release runs of both revisions, after make signoff
+# The release bars fail any open item.
+release:
+	status=0; \
+	signoff run signoff/tpoh.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tpoh_release || status=1; \
+	signoff run signoff/tpoh_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tpoh_eco_release || status=1; \
+	exit $$status
 
 # Worst slack of each clock and kind in a whole sign-off run
 clock-slack:
