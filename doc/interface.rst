@@ -447,6 +447,10 @@ Configuration targets
      - 0
      - 0
 
+A read of target 0 or 2 whose slot is 48 or more, and a read of target 3
+whose slot is 48 or more, whose vt is 28 or more or whose word is 2 or more,
+is out of range. It answers 0 and makes no memory or register access.
+
 A write takes effect only once its last data word has been taken, so a
 packet cut by a reset changes nothing.
 
@@ -548,6 +552,15 @@ write ahead of it on the link returns the written value, except for trace
 words whose write is still on its way to the memory. The return FIFO holds
 8 answers, and ``rx_ready`` stays low while 8 reads are unanswered, so a
 defect record never waits behind a back-pressured return link.
+
+Reads of the identity, of a label, of an unused target, and reads that are
+out of range (see `Configuration targets`_) need no memory access and are
+answered by the configuration decoder itself. In an otherwise idle block,
+with no payload, no other link word or unanswered read ahead of the read and
+``ret_ready`` high, such an answer is taken from ``ret_data`` within 8
+``clk_rx`` cycles: at the eighth rising edge after the edge that took the
+read, or earlier. A trace read in range waits for the trace memory and is
+answered later.
 
 Remote updates
 --------------

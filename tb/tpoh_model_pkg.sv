@@ -260,7 +260,6 @@ package tpoh_model_pkg;
   class answer;
     bit optional;
     bit identity;
-    bit any;
     logic [31:0] values[$];
     real t;
     string what;
@@ -549,19 +548,19 @@ package tpoh_model_pkg;
               if (slot < NUM_SLOTS) begin
                 config_values(slot, t, t);
                 expected.values = value_scratch;
-              end else expected.any = 1;
+              end else expected.values.push_back(32'd0);
             end
             TARGET_J1: begin
               if (slot < NUM_SLOTS) begin
                 trace_values(j1_key(slot, int'(word[12:10])), t - TRACE_SETTLE_NS, t, int'(word[9]), -1);
                 expected.values = value_scratch;
-              end else expected.any = 1;
+              end else expected.values.push_back(32'd0);
             end
             TARGET_J2: begin
               if (slot < NUM_SLOTS && vt < NUM_VTS && word[12:11] == 0) begin
                 trace_values(j2_key(slot, vt, int'(word[10])), t - TRACE_SETTLE_NS, t, int'(word[9]), -1);
                 expected.values = value_scratch;
-              end else expected.any = 1;
+              end else expected.values.push_back(32'd0);
             end
             TARGET_IDENTITY: expected.identity = 1;
             default: expected.values.push_back(32'd0);
@@ -604,7 +603,6 @@ package tpoh_model_pkg;
     endfunction
 
     function bit answer_matches(answer expected, logic [31:0] value);
-      if (expected.any) return 1;
       if (expected.identity) begin
         if (value[31:8] != 24'h545001 || value[7:0] < 8 || value[7:0] > 32) return 0;
         merge_depth = int'(value[7:0]);

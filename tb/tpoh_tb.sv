@@ -11,6 +11,7 @@ module tpoh_tb;
   localparam real RESET_MIN = 51.5;
   localparam int INIT_CYCLES = 1024;
   localparam int RETURN_DEPTH = 8;
+  localparam int ANSWER_CYCLES = 8;
 
   // Clocks and resets
   real core_period = 10.0;
@@ -306,6 +307,7 @@ module tpoh_tb;
   bit ret_held;
   logic [31:0] ret_held_data;
   int rx_ready_low_count;
+  longint ret_edge;
 
   always @(posedge clk_rx) begin
     rx_edge++;
@@ -346,6 +348,7 @@ module tpoh_tb;
       if (rst_rx_n && rst_core_n && ret_valid === 1'b1) begin
         if (ret_ready) begin
           model.ret_word(ret_data);
+          ret_edge = rx_edge;
           if (reads_open > 0) reads_open--;
         end else begin
           ret_held = 1;
@@ -402,6 +405,33 @@ module tpoh_tb;
     drain_link();
     $display("identity: MERGE_DEPTH %0d", model.merge_depth);
     if (model.merge_depth < 0) fail("identity read gave no MERGE_DEPTH");
+  endtask
+
+  // Time one read on an otherwise idle link, from the edge that takes it to the edge that takes its answer
+  int answer_wait_low[2] = '{1000, 1000};
+  int answer_wait_high[2] = '{-1, -1};
+
+  task automatic timed_read(int target, int slot, int vt, int word, bit half, bit memory);
+    int answers_before;
+    int wait_cycles;
+    real start;
+    drain_link();
+    repeat ($urandom_range(12, 4)) @(posedge clk_core);
+    rx_accept_edge.delete();
+    answers_before = model.count_answers;
+    read_config(target, slot, vt, word, half);
+    start = $realtime;
+    while (model.count_answers == answers_before && $realtime - start < 5000.0) @(posedge clk_rx);
+    if (model.count_answers == answers_before) begin
+      fail($sformatf("read %08h not answered", read_request(target, slot, vt, word, half)));
+      return;
+    end
+    wait_cycles = int'(ret_edge - rx_accept_edge[0]);
+    if (!memory && wait_cycles > ANSWER_CYCLES)
+      fail($sformatf("read %08h answered after %0d rx cycles, bound %0d", read_request(target, slot, vt, word, half),
+                     wait_cycles, ANSWER_CYCLES));
+    if (wait_cycles < answer_wait_low[memory]) answer_wait_low[memory] = wait_cycles;
+    if (wait_cycles > answer_wait_high[memory]) answer_wait_high[memory] = wait_cycles;
   endtask
 
   // ---------------------------------------------------------------
@@ -1379,6 +1409,28 @@ module tpoh_tb;
 
     power_up();
     read_identity();
+
+    // Time reads on the idle block, one at a time
+    // Answers that need no memory must come within ANSWER_CYCLES. A J2 read of VT 28 that reached the
+    // trace memory would answer 0 as well, so only its timing shows the range check.
+    ret_stall_percent = 0;
+    for (int index = 0; index < 200; index++) begin
+      case (index % 10)
+        0: timed_read(TARGET_IDENTITY, 0, 0, 0, 0, 0);
+        1: timed_read(TARGET_J2, $urandom_range(47), 28 + index / 10 % 4, $urandom_range(1), $urandom_range(1), 0);
+        2: timed_read(TARGET_J2, $urandom_range(63, 48), $urandom_range(27), $urandom_range(1), $urandom_range(1), 0);
+        3: timed_read(TARGET_J2, $urandom_range(47), $urandom_range(27), $urandom_range(7, 2), $urandom_range(1), 0);
+        4: timed_read(TARGET_J1, $urandom_range(63, 48), 0, $urandom_range(7), $urandom_range(1), 0);
+        5: timed_read(TARGET_LABEL, $urandom_range(47), $urandom_range(27), 0, 0, 0);
+        6: timed_read($urandom_range(14, 4), $urandom_range(63), 0, 0, 0, 0);
+        7: timed_read(TARGET_J2, $urandom_range(47), $urandom_range(27), $urandom_range(1), $urandom_range(1), 1);
+        8: timed_read(TARGET_J1, $urandom_range(47), 0, $urandom_range(7), $urandom_range(1), 1);
+        default: timed_read(TARGET_HO_CFG, $urandom_range(63, 48), 0, 0, 0, 0);
+      endcase
+    end
+    $display("config: answers without memory access %0d to %0d rx cycles, J1 and J2 reads %0d to %0d",
+             answer_wait_low[0], answer_wait_high[0], answer_wait_low[1], answer_wait_high[1]);
+    drain_link();
 
     // Registers: reset values, then writes read back in link order
     for (int slot = 0; slot < NUM_SLOTS; slot++) read_config(TARGET_HO_CFG, slot, 0, 0, 0);
