@@ -347,6 +347,18 @@ from the next byte fetched after the write. Bytes fetched before the write
 keep the old value, and the order of a write and a fetch of the same trace
 word is free.
 
+A trace write reaches its memory within 1 us of the ``clk_rx`` edge that
+takes its last data word. For a J1 or J2 byte ``b`` and a write ``W`` of the
+trace word that holds it, let ``P`` be the time at which the previous J1 or
+J2 byte of the same path or VT was taken at ``pay_in``:
+
+* If ``P`` is 1 us or more after ``W``, ``b`` carries the new value.
+* If ``W`` comes more than 8,007 core cycles after ``P`` (the 8,000 cycles
+  of the fetch and the 7 that the byte takes through the block), ``b``
+  carries the old value. Cycles in which ``pay_in`` takes no word do not
+  count towards the 8,007.
+* In between, ``b`` carries either value.
+
 After a core reset every trace index is 0 and every trace memory is cleared
 to 0. The first J1 or J2 byte of each path after a core reset is 00 when its
 fetch has not completed by then, which can take up to 8,000 cycles from the

@@ -630,7 +630,17 @@ single-port macro and are served in arrival order. The fetch returns either
 the old or the new bytes, and a rewritten trace reaches the line from the
 next byte fetched after the write.
 
-Prefetch rates
+The interface bounds the time from the ``clk_rx`` edge that takes a trace
+write's last word to its write into the macro at 1 us. The word is written
+into the receive FIFO on the next ``clk_rx`` edge (12.9 ns), and its pointer
+crosses in 4 core cycles. Up to 9 words can be ahead of it, 8 in the FIFO and
+one in the decoder. The decoder holds one trace access at a time, and the
+engine grants it within 5 cycles, since it serves 5 requesters round robin,
+so a word ahead waits at most 6 cycles. The write itself then needs 2 cycles
+in the decoder, 6 to its grant, 1 to launch, 3 hops west and the 2-edge macro
+access. That is at most 4 + 9 x 6 + 14 = 72 core cycles, 0.73 us at 100 MHz,
+and the 1 us bound keeps a margin of about a quarter.
+
 ~~~~~~~~~~~~~~
 
 With rows back to back, the lane writes back its context on almost every

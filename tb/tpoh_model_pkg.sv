@@ -43,11 +43,13 @@ package tpoh_model_pkg;
   // Time rules
   localparam real UPDATE_NS = 240.0;
 
-  // These three have no figure in the interface. They are generous bounds on
+  localparam real TRACE_WRITE_NS = 1000.0;
+  localparam int FETCH_CYCLES = 8000;
+
+  // These two have no figure in the interface. They are generous bounds on
   // the link and decoder pipeline, so they only widen the set of accepted
   // outcomes near a write or a reset.
   localparam real CONFIG_SETTLE_NS = 2000.0;
-  localparam real TRACE_SETTLE_NS = 2000.0;
   localparam real RESET_LOSS_NS = 500.0;
 
   localparam int NUM_SLOTS = 48;
@@ -109,6 +111,7 @@ package tpoh_model_pkg;
     logic [63:0] tag;
     longint edge_in;
     real t_in;
+    real idle_ns;
     longint serial;
   } word_t;
 
@@ -249,6 +252,17 @@ package tpoh_model_pkg;
     endfunction
   endclass
 
+  // HO_CFG write history of one slot
+  // Entries go in through a method. The simulator loses entries pushed straight onto a queue that is
+  // an element of an array of more than 32, and the reset's keyed arrays below avoid it the same way.
+  class config_history;
+    config_write_t writes[$];
+
+    function void add(config_write_t entry);
+      writes.push_back(entry);
+    endfunction
+  endclass
+
   // Write history of one trace word (8 bytes)
   class trace_word;
     real t[$];
@@ -271,7 +285,7 @@ package tpoh_model_pkg;
     int merge_depth = -1;
 
     // Configuration
-    config_write_t config_log[NUM_SLOTS][$];
+    config_history config_log[NUM_SLOTS];
     trace_word traces[int];
 
     // High-order context
@@ -280,6 +294,8 @@ package tpoh_model_pkg;
     int j1_index[NUM_SLOTS];
     bit j1_fetched[NUM_SLOTS];
     real j1_since[NUM_SLOTS];
+    real j1_before[NUM_SLOTS];
+    real j1_idle[NUM_SLOTS];
     remote_path ho_remote[NUM_SLOTS];
 
     // VT context
@@ -287,6 +303,8 @@ package tpoh_model_pkg;
     int j2_index[NUM_SLOTS * NUM_VTS];
     bit j2_fetched[NUM_SLOTS * NUM_VTS];
     real j2_since[NUM_SLOTS * NUM_VTS];
+    real j2_before[NUM_SLOTS * NUM_VTS];
+    real j2_idle[NUM_SLOTS * NUM_VTS];
     remote_path vt_remote[NUM_SLOTS * NUM_VTS];
 
     // Receive link parser
@@ -298,8 +316,11 @@ package tpoh_model_pkg;
     int answer_at[$] = '{0};
     logic [31:0] value_scratch[$];
 
-    // Stimulus rules
+    // Stimulus rules and input pauses
     longint words_in;
+    real core_period = 10.0;
+    real last_input_t;
+    real idle_ns;
     longint vt_last_word[NUM_SLOTS * NUM_VTS];
     longint first_last_word[NUM_SLOTS];
 
@@ -311,8 +332,12 @@ package tpoh_model_pkg;
     int rei_sent_ho;
     int rei_sent_vt;
     int ambiguous_views;
+    int trace_new;
+    int trace_open;
+    int trace_held;
 
     function new();
+      foreach (config_log[s]) config_log[s] = new();
       foreach (ho_remote[s]) ho_remote[s] = new(256);
       foreach (vt_remote[i]) vt_remote[i] = new(16);
       core_reset(0.0, 0);
@@ -330,7 +355,7 @@ package tpoh_model_pkg;
     function logic [31:0] config_now(int slot, real t);
       logic [31:0] value;
       value = default_config(slot);
-      foreach (config_log[slot][i]) if (config_log[slot][i].t <= t) value = config_log[slot][i].value;
+      foreach (config_log[slot].writes[i]) if (config_log[slot].writes[i].t <= t) value = config_log[slot].writes[i].value;
       return value;
     endfunction
 
@@ -339,12 +364,12 @@ package tpoh_model_pkg;
       logic [31:0] value;
       value_scratch.delete();
       value_scratch.push_back(default_config(slot));
-      foreach (config_log[slot][i]) begin
-        value = config_log[slot][i].value;
-        if (config_log[slot][i].t <= definite && !config_log[slot][i].optional) begin
+      foreach (config_log[slot].writes[i]) begin
+        value = config_log[slot].writes[i].value;
+        if (config_log[slot].writes[i].t <= definite && !config_log[slot].writes[i].optional) begin
           value_scratch.delete();
           value_scratch.push_back(value);
-        end else if (config_log[slot][i].t <= latest) begin
+        end else if (config_log[slot].writes[i].t <= latest) begin
           push_unique(value);
         end
       end
@@ -398,13 +423,14 @@ package tpoh_model_pkg;
     // Resets
 
     function void clear_context(real t);
-      foreach (config_log[s]) config_log[s].delete();
+      foreach (config_log[s]) config_log[s].writes.delete();
       traces.delete();
       foreach (ho_run[s]) begin
         ho_run[s] = 0;
         ho_prev[s] = 0;
         j1_index[s] = 0;
         j1_since[s] = -1.0;
+        j1_before[s] = -1.0;
         j1_fetched[s] = 0;
         ho_remote[s].clear();
         first_last_word[s] = -1000;
@@ -413,6 +439,7 @@ package tpoh_model_pkg;
         vt_run[i] = 0;
         j2_index[i] = 0;
         j2_since[i] = -1.0;
+        j2_before[i] = -1.0;
         j2_fetched[i] = 0;
         vt_remote[i].clear();
         vt_last_word[i] = -1000;
@@ -422,8 +449,8 @@ package tpoh_model_pkg;
     // Assert rst_core_n. Effects accepted just before may still land after the
     // sweep, so they come back as optional.
     function void core_reset(real t, bit keep_recent);
-      config_write_t kept_config[NUM_SLOTS][$];
-      update_t kept_ho[NUM_SLOTS][$];
+      config_write_t kept_config[int][$];
+      update_t kept_ho[int][$];
       update_t kept_vt[int][$];
       int kept_keys[$];
       real kept_trace_t[$];
@@ -433,8 +460,8 @@ package tpoh_model_pkg;
 
       // Keep recent effects
       if (keep_recent) begin
-        foreach (config_log[s]) foreach (config_log[s][i])
-          if (config_log[s][i].t > after) kept_config[s].push_back(config_log[s][i]);
+        foreach (config_log[s]) foreach (config_log[s].writes[i])
+          if (config_log[s].writes[i].t > after) kept_config[s].push_back(config_log[s].writes[i]);
         foreach (ho_remote[s]) foreach (ho_remote[s].updates[i])
           if (ho_remote[s].updates[i].t > after) kept_ho[s].push_back(ho_remote[s].updates[i]);
         foreach (vt_remote[v]) foreach (vt_remote[v].updates[i])
@@ -452,7 +479,7 @@ package tpoh_model_pkg;
       // Restore them as optional
       foreach (kept_config[s]) foreach (kept_config[s][i]) begin
         kept_config[s][i].optional = 1;
-        config_log[s].push_back(kept_config[s][i]);
+        config_log[s].add(kept_config[s][i]);
       end
       foreach (kept_ho[s]) foreach (kept_ho[s][i]) begin
         kept_ho[s][i].optional = 1;
@@ -473,8 +500,8 @@ package tpoh_model_pkg;
     function void rx_reset(real t);
       real after;
       after = t - RESET_LOSS_NS;
-      foreach (config_log[s]) foreach (config_log[s][i])
-        if (config_log[s][i].t > after) config_log[s][i].optional = 1;
+      foreach (config_log[s]) foreach (config_log[s].writes[i])
+        if (config_log[s].writes[i].t > after) config_log[s].writes[i].optional = 1;
       foreach (ho_remote[s]) ho_remote[s].mark_optional(after);
       foreach (vt_remote[v]) vt_remote[v].mark_optional(after);
       foreach (traces[key]) foreach (traces[key].t[i])
@@ -552,13 +579,13 @@ package tpoh_model_pkg;
             end
             TARGET_J1: begin
               if (slot < NUM_SLOTS) begin
-                trace_values(j1_key(slot, int'(word[12:10])), t - TRACE_SETTLE_NS, t, int'(word[9]), -1);
+                trace_values(j1_key(slot, int'(word[12:10])), t - TRACE_WRITE_NS, t, int'(word[9]), -1);
                 expected.values = value_scratch;
               end else expected.values.push_back(32'd0);
             end
             TARGET_J2: begin
               if (slot < NUM_SLOTS && vt < NUM_VTS && word[12:11] == 0) begin
-                trace_values(j2_key(slot, vt, int'(word[10])), t - TRACE_SETTLE_NS, t, int'(word[9]), -1);
+                trace_values(j2_key(slot, vt, int'(word[10])), t - TRACE_WRITE_NS, t, int'(word[9]), -1);
                 expected.values = value_scratch;
               end else expected.values.push_back(32'd0);
             end
@@ -588,7 +615,7 @@ package tpoh_model_pkg;
       case (target)
         TARGET_HO_CFG: begin
           entry = '{t: t, optional: 0, value: packet_data[0] & CFG_MASK};
-          config_log[slot].push_back(entry);
+          config_log[slot].add(entry);
         end
         TARGET_LABEL: begin
           if (vt < NUM_VTS) begin
@@ -673,6 +700,10 @@ package tpoh_model_pkg;
       int index;
       logic [31:0] config_value;
       bit in_path;
+      // Count the time in which no word came in
+      if (words_in > 0 && word.t_in - last_input_t > 1.5 * core_period) idle_ns += word.t_in - last_input_t - core_period;
+      last_input_t = word.t_in;
+
       for (int lane = 0; lane < 4; lane++) begin
         tag = word.tag[16 * lane +: 16];
         kind = int'(tag[15:12]);
@@ -769,23 +800,27 @@ package tpoh_model_pkg;
       // Mark the first byte of each trace's path since the reset. Nothing bounds
       // when the first fetch after a core reset is made, so the first J1 or J2
       // of a path may still carry the cleared byte 00.
-      if (j1_since[slot] < 0.0) j1_since[slot] = word.t_in;
-      if (kind >= KIND_V5 && j2_since[index] < 0.0) j2_since[index] = word.t_in;
+      if (j1_since[slot] < 0.0) begin
+        j1_since[slot] = word.t_in;
+        j1_idle[slot] = word.idle_ns;
+      end
+      if (kind >= KIND_V5 && j2_since[index] < 0.0) begin
+        j2_since[index] = word.t_in;
+        j2_idle[index] = word.idle_ns;
+      end
 
       config_values(slot, word.t_in - CONFIG_SETTLE_NS, t_out);
       configs = value_scratch;
 
       case (kind)
         KIND_J1: begin
-          trace_values(j1_key(slot, j1_index[slot] / 8), j1_since[slot] - TRACE_SETTLE_NS, word.t_in, 0,
-                       j1_index[slot] % 8);
-          if (!j1_fetched[slot]) push_unique(0);
-          if (!in_list(out))
-            fail($sformatf("%s: J1 byte %0d is %02h, expected %s", where(), j1_index[slot], out,
-                           list_text(value_scratch)));
+          check_trace_byte("J1", j1_key(slot, j1_index[slot] / 8), j1_index[slot], j1_fetched[slot], j1_since[slot],
+                           j1_before[slot], j1_idle[slot], word, out);
           j1_fetched[slot] = 1;
           j1_index[slot] = (j1_index[slot] + 1) % (config_now(slot, word.t_in)[CFG_J1_LONG] ? 64 : 16);
+          j1_before[slot] = j1_since[slot];
           j1_since[slot] = word.t_in;
+          j1_idle[slot] = word.idle_ns;
         end
         KIND_B3: begin
           fold = b3_fold(slot, word.t_in);
@@ -802,15 +837,13 @@ package tpoh_model_pkg;
         KIND_V5: check_v5(slot, index, in, out, word, t_out, configs);
         KIND_K4: check_k4(index, in, out, word, t_out);
         KIND_J2: begin
-          trace_values(j2_key(slot, vt, j2_index[index] / 8), j2_since[index] - TRACE_SETTLE_NS, word.t_in, 0,
-                       j2_index[index] % 8);
-          if (!j2_fetched[index]) push_unique(0);
-          if (!in_list(out))
-            fail($sformatf("%s: J2 byte %0d is %02h, expected %s", where(), j2_index[index], out,
-                           list_text(value_scratch)));
+          check_trace_byte("J2", j2_key(slot, vt, j2_index[index] / 8), j2_index[index], j2_fetched[index],
+                           j2_since[index], j2_before[index], j2_idle[index], word, out);
           j2_fetched[index] = 1;
           j2_index[index] = (j2_index[index] + 1) % 16;
+          j2_before[index] = j2_since[index];
           j2_since[index] = word.t_in;
+          j2_idle[index] = word.idle_ns;
         end
         default: if (out !== in) fail($sformatf("%s: %02h changed to %02h", where(), in, out));
       endcase
@@ -824,6 +857,42 @@ package tpoh_model_pkg;
       end
       if (kind == KIND_V5) vt_run[index] = bip2_of(out);
       else if (kind >= KIND_V5) vt_run[index] ^= bip2_of(out);
+    endfunction
+
+    // Check a J1 or J2 byte against the bound on its fetch. The fetch is made after the byte before
+    // was used (since) and completes FETCH_CYCLES after it, plus the 7-cycle pipeline and any pause
+    // in the input, which delays the byte that makes the request. A write reaches the memory within
+    // TRACE_WRITE_NS, so one written that long before since is seen, and one written after the fetch
+    // completed is not.
+    function void check_trace_byte(string name, int key, int index, bit fetched, real since, real earlier,
+                                   real idle_at, word_t word, logic [7:0] out);
+      real definite;
+      real latest;
+      definite = since - TRACE_WRITE_NS;
+      latest = since + (FETCH_CYCLES + 7) * core_period + (word.idle_ns - idle_at);
+      if (latest > word.t_in) latest = word.t_in;
+      trace_values(key, definite, latest, 0, index % 8);
+      if (!fetched) push_unique(0);
+      if (!in_list(out))
+        fail($sformatf("%s: %s byte %0d is %02h, expected %s", where(), name, index, out, list_text(value_scratch)));
+      count_trace_cases(key, earlier, definite, latest, word.t_in);
+    endfunction
+
+    // Count the bytes for which a rewrite had to be sent, had to be held, or was left free
+    function void count_trace_cases(int key, real earlier, real definite, real latest, real t_in);
+      bit newer;
+      bit free;
+      bit held;
+      if (!traces.exists(key)) return;
+      foreach (traces[key].t[i]) begin
+        if (traces[key].optional[i]) continue;
+        if (earlier >= 0.0 && traces[key].t[i] > earlier && traces[key].t[i] <= definite) newer = 1;
+        else if (traces[key].t[i] > definite && traces[key].t[i] <= latest) free = 1;
+        else if (traces[key].t[i] > latest && traces[key].t[i] <= t_in) held = 1;
+      end
+      trace_new += newer;
+      trace_open += free;
+      trace_held += held;
     endfunction
 
     function logic [7:0] b3_fold(int slot, real t);

@@ -206,6 +206,7 @@ module tpoh_tb;
         word.serial = serial_in++;
         last_in_time = $realtime;
         model.note_input(word);
+        word.idle_ns = model.idle_ns;
         expected.push_back(word);
         offer_taken = 1;
       end
@@ -397,7 +398,7 @@ module tpoh_tb;
   // Let a configuration write reach every byte that follows
   task automatic settle();
     drain_link();
-    #(CONFIG_SETTLE_NS + TRACE_SETTLE_NS);
+    #(CONFIG_SETTLE_NS + TRACE_WRITE_NS);
   endtask
 
   task automatic read_identity();
@@ -542,6 +543,7 @@ module tpoh_tb;
   // Leave both resets released for a few cycles first, because a synchronizer that starts at 0
   // would otherwise see no falling edge and leave flops on gated clocks uncleared.
   task automatic power_up();
+    model.core_period = core_period;
     #(8 * RX_PERIOD);
     assert_core_reset();
     assert_rx_reset();
@@ -685,6 +687,8 @@ module tpoh_tb;
              model.count_kind[KIND_G1], model.count_kind[KIND_V5], model.count_kind[KIND_J2],
              model.count_kind[KIND_K4], gen.malformed_count.sum());
     $display("%s: %0d G1 or V5 with more than one allowed outcome", test_name, model.ambiguous_views);
+    $display("%s: J1 and J2 bytes after a rewrite: %0d had to be new, %0d had to be old, %0d could be either",
+             test_name, model.trace_new, model.trace_held, model.trace_open);
     if (error_total() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_total());
     $finish;
@@ -786,9 +790,7 @@ module tpoh_tb;
   // Equal pointers on 48 VT1.5 STS-1s: J2 bytes of a lane back to back
   task automatic run_vt_equal_ptr();
     logic [31:0] extra[NUM_SLOTS];
-    int superframes;
-    superframes = 1;
-    watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
+    watchdog_ns = 6 * WORDS_PER_FRAME * core_period * 1.5;
     for (int slot = 0; slot < NUM_SLOTS; slot++) gen.map_vt(slot, 0, 20, 0, 0);
     foreach (extra[slot]) extra[slot] = random_c2();
 
@@ -800,29 +802,42 @@ module tpoh_tb;
       for (int vt = 0; vt < NUM_VTS; vt++) write_trace(1, slot, vt, 0, random_text());
     settle();
 
-    // Run the SPE with the J2 burst, in two superframes
+    // Run the SPE with the J2 burst in three superframes, skipping the three SPEs without J2
     background_vt = 0;
     background_writes = 0;
     background_gap = 60;
     rx_ready_strict = 1;
     start_background();
-    gen.start(2, 2 * WORDS_PER_ROW);
-    run_to(3, 4 * WORDS_PER_ROW);
-    wait_gen(2, 4 * WORDS_PER_ROW);
-    $display("vt_equal_ptr: first J2 burst sent, %0d J2 bytes checked, rewriting traces in use",
-             model.count_kind[KIND_J2]);
-    for (int index = 0; index < 24; index++) begin
-      write_trace(1, $urandom_range(47), $urandom_range(27), 0, random_text());
-      repeat (100) @(posedge clk_rx);
-    end
-    write_trace(0, 5, 0, 0, random_text());
-    wait_words();
+    for (int superframe = 0; superframe < 3; superframe++) begin
+      gen.start(2 + 4 * superframe, 2 * WORDS_PER_ROW);
+      run_to(3 + 4 * superframe, 4 * WORDS_PER_ROW);
 
-    // Skip the three SPEs without J2
-    gen.start(2 + 4 * superframes, 2 * WORDS_PER_ROW);
-    run_to(2 + 4 * superframes, 4 * WORDS_PER_ROW);
-    wait_words();
-    $display("vt_equal_ptr: second J2 burst sent, %0d J2 bytes checked", model.count_kind[KIND_J2]);
+      // Rewrite traces of even slots just after the first burst. Their next byte is free and
+      // the one after it must be new.
+      if (superframe == 0) begin
+        wait_gen(2, 4 * WORDS_PER_ROW);
+        $display("vt_equal_ptr: first J2 burst sent, %0d J2 bytes checked, rewriting traces in use",
+                 model.count_kind[KIND_J2]);
+        for (int index = 0; index < 24; index++) begin
+          write_trace(1, 2 * index, $urandom_range(27), 0, random_text());
+          repeat (100) @(posedge clk_rx);
+        end
+        write_trace(0, 5, 0, 0, random_text());
+      end
+
+      // Rewrite traces of odd slots more than 8,000 cycles after the second burst, so that
+      // the next byte must still be old
+      if (superframe == 1) begin
+        wait_gen(7, 3 * WORDS_PER_ROW);
+        for (int index = 0; index < 24; index++) begin
+          write_trace(1, 2 * index + 1, $urandom_range(27), 0, random_text());
+          repeat (20) @(posedge clk_rx);
+        end
+      end
+      wait_words();
+      $display("vt_equal_ptr: J2 burst of superframe %0d sent, %0d J2 bytes checked", superframe,
+               model.count_kind[KIND_J2]);
+    end
     rx_ready_strict = 0;
   endtask
 
@@ -1396,6 +1411,7 @@ module tpoh_tb;
   task automatic run_config();
     logic [31:0] extra[NUM_SLOTS];
     logic [31:0] value;
+    int j1_words[int];
     int slot;
     int vt;
     watchdog_ns = 14 * WORDS_PER_FRAME * core_period * 1.5;
@@ -1501,13 +1517,21 @@ module tpoh_tb;
     drain_link();
     wait_words();
     foreach (gen.row_on[row]) gen.row_on[row] = (row >= 3 && row <= 6);
+    gen.find(9, KIND_J1, j1_words);
+    slot = 1;
+    for (int other = 1; other < NUM_SLOTS; other++)
+      if (other % 3 != 0 && j1_words[other * 32] > j1_words[slot * 32]) slot = other;
     for (int frame = 2; frame <= 16; frame++) begin
       run_to(frame + 1, 0);
       if (frame == 9) begin
-        wait_gen(frame, 0);
-        write_trace(0, 4, 0, 1, random_text());
+        // Land one rewrite about 1.3 us ahead of the J1 that asks for the next byte, which must then be new
+        wait_gen(frame, j1_words[slot * 32] - 130);
+        rx_accept_edge.delete();
+        write_trace(0, slot, 0, 1, random_text());
+        wait_taken(3);
+        $display("config: J1 trace of slot %0d rewritten %0.0f ns before its J1", slot,
+                 (j1_words[slot * 32] - gen.word) * core_period);
         write_trace(0, 12, 0, 3, random_text());
-        $display("config: J1 traces rewritten in use");
       end
     end
     wait_words();
@@ -1716,7 +1740,7 @@ module tpoh_tb;
       $display("resets_rx: rx reset after word %0d of a trace write", cut);
       rx_reset();
       expect_rx_ready(50 * RX_PERIOD);
-      #(TRACE_SETTLE_NS);
+      #(TRACE_WRITE_NS);
       read_config(TARGET_J1, slot, 0, 0, 0);
       read_config(TARGET_J1, slot, 0, 0, 1);
       drain_link();
