@@ -641,6 +641,7 @@ in the decoder, 6 to its grant, 1 to launch, 3 hops west and the 2-edge macro
 access. That is at most 4 + 9 x 6 + 14 = 72 core cycles, 0.73 us at 100 MHz,
 and the 1 us bound keeps a margin of about a quarter.
 
+Prefetch rates
 ~~~~~~~~~~~~~~
 
 With rows back to back, the lane writes back its context on almost every
@@ -691,8 +692,17 @@ no credit and add little to the pacing.
 
 A negative pointer justification turns H3 bytes into payload and shortens
 the gap. A pointer moves at most once in four frames, so the 12 slots of a
-lane lose at most 12 words of gap a superframe. No bench run makes a
-justification, and this case is not measured.
+lane lose at most 12 words of gap a superframe. The bench run
+``+test=vc12_rows +seed=5`` makes this case in every lane. Each VC-4 pointer
+moves once in each of the two superframes run, at the H3 of frames 3 and 7,
+back in one and forward in the other, so in every lane all 12 H3 bytes of
+one row carry payload. Each VC-12 pointer moves at the V3 of SPEs 2 and 6,
+which then carries a VC-12 byte or is followed by a stuffed byte. Every J2
+byte of the two superframes arrives in time. ``+test=vt_equal_ptr`` moves
+all pointers of its 48 STS-1s of VT1.5 alike in its second and third
+superframe, which shifts the run of 336 J2 bytes of each lane, and its J2
+bytes arrive in time as well. Neither run measures how many replies a row
+still gets through.
 
 A J2 reply reaches the reply buffer within about 20 cycles of its request
 (four hops to the trace engine, the round robin, the two-edge macro read and

@@ -29,6 +29,19 @@ package tpoh_frame_pkg;
     int vt_pointer[NUM_SLOTS][NUM_VTS];
     bit row_on[9];
 
+    // Pointer justifications: frame of the H3 or SPE of the V3, and the pointer step
+    localparam int MOVES = 4;
+    int spe_moves[NUM_SLOTS];
+    int spe_move_frame[NUM_SLOTS][MOVES];
+    int spe_move_step[NUM_SLOTS][MOVES];
+    int vt_moves[NUM_SLOTS];
+    int vt_move_spe[NUM_SLOTS][MOVES];
+    int vt_move_step[NUM_SLOTS][MOVES];
+
+    // Justification bytes sent: H3 with data, stuff after H3, V3 with data, stuff after V3
+    int justified;
+    int justified_count[5];
+
     // Position of the next word
     int frame;
     int word;
@@ -100,6 +113,40 @@ package tpoh_frame_pkg;
       end
     endfunction
 
+    // Justify the SPE pointer of a slot at the H3 of a frame. Step -1 is a negative justification,
+    // where H3 carries the last byte of the old SPE, and +1 a positive one, where the byte after H3
+    // is stuffed.
+    function void justify_spe(int slot, int at_frame, int step);
+      spe_move_frame[slot][spe_moves[slot]] = at_frame;
+      spe_move_step[slot][spe_moves[slot]] = step;
+      spe_moves[slot]++;
+    endfunction
+
+    // Justify the VT pointers of a slot at the V3 of an SPE whose number is 2 modulo 4. On a
+    // negative step V3 carries a VT byte, on a positive one the byte after V3 is stuffed.
+    function void justify_vt(int slot, int spe, int step);
+      vt_move_spe[slot][vt_moves[slot]] = spe;
+      vt_move_step[slot][vt_moves[slot]] = step;
+      vt_moves[slot]++;
+    endfunction
+
+    function int spe_pointer(int slot, int pointer_frame);
+      int value;
+      value = pointer[slot];
+      for (int i = 0; i < spe_moves[slot]; i++) if (spe_move_frame[slot][i] <= pointer_frame) value += spe_move_step[slot][i];
+      return value;
+    endfunction
+
+    function int spe_step(int slot, int at_frame);
+      for (int i = 0; i < spe_moves[slot]; i++) if (spe_move_frame[slot][i] == at_frame) return spe_move_step[slot][i];
+      return 0;
+    endfunction
+
+    function int vt_step(int slot, int spe);
+      for (int i = 0; i < vt_moves[slot]; i++) if (vt_move_spe[slot][i] == spe) return vt_move_step[slot][i];
+      return 0;
+    endfunction
+
     // HO_CFG bits that the mapping needs (master and sts48c)
     function logic [31:0] path_config(int slot);
       if (path_size[slot] == 48) return 32'h10;
@@ -152,29 +199,36 @@ package tpoh_frame_pkg;
       int vt;
       int vt_column;
       int vt_byte;
+      int spe_start;
+      bit h3_data;
       row = at_word / WORDS_PER_ROW;
       column = (at_word % WORDS_PER_ROW) * 4 + lane;
       slot = column % NUM_SLOTS;
       slot_column = column / NUM_SLOTS;
       spe = 0;
       detail = 0;
+      h3_data = row == 3 && slot_column == 2 && spe_step(slot, at_frame) < 0;
+      justified = h3_data ? 1 : 0;
 
-      // Transport overhead, with junk in the fields that are not read
-      if (slot_column < 3) begin
+      // Transport overhead, with junk in the fields that are not read. The byte after H3 of a
+      // positive justification is stuffed and belongs to no SPE.
+      if ((slot_column < 3 && !h3_data) || (row == 3 && slot_column == 3 && spe_step(slot, at_frame) > 0)) begin
+        if (slot_column == 3) justified = 2;
         detail = row * 3 + slot_column;
         if (row == 0 && column == 0) return {4'(KIND_FRAME_START), 12'($urandom)};
         return {4'(KIND_TOH), 12'($urandom)};
       end
 
-      // Position in the floating SPE
+      // Position in the floating SPE. H3 of a negative justification comes just before position 0.
       pointer_frame = (row >= 3) ? at_frame : at_frame - 1;
       position = ((row >= 3) ? row - 3 : row + 6) * 87 + slot_column - 3;
-      if (position >= pointer[slot]) begin
+      spe_start = spe_pointer(slot, pointer_frame);
+      if (position >= spe_start) begin
         spe = pointer_frame;
-        offset = position - pointer[slot];
+        offset = position - spe_start;
       end else begin
         spe = pointer_frame - 1;
-        offset = position - pointer[slot] + SPE_BYTES;
+        offset = position - spe_start + SPE_BYTES;
       end
       spe_row = offset / 87;
       spe_column = offset % 87;
@@ -221,12 +275,27 @@ package tpoh_frame_pkg;
       int phase;
       int offset;
       int distance;
+      int start;
       phase_bytes = (vt_count(slot) == 28) ? 26 : 35;
       superframe = 4 * phase_bytes;
-      if (vt_byte == 0) return KIND_V1V4;
       phase = ((spe % 4) + 4) % 4;
-      offset = (phase * phase_bytes + vt_byte - 1 - phase_bytes + superframe) % superframe;
-      distance = (offset - vt_pointer[slot][vt] + superframe) % superframe;
+
+      // V3 carries the byte before offset phase_bytes on a negative justification, and the byte at
+      // that offset is stuffed on a positive one. The new pointer holds from V3 on.
+      start = vt_pointer[slot][vt];
+      for (int i = 0; i < vt_moves[slot]; i++) if (vt_move_spe[slot][i] <= spe) start += vt_move_step[slot][i];
+      if (phase == 2 && vt_byte == 0 && vt_step(slot, spe) < 0) begin
+        justified = 3;
+        offset = phase_bytes - 1;
+      end else if (vt_byte == 0) begin
+        return KIND_V1V4;
+      end else if (phase == 2 && vt_byte == 1 && vt_step(slot, spe) > 0) begin
+        justified = 4;
+        return KIND_SPE;
+      end else begin
+        offset = (phase * phase_bytes + vt_byte - 1 - phase_bytes + superframe) % superframe;
+      end
+      distance = ((offset - start) % superframe + superframe) % superframe;
       if (distance == 0) return KIND_V5;
       if (distance == phase_bytes) return KIND_J2;
       if (distance == 2 * phase_bytes) return KIND_N2;
@@ -273,6 +342,7 @@ package tpoh_frame_pkg;
 
       for (int lane = 0; lane < 4; lane++) begin
         tag = tag_at(frame, word, lane, spe, detail);
+        justified_count[justified]++;
         data[8 * lane +: 8] = value_of(tag, spe, detail);
         if (malformed_rate > 0 && $urandom_range(999) < malformed_rate) tag = spoil(tag, lane);
         tags[16 * lane +: 16] = tag;

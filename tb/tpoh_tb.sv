@@ -687,6 +687,9 @@ module tpoh_tb;
              model.count_kind[KIND_G1], model.count_kind[KIND_V5], model.count_kind[KIND_J2],
              model.count_kind[KIND_K4], gen.malformed_count.sum());
     $display("%s: %0d G1 or V5 with more than one allowed outcome", test_name, model.ambiguous_views);
+    if (gen.justified_count[1] + gen.justified_count[2] + gen.justified_count[3] + gen.justified_count[4] > 0)
+      $display("%s: justifications sent: %0d H3 with data, %0d stuffed after H3, %0d V3 with data, %0d stuffed after V3",
+               test_name, gen.justified_count[1], gen.justified_count[2], gen.justified_count[3], gen.justified_count[4]);
     $display("%s: J1 and J2 bytes after a rewrite: %0d had to be new, %0d had to be old, %0d could be either",
              test_name, model.trace_new, model.trace_held, model.trace_open);
     if (error_total() == 0) $display("BENCH PASS");
@@ -793,6 +796,14 @@ module tpoh_tb;
     watchdog_ns = 6 * WORDS_PER_FRAME * core_period * 1.5;
     for (int slot = 0; slot < NUM_SLOTS; slot++) gen.map_vt(slot, 0, 20, 0, 0);
     foreach (extra[slot]) extra[slot] = random_c2();
+
+    // Justify all pointers alike in the second and third superframe, back and then forward
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      gen.justify_spe(slot, 7, -1);
+      gen.justify_spe(slot, 11, 1);
+      gen.justify_vt(slot, 6, -1);
+      gen.justify_vt(slot, 10, 1);
+    end
 
     power_up();
     read_identity();
@@ -1539,9 +1550,24 @@ module tpoh_tb;
 
   // VC-12s in 16 VC-4s, rows without idle cycles, two superframes of J2
   task automatic run_vc12_rows();
+    int step;
     watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
     for (int lane = 0; lane < 4; lane++)
       for (int first = 0; first < 12; first += 3) gen.map_vc4(lane, first, $urandom_range(86), 0, 34);
+
+    // Justify every pointer of a lane once a superframe, at the H3 of frames 3 and 7 and at the V3
+    // of SPEs 2 and 6. Lanes 0 and 1 move back first, lanes 2 and 3 forward, unless a VC-4 of the
+    // lane starts at position 0.
+    for (int lane = 0; lane < 4; lane++) begin
+      step = (lane < 2) ? -1 : 1;
+      for (int first = 0; first < 12; first++) if (gen.pointer[4 * first + lane] == 0) step = 1;
+      for (int first = 0; first < 12; first++) begin
+        gen.justify_spe(4 * first + lane, 3, step);
+        gen.justify_spe(4 * first + lane, 7, -step);
+        gen.justify_vt(4 * first + lane, 2, (lane < 2) ? -1 : 1);
+        gen.justify_vt(4 * first + lane, 6, (lane < 2) ? 1 : -1);
+      end
+    end
 
     power_up();
     read_identity();
