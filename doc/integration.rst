@@ -267,8 +267,10 @@ low in functional operation.
 Hand-off
 --------
 
-Each revision is delivered as its own database with these views.
-``make views`` writes those of the base revision into ``build/views/``.
+Two revisions are delivered, each as its own database with its own views.
+``make views`` writes them into ``build/views/tpoh/`` (base, 100 MHz) and
+``build/views/tpoh_eco/`` (104 MHz), and ``make check-views`` times each
+Liberty view against the block's own sign-off at its corner.
 
 .. list-table::
    :header-rows: 1
@@ -286,14 +288,14 @@ Each revision is delivered as its own database with these views.
    * - Liberty
      - ``tpoh_slow.lib``, ``tpoh_typ.lib``, ``tpoh_fast.lib``
      - Timing model at the slow, typical and fast corners, each written in
-       a session with only that corner loaded.
+       a session with only that corner and its parasitics loaded.
    * - Netlist
      - ``tpoh.v``
      - The routed gate-level Verilog, with scan chains and SRAM instances.
    * - SPEF
-     - ``tpoh.spef``
-     - Parasitics of the routed layout from one extraction with the kit's
-       rules, used at every corner.
+     - ``tpoh_slow.spef``, ``tpoh_typ.spef``, ``tpoh_fast.spef``
+     - Parasitics of the routed layout as the sign-off extracts them at
+       each corner (maximum RC at slow, minimum RC at fast).
    * - SDC
      - ``tpoh_func.sdc``, ``tpoh_shift.sdc``
      - The constraints of the modes ``func`` (functional) and ``shift``
@@ -302,14 +304,82 @@ Each revision is delivered as its own database with these views.
 
 The timing models and the SDC views are written without the input driving
 cell of the block's own constraints, because your top drives the pins with
-its own cells. The timing models leave out the block's path exceptions
-that use ``-through`` or ``-to``, so they can be tighter than the block's
-own sign-off at those ports.
+its own cells.
 
-The base revision, ``tpoh``, closes at 100 MHz. The 104 MHz revision,
-``tpoh_eco``, is a second database made from the routed base by timing ECO
-rounds, and it has its own Liberty, netlist, SPEF, SDC and GDS. Its
-outline, pins, macros and power grid are those of the base, because the ECO
-freezes them, so the LEF is the same. Pick the database that matches the
-chip's stepping. The instance count that each ECO round touched is kept in
-the run records.
+``make check-views`` times each Liberty view in a one-instance wrapper with
+the block's port budgets and compares every port's worst setup and hold
+slack with the block's own sign-off at that corner, with a tolerance of
+20 ps. Most ports agree within a few picoseconds. Two kinds of port do not,
+in both revisions:
+
+* ``rst_rx_n``. The block bounds its paths into ``clk_core`` registers with
+  ``set_max_delay -ignore_clock_latency``, which the model cannot hold
+  because it leaves out exceptions that use ``-to``. The model's setup slack
+  at this port is up to 1.7 ns better than the block's. Treat ``rst_rx_n``
+  and ``rst_core_n`` as asynchronous resets at your top, and rely on the
+  block's own sign-off for the paths behind them.
+* 21 of the receive link inputs (``rx_data`` and ``rx_valid``) and two scan
+  inputs. Their input buffers were placed up to 1.2 mm west of their pins,
+  and the model lumps that wire into the pin's capacitance. Its setup slack
+  at these ports is up to 92 ps worse and its hold slack up to 76 ps better
+  than the block's at the slow corner. Keep 0.1 ns of hold margin on these
+  inputs at your top.
+
+The check therefore fails on these ports, and the item stays open.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Port budgets
+     - Database
+   * - ``tpoh`` (base)
+     - 10.0 ns, setup uncertainty 0.3 ns
+     - percentages of 10.0 ns
+     - the routed base of the layout flow
+   * - ``tpoh_eco``
+     - 9.615 ns, setup uncertainty 0.3 ns
+     - the same percentages of 9.615 ns
+     - the routed base after the ECO rounds in ``eco/``
+
+Both revisions share the RTL, the netlist function, the floorplan, the
+macros, the pins, the power grid and the clock tree, so their LEF views are
+the same. The clk_rx side, the scan shift mode and the crossing scheme are
+unchanged. The crossing bounds are 80% of the ``clk_core`` period in each
+revision. Pick the database that matches the chip's stepping.
+
+ECO rounds
+~~~~~~~~~~
+
+Each round is a script in ``eco/`` that reads the routed base with the
+sign-off's parasitics of each corner and the revision's constraints,
+and repairs only the checks that fail there. The instances counted are
+every placed instance but fill cells, 49,219 in the base (standard cells,
+antenna diodes and the eight SRAMs), and all rounds together may touch 3%
+of them (1,476).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Failing at 9.615 ns before it
+     - Resized
+     - Added
+     - Moved
+     - Removed
+   * - 1 (``eco/round1.tcl``)
+     - nothing: setup +1.021 ns slow, hold +0.015 ns fast in the round's
+       session
+     - 0
+     - 0
+     - 0
+     - 0
+
+The first round found nothing to repair, so the 104 MHz database is the
+base's layout timed at the shorter period. Its netlist and DEF equal
+those of the base and its GDS holds the same layout, while its Liberty
+and SDC views are written for 9.615 ns.

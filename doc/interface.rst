@@ -210,6 +210,13 @@ Each byte carries a 16-bit tag.
      - no
      - no
 
+The framer tags the bytes of a pointer justification by what they carry.
+On a negative justification H3 carries an SPE byte and gets that byte's
+tag, and V3 carries a VT byte and gets the VT byte's tag (``V5``, ``J2``,
+``N2``, ``K4`` or ``VT_BYTE``). On a positive justification the stuff byte
+after H3 belongs to no SPE and is tagged ``TOH``, and the stuff byte after
+V3 is part of the SPE but of no VT, so it is tagged ``SPE``.
+
 A byte is malformed when any of these holds:
 
 * ``kind`` is 15;

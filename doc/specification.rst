@@ -815,7 +815,9 @@ Timing budgets
 --------------
 
 All figures are at the slow corner with 5% derating and the setup
-uncertainty of 3% of the period (0.30 ns at 100 MHz, 0.29 ns at 104 MHz).
+uncertainty of 0.30 ns, which is 3% of the period at 100 MHz. At 104 MHz 3% is
+0.29 ns, and the revision keeps the 0.30 ns that the specification's
+``clk_core`` limit asks for.
 The capture register's setup is taken as 0.33 ns, the slow-corner value of
 ``sg13g2_sdfrbpq_1`` at fast slews.
 
@@ -837,17 +839,17 @@ is therefore the clock-to-DOUT time of the macro and one short wire.
      - 7.30
      - 7.67
      - 1.70
-     - 1.33
+     - 1.32
    * - 1P 512x64
      - 6.50
      - 6.83
      - 2.54
-     - 2.17
+     - 2.16
    * - 2P 512x32
      - 6.60
      - 6.93
      - 2.44
-     - 2.07
+     - 2.06
 
 The left time is the period less the derated clock-to-DOUT, the uncertainty
 and the setup (for example 10.0 - 7.67 - 0.30 - 0.33 = 1.70 ns). It must
@@ -870,7 +872,7 @@ sit in the channels of tile 0, about 3.1 mm from the farthest load in
 tile 3.
 
 For ``pay_out_ready`` at 104 MHz, the 40% input delay leaves
-9.615 - 3.85 - 0.29 - 0.33 = 5.15 ns for the wire, the fan-out and the
+9.615 - 3.85 - 0.30 - 0.33 = 5.14 ns for the wire, the fan-out and the
 logic. The buffered wire takes about 0.6 ns at 0.2 ns a millimetre, a
 fan-out tree to some 60 loads about 0.4 ns, and four gate levels of hold
 and FIFO control about 1.0 ns. These are estimates until placed timing.
@@ -892,8 +894,11 @@ timing exception is needed. The merge queue compare
 Placed timing, with scan flops, clock gates, derating and uncertainty, must
 come within 5% of the period before routing. The base flow repairs setup
 with about 0.4 ns of margin. That covers what 104 MHz takes, which is the
-0.385 ns of shorter period less the 0.012 ns of smaller uncertainty, or
-0.37 ns, and keeps the ECO rounds within their 3% instance budget.
+0.385 ns of shorter period, and keeps the ECO rounds within their 3%
+instance budget. The routed base ends with more than that, because its
+worst path is the 1024x64 read (+1.449 ns at 100 MHz, +1.064 ns at 104 MHz
+in the sign-off), which the table above gives 1.70 and 1.32 ns. Repair
+only works on paths below its margin, and no other path comes near it.
 
 
 Power grid
