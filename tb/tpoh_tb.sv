@@ -766,7 +766,7 @@ module tpoh_tb;
   // STS-48c: one path over all 48 slots, B3 folded across the lanes
   task automatic run_sts48c();
     logic [31:0] extra[NUM_SLOTS];
-    watchdog_ns = 4 * WORDS_PER_FRAME * core_period * 1.5;
+    watchdog_ns = 8 * WORDS_PER_FRAME * core_period * 1.5;
     gen.map_sts48c(40);
     foreach (extra[slot]) extra[slot] = 0;
     extra[0] = random_c2() | (1 << CFG_J1_LONG);
@@ -786,7 +786,11 @@ module tpoh_tb;
     wait_gen(1, 5 * WORDS_PER_ROW);
     $display("sts48c: second B3 sent, forcing B3 inverted");
     write_config(TARGET_HO_CFG, 0, 0, 0, gen.path_config(0) | extra[0] | (1 << CFG_FORCE_B3));
-    run_to(2, 5 * WORDS_PER_ROW);
+
+    // Check four more folded B3 bytes
+    // Each carries new random partials through every fold stage, so a stuck stage bit passes
+    // only if it would have been the stuck value in all six.
+    run_to(6, 5 * WORDS_PER_ROW);
     wait_words();
   endtask
 
@@ -892,6 +896,13 @@ module tpoh_tb;
           send(ho_record(slot_backlog, 10, 0));
           send(ho_record(slot_wrap, 250, 2));
           send(ho_record(slot_double, 100, 0));
+
+          // Align the free totals of lanes 0 and 1 one below a power of two
+          // The step in the next frame then carries through every total bit below it.
+          for (int in_lane = 0; in_lane < 12; in_lane++) begin
+            send(ho_record(4 * in_lane + 1, (1 << (in_lane % 7 + 1)) - 1, 0));
+            if (in_lane >= 4) send(ho_record(4 * in_lane, (1 << (in_lane % 7 + 1)) - 1, 0));
+          end
         end
         1: begin
           send(ho_record(slot_pair, 8, 1));
@@ -900,6 +911,10 @@ module tpoh_tb;
           send(ho_record(slot_wrap, 4, 2));
           send(ho_record(slot_double, 108, 0));
           send(ho_record(slot_double, 116, 0));
+          for (int in_lane = 0; in_lane < 12; in_lane++) begin
+            send(ho_record(4 * in_lane + 1, 1 << (in_lane % 7 + 1), 0));
+            if (in_lane >= 4) send(ho_record(4 * in_lane, 1 << (in_lane % 7 + 1), 0));
+          end
         end
         2: begin
           $display("rei_totals: core reset after the third G1 row");
