@@ -276,8 +276,9 @@ check-eco-bad: $(ECO)/final.def
 	@echo "eco: bad revision rejected as expected"
 
 # Shift through every chain of the revision's routed netlist
+# The shift runs on a routed and a placed netlist, and the revision shares the base's placement.
 scan-shift-eco: $(ECO)/final.v
-	$(MAKE) scan-shift SCAN_NETLISTS=$(ECO)/final.v DFT_DIR=$(ECO)/dft
+	$(MAKE) scan-shift SCAN_NETLISTS="$(ECO)/final.v $(FLOW)/placed.v" DFT_DIR=$(ECO)/dft
 
 eco-picture: $(ECO_PICTURE)
 
