@@ -2,92 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record beside this page. The file
-``signoff.csv`` holds the main figures of the last whole sign-off run, as
-``signoff run signoff/tpoh.toml --record`` writes them, and the command's
-``record`` check compares later runs with it. Slack is at
-the slow corner (setup) and the fast corner (hold) with 5% OCV and the
-specification's uncertainty, in the ``func`` mode. Area is the standard-cell
-area without fill, and the macros add 1,544,541 um2 to every row.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - RTL commit
-     - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Cells
-     - Area (um2)
-   * - `r01 <r01_first_synthesis.rst>`_
-     - 2839956
-     - synthesis
-     - -0.297 (ideal)
-     - -3.865
-     - not timed
-     - n/a
-     - n/a
-     - 36,405
-     - 867,360
-   * - `r02 <r02_first_placement.rst>`_
-     - 2839956 and a draft of the rx port register
-     - global placement
-     - -1.762
-     - -1,730.9
-     - not timed
-     - n/a
-     - n/a
-     - 48,631
-     - 1,144,592
-   * - `r03 <r03_sizing.rst>`_
-     - 78ee995
-     - synthesis
-     - +0.125 (ideal)
-     - 0
-     - not timed
-     - n/a
-     - n/a
-     - 31,514
-     - 774,095
-   * - `r04 <r04_first_route.rst>`_
-     - 78ee995
-     - GDS
-     - +1.564
-     - 0
-     - +0.079
-     - 0
-     - 0 (router)
-     - 44,308
-     - 1,128,300
-   * - `r05 <r05_first_signoff.rst>`_
-     - 78ee995
-     - whole sign-off
-     - +1.564
-     - 0
-     - +0.079
-     - 0
-     - 0 (deck and router)
-     - 44,300
-     - 1,128,266
-   * - `r06 <r06_freeze_signoff.rst>`_
-     - e2e2dcd
-     - whole sign-off
-     - +1.449
-     - 0
-     - +0.057
-     - 0
-     - 0 (deck and router)
-     - 49,211
-     - 1,245,698Runs
-====
-
-Each run that decided something has a record beside this page. The file
-``signoff.csv`` holds the main figures of the last whole sign-off run, as
-``signoff run signoff/tpoh.toml --record`` writes them, and the command's
-``record`` check compares later runs with it. Slack is at
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each revision (``tpoh`` and ``tpoh_eco``), as ``make signoff
+SIGNOFF_FLAGS=--record`` writes them, and the command's ``record`` check
+compares later runs with it. Slack is at
 the slow corner (setup) and the fast corner (hold) with 5% OCV and the
 specification's uncertainty, in the ``func`` mode. Area is the standard-cell
 area without fill, and the macros add 1,544,541 um2 to every row.
@@ -179,6 +97,46 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - e2e2dcd, from a clean checkout
      - whole sign-off
      - +1.449
+     - 0
+     - +0.057
+     - 0
+     - 0 (deck and router)
+     - 49,211
+     - 1,245,698
+   * - `r09 <r09_mutant_proof.rst>`_
+     - e2e2dcd, bench of 97e4dd4
+     - mutants, patience 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r10 <r10_eco_round1.rst>`_
+     - e2e2dcd, 104 MHz revision
+     - ECO round 1 and timing checks
+     - +1.064
+     - 0
+     - +0.057
+     - n/a
+     - n/a (layout of r08)
+     - 49,211
+     - 1,245,698
+   * - `r11 <r11_clean_signoff_both.rst>`_
+     - e2e2dcd, base, from a clean checkout
+     - whole sign-off, PASS
+     - +1.449
+     - 0
+     - +0.057
+     - 0
+     - 0 (deck and router)
+     - 49,211
+     - 1,245,698
+   * - `r11 <r11_clean_signoff_both.rst>`__
+     - e2e2dcd, 104 MHz revision, same checkout
+     - whole sign-off, PASS
+     - +1.064
      - 0
      - +0.057
      - 0
