@@ -40,7 +40,7 @@ check-views-all:
 # Fault test: shift one input's setup constraint of one view and expect the check to name that port
 # The port must pass on the unaltered view, or the test would prove nothing.
 BAD_CORNER ?= typ
-BAD_PORT ?= rx_valid
+BAD_PORT ?= pay_in_valid
 BAD_SHIFT_NS ?= 0.1
 BAD_DIR = $(CHECK_VIEWS_WORK)/bad
 check-views-bad:
