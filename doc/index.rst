@@ -12,6 +12,7 @@ STS-48/STM-16 channelized mapper, a hard block in IHP SG13G2 that runs at
    interface
    integration
    design_review
+   release
    model
    test
    ../runs/README

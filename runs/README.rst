@@ -143,3 +143,13 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 49,211
      - 1,245,698
+   * - `r12 <r12_views_release.rst>`_
+     - e2e2dcd, both revisions, same checkout
+     - views, views check, release runs, PASS
+     - +1.449, +1.064
+     - 0
+     - +0.057
+     - 0
+     - 0 (deck and router)
+     - 49,211
+     - 1,245,698
