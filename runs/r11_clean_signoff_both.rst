@@ -16,7 +16,6 @@ minutes, most of them in the kit's DRC deck (58 and 68 minutes).
    scan-shift: PASS on build/flow/final.v build/flow/placed.v
    xcheck: PASS, no unknown control output after reset
    scan-shift: PASS on build/eco/final.v build/flow/placed.v
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
    eco: 0 instances touched in 1 rounds, budget 1476
    eco: PASS outline, rows, pins, pin order and instance budget
    eco: bad revision rejected as expected
@@ -29,6 +28,10 @@ minutes, most of them in the kit's DRC deck (58 and 68 minutes).
    PASS  frozen       4 of 4 items passed, 119 s
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS tpoh_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The equivalence check of the revision's routed netlist with the RTL
+(``make equiv-eco``, with ``scan_en`` held at 0 and ``scan_out`` left out)
+ended in a proof. Its log excerpt is kept with the tools' notes.
 
 Both revisions are signed off. Against r08 the base changed only in its
 bench, which now catches 26 of the 30 drawn mutants and 18 of the 20 in
