@@ -31,7 +31,7 @@ minutes, most of them in the kit's DRC deck (58 and 68 minutes).
 
 The equivalence check of the revision's routed netlist with the RTL
 (``make equiv-eco``, with ``scan_en`` held at 0 and ``scan_out`` left out)
-ended in a proof. Its log excerpt is kept with the tools' notes.
+ended in a proof. Its verdict line is kept in the tools' notes.
 
 Both revisions are signed off. Against r08 the base changed only in its
 bench, which now catches 26 of the 30 drawn mutants and 18 of the 20 in
