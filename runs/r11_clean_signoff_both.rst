@@ -33,6 +33,11 @@ The equivalence check of the revision's routed netlist with the RTL
 (``make equiv-eco``, with ``scan_en`` held at 0 and ``scan_out`` left out)
 ended in a proof. Its verdict line is kept in the tools' notes.
 
+In the revision's run, ``equiv`` proved its routed netlist equal to the
+synthesized netlist of the freeze, ``rtl`` matched it to the RTL, and
+``frozen`` found no change of ports, logic, netlist or clock tree against
+the routed base's netlist (0 cells added, removed or resized).
+
 Both revisions are signed off. Against r08 the base changed only in its
 bench, which now catches 26 of the 30 drawn mutants and 18 of the 20 in
 control logic (r09 and the bench guide), and in the outline goal of the
