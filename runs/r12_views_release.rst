@@ -58,8 +58,11 @@ a ``set_max_delay -ignore_clock_latency`` that uses ``-to``, which the
 model leaves out. The item stays open in ``signoff/pending`` (``views``),
 and the integration notes tell the chip how to use these ports.
 
-``make check-views-bad`` added 0.1 ns to the setup constraint of
-``pay_in_valid`` in a copy of the typical view and ran the check on it:
+``make check-views-bad``, run on those views with the target of commit
+3a80624, which plants the fault at ``pay_in_valid`` because ``rx_valid``
+already differs by 54 ps at the typical corner, added 0.1 ns to the setup
+constraint of ``pay_in_valid`` in a copy of the typical view and ran the
+check on it:
 
 .. code-block:: text
 
