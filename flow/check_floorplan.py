@@ -268,6 +268,59 @@ class Checker:
                 self.fail("pin %s is on %s" % (pin, place["layer"]))
         print("check_floorplan: %d pins checked" % len(self.layout["pins"]))
 
+    def check_port_buffers(self):
+        reach = float(self.settings["port_buffer_reach"])
+        clocks = set(self.settings["clock_ports"])
+        worst = (0.0, None)
+        for pin, place in sorted(self.layout["pins"].items()):
+            if pin in clocks:
+                continue
+            net = next((n for n, pins in self.layout["nets"].items() if ("PIN", pin) in pins), None)
+            cells = [c for c, _ in self.layout["nets"].get(net, []) if c != "PIN"]
+            if len(cells) != 1 or not self.layout["components"][cells[0]]["master"].startswith("sg13g2_buf_"):
+                self.fail("port %s has no buffer of its own" % pin)
+                continue
+            box = self.box(cells[0])
+            dx = max(box[0] - place["x"], 0.0, place["x"] - box[2])
+            dy = max(box[1] - place["y"], 0.0, place["y"] - box[3])
+            distance = dx + dy
+            if distance > worst[0]:
+                worst = (distance, pin)
+            if distance > reach:
+                self.fail("buffer of port %s is %.1f um from its pin, over %.1f um" % (pin, distance, reach))
+        print("check_floorplan: port buffers at most %.1f um from their pins (%s)" % worst)
+
+    def band(self):
+        middle = (self.core[1] + self.core[3]) / 2
+        bottom, top = self.core[1], self.core[3]
+        for name in self.macros():
+            box = self.box(name)
+            if box[3] < middle:
+                bottom = max(bottom, box[3] + self.halo)
+            else:
+                top = min(top, box[1] - self.halo)
+        return bottom, top
+
+    def check_east_end(self):
+        units = set(self.settings["east_end_units"])
+        reach = float(self.settings["east_end_width"]) + float(self.settings["east_end_tolerance"])
+        bottom, top = self.band()
+        cells = [n for n in self.layout["components"] if n.split(".")[0] in units]
+        if not cells:
+            self.fail("no cell of the east-end units")
+            return
+        outside = 0
+        for name in sorted(cells):
+            box = self.box(name)
+            if box[0] < self.core[2] - reach or box[1] < bottom - 1.0 or box[3] > top + 1.0:
+                outside += 1
+                if outside <= 5:
+                    self.fail("east-end cell %s at (%.1f, %.1f) is outside the last %.0f um of the band"
+                              % (name, box[0], box[1], reach))
+        westmost = min(self.box(n)[0] for n in cells)
+        print("check_floorplan: %d east-end cells, %d outside, the westmost %.1f um from the east edge"
+              % (len(cells), outside, self.core[2] - westmost))
+
     def check_layers(self):
         layers = self.settings["signal_layers"]
         if layers != ["Metal%d" % n for n in range(1, 6)]:
@@ -403,7 +456,8 @@ def main():
         layout = read_def(arguments.def_file)
         checker = Checker(layout, settings, read_lef_sizes(lefs))
         for step in (checker.check_utilization, checker.check_macros, checker.check_halos,
-                     checker.check_pins, checker.check_layers, checker.check_chains):
+                     checker.check_pins, checker.check_port_buffers, checker.check_east_end,
+                     checker.check_layers, checker.check_chains):
             step()
     except (CheckError, KeyError, ValueError) as error:
         print("check_floorplan: cannot check: %s" % error)

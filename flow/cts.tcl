@@ -140,6 +140,7 @@ foreach iterm $rx_sinks {
   set sum_y [expr {$sum_y + $y / double($dbu)}]
 }
 set point [list [expr {$sum_x / [llength $rx_sinks]}] [expr {$sum_y / [llength $rx_sinks]}]]
+puts [format "clock tree: clk_rx tap at %.1f %.1f um, the mean of %d sinks" {*}$point [llength $rx_sinks]]
 set root_net [add_spine_buffer clk_rx_root $root_point $rx_net]
 set rx_taps [dict create east [list $point [add_spine_run clk_rx_trunk $root_point $point $root_net]]]
 foreach {tap count} [hang_sinks $rx_sinks $rx_taps] {

@@ -12,6 +12,9 @@ foreach {layer adjustment} $routing_adjustments {
 }
 file mkdir $flow_dir/reports
 
+# Hold the east-end units in their region
+source [file join [file dirname [info script]] east_end.tcl]
+
 # Place for the scan order
 global_placement -density $placement_density
 puts "place: first placement done"
@@ -19,12 +22,19 @@ puts "place: first placement done"
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Buffer the ports
-buffer_ports
+# Buffer the ports at their pins
+buffer_ports -buffer_cell $port_buffer_cell
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # Place for timing
 global_placement -timing_driven -incremental -density $placement_density
 puts "place: timing-driven placement done"
+
+# Release the region before repair
+# Cells that repair adds join no group, and the legalizer would move them out of the region. The
+# units stay where global placement put them.
+odb::dbGroup_destroy $east_group
+odb::dbRegion_destroy $east_region
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -98,6 +98,16 @@ set tm1_strap_pitch 120.0
 
 # Placement
 set placement_density 0.60
+# Port buffers stand in the core's outer row or column, so the die margin and a row keep them
+# within this distance of their pins.
+set port_buffer_cell sg13g2_buf_4
+set port_buffer_reach 20.0
+set clock_ports {clk_core clk_rx}
+set sequential_patterns {sg13g2_*df* sg13g2_dl* sg13g2_*lgcp*}
+# Units of the east end, by instance name, and the width of their region
+set east_end_units {u_rx_link u_ret_link u_rx_fifo u_ret_fifo u_cfg u_merge u_init u_rx_reset u_rx_link_reset u_core_link_reset}
+set east_end_width 492.0
+set east_end_tolerance 30.0
 # Latches stay out. Delay gates stay in for hold repair.
 set dont_use_cells {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -22,3 +22,11 @@ worst-paths-slow worst-paths-fast: worst-paths-%:
 	cd $(PATHS_WORK) && SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) PATHS_ROLE=$* PATHS_OUT=$(abspath $(PATHS_WORK))/$*.rst \
 	  openroad -no_splash -no_init -threads $(PATHS_THREADS) -exit $(CURDIR)/scripts/worst_paths.tcl
 	@test -s $(PATHS_WORK)/$*.rst || { echo "paths: no table from the $* corner"; exit 1; }
+
+# Distance from each port to its buffer and to the farthest cell behind it
+DISTANCE_DB ?= $(BUILD)/flow/final.odb
+DISTANCE_REPORT ?= $(BUILD)/paths/port_distances_$(notdir $(patsubst %/,%,$(dir $(DISTANCE_DB)))).txt
+.PHONY: port-distances
+port-distances:
+	@mkdir -p $(dir $(DISTANCE_REPORT))
+	DISTANCE_DB=$(DISTANCE_DB) DISTANCE_REPORT=$(DISTANCE_REPORT) $(PNR_RUN) scripts/port_distances.tcl
