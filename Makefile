@@ -83,7 +83,8 @@ $(FLOW)/3_pdn.odb: $(FLOW)/pdn.sha256
 
 # Placement with scan stitching
 $(FLOW)/place.sha256: $(FLOW)/3_pdn.odb FORCE
-	$(call stamp,$(FLOW)/pdn.sha256 $(FLOW_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl)
+	$(call stamp,$(FLOW)/pdn.sha256 $(FLOW_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
+	  flow/east_end.tcl flow/port_buffers.tcl)
 
 $(FLOW)/placed.odb $(FLOW)/placed.def $(FLOW)/placed.v &: $(FLOW)/place.sha256
 	$(call stage,place)
@@ -170,7 +171,7 @@ check-floorplan: $(FLOW)/placed.def
 BAD_CASE = tests/cases/floorplan_bad.def
 BAD_CASE_FAILURES = utilization "not N" "not FS" "flush with the north" halo "south side, not north" \
   "west side, not east" "on TopMetal1" "tracks on Metal5" "not clk_core alone" "synchronizer first stage" \
-  "no net on scan_in"
+  "no net on scan_in" "has no buffer of its own" "from its pin" "outside the last"
 
 check-floorplan-bad:
 	@mkdir -p $(FLOW)
@@ -212,22 +213,28 @@ density: $(FLOW)/final.gds
 	    --run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR)/density.log
 
 # 104 MHz revision by timing ECO on the routed base
-# The round reads the sign-off's own parasitics of the routed base, extracted in a run of their own.
-ECO_RC = $(ECO)/base_rc
+# The sign-off first times the routed base under the revision's configuration, in a run of its own.
+# The round reads that run's parasitics, Liberty files and figures. A failing slack check there is
+# what the round repairs, so the run's verdict is not the step's.
+ECO_BASE_TIMING = $(ECO)/base_timing
 ECO_ROUNDS = round1
 ECO_ENV = FLOW_DIR=$(ECO) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
-  ECO_DIR=$(ECO) ECO_START=$(FLOW)/final.odb ECO_RC_DIR=$(ECO_RC)/parasitics ECO_SDC=eco/uncertainty.sdc \
+  ECO_DIR=$(ECO) ECO_START=$(FLOW)/final.odb ECO_SIGNOFF_DIR=$(ECO_BASE_TIMING) ECO_SDC=eco/uncertainty.sdc \
   CORE_PERIOD_NS=$(ECO_PERIOD_NS)
 ECO_PICTURE = runs/img/eco_routed.png
 SIGNOFF_JOBS ?= 8
 
 eco: $(ECO)/final.gds $(ECO)/design.json
 
-$(ECO_RC)/parasitics/slow_1p08V_125C.spef: $(FLOW)/final.def
-	signoff run signoff/tpoh.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_RC)
-	@test -s $@ || { echo "eco: no sign-off parasitics in $(ECO_RC)"; exit 1; }
+$(ECO_BASE_TIMING)/parasitics/slow_1p08V_125C.spef: $(FLOW)/final.def $(ECO)/design.json signoff/tpoh_eco.toml
+	signoff run signoff/tpoh_eco.toml --only parasitics,slack -D eco_def=$(FLOW)/final.def -j $(SIGNOFF_JOBS) \
+	    --out $(ECO_BASE_TIMING); test $$? -le 1
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(ECO_BASE_TIMING)/timing/func/$$corner/sta.tsv || { echo "eco: no sign-off timing at $$corner"; exit 1; }; \
+	done
+	@test -s $@ || { echo "eco: no sign-off parasitics in $(ECO_BASE_TIMING)"; exit 1; }
 
-$(ECO)/round1.sha256: $(FLOW)/final.odb $(ECO_RC)/parasitics/slow_1p08V_125C.spef FORCE
+$(ECO)/round1.sha256: $(FLOW)/final.odb $(ECO_BASE_TIMING)/parasitics/slow_1p08V_125C.spef FORCE
 	$(call stamp,$(FLOW)/finish.sha256 $(FLOW_SDC) flow/settings.tcl eco/uncertainty.sdc eco/round1.tcl)
 
 $(ECO)/final.def $(ECO)/final.v &: $(ECO)/round1.sha256

@@ -3,13 +3,54 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set eco_dir $::env(ECO_DIR)
 set start_db $::env(ECO_START)
-set rc_dir $::env(ECO_RC_DIR)
+set signoff_dir $::env(ECO_SIGNOFF_DIR)
 set reports $eco_dir/reports
 file mkdir $reports
 
-# Read the routed base with the revision's constraints
-read_corner_views
+# Find the sign-off's session of each corner
+# The routed base was timed by the sign-off under the revision's configuration. Its session at each
+# corner lists the Liberty files that it reads, which are the flow platform's copies, an earlier
+# revision of the cell library than the kit's.
+set signoff_corners {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m40C
+}
+dict for {corner name} $signoff_corners {
+  foreach file [list timing/func/$name/sta.tcl timing/func/$name/sta.tsv parasitics/$name.spef] {
+    if {![file exists $signoff_dir/$file]} {
+      error "round1: no sign-off file $signoff_dir/$file"
+    }
+  }
+}
+
+# Read the sign-off's Liberty files
+define_corners {*}[dict keys $signoff_corners]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+}
+dict for {corner name} $signoff_corners {
+  set channel [open $signoff_dir/timing/func/$name/sta.tcl]
+  set session [read $channel]
+  close $channel
+  if {![regexp -line {^set ::so::libs \[(list .*)\]$} $session -> libs]} {
+    error "round1: no Liberty list in the sign-off's $name session"
+  }
+  foreach lib [eval $libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Read the routed base and the sign-off's parasitics
+# The parasitics come before the constraints, because the port budgets take their reference
+# register from the clock arrivals when the constraints are read.
 read_db $start_db
+dict for {corner name} $signoff_corners {
+  read_spef -corner $corner $signoff_dir/parasitics/$name.spef
+}
+
+# Read the revision's constraints
 set ::clock_tree_built 1
 read_sdc $func_sdc
 read_sdc $::env(ECO_SDC)
@@ -18,17 +59,37 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 puts "round1: clk_core at [get_property [get_clocks clk_core] period] ns"
 
-# Read the sign-off's extracted parasitics of each corner
-set spef_files {
-  slow slow_1p08V_125C.spef
-  fast fast_1p32V_m40C.spef
-}
-dict for {corner file} $spef_files {
-  if {![file exists $rc_dir/$file]} {
-    error "round1: no parasitics $rc_dir/$file"
+# Read the sign-off's own figures of the base at each corner
+# Worst slack and failing endpoints of setup and hold, from its table of every endpoint.
+proc signoff_figures {} {
+  global signoff_dir signoff_corners
+  set figures {}
+  dict for {corner name} $signoff_corners {
+    set worst {}
+    set fails {max 0 min 0}
+    set channel [open $signoff_dir/timing/func/$name/sta.tsv]
+    foreach line [split [read $channel] "\n"] {
+      set fields [split $line "\t"]
+      switch [lindex $fields 0] {
+        worst {
+          dict set worst [lindex $fields 1] [lindex $fields 2]
+        }
+        slack {
+          if {[lindex $fields 4] < 0} {
+            dict incr fails [lindex $fields 1]
+          }
+        }
+      }
+    }
+    close $channel
+    if {![dict exists $worst max] || ![dict exists $worst min]} {
+      error "round1: no worst slack in the sign-off's $name table"
+    }
+    dict set figures $corner [list [dict get $worst max] [dict get $worst min] [dict get $fails max] [dict get $fails min]]
   }
-  read_spef -corner $corner $rc_dir/$file
+  return $figures
 }
+set signoff_before [signoff_figures]
 
 # Count endpoints below a slack at one corner
 proc endpoints_below {delay corner slack} {
@@ -40,10 +101,10 @@ proc endpoints_below {delay corner slack} {
 # A check is repaired only where it fails. The margins of the base flow are counted too, since a
 # repair works to them.
 proc time_corners {label} {
-  global corner_views setup_margin hold_margin reports
+  global signoff_corners setup_margin hold_margin reports
   set lines {}
   set worst {}
-  foreach corner [dict keys $corner_views] {
+  foreach corner [dict keys $signoff_corners] {
     set paths [find_timing_paths -path_delay max -scenes $corner -sort_by_slack -group_path_count 1]
     set setup [get_property [lindex $paths 0] slack]
     set paths [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1]
@@ -63,7 +124,20 @@ proc time_corners {label} {
   return $worst
 }
 set before [time_corners before]
-foreach corner [dict keys $corner_views] {
+
+# Compare the session with the sign-off
+set lines {}
+dict for {corner figures} $signoff_before {
+  lassign $figures setup hold setup_fails hold_fails
+  lassign [dict get $before $corner] session_setup session_hold
+  lappend lines [format "sign-off %s: setup %.3f ns (%d failing), hold %.3f ns (%d failing); session off by %+.3f and %+.3f ns" \
+    $corner $setup $setup_fails $hold $hold_fails [expr {$session_setup - $setup}] [expr {$session_hold - $hold}]]
+}
+set channel [open $reports/round1_before.txt a]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+foreach corner [dict keys $signoff_corners] {
   tee -file $reports/round1_before_paths.rpt -append -quiet [list report_checks -path_delay max -scenes $corner \
     -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 3]
   tee -file $reports/round1_before_paths.rpt -append -quiet [list report_checks -path_delay min -scenes $corner \
@@ -71,9 +145,10 @@ foreach corner [dict keys $corner_views] {
 }
 
 # Decide what the round repairs
+# A check is repaired where the sign-off or the session finds an endpoint failing.
 set repair_setup 0
 set repair_hold 0
-dict for {corner figures} $before {
+foreach figures [concat [dict values $before] [dict values $signoff_before]] {
   lassign $figures setup hold setup_fails hold_fails
   if {$setup_fails > 0} {
     set repair_setup 1

@@ -7,9 +7,14 @@ design = "build/eco/design.json"
 # Time-outs, as in the base
 patience = 2
 
+# The layout to judge
+# The ECO round also has the routed base timed under this configuration, with -D eco_def.
+[vars]
+eco_def = "build/eco/final.def"
+
 [files]
 synth = "build/synth/tpoh.v"
-def = "build/eco/final.def"
+def = "$eco_def"
 gds = "build/eco/final.gds"
 
 # Modes
