@@ -49,6 +49,10 @@ set_output_delay {*}$rx_clock -max [expr {0.50 * $rx_period}] $link_outputs
 set_output_delay {*}$rx_clock -min 0.0 $link_outputs
 
 # Resets
+# At the chip top, drive rst_core_n from clk_core and rst_rx_n from clk_rx, within these input
+# delays. Each also reaches the other clock's reset synchronizer, and the set_max_delay bounds at
+# the end of this file hold that path inside the block. A timing model carries only the arcs
+# against the port's own clock, so the block's sign-off covers the bounded ones.
 set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports rst_core_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$rx_clock -max [expr {0.40 * $rx_period}] [get_ports rst_rx_n]

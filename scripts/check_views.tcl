@@ -31,6 +31,46 @@ proc port_slacks {} {
   return $found
 }
 
+# Worst slack of each port against each clock, in ns
+# A port's own arcs are timed against the clock of its input or output delay. Its arcs into the
+# other clock are crossing bounds (set_max_delay), which a timing model cannot carry.
+proc clock_slacks {} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] { lappend clocks [get_full_name $pin] }
+  }
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output} || $name in $clocks} continue
+    foreach clock [all_clocks] {
+      set figures {}
+      set kind own
+      foreach delay {max min} {
+        if {$direction eq "input"} {
+          set paths [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        } else {
+          set paths [find_timing_paths -from $clock -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        }
+        set worst 1e30
+        foreach path $paths {
+          set launch [get_property $path startpoint_clock]
+          set capture [get_property $path endpoint_clock]
+          if {$launch eq "" || $capture eq ""} continue
+          set kind [expr {[get_name $launch] eq [get_name $capture] ? "own" : "crossing"}]
+          set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        lappend figures $worst
+      }
+      if {[lindex $figures 0] < 1e20 || [lindex $figures 1] < 1e20} {
+        dict lappend found $name [list [get_name $clock] $kind {*}$figures]
+      }
+    }
+  }
+  return $found
+}
+
 # Read the sign-off's session inputs for this corner
 need $timing_dir/sta.tcl
 need $timing_dir/sta.tsv
@@ -102,7 +142,11 @@ if {$side eq "block"} {
       set off [expr {$direction eq "output" ? abs($slack - $listed) : $slack - $listed}]
       if {$off > 0.001} { error "$name: block $delay slack $slack ns disagrees with the sign-off's $listed ns" }
     }
-    lappend lines [join [list port $name $direction $setup $hold] \t]
+  }
+  dict for {name arcs} [clock_slacks] {
+    foreach arc $arcs {
+      lappend lines [join [concat arc $name $arc] \t]
+    }
   }
   set table [open $block_table w]
   puts $table [join $lines \n]
@@ -178,48 +222,79 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 sta::worst_slack_cmd max
-set view_slacks [port_slacks]
+set view_arcs [clock_slacks]
 
-# Compare both sides port by port
-set block_slacks {}
+# Compare the arcs of each port and clock
+# Only a port's own arcs are compared. Crossing bounds are listed with the block's slack, since the
+# block's own sign-off times them and the chip top cannot.
+set block_arcs {}
 foreach line [split [exec cat $block_table] \n] {
-  if {[lindex $line 0] eq "port"} { dict set block_slacks [lindex $line 1] [lrange $line 2 end] }
+  if {[lindex $line 0] eq "arc"} { dict lappend block_arcs [lindex $line 1] [lrange $line 2 end] }
 }
 set failures {}
 set rows {}
+set left_out {}
 set largest 0.0
 set largest_port ""
-foreach name [lsort -dictionary [lsort -unique [concat [dict keys $block_slacks] [dict keys $view_slacks]]]] {
-  foreach from {block view} { if {![dict exists [set ${from}_slacks] $name]} { lappend failures "$name: no port in the $from" } }
-  if {![dict exists $block_slacks $name] || ![dict exists $view_slacks $name]} continue
-  set row [list $name $corner]
-  foreach index {1 2} check {setup hold} {
-    set block [lindex [dict get $block_slacks $name] $index]
-    set view [lindex [dict get $view_slacks $name] $index]
-    if {$block > 1e20 || $view > 1e20} {
-      lappend failures "$name: no $check path in the [expr {$block > 1e20 ? "block" : "view"}]"
-      lappend row - - -
+foreach name [lsort -dictionary [lsort -unique [concat [dict keys $block_arcs] [dict keys $view_arcs]]]] {
+  foreach from {block view} {
+    if {![dict exists [set ${from}_arcs] $name]} { lappend failures "$name: no arc in the $from" }
+  }
+  if {![dict exists $block_arcs $name] || ![dict exists $view_arcs $name]} continue
+  set arcs {}
+  foreach from {block view} {
+    foreach arc [dict get [set ${from}_arcs] $name] {
+      lassign $arc clock kind setup hold
+      dict set arcs $clock $from [list $kind $setup $hold]
+    }
+  }
+  dict for {clock sides} $arcs {
+    if {[dict exists $sides block] && [lindex [dict get $sides block] 0] eq "crossing"} {
+      lassign [dict get $sides block] kind setup hold
+      set figures [lmap slack [list $setup $hold] { if {$slack > 1e20} { string cat none } else { format %.3f $slack } }]
+      lappend left_out [format "%s into %s: setup %s, hold %s ns in the block" $name $clock {*}$figures]
       continue
     }
-    set difference [expr {$view - $block}]
-    if {abs($difference) > abs($largest)} { set largest $difference; set largest_port "$name $check" }
-    if {abs($difference) > $tolerance} {
-      lappend failures [format "%s: %s slack of the view %.3f ns, of the block %.3f ns, differs by %+.3f ns" $name $check $view $block $difference]
+    if {[dict exists $sides view] && [lindex [dict get $sides view] 0] eq "crossing"} {
+      lappend failures "$name: the view has an arc into $clock that the block does not"
+      continue
     }
-    lappend row [format %.3f $block] [format %.3f $view] [format %+.3f $difference]
+    set row [list $name $clock]
+    foreach index {1 2} check {setup hold} {
+      set block [expr {[dict exists $sides block] ? [lindex [dict get $sides block] $index] : 1e30}]
+      set view [expr {[dict exists $sides view] ? [lindex [dict get $sides view] $index] : 1e30}]
+      if {$block > 1e20 && $view > 1e20} {
+        lappend row - - -
+        continue
+      }
+      if {$block > 1e20 || $view > 1e20} {
+        lappend failures "$name: no $check arc against $clock in the [expr {$block > 1e20 ? "block" : "view"}]"
+        lappend row - - -
+        continue
+      }
+      set difference [expr {$view - $block}]
+      if {abs($difference) > abs($largest)} { set largest $difference; set largest_port "$name $check" }
+      if {abs($difference) > $tolerance} {
+        lappend failures [format "%s: %s slack of the view %.3f ns, of the block %.3f ns, differs by %+.3f ns" $name $check $view $block $difference]
+      }
+      lappend row [format %.3f $block] [format %.3f $view] [format %+.3f $difference]
+    }
+    lappend rows $row
   }
-  lappend rows $row
 }
 if {![llength $rows]} { lappend failures "no port compared" }
 
 # Write the table, then print the findings
 set file [open $report w]
-set format "%-16s %-6s %9s %9s %8s %9s %9s %8s"
-puts $file [format $format port corner "setup blk" view diff "hold blk" view diff]
+set format "%-16s %-8s %9s %9s %8s %9s %9s %8s"
+puts $file [format $format port clock "setup blk" view diff "hold blk" view diff]
 foreach row $rows { puts $file [format $format {*}$row] }
 set findings [lmap failure $failures { string cat "FAIL $corner " $failure }]
+foreach arc $left_out {
+  lappend findings "left out at $corner, a crossing bound that no timing model carries: $arc"
+}
 lappend findings [format "largest difference %+.3f ns (%s), tolerance %.3f ns" $largest $largest_port $tolerance]
-lappend findings "check_views: $corner: [llength $rows] ports, [llength $failures] failures, table in $report"
+lappend findings "check_views: $corner: [llength $rows] arcs compared, [llength $left_out] crossing bounds left out, [llength $failures] failures, table in $report"
 foreach channel [list stdout $file] { puts $channel [join $findings \n] }
 close $file
 exit [expr {[llength $failures] > 0}]
