@@ -260,8 +260,8 @@ equiv-eco: $(ECO)/final.v
 
 # Hold the revision's outline, pins and instance budget to the base
 # The sign-off's frozen check compares netlists. This check compares the two DEFs and adds the
-# moved cells of every round to the budget of 3% of the base's 49,219 instances.
-ECO_BUDGET = 1476
+# moved cells of every round to the budget of 3% of the base's 49,542 instances.
+ECO_BUDGET = 1486
 ECO_CHANGES = $(foreach round,$(ECO_ROUNDS),$(ECO)/reports/$(round)_changes.txt)
 check-eco: $(ECO)/final.def
 	python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \

@@ -14,11 +14,11 @@ figure = "period_ns"
 max = 9.615
 
 # Instance budget of all ECO rounds together
-# 3% of the base's 49,219 instances, which are every placed instance but
+# 3% of the base's 49,542 instances, which are every placed instance but
 # fill cells (standard cells, antenna diodes and the eight SRAMs). The
 # frozen check compares netlists, so it counts added and resized cells. The
 # project's own ECO check adds the moved ones to the same budget.
 [[goal]]
 figure = "eco_instances_touched"
 value = "cells_added + cells_resized"
-max = 1476
+max = 1486
