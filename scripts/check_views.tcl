@@ -251,8 +251,8 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $block_arcs] [
   dict for {clock sides} $arcs {
     if {[dict exists $sides block] && [lindex [dict get $sides block] 0] eq "crossing"} {
       lassign [dict get $sides block] kind setup hold
-      set figures [lmap slack [list $setup $hold] { if {$slack > 1e20} { string cat none } else { format %.3f $slack } }]
-      lappend left_out [format "%s into %s: setup %s, hold %s ns in the block" $name $clock {*}$figures]
+      set figures [lmap slack [list $setup $hold] { if {$slack > 1e20} { string cat "not timed" } else { format "%.3f ns" $slack } }]
+      lappend left_out [format "%s into %s, block setup slack %s, hold slack %s" $name $clock {*}$figures]
       continue
     }
     if {[dict exists $sides view] && [lindex [dict get $sides view] 0] eq "crossing"} {

@@ -117,7 +117,7 @@ set rx_registers [all_registers -clock clk_rx]
 
 # List the queries of each group
 # A group counts the worst path of its queries. The crossings have no hold check (set_false_path
-# -hold), so only that group may find no hold path.
+# -hold), so only those groups may find no hold path.
 set groups [list \
   "J2 trace read" 1 [list [list -from $j2 -through [get_pins -of_objects $j2 -filter "lib_pin_name =~ A_DOUT*"]]] \
   "J1 trace read" 1 [list [list -from $j1 -through [get_pins -of_objects $j1 -filter "lib_pin_name =~ A_DOUT*"]]] \
@@ -129,6 +129,8 @@ set groups [list \
   "Receive link input" 1 [list [list -from [get_ports -filter "direction == input" {rx_data* rx_valid ret_ready}]]] \
   "Return link output" 1 [list [list -to [get_ports -filter "direction == output" {ret_data* ret_valid rx_ready}]]] \
   "Crossing bound" 0 [list [list -from $core_registers -to $rx_registers] [list -from $rx_registers -to $core_registers]] \
+  "Port crossing bound" 0 [list [list -from [get_ports {rst_core_n scan_en scan_mode}] -to $rx_registers] \
+    [list -from [get_ports rst_rx_n] -to $core_registers]] \
   "All paths" 1 [list {}]]
 if {$side eq "min"} {
   lappend groups "Into an SRAM input" 1 [list [list -to [get_pins -of_objects $macros -filter "direction == input && lib_pin_name !~ *CLK"]]]
