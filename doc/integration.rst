@@ -307,25 +307,40 @@ cell of the block's own constraints, because your top drives the pins with
 its own cells.
 
 ``make check-views`` times each Liberty view in a one-instance wrapper with
-the block's port budgets and compares every port's worst setup and hold
-slack with the block's own sign-off at that corner, with a tolerance of
-20 ps. Most ports agree within a few picoseconds. Two kinds of port do not,
-in both revisions:
+the block's port budgets and compares, port by port, the worst setup and
+hold slack against the port's own clock with the block's own sign-off at
+that corner, with a tolerance of 20 ps. Every port passes in both revisions
+at every corner (r14). The buffer of every port stands at its pin, so the
+wire to the port register lies inside the block and the model holds it as
+arc delay.
 
-* ``rst_rx_n``. The block bounds its paths into ``clk_core`` registers with
-  ``set_max_delay -ignore_clock_latency``, which the model cannot hold
-  because it leaves out exceptions that use ``-to``. The model's setup slack
-  at this port is up to 1.7 ns better than the block's. Treat ``rst_rx_n``
-  and ``rst_core_n`` as asynchronous resets at your top, and rely on the
-  block's own sign-off for the paths behind them.
-* 21 of the receive link inputs (``rx_data`` and ``rx_valid``) and two scan
-  inputs. Their input buffers were placed up to 1.2 mm west of their pins,
-  and the model lumps that wire into the pin's capacitance. Its setup slack
-  at these ports is up to 92 ps worse and its hold slack up to 76 ps better
-  than the block's at the slow corner. Keep 0.1 ns of hold margin on these
-  inputs at your top.
+Four paths from ports are left out of the comparison, and the check prints
+them with the block's slack each time it runs. Each starts at a port that is
+timed against one clock and ends at registers of the other clock, where the
+block bounds it with ``set_max_delay -ignore_clock_latency``:
 
-The check therefore fails on these ports, and the item stays open.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Into
+     - What it reaches
+   * - ``rst_core_n``
+     - ``clk_rx``
+     - The link's reset synchronizer, both FIFOs' ``clk_rx`` sides
+   * - ``rst_rx_n``
+     - ``clk_core``
+     - The core's link reset synchronizer
+   * - ``scan_en``, ``scan_mode``
+     - ``clk_rx``
+     - Scan enables and reset bypasses of the ``clk_rx`` registers
+
+A timing model carries arcs against its clock pins only, so it cannot hold
+such a bound, and your top cannot time these paths. The block's own
+sign-off times them, and they belong to its crossing check. At your top,
+drive ``rst_core_n`` from ``clk_core`` and ``rst_rx_n`` from ``clk_rx``
+within the input delays of the SDC view, which states the same, and hold
+``scan_en`` and ``scan_mode`` low in functional operation.
 
 Revisions
 ~~~~~~~~~
@@ -355,12 +370,13 @@ revision. Pick the database that matches the chip's stepping.
 ECO rounds
 ~~~~~~~~~~
 
-Each round is a script in ``eco/`` that reads the routed base with the
-sign-off's parasitics of each corner and the revision's constraints,
-and repairs only the checks that fail there. The instances counted are
-every placed instance but fill cells, 49,219 in the base (standard cells,
-antenna diodes and the eight SRAMs), and all rounds together may touch 3%
-of them (1,476).
+The sign-off first times the routed base under the revision's
+configuration. Each round is then a script in ``eco/`` that reads the routed
+base with that run's Liberty files and parasitics of each corner and the
+revision's constraints, and repairs only the checks that fail in its own
+session or in the sign-off's run. The instances counted are every placed
+instance but fill cells, 49,542 in the base (standard cells, antenna diodes
+and the eight SRAMs), and all rounds together may touch 3% of them (1,486).
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +388,8 @@ of them (1,476).
      - Moved
      - Removed
    * - 1 (``eco/round1.tcl``)
-     - nothing: setup +1.021 ns slow, hold +0.015 ns fast in the round's
-       session
+     - nothing: setup +0.997 ns slow, hold +0.083 ns fast in the
+       sign-off's timing of the base (r13)
      - 0
      - 0
      - 0

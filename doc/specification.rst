@@ -133,20 +133,22 @@ use the west edge.
         +--------------+    |              |    |              |    |              |    |
         |                   |              |    |              |    |              |    |
    W    |                   +--------------+    +--------------+    +--------------+    |    E
-        |  trace engine, along the north side of the band                               |
- clk_*  |                                                                               |  rx_*
- rst_*  |  lane 0              lane 1              lane 2              lane 3           |  ret_*
- scan_* |                                                                               |
-        |  band: pipelines, HO context, inserters, queues, reply buffers       link,    |
-        |                                                                      merge,   |
-        |                                                                      cfg      |
+        |  trace engine, along the north side of the band                    +---------+|
+ clk_*  |                                                                    | east end||  rx_*
+ rst_*  |  lane 0              lane 1              lane 2            lane 3  | 492 um  ||  ret_*
+ scan_* |                                                                    | links,  ||
+        |  band: pipelines, HO context, inserters, queues, reply buffers     | merge,  ||
+        |                                                                    | cfg,    ||
+        |                                                                    | init    ||
         |      +------------+      +------------+      +------------+      +------------+
         | out  | 2P 512x32  | out  | 2P 512x32  | out  | 2P 512x32  | out  | 2P 512x32  |
         |  0   |            |  1   |            |  2   |            |  3   |            |
         +------+------------+------+------------+------+------------+------+------------+
 
 In the figure, one character is about 55 um across and 69 um high. The
-channels marked "in l" and "out l" carry the payload pins of lane ``l``.
+channels marked "in l" and "out l" carry the payload pins of lane ``l``, and
+the box at the east end is the region of the east-end units ("East end"
+below).
 
 The trace macros stand in the north row, unrotated, with their pins facing
 south into the band. Each stands at the west end of its tile, which
@@ -252,6 +254,57 @@ cells and macros over the core, as above.
      - 1,100.64 um
    * - Utilization after placement
      - 54.5% (target 53%)
+
+East end
+~~~~~~~~
+
+The receive and return links, both crossing FIFOs with their synchronizers,
+the link sides' reset synchronizers, the merge dispatch, the configuration
+decoder and the initialization sweep sit at the east end of the band,
+beside the link pins. The placement script finds their registers by
+instance name (``u_rx_link``, ``u_ret_link``, ``u_rx_fifo``, ``u_ret_fifo``,
+``u_rx_reset``, ``u_rx_link_reset``, ``u_core_link_reset``, ``u_merge``,
+``u_cfg`` and ``u_init``), adds the gates that only these registers read,
+and holds all of them in a region during global placement. The region spans
+the band's full height, which has no macro at the east end, and is sized
+for the planned utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Arithmetic
+     - Result
+   * - Cells of the east-end units
+     - 1,520 registers (scan size) and 2,710 gates
+     - 120,808 um2
+   * - Band height at the east end
+     - 731.1 - 267.3
+     - 463.8 um
+   * - Region area at 53%
+     - 120,808 / 0.53
+     - 227,940 um2
+   * - Region width
+     - 227,940 / 463.8
+     - 491.5 um, so 492 um from the core's east edge
+
+The region is released before repair. Cells that repair adds belong to no
+group, and legalization would move them out of it. The units stay where
+global placement put them, and legalization moves a cell by less than
+30 um, so the floorplan check holds every east-end register within 522 um
+of the core's east edge and inside the band.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port but the two clock inputs has a buffer (``sg13g2_buf_4``) in the
+core row or column nearest its pin. The buffer is fixed there and marked
+untouchable before timing-driven placement, so neither placement nor
+repair moves or resizes it. The die margin (9.6 um east and west, 7.56 um
+north and south) and the buffer's own size keep it within 13 um of its pin,
+and the floorplan check allows 20 um. The wire from the buffer to the port
+register lies inside the block, where the timing views hold it as arc delay
+and not as pin capacitance.
 
 Pins
 ~~~~
