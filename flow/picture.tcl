@@ -55,6 +55,17 @@ dict for {group points} $groups {
   gui::add_label $x $y $group
 }
 
+# Highlight the east-end units
+# Their registers are found by instance name, as the placement finds them.
+set highlighted 0
+foreach inst [$block getInsts] {
+  if {[lindex [split [$inst getName] .] 0] in $east_end_units} {
+    gui::highlight_inst [$inst getName] 4
+    incr highlighted
+  }
+}
+puts "picture: $highlighted east-end registers highlighted"
+
 # Save the whole die
 # The view is fitted first, because an offscreen window that was never drawn saves nothing.
 gui::fit
