@@ -817,12 +817,16 @@ The port registers (R0 and R7 of the four lanes) are spread over the whole
 block contains macros. A buffered clock trunk takes about 0.2 ns a
 millimetre at the slow corner, so a spine fed from the west end would spread
 them over about 0.9 ns. Fed from the middle, the spine has equal halves and
-the spread comes from the leaves only. In run r06 the port registers lie
-within 0.141 ns of the mean arrival at the slow corner (2.198 ns), and the
-skew over all ``clk_core`` registers is 0.254 ns.
+the spread comes from the leaves only. In run r13 the port registers lie
+within 0.217 ns of the mean arrival at the slow corner (2.235 ns), and the
+skew over all ``clk_core`` registers is 0.381 ns. Both are larger than in
+r06 (0.141 and 0.254 ns), and the cause has not been traced. The largest
+offset is at the ``pay_in`` registers.
 
 ``clk_rx`` also enters on the west edge and runs a trunk to the east end,
-where all its registers sit. Its insertion delay is long but common to all
+where all its registers sit. The trunk ends at a tap on the mean position
+of its clock pins after placement, which in r13 is (4,146.4, 365.3) um,
+inside the east-end region. Its insertion delay is long but common to all
 its registers, and the link budgets count from the mean clock arrival.
 
 Crossings
