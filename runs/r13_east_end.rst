@@ -63,6 +63,49 @@ from it.
    PASS  drc          3 of 3 items passed, 4730 s
    SIGNOFF PASS tpoh: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The revision's run followed on the same checkout:
+
+.. code-block:: text
+
+   round1: of 49542 instances (fill cells aside): 0 resized, 0 added, 0 moved, 0 removed
+   eco: 0 instances touched in 1 rounds, budget 1486
+   eco: PASS outline, rows, pins, pin order and instance budget
+   scan-shift: PASS on build/eco/final.v build/flow/placed.v
+   PASS  frozen       4 of 4 items passed, 146 s
+   PASS  drc          3 of 3 items passed, 4206 s
+   SIGNOFF PASS tpoh_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The revision's equivalence proof (``make equiv-eco``) ended in a proof, and
+the ``record`` check wrote both revisions' figures to ``runs/signoff.csv``.
+The run took 161 minutes, most of them in the kit's DRC deck (79 and 70
+minutes), with the views of r14 and a CI dry run sharing the machine for
+part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 100 MHz
+     - Revision, 104 MHz
+   * - Setup slack, slow corner
+     - +1.229 ns (``rst_core_n`` to ``u_cfg``)
+     - +0.997 ns (J2 trace read)
+   * - Hold slack, slow and fast corners
+     - +0.272 ns, +0.083 ns
+     - +0.272 ns, +0.083 ns
+   * - ``shift`` mode, setup (slow) and hold (fast)
+     - +1.696 ns, +0.083 ns
+     - +1.696 ns, +0.083 ns
+   * - Power on the workload run
+     - 47.16 mW
+     - 48.84 mW
+   * - Static IR drop, VDD and VSS
+     - 0.045%, 0.042%
+     - 0.047%, 0.044%
+   * - Instances touched by ECO
+     - n/a
+     - 0 of 1,486
+
 Ports
 -----
 
@@ -172,6 +215,68 @@ budgets take out, since they count from the mean arrival. The worst
 receive link input lost 0.13 ns of setup slack although its path is
 887 um shorter, and the worst return link output gained 0.82 ns.
 
-The full tables of the base are in ``r13_paths_tpoh.rst``.
+The tables below come from ``make worst-paths`` on the base's sign-off
+folder. The revision's tables, from its own folder, are in
+``r13_paths_tpoh_eco.rst``. The new group "Port crossing bound" holds the
+paths from ``rst_core_n``, ``scan_en`` and ``scan_mode`` into ``clk_rx`` and
+from ``rst_rx_n`` into ``clk_core``.
 
 .. include:: r13_paths_tpoh.rst
+
+ECO round's own timing
+----------------------
+
+r10 found the round's session 42 ps below the sign-off in fast hold. The
+session read the kit's Liberty files, revision 0.1.4 of the cell library,
+while the sign-off reads the flow platform's copies, revision 0.1.3, whose
+tables differ. It also read the parasitics after the constraints, so the
+port budgets picked their reference register from clock arrivals without
+wire parasitics. Diagnosis sessions on the r11 database, not kept as
+scripts, took the two causes one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session on the r11 base at 9.615 ns, less the sign-off
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Round as in r10 (kit Liberty, parasitics last)
+     - -43 ps
+     - -62 ps
+     - -95 ps
+     - -42 ps
+   * - The sign-off's Liberty files
+     - -12 ps
+     - -17 ps
+     - -44 ps
+     - -1 ps
+   * - And the parasitics before the constraints
+     - -12 ps
+     - 0 ps
+     - -28 ps
+     - 0 ps
+
+``eco/round1.tcl`` now does both. The sign-off first times the routed base
+under the revision's configuration (``--only parasitics,slack``), and the
+round reads that run's Liberty list, parasitics and figures. On the r13
+base it reports:
+
+.. code-block:: text
+
+   before slow: setup 0.983 ns (0 failing, 0 below 0.40), hold 0.272 ns (0 failing, 0 below 0.05)
+   before fast: setup 3.680 ns (0 failing, 0 below 0.40), hold 0.083 ns (0 failing, 0 below 0.05)
+   sign-off slow: setup 0.997 ns (0 failing), hold 0.272 ns (0 failing); session off by -0.015 and -0.001 ns
+   sign-off fast: setup 3.681 ns (0 failing), hold 0.083 ns (0 failing); session off by -0.000 and +0.000 ns
+   round1: of 49542 instances (fill cells aside): 0 resized, 0 added, 0 moved, 0 removed
+
+Hold agrees within 1 ps at both corners, and setup at the fast corner. The
+15 ps left at the slow corner is on the J2 read. On the same 25 fF load the
+sign-off's timer gives the macro's DOUT a slew of 94 ps and the layout
+tool's 122 ps, so the capture path's first buffer is 12 ps slower in the
+round; the delay calculator that the session selects does not change this.
+At the fast corner of the r11 base the rest was a payload output, whose
+budget took a different reference register in a session with both
+corners. The round repairs what fails in either its session or the
+sign-off's run, so neither difference can hide a failure from it.
