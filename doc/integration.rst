@@ -215,7 +215,7 @@ Fill and density
 The block carries no metal or active fill, and its GDS is clean against the
 kit's DRC deck without the density rules. Fill is left to the chip, which
 must fill over the block as it does elsewhere. The kit's density deck
-(``make density``) on the GDS of run r06 gives these global densities:
+(``make density``) on the GDS of the r13 layout gives these global densities:
 
 .. list-table::
    :header-rows: 1
@@ -230,19 +230,19 @@ must fill over the block as it does elsewhere. The kit's density deck
      - 22.1%
      - at least 15%
    * - Metal1
-     - 26.5%
+     - 26.6%
      - 35 to 60%
    * - Metal2
-     - 16.2%
+     - 16.4%
      - 35 to 60%
    * - Metal3
-     - 19.4%
+     - 19.2%
      - 35 to 60%
    * - Metal4
-     - 17.1%
+     - 17.3%
      - 35 to 60%
    * - Metal5
-     - 6.3%
+     - 6.6%
      - 35 to 60%
    * - TopMetal1
      - 13.4%

@@ -982,8 +982,9 @@ chip.
 Static IR drop must stay within 3% of the supply on each rail. The drop is
 judged with feed points where an assumed chip TopMetal2 grid crosses the
 TopMetal1 pins. The pitch of that grid, and why it was chosen, are stated in
-*Integration notes*. With the workload's activity, run r06 gives a static
-drop of 0.045% on VDD and 0.050% on VSS.
+*Integration notes*. With the workload's activity, run r13 gives a static
+drop of 0.045% on VDD and 0.042% on VSS in the base, and 0.047% and 0.044%
+at 104 MHz.
 
 
 Sizing
