@@ -37,10 +37,12 @@ read_db $::env(VIEW_DB)
 # Time the routed block with its own tree
 # The constraints come without the input driving cell, so that no arc of the model counts a cell
 # that the chip top replaces with its own driver.
+# The parasitics come first, as in the sign-off, because the port budgets take their reference
+# register from the clock arrivals when the constraints are read.
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
 
 # Write the scan shift constraints, or the views of this corner
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
@@ -54,6 +56,26 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     write_sdc -map_hpins $views_dir/${design}_func.sdc
+
+    # Head the functional view with what the chip must do at the reset and test ports
+    # The written constraints keep no comment of the block's own file.
+    set channel [open $views_dir/${design}_func.sdc]
+    set text [read $channel]
+    close $channel
+    set channel [open $views_dir/${design}_func.sdc w]
+    puts $channel [join {
+      "# Functional constraints of tpoh, with the port budgets resolved against the block's own"
+      "# clock arrivals."
+      "#"
+      "# Drive rst_core_n from clk_core and rst_rx_n from clk_rx, within the input delays below."
+      "# Each also reaches the other clock's reset synchronizer, where the set_max_delay bounds"
+      "# below hold the path inside the block. The Liberty views carry only the arcs against each"
+      "# port's own clock, so the chip top cannot time those bounds, and the block's own sign-off"
+      "# covers them. Hold scan_en and scan_mode low in functional operation."
+      "#"
+    } "\n"]
+    puts -nonewline $channel $text
+    close $channel
     puts "views: wrote $views_dir/$design.lef and $views_dir/${design}_func.sdc"
   }
 }
