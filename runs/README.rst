@@ -153,3 +153,33 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 49,211
      - 1,245,698
+   * - `r13 <r13_east_end.rst>`_
+     - e2e2dcd, base, clean checkout of 8cf2070
+     - whole sign-off, PASS
+     - +1.229
+     - 0
+     - +0.083
+     - 0
+     - 0 (deck and router)
+     - 49,534
+     - 1,250,610
+   * - `r13 <r13_east_end.rst>`__
+     - e2e2dcd, 104 MHz revision, same checkout
+     - whole sign-off, PASS
+     - +0.997
+     - 0
+     - +0.083
+     - 0
+     - 0 (deck and router)
+     - 49,534
+     - 1,250,610
+   * - `r14 <r14_views_release.rst>`_
+     - e2e2dcd, both revisions, same checkout
+     - views, views check, release runs, PASS
+     - +1.229, +0.997
+     - 0
+     - +0.083
+     - 0
+     - 0 (deck and router)
+     - 49,534
+     - 1,250,610

@@ -204,16 +204,126 @@ Base against r11
 
 The worst setup path is now the reset tree from ``rst_core_n`` on the west
 edge to the configuration decoder, 4,085 um away at the east end, with
-+1.229 ns. The J2 read follows at +1.382 ns, 67 ps lower than in r11,
-because its capture register moved 217 um further from DOUT. The
-``clk_core`` skew grew by 127 ps, and the ``pay_in`` registers lie up to
-0.218 ns from the mean arrival, within the sign-off's 0.5 ns. The leaves of
-tile 1 end latest (2.328 ns, against 2.160 to 2.243 ns in the other tiles).
-The cause has not been traced, and the item is listed as a weakness. The ``clk_rx`` trunk is 889 um longer, which adds
-0.23 ns of insertion delay common to all its registers, which the port
-budgets take out, since they count from the mean arrival. The worst
-receive link input lost 0.13 ns of setup slack although its path is
-887 um shorter, and the worst return link output gained 0.82 ns.
++1.229 ns. The J2 read follows at +1.382 ns, 67 ps lower than in r11, and
+its capture register stands 217 um further from DOUT. The ``clk_core``
+skew grew by 127 ps, and the ``pay_in`` registers lie up to 0.218 ns from
+the mean arrival, within the sign-off's 0.5 ns. The leaves of tile 1 end
+latest (2.328 ns, against 2.160 to 2.243 ns in the other tiles). The cause
+has not been traced, and the item is listed as a weakness. The ``clk_rx``
+trunk is 889 um longer, which adds 0.23 ns of insertion delay common to all
+its registers. The port budgets take it out, since they count from the mean
+arrival. The worst receive link input lost 0.13 ns of setup slack although
+its path is 887 um shorter, and the worst return link output gained
+0.82 ns.
+
+Worst paths by group
+--------------------
+
+Worst slack of each group of the worst-path tables, in ns, setup at the
+slow corner and hold at the fast corner. Hold is the same in both
+revisions, since they share the layout and the hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, base, r11
+     - r13
+     - Setup, revision, r11
+     - r13
+     - Hold, r11
+     - r13
+   * - J2 trace read
+     - 1.449
+     - 1.382
+     - 1.064
+     - 0.997
+     - 2.490
+     - 2.464
+   * - J1 trace read
+     - 2.437
+     - 2.469
+     - 2.052
+     - 2.084
+     - 2.145
+     - 2.179
+   * - VT context read
+     - 1.914
+     - 1.863
+     - 1.529
+     - 1.478
+     - 2.180
+     - 2.184
+   * - STS-48c fold
+     - 7.035
+     - 7.009
+     - 6.650
+     - 6.624
+     - 0.178
+     - 0.148
+   * - Merge-queue compare
+     - 4.950
+     - 5.362
+     - 4.565
+     - 4.977
+     - 0.400
+     - 0.391
+   * - Payload input
+     - 2.373
+     - 2.146
+     - 2.142
+     - 1.915
+     - 0.057
+     - 0.112
+   * - Payload output
+     - 1.905
+     - 1.963
+     - 1.693
+     - 1.752
+     - 0.288
+     - 0.237
+   * - Receive link input
+     - 2.444
+     - 2.314
+     - 2.444
+     - 2.314
+     - 0.121
+     - 0.117
+   * - Return link output
+     - 4.400
+     - 5.222
+     - 4.400
+     - 5.222
+     - 0.205
+     - 0.140
+   * - Crossing bound
+     - 6.275
+     - 6.080
+     - 5.967
+     - 5.772
+     - no hold check
+     - no hold check
+   * - Port crossing bound
+     - 2.200 (record)
+     - 1.696
+     - not tabled
+     - 1.388
+     - no hold check
+     - no hold check
+   * - Into an SRAM input
+     -
+     -
+     -
+     -
+     - 0.143
+     - 0.145
+   * - All paths
+     - 1.449
+     - 1.229
+     - 1.064
+     - 0.997
+     - 0.057
+     - 0.083
 
 The tables below come from ``make worst-paths`` on the base's sign-off
 folder. The revision's tables, from its own folder, are in
@@ -280,3 +390,22 @@ At the fast corner of the r11 base the rest was a payload output, whose
 budget took a different reference register in a session with both
 corners. The round repairs what fails in either its session or the
 sign-off's run, so neither difference can hide a failure from it.
+
+Weaknesses and what was not checked
+-----------------------------------
+
+* The rise of the ``clk_core`` skew (0.254 to 0.381 ns) and of the
+  ``pay_in`` register offset (0.141 to 0.218 ns) is not traced to its
+  cause. Both stay within the sign-off's limits.
+* The region is a rectangle over the band's height. A shape that also
+  takes the free channel north of the band at the east end (the input
+  channel of lane 3) was not tried.
+* The round's session still reads the J2 read 15 ps below the sign-off at
+  the slow corner, for the reason above.
+* The SDC view names other reference registers for the port budgets than
+  the sign-off's session does, because the layout tool's timer picks
+  another register nearest the mean arrival. Both lie at the mean, and the
+  difference in arrival between them was not measured. The views check
+  translates the sign-off's own budgets, so it does not test this.
+* Layer density is not a check of the sign-off command. ``make density``
+  fails on the r13 layout as before (``signoff/pending``).
