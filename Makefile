@@ -84,7 +84,7 @@ $(FLOW)/3_pdn.odb: $(FLOW)/pdn.sha256
 # Placement with scan stitching
 $(FLOW)/place.sha256: $(FLOW)/3_pdn.odb FORCE
 	$(call stamp,$(FLOW)/pdn.sha256 $(FLOW_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
-	  flow/east_end.tcl flow/port_buffers.tcl)
+	  flow/east_end.tcl flow/port_buffers.tcl flow/spares.tcl)
 
 $(FLOW)/placed.odb $(FLOW)/placed.def $(FLOW)/placed.v &: $(FLOW)/place.sha256
 	$(call stage,place)
@@ -171,7 +171,8 @@ check-floorplan: $(FLOW)/placed.def
 BAD_CASE = tests/cases/floorplan_bad.def
 BAD_CASE_FAILURES = utilization "not N" "not FS" "flush with the north" halo "south side, not north" \
   "west side, not east" "on TopMetal1" "tracks on Metal5" "not clk_core alone" "synchronizer first stage" \
-  "no net on scan_in" "has no buffer of its own" "from its pin" "outside the last"
+  "no net on scan_in" "has no buffer of its own" "from its pin" "outside the last" "spares of kind" \
+  "is not tied" "spare area is" "from the nearest spare"
 
 check-floorplan-bad:
 	@mkdir -p $(FLOW)
@@ -260,8 +261,8 @@ equiv-eco: $(ECO)/final.v
 
 # Hold the revision's outline, pins and instance budget to the base
 # The sign-off's frozen check compares netlists. This check compares the two DEFs and adds the
-# moved cells of every round to the budget of 3% of the base's 49,542 instances.
-ECO_BUDGET = 1486
+# moved cells of every round to the budget of 3% of the base's 50,054 instances, spares aside.
+ECO_BUDGET = 1501
 ECO_CHANGES = $(foreach round,$(ECO_ROUNDS),$(ECO)/reports/$(round)_changes.txt)
 check-eco: $(ECO)/final.def
 	python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \
@@ -271,7 +272,8 @@ check-eco: $(ECO)/final.def
 ECO_BAD = $(ECO)/bad
 check-eco-bad: $(ECO)/final.def
 	@mkdir -p $(ECO_BAD)
-	perl -pe 's/^(\s+\+ FIXED \( )838560 1118520( \) N ;)/$${1}839040 1118520$$2/ if $$pin; $$pin = /^    - pay_in_data\[0\] / if /^    - /' \
+	perl -pe 's/^(\s+\+ FIXED \( )838560 1118520( \) N ;)/$${1}839040 1118520$$2/ if $$pin; $$pin = /^    - pay_in_data\[0\] / if /^    - /;' \
+	    -e 's/^(\s+- spare_0_inv_1_0 \S+ .*?\( )(\d+)/$$1 . ($$2 + 480)/e' \
 	    $(ECO)/final.def > $(ECO_BAD)/final.def
 	echo "round1: of 49219 instances (fill cells aside): 0 resized, 900 added, 600 moved, 0 removed" > $(ECO_BAD)/round1_changes.txt
 	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO_BAD)/final.def \
@@ -279,7 +281,9 @@ check-eco-bad: $(ECO)/final.def
 	  cat $(ECO_BAD)/check.log; \
 	  test $$status -eq 1 || { echo "eco: expected exit 1 from the check, got $$status"; exit 1; }; \
 	  grep -q "FAIL pins: pay_in_data\[0\] moved" $(ECO_BAD)/check.log || { echo "eco: moved pin not reported"; exit 1; }; \
-	  grep -q "FAIL budget" $(ECO_BAD)/check.log || { echo "eco: overspent budget not reported"; exit 1; }
+	  grep -q "FAIL budget" $(ECO_BAD)/check.log || { echo "eco: overspent budget not reported"; exit 1; }; \
+	  grep -q "FAIL spares: 1 spare cells changed, such as spare_0_inv_1_0" $(ECO_BAD)/check.log || \
+	    { echo "eco: moved spare not reported"; exit 1; }
 	@echo "eco: bad revision rejected as expected"
 
 # Shift through every chain of the revision's routed netlist
@@ -310,6 +314,8 @@ VIEW_DB_tpoh_eco = $(ECO)/round1.odb
 VIEW_GDS_tpoh = $(FLOW)/final.gds
 VIEW_GDS_tpoh_eco = $(ECO)/final.gds
 VIEW_NETLIST_tpoh = $(FLOW)/final.v
+VIEW_DEF_tpoh = $(FLOW)/final.def
+VIEW_DEF_tpoh_eco = $(ECO)/final.def
 VIEW_NETLIST_tpoh_eco = $(ECO)/final.v
 VIEW_RC_tpoh = $(BUILD)/views/tpoh_rc/parasitics
 VIEW_RC_tpoh_eco = $(BUILD)/views/tpoh_eco_rc/parasitics
@@ -341,6 +347,7 @@ views-%: final eco
 	  $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/$*/views_shift.log flow/views.tcl
 	cp $(VIEW_GDS_$*) $(VIEWS)/$*/tpoh.gds
 	cp $(VIEW_NETLIST_$*) $(VIEWS)/$*/tpoh.v
+	python3 scripts/spare_list.py --def $(VIEW_DEF_$*) --settings flow/settings.tcl --output $(VIEWS)/$*/tpoh_spares.txt
 	@echo "views: $$(ls $(VIEWS)/$* | grep -c '^tpoh') views of $* in $(VIEWS)/$*"
 
 # Whole sign-off of both revisions

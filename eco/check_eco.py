@@ -10,6 +10,7 @@ parser.add_argument("--base", required=True, help="routed base DEF")
 parser.add_argument("--revision", required=True, help="the revision's DEF")
 parser.add_argument("--rounds", nargs="+", required=True, help="change report of each round")
 parser.add_argument("--budget", type=int, required=True, help="instances that all rounds may touch")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
 args = parser.parse_args()
 failures = []
 
@@ -46,6 +47,27 @@ def read_def(path):
     return die, rows, pins, order
 
 
+# Read the spare cells of a DEF with their placement and the nets on their pins
+def read_spares(path):
+    with open(path) as handle:
+        text = handle.read()
+    prefix = re.escape(args.spare_prefix)
+    cells = dict(re.findall(r"^\s+- (" + prefix + r"\S+) (\S+ .*?) ;", text, re.M))
+    nets = set()
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"eco: no NETS section in {path}")
+    for statement in section.group(1).split(";\n"):
+        if args.spare_prefix not in statement:
+            continue
+        name = re.match(r"\s*- (\S+)", statement)
+        for component, pin in re.findall(r"\( (" + prefix + r"\S+) (\S+) \)", statement):
+            nets.add((component, pin, name.group(1) if name else ""))
+    if not cells:
+        raise SystemExit(f"eco: no spare cells named {args.spare_prefix}* in {path}")
+    return cells, nets
+
+
 base_die, base_rows, base_pins, base_order = read_def(args.base)
 die, rows, pins, order = read_def(args.revision)
 print(f"eco: base {len(base_pins)} pins, {len(base_rows)} rows; revision {len(pins)} pins, {len(rows)} rows")
@@ -67,6 +89,16 @@ for name in sorted(set(base_pins) | set(pins)):
 if order != base_order:
     failures.append("pin order: the pins are listed in another order")
 
+# Compare the spare cells
+# The rounds leave the reserve as the base placed it, so a later fix can be planned from either.
+base_spares, base_spare_nets = read_spares(args.base)
+spares, spare_nets = read_spares(args.revision)
+changed = sorted(name for name in set(base_spares) | set(spares) if base_spares.get(name) != spares.get(name))
+changed += sorted({entry[0] for entry in base_spare_nets ^ spare_nets} - set(changed))
+if changed:
+    failures.append(f"spares: {len(changed)} spare cells changed, such as {changed[0]}")
+print(f"eco: base {len(base_spares)} spare cells; revision {len(spares)}, {len(changed)} changed")
+
 # Add up the instances that the rounds touched
 touched = 0
 for path in args.rounds:
@@ -86,4 +118,4 @@ for failure in failures:
     print(f"eco: FAIL {failure}")
 if failures:
     sys.exit(1)
-print("eco: PASS outline, rows, pins, pin order and instance budget")
+print("eco: PASS outline, rows, pins, pin order, spare cells and instance budget")

@@ -57,6 +57,16 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+
+# Keep the spares out of the round
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_count
+  }
+}
+puts "round1: $spare_count spare cells kept out of the repair"
 puts "round1: clk_core at [get_property [get_clocks clk_core] period] ns"
 
 # Read the sign-off's own figures of the base at each corner
@@ -262,10 +272,12 @@ dict for {name figures} $start_cells {
   }
 }
 set channel [open $reports/round1_changes.txt w]
-puts $channel "round1: of [dict size $start_cells] instances (fill cells aside): [join [lmap {kind count} $counts {list $count $kind}] {, }]"
+set function_count [expr {[dict size $start_cells] - $spare_count}]
+puts $channel "round1: of $function_count instances (fill cells and $spare_count spares aside):\
+  [join [lmap {kind count} $counts {list $count $kind}] {, }]"
 puts $channel [join $listing "\n"]
 close $channel
-puts "round1: of [dict size $start_cells] instances (fill cells aside): $counts"
+puts "round1: of $function_count instances (fill cells and $spare_count spares aside): $counts"
 
 # Time the unchanged base again as the revision
 # After a repair the sign-off extracts the changed layout and times it instead.

@@ -12,6 +12,7 @@ REPEATERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 CLOCK_INPUTS = {"CLK", "A"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI"}
 MIRRORED = {"N": "FS", "FS": "N"}
+PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
 
 
 class CheckError(Exception):
@@ -60,6 +61,24 @@ def read_lef_sizes(paths):
             elif len(words) >= 4 and words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_inputs(paths):
+    """Read the signal input pins of every cell."""
+    inputs = collections.defaultdict(set)
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin and words[1] == "INPUT":
+                inputs[macro].add(pin)
+            elif len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND") and macro and pin:
+                inputs[macro].discard(pin)
+    return inputs
 
 
 def def_statements(text, section):
@@ -123,6 +142,35 @@ def read_def(path):
     for statement in def_statements(text, "SPECIALNETS"):
         layout["supply_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", statement))
     return layout
+
+
+class SpatialIndex:
+    """Nearest point by Manhattan distance, over square buckets."""
+
+    def __init__(self, points, size):
+        self.size = size
+        self.buckets = collections.defaultdict(list)
+        for x, y in points:
+            self.buckets[(int(x // size), int(y // size))].append((x, y))
+        self.low = (min(k[0] for k in self.buckets), min(k[1] for k in self.buckets))
+        self.high = (max(k[0] for k in self.buckets), max(k[1] for k in self.buckets))
+
+    def nearest(self, x, y):
+        column, row = int(x // self.size), int(y // self.size)
+        best = float("inf")
+        last = max(column - self.low[0], self.high[0] - column, row - self.low[1], self.high[1] - row)
+        for ring in range(0, last + 2):
+            if best < (ring - 1) * self.size:
+                break
+            for i in range(column - ring, column + ring + 1):
+                for j in (row - ring, row + ring) if ring else (row,):
+                    for px, py in self.buckets.get((i, j), ()):
+                        best = min(best, abs(px - x) + abs(py - y))
+            for j in range(row - ring + 1, row + ring):
+                for i in (column - ring, column + ring) if ring else ():
+                    for px, py in self.buckets.get((i, j), ()):
+                        best = min(best, abs(px - x) + abs(py - y))
+        return best
 
 
 class Checker:
@@ -321,6 +369,89 @@ class Checker:
         print("check_floorplan: %d east-end cells, %d outside, the westmost %.1f um from the east edge"
               % (len(cells), outside, self.core[2] - westmost))
 
+    def check_spares(self):
+        prefix = self.settings["spare_prefix"] + "_"
+        kinds = self.settings["spare_kinds"]
+        per_group = dict(zip(kinds[0::2], map(int, kinds[1::2])))
+        tie_cell = self.settings["spare_tie_cell"]
+        tie_pin = self.settings["spare_tie_pin"]
+        fanout = int(self.settings["spare_tie_fanout"])
+        reach = float(self.settings["spare_reach"])
+        components = self.layout["components"]
+        spares = {n: c for n, c in components.items() if n.startswith(prefix)}
+        groups = {n.split("_")[1] for n in spares}
+        print("check_floorplan: %d spare cells in %d groups" % (len(spares), len(groups)))
+        if not groups:
+            self.fail("no spare cells named %s*" % prefix)
+            return
+
+        # Count each kind
+        for kind, count in per_group.items():
+            found = sum(1 for c in spares.values() if c["master"] == kind)
+            print("check_floorplan: %d spare %s, %d a group" % (found, kind, count))
+            if found != count * len(groups):
+                self.fail("%d spares of kind %s, not %d for %d groups" % (found, kind, count * len(groups), len(groups)))
+
+        # Hold every input on a tie cell
+        clocks = set(self.settings["clock_ports"])
+        untied = 0
+        for name, component in sorted(spares.items()):
+            if component["master"] == tie_cell:
+                net = self.layout["net_of"].get((name, tie_pin))
+                loads = [p for p in self.layout["nets"].get(net, []) if p[0] != name]
+                if len(loads) > fanout:
+                    self.fail("tie cell %s drives %d inputs, over %d" % (name, len(loads), fanout))
+                continue
+            for pin in sorted(self.inputs.get(component["master"], ())):
+                net = self.layout["net_of"].get((name, pin))
+                if pin == "CLK":
+                    tied = self.clock_port(net or "") in clocks
+                else:
+                    driver = self.driver(net) if net else None
+                    tied = bool(driver) and driver[1] == tie_pin and \
+                        components[driver[0]]["master"] == tie_cell and driver[0].startswith(prefix)
+                if not tied:
+                    untied += 1
+                    if untied <= 5:
+                        self.fail("spare input %s/%s is not tied (net %s)" % (name, pin, net))
+        print("check_floorplan: %d spare inputs not tied" % untied)
+
+        # Weigh spares against the logic
+        logic = [n for n, c in components.items() if not n.startswith(prefix)
+                 and c["master"] not in self.settings["macro_masters_list"]
+                 and not c["master"].startswith(PHYSICAL_ONLY)]
+        logic_area = sum(self.area(n) for n in logic)
+        spare_area = sum(self.area(n) for n in spares)
+        share = spare_area / logic_area if logic_area else 1.0
+        limit = float(self.settings["spare_area_limit"])
+        print("check_floorplan: spares %.0f um2, %.2f%% of %.0f um2 of logic" % (spare_area, 100 * share, logic_area))
+        if share > limit:
+            self.fail("spare area is %.2f%% of the logic area, over %.1f%%" % (100 * share, 100 * limit))
+
+        # Measure the reach of each kind
+        for kind in per_group:
+            points = [self.centre(n) for n, c in spares.items() if c["master"] == kind]
+            if not points:
+                continue
+            worst = (0.0, None)
+            index = SpatialIndex(points, 100.0)
+            for name in logic:
+                x, y = self.centre(name)
+                distance = index.nearest(x, y)
+                if distance > worst[0]:
+                    worst = (distance, name)
+            print("check_floorplan: every logic cell within %.1f um of a spare %s (farthest %s)" % (worst[0], kind, worst[1]))
+            if worst[0] > reach:
+                self.fail("logic cell %s is %.1f um from the nearest spare %s, over %.0f um" % (worst[1], worst[0], kind, reach))
+
+    def area(self, name):
+        box = self.box(name)
+        return (box[2] - box[0]) * (box[3] - box[1])
+
+    def centre(self, name):
+        box = self.box(name)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
     def check_layers(self):
         layers = self.settings["signal_layers"]
         if layers != ["Metal%d" % n for n in range(1, 6)]:
@@ -455,9 +586,10 @@ def main():
         print("check_floorplan: reading %s" % arguments.def_file)
         layout = read_def(arguments.def_file)
         checker = Checker(layout, settings, read_lef_sizes(lefs))
+        checker.inputs = read_lef_inputs(lefs)
         for step in (checker.check_utilization, checker.check_macros, checker.check_halos,
                      checker.check_pins, checker.check_port_buffers, checker.check_east_end,
-                     checker.check_layers, checker.check_chains):
+                     checker.check_spares, checker.check_layers, checker.check_chains):
             step()
     except (CheckError, KeyError, ValueError) as error:
         print("check_floorplan: cannot check: %s" % error)

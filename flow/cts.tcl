@@ -182,6 +182,17 @@ clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_cells \
   -sink_clustering_size $leaf_cluster_size {*}$tree_options
 puts "clock tree: leaves built below [llength $tap_nets] taps"
 
+# Keep the spare flops from repair
+# The tree builder needed them free. The spare gates and ties have been kept since placement.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock tree: $spare_flops spare flops kept from repair"
+
 # Read the constraints for the built tree
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1

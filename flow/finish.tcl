@@ -46,15 +46,19 @@ set timing [report_stage_timing final]
 # Sum up the layout
 set cell_count 0
 set fill_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {
     incr fill_count
+  } elseif {[string match ${spare_prefix}_* [$inst getName]]} {
+    incr spare_count
   } else {
     incr cell_count
   }
 }
 set summary [open $reports/final_summary.txt w]
 puts $summary "final: $timing"
-puts $summary "cells $cell_count, fill $fill_count, router violations $drc_count, antenna violations $antenna_count"
+puts $summary "cells $cell_count, spares $spare_count, fill $fill_count, router violations $drc_count,\
+  antenna violations $antenna_count"
 close $summary
 puts [read [set file [open $reports/final_summary.txt]]][close $file]

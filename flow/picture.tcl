@@ -66,6 +66,16 @@ foreach inst [$block getInsts] {
 }
 puts "picture: $highlighted east-end registers highlighted"
 
+# Highlight the spare cells
+set highlighted 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 2
+    incr highlighted
+  }
+}
+puts "picture: $highlighted spare cells highlighted"
+
 # Save the whole die
 # The view is fitted first, because an offscreen window that was never drawn saves nothing.
 gui::fit

@@ -45,6 +45,17 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 # Legalize
 detailed_placement
 improve_placement
+
+# Add the spare cells and legalize them
+# The spares go in after the logic has settled, so that their reach is measured from where the
+# logic stays.
+source [file join [file dirname [info script]] spares.tcl]
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 
 # Connect supplies of the new cells

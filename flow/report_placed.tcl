@@ -106,13 +106,19 @@ if {$open_supplies} {
 }
 
 # Report utilization
+# The spares serve no function, so their cells and area are counted apart.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match ${spare_prefix}_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -120,10 +126,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set summary [open $reports/placed_summary.txt w]
 puts $summary [string trim $slack_summary]
-puts $summary [format "cells %d, cell area %.0f um2, macro area %.0f um2" [llength [$block getInsts]] \
-  [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
-puts $summary [format "core %.2f x %.2f um, utilization %.1f%%" [expr {[$core dx] / double($dbu)}] \
-  [expr {[$core dy] / double($dbu)}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "cells %d, cell area %.0f um2, macro area %.0f um2" \
+  [expr {[llength [$block getInsts]] - $spare_count}] [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+puts $summary [format "spares %d, spare area %.0f um2" $spare_count [expr {$spare_area / $dbu / $dbu}]]
+puts $summary [format "core %.2f x %.2f um, utilization %.1f%% without spares, %.1f%% with them" \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
 close $summary
 puts [read [set file [open $reports/placed_summary.txt]]][close $file]
 

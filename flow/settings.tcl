@@ -108,6 +108,31 @@ set sequential_patterns {sg13g2_*df* sg13g2_dl* sg13g2_*lgcp*}
 set east_end_units {u_rx_link u_ret_link u_rx_fifo u_ret_fifo u_cfg u_merge u_init u_rx_reset u_rx_link_reset u_core_link_reset}
 set east_end_width 492.0
 set east_end_tolerance 30.0
+# Spare cells
+# Each group holds these kinds, and tie cells hold every input but a clock low. Groups stand on a
+# grid of bins, one for each share of logic area, and more go where logic is still out of reach.
+set spare_prefix spare
+set spare_kinds {
+  sg13g2_inv_1 2
+  sg13g2_buf_2 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_mux2_1 1
+  sg13g2_dfrbpq_1 2
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_build_reach 210.0
+set spare_logic_area 17000.0
+set spare_site_minimum 2000.0
+set spare_reach 240.0
+set spare_area_limit 0.025
+set spare_group_width 24.0
 # Latches stay out. Delay gates stay in for hold repair.
 set dont_use_cells {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -14,11 +14,12 @@ figure = "period_ns"
 max = 9.615
 
 # Instance budget of all ECO rounds together
-# 3% of the base's 49,542 instances, which are every placed instance but
-# fill cells (standard cells, antenna diodes and the eight SRAMs). The
+# 3% of the base's 50,054 instances, which are every placed instance but
+# fill cells and spares (standard cells, antenna diodes and the eight
+# SRAMs). The rounds leave the spares untouched. The
 # frozen check compares netlists, so it counts added and resized cells. The
 # project's own ECO check adds the moved ones to the same budget.
 [[goal]]
 figure = "eco_instances_touched"
 value = "cells_added + cells_resized"
-max = 1486
+max = 1501
