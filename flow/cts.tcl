@@ -182,6 +182,111 @@ clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_cells \
   -sink_clustering_size $leaf_cluster_size {*}$tree_options
 puts "clock tree: leaves built below [llength $tap_nets] taps"
 
+# Find the registers below a net
+# The walk passes the tree's buffers and the clock gates. Memories are left out.
+proc register_pins_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $cell]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$cell eq "sg13g2_slgcp_1"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Average the clock pin latency
+# Each pin counts the midpoint of its early and late rising arrival, as the clock report does.
+proc mean_latency {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 4 $pin]
+    regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Add a trim buffer
+# It stands at the tap and takes over all of the tap's loads.
+proc add_trim_buffer {name point net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set output [add_spine_buffer $name $point $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Trim the clk_core taps to the latest
+# The tree builder balances the leaves of each tap on their own, and the taps' leaves differ in
+# insertion delay by up to 0.3 ns, so equal spine stages do not give equal arrival. A trim buffer
+# adds about 0.1 ns at the slow corner, so a tap more than 50 ps early gets one, in up to three
+# rounds.
+set trim_corner slow
+set trim_tolerance 0.05
+set trim_start [llength $spine_buffers]
+set tap_pins {}
+dict for {tap entry} $core_taps {
+  dict set tap_pins $tap [register_pins_below [lindex $entry 1]]
+}
+for {set round 1} {$round <= 3} {incr round} {
+
+  # Measure each tap
+  estimate_parasitics -placement
+  set means {}
+  dict for {tap pins} $tap_pins {
+    dict set means $tap [mean_latency $pins $trim_corner]
+  }
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts "clock tree: trim round $round, tap means [dict map {tap mean} $means {format %.3f $mean}] ns"
+
+  # Delay the early taps
+  set trimmed 0
+  dict for {tap mean} $means {
+    if {$target - $mean <= $trim_tolerance} {
+      continue
+    }
+    lassign [dict get $core_taps $tap] point net
+    dict set core_taps $tap [list $point [add_trim_buffer clk_core_${tap}_trim_$round $point $net]]
+    incr trimmed
+  }
+  if {!$trimmed} {
+    break
+  }
+}
+set trim_buffers [lrange $spine_buffers $trim_start end]
+puts "clock tree: [llength $trim_buffers] trim buffers"
+
+# Hold the trim buffers
+detailed_placement
+foreach inst $trim_buffers {
+  $inst setPlacementStatus FIRM
+}
+if {[llength $trim_buffers]} {
+  set_dont_touch [lmap inst $trim_buffers {$inst getName}]
+}
+
 # Keep the spare flops from repair
 # The tree builder needed them free. The spare gates and ties have been kept since placement.
 set spare_flops 0
