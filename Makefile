@@ -16,7 +16,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) F
 PICTURE = runs/img/placed.png
 ROUTED_PICTURE = runs/img/routed.png
 
-.PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad model clean
+.PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad check-spares model clean
 .PHONY: cts clock-report route gds final routed-picture report-period signoff density views
 .PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad clock-slack release
 
@@ -166,6 +166,12 @@ $(ROUTED_PICTURE): $(FLOW)/final.def flow/picture.tcl
 check-floorplan: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --settings flow/settings.tcl
 
+# Spare-cell targets on both routed layouts
+# The clock tree and repair add cells after placement, so the reach is measured again at the end.
+check-spares: $(FLOW)/final.def $(ECO)/final.def
+	python3 flow/check_floorplan.py --only spares --def $(FLOW)/final.def --settings flow/settings.tcl
+	python3 flow/check_floorplan.py --only spares --def $(ECO)/final.def --settings flow/settings.tcl
+
 # Expect the floorplan check to reject a bad layout
 # The case breaks every target once, and each must be reported.
 BAD_CASE = tests/cases/floorplan_bad.def
@@ -261,8 +267,8 @@ equiv-eco: $(ECO)/final.v
 
 # Hold the revision's outline, pins and instance budget to the base
 # The sign-off's frozen check compares netlists. This check compares the two DEFs and adds the
-# moved cells of every round to the budget of 3% of the base's 50,054 instances, spares aside.
-ECO_BUDGET = 1501
+# moved cells of every round to the budget of 3% of the base's 47,752 instances, spares aside.
+ECO_BUDGET = 1432
 ECO_CHANGES = $(foreach round,$(ECO_ROUNDS),$(ECO)/reports/$(round)_changes.txt)
 check-eco: $(ECO)/final.def
 	python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \
@@ -275,7 +281,7 @@ check-eco-bad: $(ECO)/final.def
 	perl -pe 's/^(\s+\+ FIXED \( )838560 1118520( \) N ;)/$${1}839040 1118520$$2/ if $$pin; $$pin = /^    - pay_in_data\[0\] / if /^    - /;' \
 	    -e 's/^(\s+- spare_0_inv_1_0 \S+ .*?\( )(\d+)/$$1 . ($$2 + 480)/e' \
 	    $(ECO)/final.def > $(ECO_BAD)/final.def
-	echo "round1: of 49219 instances (fill cells aside): 0 resized, 900 added, 600 moved, 0 removed" > $(ECO_BAD)/round1_changes.txt
+	echo "round1: of 47752 instances (fill cells and 1558 spares aside): 0 resized, 900 added, 700 moved, 0 removed" > $(ECO_BAD)/round1_changes.txt
 	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO_BAD)/final.def \
 	    --rounds $(ECO_BAD)/round1_changes.txt --budget $(ECO_BUDGET) > $(ECO_BAD)/check.log 2>&1; status=$$?; \
 	  cat $(ECO_BAD)/check.log; \
@@ -284,6 +290,10 @@ check-eco-bad: $(ECO)/final.def
 	  grep -q "FAIL budget" $(ECO_BAD)/check.log || { echo "eco: overspent budget not reported"; exit 1; }; \
 	  grep -q "FAIL spares: 1 spare cells changed, such as spare_0_inv_1_0" $(ECO_BAD)/check.log || \
 	    { echo "eco: moved spare not reported"; exit 1; }
+	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \
+	    --budget $$(($(ECO_BUDGET) + 100)) > $(ECO_BAD)/budget.log 2>&1; status=$$?; cat $(ECO_BAD)/budget.log; \
+	  test $$status -eq 1 && grep -q "FAIL budget: .* is over 3% of the base's" $(ECO_BAD)/budget.log || \
+	    { echo "eco: a budget over 3% of the base was not reported"; exit 1; }
 	@echo "eco: bad revision rejected as expected"
 
 # Shift through every chain of the revision's routed netlist
@@ -356,7 +366,8 @@ views-%: final eco
 SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
-signoff: final eco eco-picture check-floorplan scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad check-layers check-layers-bad
+signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad \
+  check-layers check-layers-bad
 	status=0; \
 	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/tpoh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \

@@ -99,6 +99,20 @@ if changed:
     failures.append(f"spares: {len(changed)} spare cells changed, such as {changed[0]}")
 print(f"eco: base {len(base_spares)} spare cells; revision {len(spares)}, {len(changed)} changed")
 
+# Hold the budget to 3% of the base's function
+# Every placed instance counts but fill cells and spares.
+with open(args.base) as handle:
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", handle.read(), re.M | re.S)
+if not section:
+    raise SystemExit(f"eco: no COMPONENTS section in {args.base}")
+components = re.findall(r"^\s+- (\S+) (\S+) ", section.group(1), re.M)
+function = sum(1 for name, master in components
+               if not name.startswith(args.spare_prefix) and not master.startswith("sg13g2_fill_"))
+allowed = int(0.03 * function)
+print(f"eco: base function instances {function}, 3% is {allowed}, budget given {args.budget}")
+if args.budget > allowed:
+    failures.append(f"budget: {args.budget} is over 3% of the base's {function} instances ({allowed})")
+
 # Add up the instances that the rounds touched
 touched = 0
 for path in args.rounds:

@@ -199,20 +199,22 @@ if {$repair_setup || $repair_hold} {
 
   # Legalize only new and resized cells
   # Every other cell is locked in place, so the clock tree and the routed base stay where they are.
+  # Each locked cell gets its own status back, so fixed port buffers, spine buffers and spares
+  # stay fixed.
   set changed {}
+  set statuses {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      dict set statuses $name [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     } else {
       lappend changed $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
   }
   check_placement -verbose
 

@@ -130,9 +130,12 @@ def read_def(path):
         }
     layout["nets"] = {}
     layout["net_of"] = {}
+    layout["clock_nets"] = set()
     layout["routed_layers"] = set()
     for statement in def_statements(text, "NETS"):
         name = statement.split()[1]
+        if "+ USE CLOCK" in statement:
+            layout["clock_nets"].add(name)
         pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
         layout["nets"][name] = pins
         for component, pin in pins:
@@ -417,9 +420,21 @@ class Checker:
         print("check_floorplan: %d spare inputs not tied" % untied)
 
         # Weigh spares against the logic
+        # Port buffers and clock tree buffers are left out of the reach, because no fix changes them.
         logic = [n for n, c in components.items() if not n.startswith(prefix)
                  and c["master"] not in self.settings["macro_masters_list"]
                  and not c["master"].startswith(PHYSICAL_ONLY)]
+        port_buffers = set()
+        for pin in self.layout["pins"]:
+            net = self.layout["net_of"].get(("PIN", pin))
+            cells = [c for c, _ in self.layout["nets"].get(net, []) if c != "PIN"]
+            if len(cells) == 1:
+                port_buffers.add(cells[0])
+        clock_buffers = {n for n in logic if components[n]["master"].startswith(REPEATERS[:2])
+                         and any(self.layout["net_of"].get((n, pin)) in self.layout["clock_nets"] for pin in ("X", "Y"))}
+        reached = [n for n in logic if n not in port_buffers and n not in clock_buffers]
+        print("check_floorplan: reach measured from %d logic cells (%d port buffers and %d clock buffers left out)"
+              % (len(reached), len(port_buffers & set(logic)), len(clock_buffers)))
         logic_area = sum(self.area(n) for n in logic)
         spare_area = sum(self.area(n) for n in spares)
         share = spare_area / logic_area if logic_area else 1.0
@@ -435,7 +450,7 @@ class Checker:
                 continue
             worst = (0.0, None)
             index = SpatialIndex(points, 100.0)
-            for name in logic:
+            for name in reached:
                 x, y = self.centre(name)
                 distance = index.nearest(x, y)
                 if distance > worst[0]:
@@ -573,6 +588,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--only", choices=["spares"], help="run one group of targets, for a routed layout")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -587,9 +603,12 @@ def main():
         layout = read_def(arguments.def_file)
         checker = Checker(layout, settings, read_lef_sizes(lefs))
         checker.inputs = read_lef_inputs(lefs)
-        for step in (checker.check_utilization, checker.check_macros, checker.check_halos,
-                     checker.check_pins, checker.check_port_buffers, checker.check_east_end,
-                     checker.check_spares, checker.check_layers, checker.check_chains):
+        steps = (checker.check_utilization, checker.check_macros, checker.check_halos,
+                 checker.check_pins, checker.check_port_buffers, checker.check_east_end,
+                 checker.check_spares, checker.check_layers, checker.check_chains)
+        if arguments.only == "spares":
+            steps = (checker.check_spares,)
+        for step in steps:
             step()
     except (CheckError, KeyError, ValueError) as error:
         print("check_floorplan: cannot check: %s" % error)

@@ -123,6 +123,7 @@ set spare_kinds {
   sg13g2_xnor2_1 1
   sg13g2_mux2_1 1
   sg13g2_dfrbpq_1 2
+  sg13g2_antennanp 1
 }
 set spare_tie_cell sg13g2_tielo
 set spare_tie_pin L_LO

@@ -43,9 +43,22 @@ array set bucket_area {}
 array set bucket_x {}
 array set bucket_y {}
 array set bucket_clocks {}
+# Port buffers are left out. They are fixed at the pins, and a fix changes the logic behind them.
+proc is_port_buffer {inst} {
+  if {![$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match ${spare_prefix}_* [$inst getName]]} {
+  if {[$master isBlock] || [string match ${spare_prefix}_* [$inst getName]] || [is_port_buffer $inst]} {
     continue
   }
   set box [$inst getBBox]
@@ -102,9 +115,9 @@ foreach key [array names bucket_area] {
 }
 
 # Give each site groups by its logic area
-# A site's first group stands on the logic nearest the site, so the lattice keeps its reach. A
-# site gets one more group for each further share of logic area, at the centres of area of equal
-# slices of its logic from west to east.
+# A site with one share of logic area or less gets one group, on the logic nearest the site, so
+# the lattice keeps its reach. A site with more is cut from west to east into slices of equal
+# logic area, one for each share, and each slice gets a group at its centre of area.
 set group_points {}
 foreach site [lsort -integer [array names site_keys]] {
   lassign [lindex $sites $site] site_x site_y
@@ -125,12 +138,13 @@ foreach site [lsort -integer [array names site_keys]] {
   if {$area < $spare_site_minimum} {
     continue
   }
-  lappend group_points [list $bucket_x($nearest) $bucket_y($nearest)]
-  set extra [expr {round($area / $spare_logic_area) - 1}]
-  if {$extra < 1} {
+  set slices [expr {max(1, round($area / $spare_logic_area))}]
+  if {$slices == 1} {
+    lappend group_points [list $bucket_x($nearest) $bucket_y($nearest)]
     continue
   }
-  set slice [expr {$area / $extra}]
+  set slice [expr {$area / $slices}]
+  set done 0
   set sum 0.0
   set sum_x 0.0
   set sum_y 0.0
@@ -138,8 +152,9 @@ foreach site [lsort -integer [array names site_keys]] {
     set sum [expr {$sum + $bucket_area($key)}]
     set sum_x [expr {$sum_x + $bucket_x($key) * $bucket_area($key)}]
     set sum_y [expr {$sum_y + $bucket_y($key) * $bucket_area($key)}]
-    if {$sum >= $slice * 0.999 || $key eq [lindex $keys end]} {
+    if {($sum >= $slice && $done < $slices - 1) || $key eq [lindex $keys end]} {
       lappend group_points [list [expr {$sum_x / $sum}] [expr {$sum_y / $sum}]]
+      incr done
       set sum 0.0
       set sum_x 0.0
       set sum_y 0.0
