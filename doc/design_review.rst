@@ -6,7 +6,9 @@ finding is a concrete case, worked through the plan step by step, that makes
 it fail. The plan was then fixed, and the table gives the fix, or the reason
 why there is none, and the test or run that covers the case. DR13 to DR16
 come from a second review of the fixed plan, and their fixes changed the
-receive link, the trace-reply buffer and the REI totals.
+receive link, the trace-reply buffer and the REI totals. DR17 to DR23 come
+from a review of the spare-cell plan of release 1.2 (*Hatchetfish-TPOH
+specification*, "Spare cells"), held the same way on that section alone.
 
 Bench runs are named by their ``+test=`` argument in the testbench's run
 list. Flow runs are named by their record in the run table.
@@ -170,6 +172,76 @@ list. Flow runs are named by their record in the run table.
      - HO totals widened to 8 bits in the record and in the flops. The
        backlog must stay below 256.
      - ``+test=rei_totals``
+   * - DR17
+     - An ECO round that repairs locks every unchanged cell and then sets
+       every locked cell to PLACED. The spares, written as FIXED in the
+       base's DEF, come back as PLACED, so the ECO check finds every spare
+       changed and ``make signoff`` fails. Port, spine and trim buffers
+       lose their fixed status the same way. Round 1 changes nothing at
+       104 MHz, so the fault stayed hidden.
+     - serious
+     - The round records each cell's status before locking it and gives it
+       back afterwards.
+     - A hold repair of the round on a scratch copy with 0.12 ns of extra
+       hold uncertainty, then ``eco/check_eco.py`` (run r15);
+       ``make check-eco`` in ``make signoff``.
+   * - DR18
+     - The reach was derived from 2D of new wire on one driver (86 fF),
+       which cannot happen, and without the old driver's extra load, the
+       wire's resistance or the derating. With those, a fix at the full
+       reach through the buffer costs 0.51 ns, over the 0.4 ns repair
+       margin that the plan quoted.
+     - minor
+     - Derived again with ``D`` on each side of the spare. The plan states
+       the slack that a fix at the full reach needs (0.51 to 0.89 ns) and
+       compares it with the measured slack of both revisions.
+     - The endpoint counts below 0.51 and 0.89 ns in the release notes,
+       from the sign-off's endpoint tables of r15.
+   * - DR19
+     - A site with one and a half to two and a half shares of logic got a
+       second group at the centre of its whole logic, 5 to 59 um from its
+       first. A rounding tolerance also made sliver groups that served
+       under 30 um2 of logic.
+     - minor
+     - A site with more than one share is cut into one slice a share, with
+       one group a slice, and the last slice takes the remainder.
+     - The placement log's group count, and the floorplan check's reach
+       and area targets (CI and r15).
+   * - DR20
+     - Groups for each 100,000 um2 of logic were about equal in the tiles
+       and the east end, and 39 outside the band, where 13 groups stood
+       beside a few port buffers each. The claim of more groups where
+       logic is dense did not hold.
+     - minor
+     - Port buffers, fixed at their pins, draw no groups and are left out
+       of the reach. The plan states that groups follow the logic area in
+       the band and that the reach sets the count in the channels.
+     - Groups by region in the specification (r15).
+   * - DR21
+     - The requirements ask that every cell serve the function, and the
+       spares serve none.
+     - serious
+     - The plan states the reserve as the one exception, for the
+       metal-only fixes that the ECO rules allow. The spares are held
+       inert, listed with the views and never counted towards the size.
+     - The size figures of the README and the specification, which give
+       the spares apart.
+   * - DR22
+     - The ECO budget was a fixed number from an earlier layout, and the
+       plan did not say whether the spares count.
+     - minor
+     - The budget counts the function's instances alone, and the ECO
+       check fails a budget over 3% of those in the base's DEF.
+     - ``make check-eco-bad``, which now also gives a budget 100 over.
+   * - DR23
+     - The reach was checked on the placed layout only, so the cells that
+       the clock tree and repair add later were never measured. A clock
+       buffer lay 234 um from its nearest spare.
+     - minor
+     - ``make signoff`` runs the spare targets again on both routed DEFs,
+       with the clock tree's buffers and the port buffers left out of the
+       reach, since no fix changes them.
+     - ``make check-spares`` (r15).
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with
@@ -177,3 +249,11 @@ ample time before the B3, the macros fit two rows at 53% utilization, the
 pin counts fit the channels, the SRAM read budgets hold at both clock
 rates, the 0.4 ns setup margin covers the 104 MHz revision, and one word a
 cycle carries a frame of 9,720 words within 12,500 cycles.
+The review of the spare cells found these sound: the east-end region and
+the channels stay placeable with the spares (57.5% in the region, 55.0%
+placed over the core against a limit of 57%), the tie wires stay inside
+their group and pass the fanout, slew, capacitance and antenna checks, no
+setup, hold, recovery or removal check lands on a spare, the equivalence
+proofs and gate-level simulation pass with the spares unpaired, the scan
+chains and their check are unchanged, and the spare flops' clock arrivals
+lie within those of the function's registers.

@@ -264,6 +264,53 @@ and also opens all clock gates, and ``scan_mode`` bypasses the reset
 synchronizers so that the reset pins control the flops directly. Hold both
 low in functional operation.
 
+Spare cells
+-----------
+
+The base holds a reserve of spare cells for functional fixes made in the
+metal and via layers alone: 82 groups of 15 gates, flops and an antenna
+diode, each group with the 4 tie cells that hold its inputs (run r15). The *Hatchetfish-TPOH
+specification*, "Spare cells", gives the mix, the reach and how the groups
+are placed. The spares serve no function. Their outputs are open, every
+input but a clock is tied low, and each spare flop is held in reset with its
+clock pin on the tree. They add 1,558 cells and 20,234 um2 to the block,
+which the chip needs to do nothing about. Every size figure in these notes
+counts the function's cells alone.
+
+The spare list ``tpoh_spares.txt`` of each revision's views gives every
+spare's name, group, kind, centre and orientation, and the net on each of
+its inputs. Every logic cell of the block has a spare of each kind within
+240 um. In 10 groups at the east end one spare flop is on ``clk_rx``, and
+all other spare flops are on ``clk_core``. The list gives the leaf net of
+the clock tree on each flop's clock pin.
+
+A fix with spares is made on the routed database of the base. It then goes
+through the same steps as an ECO round, and both revisions are signed off
+again, with the netlist proved against the changed RTL.
+
+1. Choose spares near the logic to change, from the list.
+2. Disconnect each spare input that the fix uses from its tie net
+   (``spare_G_low_N``) and connect it to its new net. Connect the spare's
+   output to its loads. For a flop, connect ``D`` and ``Q``, and connect
+   ``RESET_B`` to the reset of its clock domain or tie it high. Its clock
+   is already connected.
+3. Route the changed nets incrementally, with the wires of every other net
+   left as they are, and add fill again. Where a new wire on a spare's
+   input runs far, connect the group's antenna diode to it, since the
+   router can only add diodes as new cells.
+
+A fix may change the wiring on Metal1 to TopMetal1 and the vias between
+them, and nothing else. It may not move, add, remove or resize any cell,
+because each of those changes the layers below Metal1. TopMetal2 belongs
+to the chip, and the power grid, the pins and the clock tree above its leaf
+buffers stay as they are. A tie cell left without loads stays in place. A
+spare flop is off the scan chains, so a fix that uses one adds a register
+that scan does not reach, and the fix must say so.
+
+The timing ECO rounds of the 104 MHz revision keep the spares out of their
+repair, and the ECO check compares each spare's cell, place and nets with
+the base, so the list of the base also holds for the revision.
+
 Hand-off
 --------
 
@@ -301,6 +348,10 @@ Liberty view against the block's own sign-off at its corner.
      - The constraints of the modes ``func`` (functional) and ``shift``
        (scan shift), with the port budgets resolved against the block's
        own clock arrivals.
+   * - Spare list
+     - ``tpoh_spares.txt``
+     - Every spare cell with its group, kind, centre, orientation and the
+       net on each input, generated from the revision's DEF.
 
 The timing models and the SDC views are written without the input driving
 cell of the block's own constraints, because your top drives the pins with
@@ -375,8 +426,9 @@ configuration. Each round is then a script in ``eco/`` that reads the routed
 base with that run's Liberty files and parasitics of each corner and the
 revision's constraints, and repairs only the checks that fail in its own
 session or in the sign-off's run. The instances counted are every placed
-instance but fill cells, 49,542 in the base (standard cells, antenna diodes
-and the eight SRAMs), and all rounds together may touch 3% of them (1,486).
+instance but fill cells and spares, 47,752 in the base (standard cells,
+antenna diodes and the eight SRAMs), and all rounds together may touch 3%
+of them (1,432). The rounds leave the spares untouched.
 
 .. list-table::
    :header-rows: 1

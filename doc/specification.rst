@@ -306,6 +306,221 @@ and the floorplan check allows 20 um. The wire from the buffer to the port
 register lies inside the block, where the timing views hold it as arc delay
 and not as pin capacitance.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries a reserve of spare gates and flops, so that a functional
+fix found after tapeout can be made in the metal and via layers alone. The
+spares serve no function of this release. The requirements ask that every
+cell serve the function and that no logic be added to reach a size, and the
+reserve is the one exception to the first: it is needed for a fix that the
+ECO rules allow in metal only, it is held inert, and it never counts towards
+the size. Every size figure in this specification, the README and the
+*Integration notes* gives the spares apart from the function's cells.
+
+The spares come in groups, and every group holds the same mix. The mix
+follows from what a fix in this logic is likely to need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - In a group
+     - Use in a fix
+   * - ``sg13g2_inv_1``
+     - 2
+     - Inverting an enable, a select or a reset term. Two in series make a
+       short delay.
+   * - ``sg13g2_buf_2``
+     - 1
+     - Driving a new wire over the whole reach (see below), or a hold
+       delay.
+   * - ``sg13g2_nand2_1``
+     - 2
+     - Qualifying a valid, a load enable or a write enable with one more
+       term.
+   * - ``sg13g2_nor2_1``
+     - 2
+     - Combining clear, abort or flush terms.
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR: one more case in a select or a load enable of a lane
+       pipeline or the merge.
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND: several terms gated by one enable, as in the inserter's
+       forced-insert controls.
+   * - ``sg13g2_xor2_1``
+     - 1
+     - A byte or parity term of a B3 or BIP-2 path, or one bit flipped under
+       a condition.
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - A compare bit, as in the merge queue's address match.
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A select in a lane's byte path or a configuration bit's source.
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - A pipeline stage or a configuration bit, with an asynchronous reset
+       like every register of the design.
+   * - ``sg13g2_antennanp``
+     - 1
+     - An antenna diode for a long new wire. A route of 240 um on a single
+       input of the smallest gates comes near the kit's antenna ratio.
+   * - ``sg13g2_tielo``
+     - 4
+     - Holding the inputs of the other 15 cells low.
+
+A group has 19 cells and 246.8 um2. Every input but a clock is held low by a
+tie cell of its own group, and all inputs of one cell share a tie cell. A
+tie cell drives at most 8 inputs, the kit's fanout limit, so a group needs
+four. A fix cuts the tie wire of each input that it uses and connects the
+input to its new net, in metal. Outputs are left open. The spares sit in
+the standard-cell rows like any other cell, so their supplies come from the
+rails.
+
+Each spare flop has its ``D`` and ``RESET_B`` tied low, so it is held in
+reset with ``Q`` at 0 and never switches. Its clock pin is on the clock
+tree. The tree builder takes the spare flops as sinks of the nearest tap,
+like the function's registers, and a fix that uses one connects ``D``,
+``Q`` and ``RESET_B`` and routes no clock. The requirements freeze the clock
+tree above its leaf buffers during the ECO rounds, and a spare flop already
+hangs on a leaf, so using it changes no part of the tree. A group takes the
+clock of the registers within 210 um of it. Where ``clk_core`` and
+``clk_rx`` registers are both that near (at the east end), one flop takes
+each clock, and elsewhere both take ``clk_core``. A spare flop has no
+timing check, because its data and reset pins are constant. Its cost is
+the power of its clock pin and of the leaf buffers that drive it.
+
+The spare flops are plain flops, not scan flops, and stay off the chains.
+A flop held in reset has nothing to test, and a fix leaves the chains as
+they are. The scan targets therefore count the function's flops: the
+floorplan check requires every scan flop (``sg13g2_sdf*``) on a chain and
+does not count the spares, and the scan shift simulation shifts through the
+same 8 chains. A fix that uses a spare flop adds a register that no chain
+reaches, and the fix must list it.
+
+Reach
+^^^^^
+
+A fix joins a spare to the cells around it. Its new wire runs from the cell
+that drove the changed net to the spare, and from the spare to the loads.
+With the spare within ``D`` of both, each of the two wires is at most ``D``
+long, and a route of that length needs no detour where the routing has
+room. The routed base has no overflow.
+
+The reach ``D`` is 240 um. It is a balance between the size of the reserve
+and the delay that a fix at the edge of the reach adds, which the table
+gives. Delays are from the kit's Liberty at the slow corner with an input
+slew of 0.17 ns, and the sum includes the wires' own resistance (2.07 ohm/um
+at the router's estimate) and the 5% derating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - Result
+   * - New wire on each side of the spare
+     - at most ``D``
+     - 240 um
+   * - Its load
+     - 240 um x 0.173 fF/um, plus one input of 3 fF
+     - 44 fF
+   * - The spare driving it
+     - ``sg13g2_buf_2`` to ``sg13g2_o21ai_1``
+     - 0.27 to 0.63 ns
+   * - The old driver's extra load
+     - 41.5 fF on an ``sg13g2_inv_1`` or stronger
+     - at most 0.20 ns
+   * - A fix through the buffer
+     - 0.27 + 0.20 + 0.02 (wire), plus 5%
+     - 0.51 ns
+   * - A fix through the slowest gate
+     - 0.63 + 0.20 + 0.02, plus 5%
+     - 0.89 ns
+
+A fix at the whole reach therefore needs 0.51 to 0.89 ns of setup slack on
+its path, and less where the spare is nearer. In run r15 every endpoint of
+the base has at least that slack but the few that the *Release notes* list
+for release 1.2. The 0.4 ns setup margin of the base flow does not cover
+such a fix by itself, and a fix on a path with less slack takes a nearer
+spare.
+
+Spread
+^^^^^^
+
+The groups stand on a diamond lattice: a square grid of step ``2R``, and a
+second one shifted by ``R`` in both axes. No point lies farther than ``R``
+from a site, measured along the routing axes. ``R`` is 210 um, 30 um less
+than the reach, which leaves room for legalization and for a group's own
+spread. A group's cells start in short rows 24 um wide around its point.
+
+Each site of the lattice collects the logic cells that lie nearest to it.
+Port buffers are left out, because they are fixed at their pins and no fix
+changes them. A site with at least 2,000 um2 of logic and up to one and a
+half shares of 17,000 um2 gets one group, on the logic cell nearest the
+site. A site with more is cut from west to east into slices of equal logic
+area, one for each share, and each slice gets a group at its centre of
+area. Logic that is still farther than ``R`` from every group, mostly in the
+channels between the macros, then gets groups of its own, the farthest
+first, until none is left.
+
+The groups thereby follow the logic. In the band, tiles and east end
+alike, run r15 has 6.2 to 7.1 groups for every 100,000 um2 of logic, so a
+tile with more logic holds more groups. The channels hold little logic,
+and the reach, not the area, sets their count.
+
+The reserve is held to about 2% of the function's cell area, and the
+floorplan check allows 2.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r15)
+     - Value
+   * - Groups
+     - 82 (72 from the lattice's 48 sites, 10 for reach)
+   * - Spare cells
+     - 1,558 (1,230 spares and 328 tie cells)
+   * - Spare area
+     - 20,234 um2, 1.83% of the 1,103,391 um2 of logic placed
+   * - Spare flops
+     - 164, of which 10 on ``clk_rx``
+   * - Utilization after placement
+     - 54.5% without spares, 54.9% with them
+   * - Farthest logic cell from a spare of any kind
+     - 219 um on the routed base (limit 240 um)
+
+Names and flow
+^^^^^^^^^^^^^^
+
+Spares are named ``spare_G_KIND_N``, where ``G`` numbers the groups from
+west to east and ``KIND`` is the cell name without ``sg13g2_`` (for
+example ``spare_12_nand2_1_1``). Tie cells are ``spare_G_tie_N`` and their
+nets ``spare_G_low_N``. Any script finds them by the pattern ``spare_*``.
+
+The placement stage adds them after repair and legalization of the logic,
+legalizes them and fixes them in place. The gates, the tie cells and the
+tie nets are marked untouchable at once. The flops stay free until the tree
+is built, because the tree builder refuses an untouchable sink, and the
+clock stage marks them then. Later repair therefore neither resizes nor
+removes a spare. Each ECO round marks every spare untouchable again and
+gives every cell that it locks its own placement status back, and the ECO
+check compares each spare's cell, place and nets with the base. The ECO
+budget counts the function's instances alone.
+
+The floorplan check holds the count of each kind to the number of groups
+times the mix, every input but a clock to a tie cell of the spares, every
+spare clock pin to a clock port, every tie cell to 8 inputs, the spare area
+to 2.5% of the logic area, and every logic cell but the port buffers and
+the clock tree's buffers to within 240 um of a spare of each kind,
+measured between cell centres. It runs on the placed layout in CI, and
+``make signoff`` runs its spare targets again on both routed layouts,
+because the clock tree and repair add cells after placement.
+
 Pins
 ~~~~
 
@@ -806,26 +1021,58 @@ Clock trees
 
 The root of ``clk_core`` drives a wire from the west pin to the middle of
 the band. From there a balanced spine runs both ways, with a tap for each
-tile and one for the east end, so that all tiles see equal insertion delay.
-The tree builder makes the leaves below the taps, and the SRAM clock pins
-are balanced to the registers that capture their DOUT. The constraints set
-no slew limit on the clock paths beyond the library's own, so no separate
-slew report of the tree is kept.
+tile and one for the east end. The tree builder makes the leaves below the
+taps, and the SRAM clock pins are balanced to the registers that capture
+their DOUT. The constraints set no slew limit on the clock paths beyond the
+library's own, so no separate slew report of the tree is kept.
 
 The port registers (R0 and R7 of the four lanes) are spread over the whole
 4.4 mm. Sign-off allows them 500 ps about their mean arrival, because the
 block contains macros. A buffered clock trunk takes about 0.2 ns a
 millimetre at the slow corner, so a spine fed from the west end would spread
 them over about 0.9 ns. Fed from the middle, the spine has equal halves and
-the spread comes from the leaves only. In run r13 the port registers lie
-within 0.217 ns of the mean arrival at the slow corner (2.235 ns), and the
-skew over all ``clk_core`` registers is 0.381 ns. Both are larger than in
-r06 (0.141 and 0.254 ns), and the cause has not been traced. The largest
-offset is at the ``pay_in`` registers.
+every tap sees the same stages and wire.
+
+Equal spine stages do not give equal arrival at the registers, because the
+tree builder balances each tap's leaves on their own. The leaves of one tap
+can come out a whole buffer level deeper than those of another. In run r13
+the tile 1 tap drove a single ``sg13g2_buf_8`` 9 um away, so its registers
+sat 3 to 8 levels below the tap (6.4 on average, against 4.4 to 5.1 at the
+other taps), and their mean arrival was 0.16 ns later than the other
+tiles'. The ``pay_in`` registers of lane 1 hang on that tap, which gave the
+0.218 ns offset at the port registers and the 0.374 ns skew over all
+``clk_core`` registers. The extra level moves from tap to tap with small
+changes of placement (in run r11 it fell on tile 3), so the spine cannot be
+sized for it in advance.
+
+The clock stage therefore trims the taps after the leaves are built. It
+measures the mean latency of each ``clk_core`` tap's registers at the slow
+corner, and every tap more than 50 ps earlier than the latest gets one more
+``sg13g2_buf_16`` at the tap (about 0.1 ns), in up to three rounds. The trim
+buffers are fixed in place and untouchable, like the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` at the slow corner, final layout
+     - r13
+     - r15
+   * - Skew over all registers
+     - 0.374 ns
+     - 0.206 ns
+   * - Mean of the latest tile, less that of the earliest
+     - 0.185 ns
+     - 0.064 ns
+   * - Largest offset at the port registers
+     - 0.218 ns
+     - 0.115 ns
+   * - Trim buffers
+     - none
+     - 2
 
 ``clk_rx`` also enters on the west edge and runs a trunk to the east end,
 where all its registers sit. The trunk ends at a tap on the mean position
-of its clock pins after placement, which in r13 is (4,146.4, 365.3) um,
+of its clock pins after placement, which in r15 is (4,145.0, 372.7) um,
 inside the east-end region. Its insertion delay is long but common to all
 its registers, and the link budgets count from the mean clock arrival.
 

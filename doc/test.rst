@@ -1,7 +1,7 @@
 Scan and reset checks
 =====================
 
-Every flop of the block is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or
+Every flop of the function is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or
 ``_2``) on one of 8 chains. The chains are stitched by location after the
 first global placement, and no chain mixes the two clock domains. The layout
 flow writes the order it chose to ``build/flow/reports/scan_chains.txt``, one
@@ -39,7 +39,9 @@ routed layout has these chains, 12,744 flops in all.
      - ``clk_rx``
      - 488
 
-The SRAMs are not on the chains. Each chain starts at a ``scan_in`` pin, runs
+The SRAMs are not on the chains, and neither are the 164 spare flops
+(``spare_*``, plain ``sg13g2_dfrbpq_1`` cells held in reset), which serve
+no function. The scan figures count the function's flops alone. Each chain starts at a ``scan_in`` pin, runs
 through the SCD input and Q output of each flop, and ends at ``scan_out``,
 where the last Q drives the pin through a buffer. Hold buffers may sit
 between flops.
