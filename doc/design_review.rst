@@ -195,8 +195,8 @@ list. Flow runs are named by their record in the run table.
      - Derived again with ``D`` on each side of the spare. The plan states
        the slack that a fix at the full reach needs (0.51 to 0.89 ns) and
        compares it with the measured slack of both revisions.
-     - The endpoint counts below 0.51 and 0.89 ns in the release notes,
-       from the sign-off's endpoint tables of r15.
+     - The sign-off's endpoint tables of r15: no setup endpoint below
+       0.89 ns in either revision (worst 1.368 and 0.983 ns).
    * - DR19
      - A site with one and a half to two and a half shares of logic got a
        second group at the centre of its whole logic, 5 to 59 um from its

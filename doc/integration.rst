@@ -215,7 +215,7 @@ Fill and density
 The block carries no metal or active fill, and its GDS is clean against the
 kit's DRC deck without the density rules. Fill is left to the chip, which
 must fill over the block as it does elsewhere. The kit's density deck
-(``make density``) on the GDS of the r13 layout gives these global densities:
+(``make density``) on the GDS of the r15 layout gives these global densities:
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,7 @@ must fill over the block as it does elsewhere. The kit's density deck
      - Density
      - Kit's range
    * - Activ
-     - 31.6%
+     - 31.7%
      - 35 to 55%
    * - GatPoly
      - 22.1%
@@ -236,13 +236,13 @@ must fill over the block as it does elsewhere. The kit's density deck
      - 16.4%
      - 35 to 60%
    * - Metal3
-     - 19.2%
+     - 19.3%
      - 35 to 60%
    * - Metal4
      - 17.3%
      - 35 to 60%
    * - Metal5
-     - 6.6%
+     - 6.5%
      - 35 to 60%
    * - TopMetal1
      - 13.4%
@@ -440,8 +440,8 @@ of them (1,432). The rounds leave the spares untouched.
      - Moved
      - Removed
    * - 1 (``eco/round1.tcl``)
-     - nothing: setup +0.997 ns slow, hold +0.083 ns fast in the
-       sign-off's timing of the base (r13)
+     - nothing: setup +0.983 ns slow, hold +0.071 ns fast in the
+       sign-off's timing of the base (r15)
      - 0
      - 0
      - 0

@@ -443,11 +443,11 @@ at the router's estimate) and the 5% derating.
      - 0.89 ns
 
 A fix at the whole reach therefore needs 0.51 to 0.89 ns of setup slack on
-its path, and less where the spare is nearer. In run r15 every endpoint of
-the base has at least that slack but the few that the *Release notes* list
-for release 1.2. The 0.4 ns setup margin of the base flow does not cover
-such a fix by itself, and a fix on a path with less slack takes a nearer
-spare.
+its path, and less where the spare is nearer. The 0.4 ns setup margin of
+the base flow does not cover that by itself, but the measured slack does.
+In the sign-off of run r15 the worst of the 44,675 setup endpoints has
+1.368 ns at 100 MHz and 0.983 ns at 104 MHz, so a fix at the whole reach
+fits on every path of both revisions.
 
 Spread
 ^^^^^^
@@ -489,6 +489,10 @@ floorplan check allows 2.5%.
      - 20,234 um2, 1.83% of the 1,103,391 um2 of logic placed
    * - Spare flops
      - 164, of which 10 on ``clk_rx``
+   * - Power of the spares in the sign-off's workload
+     - 0.87 mW of the block's 48.55 mW, almost all of it internal power of
+       the flops' clock pins, and not counting the leaf buffers that drive
+       them
    * - Utilization after placement
      - 54.5% without spares, 54.9% with them
    * - Farthest logic cell from a spare of any kind
@@ -1229,8 +1233,8 @@ chip.
 Static IR drop must stay within 3% of the supply on each rail. The drop is
 judged with feed points where an assumed chip TopMetal2 grid crosses the
 TopMetal1 pins. The pitch of that grid, and why it was chosen, are stated in
-*Integration notes*. With the workload's activity, run r13 gives a static
-drop of 0.045% on VDD and 0.042% on VSS in the base, and 0.047% and 0.044%
+*Integration notes*. With the workload's activity, run r15 gives a static
+drop of 0.048% on VDD and 0.045% on VSS in the base, and 0.050% and 0.047%
 at 104 MHz.
 
 

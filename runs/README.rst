@@ -183,3 +183,23 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 49,534
      - 1,250,610
+   * - `r15 <r15_spares.rst>`_
+     - e2e2dcd, base, clean checkout of cfbf7f3
+     - whole sign-off, PASS
+     - +1.368
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)
+   * - `r15 <r15_spares.rst>`__
+     - e2e2dcd, 104 MHz revision, same checkout
+     - whole sign-off, PASS
+     - +0.983
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)

@@ -1,32 +1,32 @@
 name,figure,value
 tpoh,bench_frame_cycles,9720
 tpoh,bench_latency_cycles,7
-tpoh,cell_area_um2,1.25061e+06
+tpoh,cell_area_um2,1.26091e+06
 tpoh,core_area_um2,4.85937e+06
 tpoh,die_area_um2,4.94742e+06
 tpoh,excepted_endpoints,2700
 tpoh,exceptions,14
-tpoh,hold_slack_ns,0.082603
+tpoh,hold_slack_ns,0.070616
 tpoh,max_delays_ns,57.144
 tpoh,period_ns,10
-tpoh,power_mw,47.1585
-tpoh,setup_slack_ns,1.22867
+tpoh,power_mw,48.5493
+tpoh,setup_slack_ns,1.36752
 tpoh,synth_cells,33942
 tpoh,timed_endpoints,75652
-tpoh,wire_length_um,3.66655e+06
+tpoh,wire_length_um,3.65553e+06
 tpoh_eco,bench_frame_cycles,9720
 tpoh_eco,bench_latency_cycles,7
-tpoh_eco,cell_area_um2,1.25061e+06
+tpoh_eco,cell_area_um2,1.26091e+06
 tpoh_eco,core_area_um2,4.85937e+06
 tpoh_eco,die_area_um2,4.94742e+06
 tpoh_eco,eco_instances_touched,0
 tpoh_eco,excepted_endpoints,2700
 tpoh_eco,exceptions,14
-tpoh_eco,hold_slack_ns,0.082603
+tpoh_eco,hold_slack_ns,0.070616
 tpoh_eco,max_delays_ns,64.066
 tpoh_eco,period_ns,9.615
-tpoh_eco,power_mw,48.8391
-tpoh_eco,setup_slack_ns,0.997448
+tpoh_eco,power_mw,50.2818
+tpoh_eco,setup_slack_ns,0.982516
 tpoh_eco,synth_cells,33942
 tpoh_eco,timed_endpoints,75652
-tpoh_eco,wire_length_um,3.66655e+06
+tpoh_eco,wire_length_um,3.65553e+06
