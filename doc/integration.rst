@@ -361,7 +361,7 @@ its own cells.
 the block's port budgets and compares, port by port, the worst setup and
 hold slack against the port's own clock with the block's own sign-off at
 that corner, with a tolerance of 20 ps. Every port passes in both revisions
-at every corner (r14). The buffer of every port stands at its pin, so the
+at every corner (r16). The buffer of every port stands at its pin, so the
 wire to the port register lies inside the block and the model holds it as
 arc delay.
 

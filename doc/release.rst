@@ -1,6 +1,100 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 delivers the same two revisions from the same RTL (frozen at
+commit e2e2dcd) on a base that carries a reserve of spare cells, so that a
+functional fix after tapeout can be made in the metal and via layers
+alone, and whose ``clk_core`` taps are trimmed to equal arrival. Its commit
+is cfbf7f3, from which a clean checkout ran ``make signoff`` (run r15). The
+same checkout then ran ``make views``, ``make check-views-all`` and
+``make release`` (run r16). Records of both runs are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Whole run (r15)
+     - Release run (r16)
+     - Views check (r16)
+   * - ``tpoh`` (base)
+     - 100 MHz
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
+     - every port within 8 ps at all three corners
+   * - ``tpoh_eco``
+     - 104 MHz
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
+     - every port within 8 ps at all three corners
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* The base holds 82 groups of spare cells, placed after the logic is
+  legalized: two inverters, a buffer, two NAND, two NOR, an AND-OR, an
+  OR-AND, an XOR, an XNOR, a multiplexer, two flops with reset and an
+  antenna diode, with four tie cells that hold every input low. That is
+  1,558 cells and 20,234 um2, 1.83% of the logic area, and every logic cell
+  has a spare of each kind within 219 um (the specification's reach is
+  240 um). The spare flops hang on the clock tree and are held in reset,
+  and they are off the scan chains. The specification, "Spare cells",
+  gives the mix, the reach and the spread, and the integration notes say
+  how a fix uses them.
+* A review of the spare plan found seven faults, and all were fixed
+  before the run (DR17 to DR23 of the design review). The ECO round now
+  gives every cell that it locks its own placement status back, so a round
+  that repairs keeps fixed cells fixed.
+* The floorplan check counts each kind, holds every spare input to a tie
+  cell and the reach of each kind to 240 um, on the placed layout and again
+  on both routed layouts. The ECO check compares each spare with the base
+  and holds the budget to 3% of the function's instances (1,432 of
+  47,752). Each revision's views carry a spare list, ``tpoh_spares.txt``.
+* The r13 skew rise is traced: the tree builder balances each tap's leaves
+  alone, and under the tile 1 tap it built a whole extra buffer level. The
+  clock stage now trims every tap that ends more than 50 ps early. The
+  sign-off's ``clk_core`` skew fell from 0.381 to 0.281 ns and the
+  port-register offset from 0.217 to 0.168 ns.
+* Setup slack is +1.368 ns at 100 MHz and +0.983 ns at 104 MHz (J2 trace
+  read in both). The reset tree from ``rst_core_n`` no longer leads.
+
+What the spares cost: 0.87 mW in the spare flops' clock pins, of 48.55 mW
+in the base's workload run, and 0.4 points of utilization. The figures are
+in ``runs/r15_spares.rst``.
+
+Open items
+~~~~~~~~~~
+
+One item stands in ``signoff/pending``. It is not a check of the sign-off
+command, and it keeps no revision from being signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Layer density
+     - Activ 31.7%, Metal1 to Metal5 26.6, 16.4, 19.3, 17.3 and 6.5%,
+       TopMetal1 13.4%, TopMetal2 0%, against minima of 35% and 25%
+     - The block carries no fill. Fill is left to the chip.
+
+Weaknesses found and listed, none of them failing:
+
+* The ECO round's session reads setup 13 ps below the sign-off's at the
+  slow corner, and hold within 1 ps.
+* The trim measures the taps at the slow corner only. At the fast corner
+  the sign-off's port-register offset is 0.078 ns.
+* The spare reach is measured between cell centres, not along a route,
+  and no fix has yet been made with the spares.
+* The port budgets take their reference register from the clock
+  arrivals, and in a trial layout of this release the ``clk_rx`` reference
+  was a spare flop. Its arrival lay 1 ps from the mean, so the budgets
+  did not move, but a spare can set a port budget.
+
 Release 1.1
 -----------
 

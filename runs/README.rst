@@ -203,3 +203,13 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 49,302 (1,558 of them spares)
      - 1,260,906 (20,234 of it spares)
+   * - `r16 <r16_views_release.rst>`_
+     - e2e2dcd, both revisions, same checkout
+     - views, views check, release runs, PASS
+     - +1.368, +0.983
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)
