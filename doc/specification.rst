@@ -460,7 +460,7 @@ spread. A group's cells start in short rows 24 um wide around its point.
 
 Each site of the lattice collects the logic cells that lie nearest to it.
 Port buffers are left out, because they are fixed at their pins and no fix
-changes them. A site with at least 2,000 um2 of logic and up to one and a
+changes them. A site with at least 2,000 um2 of logic and less than one and a
 half shares of 17,000 um2 gets one group, on the logic cell nearest the
 site. A site with more is cut from west to east into slices of equal logic
 area, one for each share, and each slice gets a group at its centre of
