@@ -386,6 +386,9 @@ clock-slack:
 	python3 scripts/slack_by_clock.py $(SIGNOFF_OUT)
 	python3 scripts/slack_by_clock.py $(ECO_SIGNOFF_OUT)
 
+# Functional fix in metal on the routed base
+include eco/fix.mk
+
 # Landing checks
 ci:
 	bash scripts/ci_checks.sh

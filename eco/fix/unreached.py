@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+# Spares that the fix's route could not reach
+
+"""Reads the router's violations on the scratch layout. Exits 0 when there
+are none. Otherwise it adds each used spare within a few microns of a
+violation to the list of spares to leave out and exits 3, so that the patch
+is made again on the next nearest spares. A violation away from every used
+spare cannot be mended that way and fails (exit 1)."""
+
+import argparse
+import re
+import sys
+
+NEAR_UM = 5.0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--drc", required=True)
+    parser.add_argument("--used", required=True)
+    parser.add_argument("--exclude", required=True)
+    options = parser.parse_args()
+
+    boxes = []
+    for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", open(options.drc).read()):
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        boxes.append(((x1 + x2) / 2, (y1 + y2) / 2))
+    if not boxes:
+        print("unreached: the fix's nets routed with no violation")
+        return 0
+
+    spares = []
+    for line in open(options.used):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        spares.append((fields[2], float(fields[4]), float(fields[5])))
+    if not spares:
+        print("unreached: FAIL no used spares listed")
+        return 1
+
+    leave_out = set()
+    for x, y in boxes:
+        near = [name for name, sx, sy in spares if abs(sx - x) + abs(sy - y) <= NEAR_UM]
+        if not near:
+            print(f"unreached: FAIL violation at ({x:.2f}, {y:.2f}) is near no used spare")
+            return 1
+        leave_out.update(near)
+    with open(options.exclude, "a") as handle:
+        for name in sorted(leave_out):
+            handle.write(name + "\n")
+            print(f"unreached: {name} left out for the next attempt")
+    return 3
+
+
+if __name__ == "__main__":
+    sys.exit(main())
