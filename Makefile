@@ -18,7 +18,7 @@ ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad check-spares model clean
 .PHONY: cts clock-report route gds final routed-picture report-period signoff density views
-.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad clock-slack release
+.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad check-layers-fix clock-slack release
 
 all: flow
 
@@ -196,6 +196,10 @@ check-layers: $(FLOW)/final.gds $(ECO)/final.gds
 	$(PYTHON_EXE) flow/check_layers.py $(FLOW)/final.gds
 	$(PYTHON_EXE) flow/check_layers.py $(ECO)/final.gds
 
+check-layers-fix: fix eco-fix
+	$(PYTHON_EXE) flow/check_layers.py $(FIX)/final.gds
+	$(PYTHON_EXE) flow/check_layers.py $(BUILD)/eco_fix/final.gds
+
 # Expect the layer check to reject a TopMetal2 strap
 check-layers-bad:
 	@mkdir -p $(BUILD)/layers
@@ -223,26 +227,33 @@ density: $(FLOW)/final.gds
 # The sign-off first times the routed base under the revision's configuration, in a run of its own.
 # The round reads that run's parasitics, Liberty files and figures. A failing slack check there is
 # what the round repairs, so the run's verdict is not the step's.
+# The same rules make the fixed revision from the fixed base, with ECO, ECO_BASE, ECO_CONFIG and
+# ECO_SOURCES set by the fix's rules.
+ECO_BASE ?= $(FLOW)
+ECO_CONFIG ?= signoff/tpoh_eco.toml
+ECO_SOURCES ?=
+ECO_RTL_LIST ?= $(RTL_LIST)
+ECO_STAGES ?= $(SYNTH_STAGES)
 ECO_BASE_TIMING = $(ECO)/base_timing
 ECO_ROUNDS = round1
 ECO_ENV = FLOW_DIR=$(ECO) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
-  ECO_DIR=$(ECO) ECO_START=$(FLOW)/final.odb ECO_SIGNOFF_DIR=$(ECO_BASE_TIMING) ECO_SDC=eco/uncertainty.sdc \
+  ECO_DIR=$(ECO) ECO_START=$(ECO_BASE)/final.odb ECO_SIGNOFF_DIR=$(ECO_BASE_TIMING) ECO_SDC=eco/uncertainty.sdc \
   CORE_PERIOD_NS=$(ECO_PERIOD_NS)
 ECO_PICTURE = runs/img/eco_routed.png
 SIGNOFF_JOBS ?= 8
 
 eco: $(ECO)/final.gds $(ECO)/design.json
 
-$(ECO_BASE_TIMING)/parasitics/slow_1p08V_125C.spef: $(FLOW)/final.def $(ECO)/design.json signoff/tpoh_eco.toml
-	signoff run signoff/tpoh_eco.toml --only parasitics,slack -D eco_def=$(FLOW)/final.def -j $(SIGNOFF_JOBS) \
+$(ECO_BASE_TIMING)/parasitics/slow_1p08V_125C.spef: $(ECO_BASE)/final.def $(ECO)/design.json $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) --only parasitics,slack -D eco_def=$(ECO_BASE)/final.def -j $(SIGNOFF_JOBS) \
 	    --out $(ECO_BASE_TIMING); test $$? -le 1
 	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  test -s $(ECO_BASE_TIMING)/timing/func/$$corner/sta.tsv || { echo "eco: no sign-off timing at $$corner"; exit 1; }; \
 	done
 	@test -s $@ || { echo "eco: no sign-off parasitics in $(ECO_BASE_TIMING)"; exit 1; }
 
-$(ECO)/round1.sha256: $(FLOW)/final.odb $(ECO_BASE_TIMING)/parasitics/slow_1p08V_125C.spef FORCE
-	$(call stamp,$(FLOW)/finish.sha256 $(FLOW_SDC) flow/settings.tcl eco/uncertainty.sdc eco/round1.tcl)
+$(ECO)/round1.sha256: $(ECO_BASE)/final.odb $(ECO_BASE_TIMING)/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(ECO_BASE)/finish.sha256 $(FLOW_SDC) flow/settings.tcl eco/uncertainty.sdc eco/round1.tcl)
 
 $(ECO)/final.def $(ECO)/final.v &: $(ECO)/round1.sha256
 	@echo "eco: round1 at $(ECO_PERIOD_NS) ns"
@@ -257,13 +268,14 @@ $(ECO)/final.gds: $(ECO)/gds.sha256
 	set -o pipefail; $(GDS_RUN) -rd def_file=$(ECO)/final.def -rd gds_file=$@ -rd pdk_root=$(PDK_ROOT) -rd macros="$(SRAM_MASTERS)" \
 	    -r flow/def2gds.py 2>&1 | tee $(ECO)/gds.log
 
-$(ECO)/design.json: design.json eco/design_json.py
+$(ECO)/design.json: design.json eco/design_json.py $(if $(ECO_SOURCES),$(ECO_SOURCES)/design.json)
 	@mkdir -p $(@D)
-	python3 eco/design_json.py design.json $(ECO_PERIOD_NS) > $@
+	python3 eco/design_json.py design.json $(ECO_PERIOD_NS) $(ECO_SOURCES) > $@
 
 # Prove the revision's routed netlist against the frozen RTL
 equiv-eco: $(ECO)/final.v
-	$(MAKE) equiv-placed EQ_PLACED_NETLIST=$(ECO)/final.v EQ_DIR=$(ECO)/equiv
+	$(MAKE) equiv-placed EQ_PLACED_NETLIST=$(ECO)/final.v EQ_DIR=$(ECO)/equiv RTL_LIST=$(ECO_RTL_LIST) \
+	    SYNTH_STAGES=$(ECO_STAGES)
 
 # Hold the revision's outline, pins and instance budget to the base
 # The sign-off's frozen check compares netlists. This check compares the two DEFs and adds the
@@ -271,7 +283,7 @@ equiv-eco: $(ECO)/final.v
 ECO_BUDGET = 1432
 ECO_CHANGES = $(foreach round,$(ECO_ROUNDS),$(ECO)/reports/$(round)_changes.txt)
 check-eco: $(ECO)/final.def
-	python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \
+	python3 eco/check_eco.py --base $(ECO_BASE)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \
 	    --budget $(ECO_BUDGET)
 
 # Expect the ECO check to reject a moved pin and an overspent budget
@@ -318,7 +330,7 @@ VIEW_CORNERS = slow typ fast
 VIEW_SPEF_slow = slow_1p08V_125C.spef
 VIEW_SPEF_typ = typ_1p20V_25C.spef
 VIEW_SPEF_fast = fast_1p32V_m40C.spef
-VIEW_REVISIONS = tpoh tpoh_eco
+VIEW_REVISIONS = tpoh tpoh_eco tpoh_fix tpoh_eco_fix
 VIEW_DB_tpoh = $(FLOW)/final.odb
 VIEW_DB_tpoh_eco = $(ECO)/round1.odb
 VIEW_GDS_tpoh = $(FLOW)/final.gds
@@ -335,10 +347,28 @@ VIEW_PERIOD_tpoh = 10.0
 VIEW_PERIOD_tpoh_eco = $(ECO_PERIOD_NS)
 VIEW_EXTRA_SDC_tpoh =
 VIEW_EXTRA_SDC_tpoh_eco = eco/uncertainty.sdc
+VIEW_DB_tpoh_fix = $(BUILD)/fix/final.odb
+VIEW_DB_tpoh_eco_fix = $(BUILD)/eco_fix/round1.odb
+VIEW_GDS_tpoh_fix = $(BUILD)/fix/final.gds
+VIEW_GDS_tpoh_eco_fix = $(BUILD)/eco_fix/final.gds
+VIEW_NETLIST_tpoh_fix = $(BUILD)/fix/final.v
+VIEW_NETLIST_tpoh_eco_fix = $(BUILD)/eco_fix/final.v
+VIEW_DEF_tpoh_fix = $(BUILD)/fix/final.def
+VIEW_DEF_tpoh_eco_fix = $(BUILD)/eco_fix/final.def
+VIEW_RC_tpoh_fix = $(BUILD)/views/tpoh_fix_rc/parasitics
+VIEW_RC_tpoh_eco_fix = $(BUILD)/views/tpoh_eco_fix_rc/parasitics
+VIEW_CONFIG_tpoh_fix = signoff/tpoh_fix.toml
+VIEW_CONFIG_tpoh_eco_fix = signoff/tpoh_eco_fix.toml
+VIEW_PERIOD_tpoh_fix = 10.0
+VIEW_PERIOD_tpoh_eco_fix = $(ECO_PERIOD_NS)
+VIEW_EXTRA_SDC_tpoh_fix =
+VIEW_EXTRA_SDC_tpoh_eco_fix = eco/uncertainty.sdc
+VIEW_USED_tpoh_fix = --used $(BUILD)/fix/spares_used.txt
+VIEW_USED_tpoh_eco_fix = --used $(BUILD)/fix/spares_used.txt
 
 views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
 
-views-%: final eco
+views-%: final eco fix eco-fix
 	@mkdir -p $(VIEWS)/$*
 	signoff run $(VIEW_CONFIG_$*) --only parasitics -j $(SIGNOFF_JOBS) --out $(VIEWS)/$*_rc
 	cat $(FLOW_SDC) $(VIEW_EXTRA_SDC_$*) | grep -v '^set_driving_cell' > $(VIEWS)/$*/views_func.sdc
@@ -357,28 +387,43 @@ views-%: final eco
 	  $(PNR_RUN) $(PNR_LOG_FLAG) $(VIEWS)/$*/views_shift.log flow/views.tcl
 	cp $(VIEW_GDS_$*) $(VIEWS)/$*/tpoh.gds
 	cp $(VIEW_NETLIST_$*) $(VIEWS)/$*/tpoh.v
-	python3 scripts/spare_list.py --def $(VIEW_DEF_$*) --settings flow/settings.tcl --output $(VIEWS)/$*/tpoh_spares.txt
+	python3 scripts/spare_list.py --def $(VIEW_DEF_$*) --settings flow/settings.tcl --output $(VIEWS)/$*/tpoh_spares.txt \
+	    $(VIEW_USED_$*)
 	@echo "views: $$(ls $(VIEWS)/$* | grep -c '^tpoh') views of $* in $(VIEWS)/$*"
 
-# Whole sign-off of both revisions
-# Both layouts are rebuilt where their inputs changed, the project's own checks run on both, then
-# the sign-off command runs on each in a folder of its own, the base first.
+# Whole sign-off of all four revisions
+# Every layout is rebuilt where its inputs changed and the project's own checks run on each. The
+# sign-off command then runs on each revision in a folder of its own, two at a time: the base and
+# the fixed base, then their 104 MHz revisions.
 SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
+SIGNOFF_PAIRS = tpoh,tpoh_fix tpoh_eco,tpoh_eco_fix
 signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad \
-  check-layers check-layers-bad
+  check-layers check-layers-bad fix fix-picture eco-fix check-spares-fix check-spares-fix-bad scan-shift-fix \
+  scan-shift-eco-fix equiv-fix equiv-eco-fix check-eco-fix check-layers-fix
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/tpoh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/tpoh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  pids=""; \
+	  for name in $$(echo $$pair | tr , ' '); do \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name \
+	        > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	for name in $$(echo $(SIGNOFF_PAIRS) | tr , ' '); do \
+	  echo "signoff: $$name: $$(tail -1 $(BUILD)/signoff/$$name.log)"; \
+	done; \
 	exit $$status
 
-# Release runs of both revisions, after make signoff
+# Release runs of all four revisions, after make signoff
 # The release bars fail any open item.
 release:
 	status=0; \
-	signoff run signoff/tpoh.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tpoh_release || status=1; \
-	signoff run signoff/tpoh_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tpoh_eco_release || status=1; \
+	for name in $$(echo $(SIGNOFF_PAIRS) | tr , ' '); do \
+	  signoff run signoff/$$name.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$${name}_release || status=1; \
+	done; \
 	exit $$status
 
 # Worst slack of each clock and kind in a whole sign-off run

@@ -112,9 +112,43 @@ scan-shift-fix: $(FIX)/final.v
 # Picture of the patch on the routed block
 fix-picture: $(FIX_PICTURE)
 
-$(FIX_PICTURE): $(FIX)/final.def flow/picture.tcl
+$(FIX_PICTURE): $(FIX)/final.def flow/picture.tcl $(FIX)/spares_used.txt
 	@mkdir -p $(@D)
 	$(FLOW_ENV) PICTURE_DEF=$(FIX)/final.def PICTURE_FILE=$(FIX)/routed.png PICTURE_WIDTH=1200.0 \
-	    PICTURE_FIX=$(FIX)/spares_used.txt $(PICTURE_RUN) -gui flow/picture.tcl
+	    PICTURE_FIX=$(FIX) $(PICTURE_RUN) -gui flow/picture.tcl
 	convert $(FIX)/routed.png -colors 64 $@
 	@echo "fix: $@ is $$(stat -c %s $@) bytes"
+
+# Expect the spare targets to reject a used spare that drives nothing, and a fixed layout checked
+# as if no spare were used
+check-spares-fix-bad: $(FIX)/final.def
+	@{ cat $(FIX)/spares_used.txt; echo spare_0_inv_1_0; } > $(FIX)/used_bad.txt
+	@python3 flow/check_floorplan.py --only spares --def $(FIX)/final.def --settings flow/settings.tcl \
+	    --used $(FIX)/used_bad.txt > $(FIX)/check_spares_bad.log 2>&1; status=$$?; cat $(FIX)/check_spares_bad.log; \
+	  test $$status -eq 1 && grep -q "FAIL used spare spare_0_inv_1_0 drives nothing" $(FIX)/check_spares_bad.log || \
+	    { echo "fix: a used spare that drives nothing was not reported"; exit 1; }
+	@python3 flow/check_floorplan.py --only spares --def $(FIX)/final.def --settings flow/settings.tcl \
+	    > $(FIX)/check_spares_unlisted.log 2>&1; status=$$?; cat $(FIX)/check_spares_unlisted.log; \
+	  test $$status -eq 1 && grep -q "FAIL spare input .* is not tied" $(FIX)/check_spares_unlisted.log || \
+	    { echo "fix: used spares checked as free were not reported"; exit 1; }
+	@echo "fix: bad spare lists rejected as expected"
+
+# 104 MHz revision of the fixed base
+# The revision's rules run again with the fixed base as their start and the patched sources.
+ECO_FIX = $(BUILD)/eco_fix
+ECO_FIX_VARS = ECO=$(ECO_FIX) ECO_BASE=$(FIX) ECO_CONFIG=signoff/tpoh_eco_fix.toml ECO_SOURCES=$(FIX_SRC) \
+  ECO_RTL_LIST=$(FIX_SRC)/rtl/files.f ECO_STAGES=$(FIX_SYNTH)/stages
+
+.PHONY: eco-fix equiv-eco-fix check-eco-fix scan-shift-eco-fix check-spares-fix-bad
+
+eco-fix: fix fix-sources
+	$(MAKE) eco $(ECO_FIX_VARS)
+
+equiv-eco-fix: eco-fix fix-synth
+	$(MAKE) equiv-eco $(ECO_FIX_VARS)
+
+check-eco-fix: eco-fix
+	$(MAKE) check-eco $(ECO_FIX_VARS)
+
+scan-shift-eco-fix: eco-fix
+	$(MAKE) scan-shift SCAN_NETLISTS="$(ECO_FIX)/final.v $(FLOW)/placed.v" DFT_DIR=$(ECO_FIX)/dft

@@ -395,10 +395,26 @@ class Checker:
             if found != count * len(groups):
                 self.fail("%d spares of kind %s, not %d for %d groups" % (found, kind, count * len(groups), len(groups)))
 
-        # Hold every input on a tie cell
+        # Each used spare drives a net of the fix
+        for name in sorted(self.used):
+            component = spares.get(name)
+            if component is None:
+                self.fail("used spare %s is not in the layout" % name)
+                continue
+            outputs = [p for p in ("X", "Y") if self.layout["net_of"].get((name, p))]
+            loads = [p for o in outputs for p in self.layout["nets"].get(self.layout["net_of"][(name, o)], [])
+                     if p[0] != name]
+            if not loads:
+                self.fail("used spare %s drives nothing" % name)
+        if self.used:
+            print("check_floorplan: %d spares used by a fix" % len(self.used))
+
+        # Hold every input of a free spare on a tie cell
         clocks = set(self.settings["clock_ports"])
         untied = 0
         for name, component in sorted(spares.items()):
+            if name in self.used:
+                continue
             if component["master"] == tie_cell:
                 net = self.layout["net_of"].get((name, tie_pin))
                 loads = [p for p in self.layout["nets"].get(net, []) if p[0] != name]
@@ -444,8 +460,10 @@ class Checker:
             self.fail("spare area is %.2f%% of the logic area, over %.1f%%" % (100 * share, 100 * limit))
 
         # Measure the reach of each kind
+        # After a fix the reach of the free spares is what a later fix can count on. It is
+        # reported, and the specified reach is held only where no spare is used.
         for kind in per_group:
-            points = [self.centre(n) for n, c in spares.items() if c["master"] == kind]
+            points = [self.centre(n) for n, c in spares.items() if c["master"] == kind and n not in self.used]
             if not points:
                 continue
             worst = (0.0, None)
@@ -456,8 +474,10 @@ class Checker:
                 if distance > worst[0]:
                     worst = (distance, name)
             print("check_floorplan: every logic cell within %.1f um of a spare %s (farthest %s)" % (worst[0], kind, worst[1]))
-            if worst[0] > reach:
+            if worst[0] > reach and not self.used:
                 self.fail("logic cell %s is %.1f um from the nearest spare %s, over %.0f um" % (worst[1], worst[0], kind, reach))
+            elif worst[0] > reach:
+                print("check_floorplan: note: free spares %s reach %.1f um after the fix, over %.0f um" % (kind, worst[0], reach))
 
     def area(self, name):
         box = self.box(name)
@@ -589,6 +609,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--only", choices=["spares"], help="run one group of targets, for a routed layout")
+    parser.add_argument("--used", help="list of spares that a fix has taken, for the spare targets")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -603,6 +624,12 @@ def main():
         layout = read_def(arguments.def_file)
         checker = Checker(layout, settings, read_lef_sizes(lefs))
         checker.inputs = read_lef_inputs(lefs)
+        checker.used = set()
+        if arguments.used:
+            with open(arguments.used) as handle:
+                checker.used = {line.strip() for line in handle if line.strip()}
+            if not checker.used:
+                raise CheckError("the list of used spares %s is empty" % arguments.used)
         steps = (checker.check_utilization, checker.check_macros, checker.check_halos,
                  checker.check_pins, checker.check_port_buffers, checker.check_east_end,
                  checker.check_spares, checker.check_layers, checker.check_chains)

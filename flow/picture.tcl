@@ -76,6 +76,28 @@ foreach inst [$block getInsts] {
 }
 puts "picture: $highlighted spare cells highlighted"
 
+# Highlight the fix's spares and nets
+# In a picture of a fixed layout the used spares and the nets that the fix routed stand out from
+# the free spares.
+if {[info exists ::env(PICTURE_FIX)]} {
+  set channel [open $::env(PICTURE_FIX)/spares_used.txt]
+  set used [lsearch -all -inline -not -exact [split [read $channel] "\n"] {}]
+  close $channel
+  foreach name $used {
+    gui::highlight_inst $name 0
+  }
+  set channel [open $::env(PICTURE_FIX)/changed_nets.txt]
+  set nets [lsearch -all -inline -not -exact [split [read $channel] "\n"] {}]
+  close $channel
+  foreach name $nets {
+    gui::highlight_net $name 1
+  }
+  foreach control {Layers/Metal3 Layers/Metal4} {
+    gui::set_display_controls $control visible false
+  }
+  puts "picture: [llength $used] used spares and [llength $nets] fix nets highlighted"
+}
+
 # Save the whole die
 # The view is fitted first, because an offscreen window that was never drawn saves nothing.
 gui::fit

@@ -26,21 +26,26 @@ step() {
 
 # Run the sign-off command; only exit 0 (PASS, OPEN or PARTIAL) counts
 signoff_step() {
-  local out=$1
-  shift
+  local config=$1
+  local out=$2
+  shift 2
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/tpoh.toml "$@" --out "$out" > "$out.log" 2>&1
+  signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
   local status=$?
   grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$out.log"
   return $status
 }
 
 step "tools installed" make check-tools
-step "sign-off lock, design, bench, coverage and mutants" signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+step "sign-off lock, design, bench, coverage and mutants" signoff_step signoff/tpoh.toml build/signoff/ci-function \
+  --only lock,design,bench,coverage,mutants -j 8
+step "patched sources of the fixed revisions" make fix-sources
+step "sign-off design and bench of the patched sources" signoff_step signoff/tpoh_fix.toml build/signoff/ci-fix-bench \
+  --only design,bench -j 8
 step "flow through placement" make flow
 step "floorplan check rejects a bad layout" make check-floorplan-bad
 step "equivalence of the placed netlist with the RTL" make equiv-placed
-step "early sign-off on the placed layout" signoff_step build/signoff/ci-early --early build/flow/placed.def
+step "early sign-off on the placed layout" signoff_step signoff/tpoh.toml build/signoff/ci-early --early build/flow/placed.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -30,11 +30,14 @@ check-views:
 	if [ $$status -ne 0 ]; then echo "check-views: FAILED for $(VIEWS_DIR)"; fi; \
 	exit $$status
 
-# Check both revisions
+# Check every revision
+CHECK_VIEWS_REVISIONS ?= tpoh tpoh_eco tpoh_fix tpoh_eco_fix
 check-views-all:
 	@status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views VIEWS_DIR=$(BUILD)/views/tpoh SIGNOFF_DIR=$(BUILD)/signoff/tpoh || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views VIEWS_DIR=$(BUILD)/views/tpoh_eco SIGNOFF_DIR=$(BUILD)/signoff/tpoh_eco || status=1; \
+	for revision in $(CHECK_VIEWS_REVISIONS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views VIEWS_DIR=$(BUILD)/views/$$revision \
+	    SIGNOFF_DIR=$(BUILD)/signoff/$$revision || status=1; \
+	done; \
 	exit $$status
 
 # Fault test: shift one input's setup constraint of one view and expect the check to name that port
