@@ -363,8 +363,8 @@ VIEW_PERIOD_tpoh_fix = 10.0
 VIEW_PERIOD_tpoh_eco_fix = $(ECO_PERIOD_NS)
 VIEW_EXTRA_SDC_tpoh_fix =
 VIEW_EXTRA_SDC_tpoh_eco_fix = eco/uncertainty.sdc
-VIEW_USED_tpoh_fix = --used $(BUILD)/fix/spares_used.txt
-VIEW_USED_tpoh_eco_fix = --used $(BUILD)/fix/spares_used.txt
+VIEW_USED_tpoh_fix = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
+VIEW_USED_tpoh_eco_fix = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
 
 views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
 

@@ -1422,6 +1422,170 @@ covers a register group. That covers the HO slot registers, merge queue
 entries, output FIFO words, link FIFO words and configuration registers.
 
 
+Fixed stepping
+--------------
+
+The fixed revisions (``tpoh_fix`` at 100 MHz and ``tpoh_eco_fix`` at
+104 MHz) send the K4 rule of the *Interface* while ``force_vt_rdi`` is set.
+The change is made after tapeout of the base, in the metal and via layers
+alone, with the spare cells of the base. The base, its 104 MHz revision and
+their RTL stay as they are, and the RTL, model and testbench changes live in
+``eco/fix/`` as patches that make applies to a copy in ``build/fix/src``.
+
+Logic
+~~~~~
+
+In the RTL the inserter forms K4's ERDI bits at R3, where the slot's insert
+controls are already held (``cfg_r3``), so the fix needs no register:
+
+.. code-block:: systemverilog
+
+   assign k4_erdi = cfg_r3[10] ? 3'b100 : erdi;
+
+In the netlist each ERDI bit of each lane reaches the K4 term of its
+``value_r4`` flop through a net that leads to that flop alone. The fix puts
+``new = force ? forced : old`` at that net, where ``force`` is the lane's
+``cfg_r3[10]`` flop and ``forced`` is the code bit in the net's polarity.
+``eco/fix/find_cuts.py`` finds the nets in the routed base's netlist by
+random simulation of each lane's cone (4,096 words): it takes the nets whose
+function is the ERDI bit or its complement, keeps those whose fanout ends at
+that flop alone and whose wires lie on the fix's layers, and proves that the
+cut gives the patched D input. Where the bit's own net has wire on Metal4 or
+Metal5, the inputs of its driving gate are cut instead, fewest first.
+
+.. list-table:: Cuts (r17)
+   :header-rows: 1
+
+   * - Lane
+     - ERDI bit
+     - Net cut
+     - Forced
+   * - 0, 1, 3
+     - 0, 1
+     - the bit, true polarity
+     - 0
+   * - 0, 1, 3
+     - 2
+     - the bit, true polarity
+     - 1
+   * - 2
+     - 0
+     - both inputs of the a21o that drives the bit (rd & !mask, fwd_data)
+     - 0, 0
+   * - 2
+     - 1
+     - the complement of the bit
+     - 1
+   * - 2
+     - 2
+     - the complement of the bit
+     - 0
+
+Lane 2's three ERDI nets run 290 um over Metal4 and Metal5 in the base. Cutting them would
+change those masks, so its cuts lie one gate earlier.
+
+Spares
+~~~~~~
+
+A forced 0 is a ``mux2_1`` (select from ``force``, A0 the cut net), whose A1
+keeps its tie-low. A forced 1 is a ``nor2_1`` of the cut net and ``force``,
+then an ``inv_1``, because the groups carry no tie-high. Where no free
+multiplexer lies within the spare reach of 240 um, a forced 0 becomes an
+``inv_1`` of the cut net, then a ``nor2_1`` with ``force``. Each gate takes
+the nearest free spare of its kind to the centre of the cells that it joins
+(Manhattan distance between cell centres, as the reach is specified).
+Spares whose tie nets have wire on a held layer are left out, since their
+ties are routed anew once cut.
+
+.. list-table:: Spares used (r17)
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Left
+     - Farthest from the cells it joins
+   * - ``mux2_1``
+     - 8
+     - 74
+     - 232 um
+   * - ``nor2_1``
+     - 5
+     - 159
+     - 122 um
+   * - ``inv_1``
+     - 5
+     - 159
+     - 100 um
+
+All other kinds are untouched. Every used spare lies within the 240 um
+reach. After the fix the free multiplexers reach every logic cell within
+282 um, and every other kind within 219 um.
+
+Routing
+~~~~~~~
+
+The fix touches 54 nets: 19 new ones, the 13 cut nets, the four lanes'
+``cfg_r3[10]`` nets, which gain loads, and 18 tie nets that lose pins. Their
+wires are removed and routed anew on Metal1 to Metal3. Every other net is
+held. ``eco/fix/hold_wires.py`` writes a scratch copy of the layout in which
+each other net is a special net made of its exact wire shapes, so the
+router can neither move nor reroute it. The router routes the touched nets
+around them and cures antennas by layer changes alone, with no diode.
+``eco/fix/splice.py`` then puts those routes into the patched DEF and checks
+that every component and every untouched net equals the base.
+
+Where held wires leave no way into a spare's pins, the router reports
+violations at that spare. The stage then leaves the spare out and makes the
+patch again on the next nearest ones, up to four times. In r17 the first
+attempt left the multiplexers of groups 15 and 51 without access, and the
+second attempt routed with no violation.
+
+.. list-table:: Masks (r17)
+   :header-rows: 1
+
+   * - Layers
+     - In the fixed stepping
+   * - Front end, contacts, Metal1 cell shapes
+     - unchanged, the same cells in the same places
+   * - Metal1, Via1, Metal2, Via2, Metal3
+     - changed: 7,517 um of new wire (Metal2 3,281 um, Metal3 4,225 um), 210
+       Via1 and 311 Via2
+   * - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+Timing through the patch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch sits on the ERDI and insert-control paths into ``value_r4``,
+which had more than 3 ns of setup slack at 104 MHz in the base.
+``eco/fix/timing.tcl`` times every path through a used spare from
+extracted parasitics.
+
+.. list-table:: Worst slack through the patch (r17)
+   :header-rows: 1
+
+   * - Period
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+   * - 10.0 ns
+     - +7.745 ns
+     - +0.713 ns
+     - +0.265 ns
+   * - 9.615 ns
+     - +7.371 ns
+     - +0.713 ns
+     - +0.265 ns
+
+Equivalence
+~~~~~~~~~~~
+
+The fixed layout's netlist is proved equal to the patched RTL, and the
+sign-off's equivalence check compares it with the patched RTL's own
+synthesis. Against the base RTL the same proof fails at exactly 12 points,
+the D inputs of ``value_r4[3:1]`` in the four lanes.
+
+
 Protocol models
 ---------------
 

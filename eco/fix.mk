@@ -63,7 +63,7 @@ $(FIX)/final.def $(FIX)/patched.odb &: $(FIX)/route.sha256
 	      --lef $(TECH_LEF) --changed $(FIX)/changed_nets.txt --output $(FIX)/scratch.def || exit 1; \
 	  $(FIX_ENV) $(PNR_RUN) $(PNR_LOG_FLAG) $(FIX)/route.log eco/fix/route.tcl || exit 1; \
 	  python3 eco/fix/unreached.py --drc $(FIX)/reports/fix_route_drc.rpt --used $(FIX)/reports/spares_used.tsv \
-	      --exclude $(FIX)/excluded.txt; status=$$?; \
+	      --exclude $(FIX)/excluded.txt --changed $(FIX)/changed_nets.txt; status=$$?; \
 	  test $$status -eq 0 && break; \
 	  test $$status -eq 3 || exit 1; \
 	  test $$attempt -lt $(FIX_ATTEMPTS) || { echo "fix: the route is not clean after $(FIX_ATTEMPTS) attempts"; exit 1; }; \
@@ -85,7 +85,8 @@ $(FIX)/final.odb $(FIX)/final.v &: $(FIX)/finish.sha256
 fix-timing: $(FIX)/reports/fix_timing_10.0.tsv $(FIX)/reports/fix_timing_$(ECO_PERIOD_NS).tsv
 
 $(FIX)/reports/fix_timing_%.tsv: $(FIX)/final.odb eco/fix/timing.tcl
-	$(FIX_ENV) CORE_PERIOD_NS=$* $(PNR_RUN) $(PNR_LOG_FLAG) $(FIX)/timing_$*.log eco/fix/timing.tcl
+	$(FIX_ENV) CORE_PERIOD_NS=$* FIX_EXTRA_SDC="$(if $(filter $(ECO_PERIOD_NS),$*),eco/uncertainty.sdc)" \
+	    $(PNR_RUN) $(PNR_LOG_FLAG) $(FIX)/timing_$*.log eco/fix/timing.tcl
 
 $(FIX)/gds.sha256: $(FIX)/final.def FORCE
 	$(call stamp,$(FIX)/route.sha256 flow/def2gds.py)
@@ -103,7 +104,7 @@ equiv-fix: $(FIX)/final.v fix-synth
 # Spare targets on the fixed layout, with the used spares set apart
 check-spares-fix: $(FIX)/final.def
 	python3 flow/check_floorplan.py --only spares --def $(FIX)/final.def --settings flow/settings.tcl \
-	    --used $(FIX)/spares_used.txt
+	    --used $(FIX)/spares_used.txt --unusable $(FIX)/spares_unusable.txt
 
 # Shift through every chain of the fixed netlist
 scan-shift-fix: $(FIX)/final.v

@@ -407,7 +407,8 @@ class Checker:
             if not loads:
                 self.fail("used spare %s drives nothing" % name)
         if self.used:
-            print("check_floorplan: %d spares used by a fix" % len(self.used))
+            print("check_floorplan: %d spares used by a fix, %d free ones left out of the reach as unusable"
+                  % (len(self.used), len(self.unusable)))
 
         # Hold every input of a free spare on a tie cell
         clocks = set(self.settings["clock_ports"])
@@ -463,7 +464,8 @@ class Checker:
         # After a fix the reach of the free spares is what a later fix can count on. It is
         # reported, and the specified reach is held only where no spare is used.
         for kind in per_group:
-            points = [self.centre(n) for n, c in spares.items() if c["master"] == kind and n not in self.used]
+            points = [self.centre(n) for n, c in spares.items()
+                      if c["master"] == kind and n not in self.used and n not in self.unusable]
             if not points:
                 continue
             worst = (0.0, None)
@@ -610,6 +612,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--only", choices=["spares"], help="run one group of targets, for a routed layout")
     parser.add_argument("--used", help="list of spares that a fix has taken, for the spare targets")
+    parser.add_argument("--unusable", help="list of free spares that a later fix on the same layers cannot take")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -630,6 +633,10 @@ def main():
                 checker.used = {line.strip() for line in handle if line.strip()}
             if not checker.used:
                 raise CheckError("the list of used spares %s is empty" % arguments.used)
+        checker.unusable = set()
+        if arguments.unusable:
+            with open(arguments.unusable) as handle:
+                checker.unusable = {line.split()[0] for line in handle if line.strip()}
         steps = (checker.check_utilization, checker.check_macros, checker.check_halos,
                  checker.check_pins, checker.check_port_buffers, checker.check_east_end,
                  checker.check_spares, checker.check_layers, checker.check_chains)

@@ -33,3 +33,22 @@ start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the fixed stepping changes the metal and via masks from Metal1 to Metal3 alone, on the base's cells"
+
+# Faults in the fix's logic
+# Each alters the fix's RTL patch in a copy, whose patched sources are then made again, and the
+# bench must fail on it: the fix undone, the forced code with its first bit lost, and the force's
+# select inverted.
+[[fault]]
+patch = "tests/cases/fix_k4_undone.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fix_k4_code_000.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fix_k4_select_inverted.patch"
+build = "make fix-sources"
+fails = "bench"

@@ -17,9 +17,10 @@ def fail(message):
     sys.exit(1)
 
 
-# Read the default wire width of each routing layer
-def layer_widths(lef_path):
+# Read the default wire width and least spacing of each routing layer
+def layer_rules(lef_path):
     widths = {}
+    spacings = {}
     layer = None
     routing = False
     for line in open(lef_path):
@@ -33,9 +34,31 @@ def layer_widths(lef_path):
         match = re.match(r"\s*WIDTH\s+([\d.]+)\s*;", line)
         if match and layer and routing and layer not in widths:
             widths[layer] = float(match.group(1))
+        match = re.match(r"\s*(?:SPACING\s+([\d.]+)\s*;|WIDTH\s+0(?:\.0+)?\s+([\d.]+))", line)
+        if match and layer and routing and layer not in spacings:
+            spacings[layer] = float(match.group(1) or match.group(2))
         if layer and re.match(rf"\s*END\s+{re.escape(layer)}\b", line):
             layer = None
-    return widths
+    return widths, spacings
+
+
+# Read the spacing of each non-default rule
+def rule_spacings(text):
+    rules = {}
+    if "\nNONDEFAULTRULES " not in text:
+        return rules
+    start = text.index("\nNONDEFAULTRULES ")
+    end = text.index("\nEND NONDEFAULTRULES")
+    rule = None
+    for line in text[start:end].splitlines():
+        match = re.match(r"\s*- (\S+)", line)
+        if match:
+            rule = match.group(1)
+            rules[rule] = {}
+        match = re.search(r"\+ LAYER (\S+) WIDTH \d+ SPACING (\d+)", line)
+        if match and rule:
+            rules[rule][match.group(1)] = int(match.group(2))
+    return rules
 
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
@@ -52,7 +75,8 @@ def rectangles(layer, x1, y1, x2, y2):
 
 
 # Turn one net's routing into special shapes
-def special_shapes(routing, widths, units):
+def special_shapes(routing, widths, units, margins=None):
+    margins = margins or {}
     shapes = []
     for statement in re.split(r"\+ ROUTED |\bNEW ", routing):
         statement = statement.strip()
@@ -70,7 +94,8 @@ def special_shapes(routing, widths, units):
         match = re.match(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)\s*$", rest)
         if match:
             x, y, x1, y1, x2, y2 = (int(value) for value in match.groups())
-            shapes.extend(rectangles(layer, x + x1, y + y1, x + x2, y + y2))
+            grow = margins.get(layer, 0)
+            shapes.extend(rectangles(layer, x + x1 - grow, y + y1 - grow, x + x2 + grow, y + y2 + grow))
             continue
 
         # Path of points, then perhaps a via at its last point
@@ -93,8 +118,9 @@ def special_shapes(routing, widths, units):
         for (x1, y1), (x2, y2) in zip(points, points[1:]):
             if x1 != x2 and y1 != y2:
                 fail(f"diagonal wire on {layer}")
-            shapes.extend(rectangles(layer, min(x1, x2) - half, min(y1, y2) - half,
-                                     max(x1, x2) + half, max(y1, y2) + half))
+            grow = half + margins.get(layer, 0)
+            shapes.extend(rectangles(layer, min(x1, x2) - grow, min(y1, y2) - grow,
+                                     max(x1, x2) + grow, max(y1, y2) + grow))
         if tail:
             if len(tail) > 2:
                 fail(f"unread routing text '{' '.join(tail)}' on {layer}")
@@ -132,10 +158,11 @@ def main():
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
-    widths = layer_widths(options.lef)
+    widths, spacings = layer_rules(options.lef)
     changed = {line.strip() for line in open(options.changed) if line.strip()}
     text = open(options.def_file).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    rules = rule_spacings(text)
 
     # Split the design around its two net sections
     special_start = text.index("\nSPECIALNETS ")
@@ -179,8 +206,18 @@ def main():
         routing = "" if routed < 0 else body[routed:]
         if re.search(r"\+ (FIXED|COVER|NOSHIELD|SHIELD|VIRTUAL)", routing):
             fail(f"net {name} has a wiring kind that is not handled")
+        # Widen a held net of a non-default rule by its extra spacing
+        # Special shapes carry no rule, so the router would keep only the least spacing from them.
+        margins = {}
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+        if rule:
+            if rule.group(1) not in rules:
+                fail(f"net {name} names the unknown rule {rule.group(1)}")
+            for layer, spacing in rules[rule.group(1)].items():
+                if layer in spacings:
+                    margins[layer] = max(0, spacing - round(spacings[layer] * units))
         head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head)
-        shapes = special_shapes(routing, widths, units) if routing else []
+        shapes = special_shapes(routing, widths, units, margins) if routing else []
         shape_count += len(shapes)
         lines = ["    " + head.strip()] + ["      " + shape for shape in shapes]
         held.append("\n".join(lines) + " ;")

@@ -111,20 +111,25 @@ foreach name [split [read $channel] "\n"] {
   }
 }
 close $channel
-foreach master $fix_kinds {
-  set usable {}
-  foreach inst [dict get $free $master] {
-    set ties [lmap iterm [$inst getITerms] {
-      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}
-    }]
-    if {[llength [lmap tie $ties {expr {[dict exists $held_nets $tie] ? $tie : [continue]}}]]} {
-      continue
-    }
-    lappend usable $inst
+set unusable [open $fix_dir/spares_unusable.txt w]
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}_* [$inst getName]] || [string match ${spare_prefix}_*_tie_* [$inst getName]]} {
+    continue
   }
-  puts "patch: [expr {[llength [dict get $free $master]] - [llength $usable]}] spares of $master left out,\
-    their tie wires reach a held layer"
-  dict set free $master $usable
+  set ties [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}
+  }]
+  set ties [lsearch -all -inline -glob $ties ${spare_prefix}_*_low_*]
+  if {[llength [lmap tie $ties {expr {[dict exists $held_nets $tie] ? $tie : [continue]}}]]} {
+    puts $unusable "[$inst getName]\ttie wire on a held layer"
+    set master [[$inst getMaster] getName]
+    if {[dict exists $free $master]} {
+      dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+    }
+  }
+}
+foreach master $fix_kinds {
+  puts "patch: [llength [dict get $free $master]] spares of $master left whose ties stay on the fix's layers"
 }
 
 # Leave out spares whose pins the router could not reach
@@ -143,8 +148,10 @@ foreach name $excluded {
   }
   set master [[$inst getMaster] getName]
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+  puts $unusable "$name\tpins not reached past the held wires"
   puts "patch: $name left out, its pins could not be reached"
 }
+close $unusable
 
 # Find the nearest free spare of a kind
 # Distances are Manhattan, between cell centres, as the spare reach is specified.
@@ -185,19 +192,35 @@ proc join_input {inst pin net} {
   lappend touched $tie
 }
 
-proc mean_point {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0] / [llength $points]}]
-    set y [expr {$y + [lindex $point 1] / [llength $points]}]
+# Take the median of the cells' centres
+# It is the point of least Manhattan wire to them, so a spare lands by the cut's cells and the
+# force net, which every bit of a lane shares, runs to it from its register.
+proc median_point {points} {
+  set result {}
+  foreach axis {0 1} {
+    set values [lsort -real [lmap point $points {lindex $point $axis}]]
+    set count [llength $values]
+    if {$count % 2} {
+      lappend result [lindex $values [expr {$count / 2}]]
+    } else {
+      lappend result [expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
+    }
   }
-  return [list $x $y]
+  return $result
+}
+
+proc farthest {inst points} {
+  lassign [centre $inst] sx sy
+  set worst 0.0
+  foreach point $points {
+    set worst [expr {max($worst, abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy))}]
+  }
+  return $worst
 }
 
 # Build each bit's logic on spares
 set used_report [open $reports/spares_used.tsv w]
-puts $used_report "# lane\tbit\tspare\tmaster\tx_um\ty_um\tdistance_um\treach_um\tinputs\toutput"
+puts $used_report "# lane\tbit\tspare\tmaster\tx_um\ty_um\tcut_cells_um\tforce_register_um\treach_um\tinputs\toutput"
 set touched {}
 set new_nets {}
 set used {}
@@ -206,10 +229,12 @@ foreach cut $cuts {
   set cut_net [find_net $cut_name]
   set force_net [find_net $force_name]
   set loads [lmap spec [split $load_specs " "] {find_iterm $spec}]
-  set points [list [centre [net_driver $cut_net]] [centre [net_driver $force_net]]]
+  set cut_points [list [centre [net_driver $cut_net]]]
   foreach iterm $loads {
-    lappend points [centre [$iterm getInst]]
+    lappend cut_points [centre [$iterm getInst]]
   }
+  set force_point [centre [net_driver $force_net]]
+  set points [concat $cut_points [list $force_point]]
   set new_net [odb::dbNet_create $block fix_k4_${lane}_${bit}_${part}]
   $new_net setSigType SIGNAL
   lappend touched $cut_net $force_net $new_net
@@ -219,7 +244,7 @@ foreach cut $cuts {
   # A forced 1 is a NOR2 of the cut and the force, then an inverter. A forced 0 is a multiplexer
   # whose A1 keeps its tie, or an inverter of the cut, then a NOR2 with the force, where no
   # multiplexer is free within the spare reach.
-  lassign [mean_point $points] x y
+  lassign [median_point $points] x y
   if {!$forced && [lindex [nearest_spare sg13g2_mux2_1 $x $y] 1] <= $spare_reach} {
     lassign [take_spare sg13g2_mux2_1 $x $y] gate distance
     $gate setDoNotTouch 0
@@ -228,10 +253,6 @@ foreach cut $cuts {
     [$gate findITerm X] connect $new_net
     set steps [list [list $gate $distance "S=$force_name A0=$cut_name A1=tie" [$new_net getName]]]
   } else {
-    set inner_net [odb::dbNet_create $block fix_k4_${lane}_${bit}_${part}_n]
-    $inner_net setSigType SIGNAL
-    lappend touched $inner_net
-    lappend new_nets $inner_net
     set steps {}
     set first_input $cut_net
     if {!$forced} {
@@ -250,20 +271,25 @@ foreach cut $cuts {
     $gate setDoNotTouch 0
     join_input $gate A $first_input
     join_input $gate B $force_net
-    lappend steps [list $gate $distance "A=[$first_input getName] B=$force_name" [$inner_net getName]]
     if {$forced} {
+      set inner_net [odb::dbNet_create $block fix_k4_${lane}_${bit}_${part}_n]
+      $inner_net setSigType SIGNAL
+      lappend touched $inner_net
+      lappend new_nets $inner_net
+      lappend steps [list $gate $distance "A=[$first_input getName] B=$force_name" [$inner_net getName]]
       [$gate findITerm Y] connect $inner_net
       set inverter_points [list [centre $gate]]
       foreach iterm $loads {
         lappend inverter_points [centre [$iterm getInst]]
       }
-      lassign [mean_point $inverter_points] x y
+      lassign [median_point $inverter_points] x y
       lassign [take_spare sg13g2_inv_1 $x $y] inverter distance
       $inverter setDoNotTouch 0
       join_input $inverter A $inner_net
       [$inverter findITerm Y] connect $new_net
       lappend steps [list $inverter $distance "A=[$inner_net getName]" [$new_net getName]]
     } else {
+      lappend steps [list $gate $distance "A=[$first_input getName] B=$force_name" [$new_net getName]]
       [$gate findITerm Y] connect $new_net
     }
   }
@@ -273,17 +299,21 @@ foreach cut $cuts {
   }
 
   # Report each spare against the reach
+  # The reach holds between a spare and the cells of the cut it serves. The force register is a
+  # lane's one source for all its bits and may lie farther.
   foreach step $steps {
     lassign $step inst distance inputs output
     $inst setDoNotTouch 1
     lappend used [$inst getName]
     lassign [centre $inst] sx sy
-    puts [format "patch: lane %d bit %d on %s at (%.1f, %.1f), %.1f um from the cells it joins" \
-      $lane $bit [$inst getName] $sx $sy $distance]
-    puts $used_report [format "%d\t%d\t%s\t%s\t%.2f\t%.2f\t%.1f\t%.0f\t%s\t%s" $lane $bit [$inst getName] \
-      [[$inst getMaster] getName] $sx $sy $distance $spare_reach $inputs $output]
-    if {$distance > $spare_reach} {
-      puts "patch: [$inst getName] is beyond the spare reach of $spare_reach um"
+    set cut_reach [farthest $inst $cut_points]
+    set force_reach [farthest $inst [list $force_point]]
+    puts [format "patch: lane %d bit %d on %s at (%.1f, %.1f), %.1f um from the cut's cells, %.1f um from the force register" \
+      $lane $bit [$inst getName] $sx $sy $cut_reach $force_reach]
+    puts $used_report [format "%d\t%d\t%s\t%s\t%.2f\t%.2f\t%.1f\t%.1f\t%.0f\t%s\t%s" $lane $bit [$inst getName] \
+      [[$inst getMaster] getName] $sx $sy $cut_reach $force_reach $spare_reach $inputs $output]
+    if {$cut_reach > $spare_reach} {
+      puts "patch: [$inst getName] is beyond the spare reach of $spare_reach um from the cut's cells"
     }
   }
 }

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Spares that the fix's route could not reach
 
-"""Reads the router's violations on the scratch layout. Exits 0 when there
-are none. Otherwise it adds each used spare within a few microns of a
+"""Reads the router's violations on the scratch layout. Violations between
+held nets alone are left aside: they come from the wider shapes that stand
+for the clock nets' spacing rule, and the held nets keep their base wires.
+Exits 0 when no violation touches a net of the fix. Otherwise it adds each used spare within a few microns of a
 violation to the list of spares to leave out and exits 3, so that the patch
 is made again on the next nearest spares. A violation away from every used
 spare cannot be mended that way and fails (exit 1)."""
@@ -19,12 +21,25 @@ def main():
     parser.add_argument("--drc", required=True)
     parser.add_argument("--used", required=True)
     parser.add_argument("--exclude", required=True)
+    parser.add_argument("--changed", required=True)
     options = parser.parse_args()
 
+    changed = {line.strip().replace("\\", "") for line in open(options.changed) if line.strip()}
     boxes = []
-    for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", open(options.drc).read()):
+    held = 0
+    text = open(options.drc).read()
+    for violation in re.split(r"(?m)^violation type: ", text)[1:]:
+        sources = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", violation)}
+        match = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", violation)
+        if not match:
+            print("unreached: FAIL a violation without a box")
+            return 1
+        if not sources & changed:
+            held += 1
+            continue
         x1, y1, x2, y2 = (float(value) for value in match.groups())
         boxes.append(((x1 + x2) / 2, (y1 + y2) / 2))
+    print(f"unreached: {held} violations between held nets alone, left aside")
     if not boxes:
         print("unreached: the fix's nets routed with no violation")
         return 0
