@@ -9,6 +9,10 @@ come from a second review of the fixed plan, and their fixes changed the
 receive link, the trace-reply buffer and the REI totals. DR17 to DR23 come
 from a review of the spare-cell plan of release 1.2 (*Hatchetfish-TPOH
 specification*, "Spare cells"), held the same way on that section alone.
+DR24 to DR30 come from a review of the K4 code fix of release 1.3
+(*Hatchetfish-TPOH specification*, "Fixed stepping", and the K4 rule of the
+*Hatchetfish-TPOH interface*), held on the fix's documents, scripts and built
+layout before the sign-off run.
 
 Bench runs are named by their ``+test=`` argument in the testbench's run
 list. Flow runs are named by their record in the run table.
@@ -242,6 +246,72 @@ list. Flow runs are named by their record in the run table.
        with the clock tree's buffers and the port buffers left out of the
        reach, since no fix changes them.
      - ``make check-spares`` (r15).
+   * - DR24
+     - The fixed revisions' bench patch was listed in the build but missing,
+       and the unpatched bench sets ``force_vt_rdi`` during traffic with a
+       model that expects the received code in K4, so the fixed RTL could
+       not pass it.
+     - serious
+     - The patched model expects ``3'b100`` while forced, with the same
+       old-or-new window as V5, and the new directed test is in the
+       patch.
+     - ``vt_force`` and ``config`` on the patched sources, in CI and in
+       ``tpoh_fix``'s bench check (r17).
+   * - DR25
+     - The timing of the patch ran on extracted parasitics that never
+       reached the timer, so lane 2's 785 um force net counted no wire
+       (worst setup +7.37 ns instead of +4.67 ns). The 104 MHz run left
+       out the revision's uncertainty file, and only paths through the
+       spares' outputs were timed.
+     - serious
+     - ``eco/fix/timing.tcl`` extracts for timing, reads the uncertainty
+       file at 9.615 ns and times every path through the driver of each
+       touched net.
+     - ``make fix-timing`` and the ``slack`` and ``electrical`` checks of
+       both fixed revisions (r17).
+   * - DR26
+     - Spares were chosen and their reach measured from the mean of the
+       cells they join, so the far force register pulled them away from
+       the cut, and a spare listed at 232 um lay 599 um from a cell it
+       joins.
+     - minor
+     - Spares are chosen at the median of those cells, and the report
+       gives the distance to the cut's cells and to the force register
+       apart. One spare lies 302 um from a cut's cell, because the base
+       placed that net's two cells 184 um apart.
+     - ``reports/spares_used.tsv`` of the fix (r17).
+   * - DR27
+     - 78 free spares have a tie net with wire on Metal4 or above, which a
+       fix on Metal1 to Metal3 cannot cut, so the reach left for a later
+       fix was overstated (326 to 350 um, not 219 um).
+     - minor
+     - No change to the base, which is taped out. The fix lists these
+       spares, the spare targets leave them out of the reach after the
+       fix, and the spare list marks them ``high``. A later base should
+       keep tie wires on Metal1 and Metal2.
+     - ``make check-spares-fix`` (r17).
+   * - DR28
+     - The clock nets were held with the least spacing, so a new wire ran
+       18 um at 0.22 um beside a clock net that the base routes at
+       0.44 um.
+     - minor
+     - The held clock shapes are widened by their rule's extra spacing in
+       the scratch layout, and violations between held nets alone are
+       set aside.
+     - ``make fix-route`` (r17).
+   * - DR29
+     - An inverter-then-NOR bit left an empty net in the netlist and
+       named it as a spare's output.
+     - minor
+     - The inner net is made only where the bit needs it.
+     - ``reports/fix_wires.tsv`` of the fix (r17).
+   * - DR30
+     - The interface said that a byte takes the insert controls when it
+       reaches the inserter, but they are looked up two edges after its
+       word is taken.
+     - minor
+     - The interface now says so. The 240 ns bound is unchanged.
+     - ``vt_force`` (r17).
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with
@@ -257,3 +327,13 @@ setup, hold, recovery or removal check lands on a spare, the equivalence
 proofs and gate-level simulation pass with the spares unpaired, the scan
 chains and their check are unchanged, and the spare flops' clock arrivals
 lie within those of the function's registers.
+The review of the K4 code fix found these sound. No byte taken before a
+write can see it, and on an idle link lane 0 sees it within 123 ns, inside
+the interface's 240 ns. A V5 and its K4 can only split as an old V5 and a
+new K4. K4 keeps ``3'b100`` while forced when a record changes the code, and
+takes the newest code after the clear. Neither reset can leave a stale
+forced code. The cuts cover all 12 ERDI bits, and lane 2's two-input cut
+gives exactly ``erdi & !force``. The changed nets carry no antenna violation
+(worst 53% of the limit). The equivalence proof, the frozen check and the
+splice's comparison together cover what must stay unchanged. The 104 MHz
+round on the fixed base changes no cell, and the scan chains are unchanged.

@@ -349,9 +349,9 @@ forced V5 RDI is sent with the received code, so a healthy path (code
      - 104 MHz
      - ``3'b100``
 
-Every byte takes the insert controls of ``HO_CFG[s]`` as they stand when the
-byte reaches the inserter, so a V5 and a K4 each follow the value at their
-own word. A write of ``HO_CFG[s]`` accepted at time ``T`` (the ``clk_rx``
+Every byte takes the insert controls of ``HO_CFG[s]`` as they stand two
+``clk_core`` edges after its word is taken, when its slot is looked up, so a
+V5 and a K4 each follow the value at their own word. A write of ``HO_CFG[s]`` accepted at time ``T`` (the ``clk_rx``
 edge that takes its last word) is carried by every byte of slot ``s`` whose
 word is taken at ``pay_in`` 240 ns or more after ``T``, and by no byte whose
 word was taken before ``T``. In between, a byte carries the old or the new

@@ -1492,53 +1492,77 @@ keeps its tie-low. A forced 1 is a ``nor2_1`` of the cut net and ``force``,
 then an ``inv_1``, because the groups carry no tie-high. Where no free
 multiplexer lies within the spare reach of 240 um, a forced 0 becomes an
 ``inv_1`` of the cut net, then a ``nor2_1`` with ``force``. Each gate takes
-the nearest free spare of its kind to the centre of the cells that it joins
-(Manhattan distance between cell centres, as the reach is specified).
-Spares whose tie nets have wire on a held layer are left out, since their
-ties are routed anew once cut.
+the nearest free spare of its kind to the median of the cells that it
+joins, in Manhattan distance between cell centres. The median puts the
+spare by the cut's cells, and the force net, which serves every bit of a
+lane, runs to it from its register.
+
+A spare whose tie net has wire on Via3 or above is left out, since its ties
+are routed anew once cut and that would change a held layer. In the base 78
+free spares are tied so (18 ``inv_1``, 18 ``nand2_1``, 9 ``buf_2``, 6 each
+of ``o21ai_1``, ``xor2_1``, ``xnor2_1`` and ``dfrbpq_1``, 3 ``mux2_1``, 3
+``antennanp``, 2 ``nor2_1`` and 1 ``a21oi_1``), and the router reached no
+pin of the multiplexers of groups 15 and 51.
 
 .. list-table:: Spares used (r17)
    :header-rows: 1
 
    * - Kind
      - Used
-     - Left
-     - Farthest from the cells it joins
+     - Free
+     - Free for a fix on Metal1 to Metal3
+     - Farthest cut cell
+     - Farthest force register
    * - ``mux2_1``
      - 8
      - 74
-     - 232 um
+     - 69
+     - 302 um
+     - 599 um
    * - ``nor2_1``
      - 5
      - 159
-     - 122 um
+     - 157
+     - 225 um
+     - 609 um
    * - ``inv_1``
      - 5
      - 159
-     - 100 um
+     - 141
+     - 232 um
+     - 599 um
 
-All other kinds are untouched. Every used spare lies within the 240 um
-reach. After the fix the free multiplexers reach every logic cell within
-282 um, and every other kind within 219 um.
+No other kind is used. Only lane 1's bit 0 multiplexer lies beyond 240 um
+from one of its cut's cells, because the base placed that net's two cells
+184 um apart. The force registers of lanes 2 and 3 sit 400 to 600 um from
+their K4 gates in the base, so their force nets are the fix's longest wires.
+After the fix, the spares free for a fix on Metal1 to Metal3 reach every
+logic cell within 326 to 350 um for most kinds, against 219 um for all free
+spares in the base. ``check-spares-fix`` reports these figures, and the
+spare list of each fixed revision marks every spare as free, used or high.
 
 Routing
 ~~~~~~~
 
-The fix touches 54 nets: 19 new ones, the 13 cut nets, the four lanes'
+The fix touches 53 nets: 18 new ones, the 13 cut nets, the four lanes'
 ``cfg_r3[10]`` nets, which gain loads, and 18 tie nets that lose pins. Their
 wires are removed and routed anew on Metal1 to Metal3. Every other net is
 held. ``eco/fix/hold_wires.py`` writes a scratch copy of the layout in which
 each other net is a special net made of its exact wire shapes, so the
-router can neither move nor reroute it. The router routes the touched nets
-around them and cures antennas by layer changes alone, with no diode.
+router can neither move nor reroute it. The clock nets' shapes are widened
+there by the extra spacing of their non-default rule, so the new wires keep
+that spacing from them. The router routes the touched nets around the held
+ones and cures antennas by layer changes alone, with no diode.
 ``eco/fix/splice.py`` then puts those routes into the patched DEF and checks
 that every component and every untouched net equals the base.
 
 Where held wires leave no way into a spare's pins, the router reports
 violations at that spare. The stage then leaves the spare out and makes the
-patch again on the next nearest ones, up to four times. In r17 the first
-attempt left the multiplexers of groups 15 and 51 without access, and the
-second attempt routed with no violation.
+patch again on the next nearest ones, up to four times. Violations between
+held nets alone, which the widened clock shapes cause in the scratch copy,
+are set aside. In r17 the first attempt left the multiplexers of groups 15
+and 51 without access, and the second attempt routed the fix's nets with no
+violation.
 
 .. list-table:: Masks (r17)
    :header-rows: 1
@@ -1548,8 +1572,8 @@ second attempt routed with no violation.
    * - Front end, contacts, Metal1 cell shapes
      - unchanged, the same cells in the same places
    * - Metal1, Via1, Metal2, Via2, Metal3
-     - changed: 7,517 um of new wire (Metal2 3,281 um, Metal3 4,225 um), 210
-       Via1 and 311 Via2
+     - changed: 7,296 um of new wire (Metal2 3,538 um, Metal3 3,750 um),
+       211 Via1 and 311 Via2
    * - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
      - unchanged
 
@@ -1558,8 +1582,11 @@ Timing through the patch
 
 The patch sits on the ERDI and insert-control paths into ``value_r4``,
 which had more than 3 ns of setup slack at 104 MHz in the base.
-``eco/fix/timing.tcl`` times every path through a used spare from
-extracted parasitics.
+``eco/fix/timing.tcl`` times every path through the driver of each touched
+net, with the flow's extracted parasitics, so the other loads of the
+rerouted nets are timed as well. The 104 MHz run reads the revision's
+uncertainty file too. Lane 2's force net, 903 um of Metal2 and Metal3 on a
+``sdfrbpq_1`` output, sets the worst setup path through the patch.
 
 .. list-table:: Worst slack through the patch (r17)
    :header-rows: 1
@@ -1569,13 +1596,15 @@ extracted parasitics.
      - Hold, slow
      - Hold, fast
    * - 10.0 ns
-     - +7.745 ns
-     - +0.713 ns
-     - +0.265 ns
+     - +5.103 ns
+     - +0.612 ns
+     - +0.216 ns
    * - 9.615 ns
-     - +7.371 ns
-     - +0.713 ns
-     - +0.265 ns
+     - +4.718 ns
+     - +0.612 ns
+     - +0.216 ns
+
+The same runs find no slew, capacitance or fanout violation.
 
 Equivalence
 ~~~~~~~~~~~
