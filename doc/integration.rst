@@ -311,13 +311,73 @@ The timing ECO rounds of the 104 MHz revision keep the spares out of their
 repair, and the ECO check compares each spare's cell, place and nets with
 the base, so the list of the base also holds for the revision.
 
+Fixed stepping
+~~~~~~~~~~~~~~
+
+Release 1.3 makes the K4 code fix with spares (the *Hatchetfish-TPOH
+specification*, "Fixed stepping"). It takes 18 spares (8 ``mux2_1``, 5
+``nor2_1``, 5 ``inv_1``) and changes only the masks of Metal1, Via1, Metal2,
+Via2 and Metal3. Every other mask of the fixed stepping, from the front end
+to Via3 and up to TopMetal2, is the base's. The pins, the LEF view and the
+clock tree are the same as the base's.
+
+.. list-table:: Spares after the fix (r17)
+   :header-rows: 1
+
+   * - Kind
+     - Free
+     - Free for a fix on Metal1 to Metal3
+   * - ``inv_1``
+     - 159
+     - 141
+   * - ``buf_2``
+     - 82
+     - 73
+   * - ``nand2_1``
+     - 164
+     - 146
+   * - ``nor2_1``
+     - 159
+     - 157
+   * - ``a21oi_1``
+     - 82
+     - 81
+   * - ``o21ai_1``
+     - 82
+     - 76
+   * - ``xor2_1``
+     - 82
+     - 76
+   * - ``xnor2_1``
+     - 82
+     - 76
+   * - ``mux2_1``
+     - 74
+     - 69
+   * - ``dfrbpq_1``
+     - 164
+     - 158
+   * - ``antennanp``
+     - 82
+     - 79
+
+A spare that a fix on Metal1 to Metal3 cannot take has a tie wire on Via3
+or above, which such a fix would have to change, or pins that the held
+wires leave no way into. The spare list of each fixed revision marks every
+spare ``free``, ``used`` or ``high``, and a later fix on the fixed stepping
+starts from that list. The free spares that a low-metal fix can take reach
+every logic cell within 326 to 350 um for most kinds (r17), so a later fix
+may need longer wires than the 240 um of the base's plan.
+
 Hand-off
 --------
 
-Two revisions are delivered, each as its own database with its own views.
-``make views`` writes them into ``build/views/tpoh/`` (base, 100 MHz) and
-``build/views/tpoh_eco/`` (104 MHz), and ``make check-views`` times each
-Liberty view against the block's own sign-off at its corner.
+Four revisions are delivered, each as its own database with its own views:
+the base stepping at 100 MHz and 104 MHz, and the fixed stepping at both
+rates. ``make views`` writes them into ``build/views/tpoh/``,
+``build/views/tpoh_eco/``, ``build/views/tpoh_fix/`` and
+``build/views/tpoh_eco_fix/``, and ``make check-views-all`` times each
+Liberty view against the revision's own sign-off at its corner.
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +410,9 @@ Liberty view against the block's own sign-off at its corner.
        own clock arrivals.
    * - Spare list
      - ``tpoh_spares.txt``
-     - Every spare cell with its group, kind, centre, orientation and the
-       net on each input, generated from the revision's DEF.
+     - Every spare cell with its group, kind, centre, orientation, state
+       (free, used by the fix, or beyond a low-metal fix) and the net on
+       each input, generated from the revision's DEF.
 
 The timing models and the SDC views are written without the input driving
 cell of the block's own constraints, because your top drives the pins with
@@ -411,12 +472,23 @@ Revisions
      - 9.615 ns, setup uncertainty 0.3 ns
      - the same percentages of 9.615 ns
      - the routed base after the ECO rounds in ``eco/``
+   * - ``tpoh_fix`` (fixed base)
+     - 10.0 ns, setup uncertainty 0.3 ns
+     - percentages of 10.0 ns
+     - the routed base with the K4 code fix in metal (``eco/fix/``)
+   * - ``tpoh_eco_fix``
+     - 9.615 ns, setup uncertainty 0.3 ns
+     - the same percentages of 9.615 ns
+     - the fixed base after the ECO rounds in ``eco/``
 
-Both revisions share the RTL, the netlist function, the floorplan, the
-macros, the pins, the power grid and the clock tree, so their LEF views are
-the same. The clk_rx side, the scan shift mode and the crossing scheme are
-unchanged. The crossing bounds are 80% of the ``clk_core`` period in each
-revision. Pick the database that matches the chip's stepping.
+All four share the floorplan, the macros, the pins, the power grid and the
+clock tree, so their LEF views are the same. The two revisions of a
+stepping share the netlist function. The fixed stepping's function differs
+from the base's only in K4 while ``force_vt_rdi`` is set, as the
+*Hatchetfish-TPOH interface* gives it. The clk_rx side, the scan shift mode
+and the crossing scheme are unchanged. The crossing bounds are 80% of the
+``clk_core`` period in each revision. Pick the database that matches the
+chip's stepping and clock rate.
 
 ECO rounds
 ~~~~~~~~~~
@@ -446,8 +518,17 @@ of them (1,432). The rounds leave the spares untouched.
      - 0
      - 0
      - 0
+   * - 1 on the fixed base
+     - nothing: setup +0.983 ns slow, hold +0.071 ns fast in the
+       sign-off's timing of the fixed base (r17)
+     - 0
+     - 0
+     - 0
+     - 0
 
-The first round found nothing to repair, so the 104 MHz database is the
-base's layout timed at the shorter period. Its netlist and DEF equal
+The first round found nothing to repair on either base, so each 104 MHz
+database is its base's layout timed at the shorter period. The spares that
+the fix used count as the fix's, and the rounds keep every spare out of
+their repair. Its netlist and DEF equal
 those of the base and its GDS holds the same layout, while its Liberty
 and SDC views are written for 9.615 ns.

@@ -1,18 +1,7 @@
 #!/usr/bin/env python3
 # Cut points of the K4 code fix
 
-"""Finds, in each lane of the routed base netlist, the net that carries each
-ERDI bit into the K4 term of the inserter, and proves by random simulation
-that putting a 2-to-1 multiplexer at that net gives the patched function.
-
-The patch for ERDI bit b of lane L is
-
-    new = force ? forced : old
-
-where old is the cut net, force is the lane's cfg_r3[10] register and forced
-is the patched code bit in the cut net's polarity. The result is written as
-a table for the layout stage, which picks the spares.
-"""
+"""Cut points of the K4 code fix in the routed base netlist, proved by simulation."""
 
 import argparse
 import itertools
@@ -266,6 +255,7 @@ def main():
             wanted = ((k4 & force & (mask if code else 0)) | (k4 & ~force & erdi) | (~k4 & old_d)) & mask
 
             # Cut the net that carries the ERDI bit, in either polarity
+            # The cut becomes new = force ? forced : old, with forced the code bit in the net's polarity.
             # Its wires are removed and routed anew, so it must have none on a held layer.
             candidates = []
             for net in cone:

@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
 # Scratch layout for routing the fix's nets alone
 
-"""Writes a copy of the patched DEF in which every net that the fix does not
-touch is a special net, with each of its wires, patches and vias as a fixed
-special shape. The router neither moves nor reroutes special nets, so it
-routes the touched nets around wires that stay exactly where they are.
-"""
+"""Scratch DEF in which every net that the fix does not touch is held as special shapes."""
 
 import argparse
 import re

@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
 # Fixed layout from the patched DEF and the fix's routes
 
-"""Puts the routes of the touched nets, taken from the scratch layout, into
-the patched DEF, and holds the result to the base: the same components in
-the same places, the same wires on every net that the fix does not touch,
-and no new wire on a held layer. Writes the fixed DEF and a table of the
-fix's wires.
-"""
+"""Fixed DEF from the patched DEF and the scratch routes, held to the base."""
 
 import argparse
 import re

@@ -1,13 +1,7 @@
 #!/usr/bin/env python3
 # Spares that the fix's route could not reach
 
-"""Reads the router's violations on the scratch layout. Violations between
-held nets alone are left aside: they come from the wider shapes that stand
-for the clock nets' spacing rule, and the held nets keep their base wires.
-Exits 0 when no violation touches a net of the fix. Otherwise it adds each used spare within a few microns of a
-violation to the list of spares to leave out and exits 3, so that the patch
-is made again on the next nearest spares. A violation away from every used
-spare cannot be mended that way and fails (exit 1)."""
+"""Spares near the router's violations on the fix's nets, to be left out of the next attempt."""
 
 import argparse
 import re
@@ -24,6 +18,9 @@ def main():
     parser.add_argument("--changed", required=True)
     options = parser.parse_args()
 
+    # Set aside violations between held nets alone
+    # The widened shapes that keep the clock nets' spacing overlap their neighbours in the scratch
+    # layout, and the held nets keep their base wires in the fixed layout anyway.
     changed = {line.strip().replace("\\", "") for line in open(options.changed) if line.strip()}
     boxes = []
     held = 0
@@ -54,6 +51,8 @@ def main():
         print("unreached: FAIL no used spares listed")
         return 1
 
+    # Leave out each used spare by a violation and ask for another attempt (exit 3)
+    # A violation near no used spare cannot be mended that way.
     leave_out = set()
     for x, y in boxes:
         near = [name for name, sx, sy in spares if abs(sx - x) + abs(sy - y) <= NEAR_UM]
