@@ -1,6 +1,108 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the fixed stepping: the base of release 1.2, taped out at
+100 MHz, with a functional fix of K4 made in the metal and via layers from
+Metal1 to Metal3 alone, using the base's spare cells. It delivers four
+revisions. The base stepping (``tpoh`` and ``tpoh_eco``) is release 1.2's
+and rebuilds unchanged from the RTL of e2e2dcd. The fixed stepping
+(``tpoh_fix`` and ``tpoh_eco_fix``) carries the fix, whose RTL, model and
+testbench changes are the patches in ``eco/fix/``. Its commit is 6a3277d,
+from which a clean checkout ran ``make signoff`` (run r17) and then ``make
+views``, ``make check-views-all`` and ``make release``. The record is
+``runs/r17_k4_fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Whole run (r17)
+     - Release run (r17)
+     - Views check (r17)
+   * - ``tpoh`` (base)
+     - 100 MHz
+     - SIGNOFF PASS, 29 checks passed
+     - @TPOH_RELEASE@
+     - every port within 8 ps at all three corners
+   * - ``tpoh_eco``
+     - 104 MHz
+     - @TPOH_ECO@
+     - @TPOH_ECO_RELEASE@
+     - @TPOH_ECO_VIEWS@
+   * - ``tpoh_fix`` (fixed base)
+     - 100 MHz
+     - SIGNOFF PASS, 31 checks passed
+     - @TPOH_FIX_RELEASE@
+     - every port within 8 ps at all three corners
+   * - ``tpoh_eco_fix``
+     - 104 MHz
+     - @TPOH_ECO_FIX@
+     - @TPOH_ECO_FIX_RELEASE@
+     - @TPOH_ECO_FIX_VIEWS@
+
+The fix
+~~~~~~~
+
+With ``HO_CFG[s].force_vt_rdi`` set, the base sends V5 RDI 1 with the last
+received ERDI code in K4 bits 3:1, so a healthy path's K4 contradicts its V5
+under the enhanced RDI coding of ITU-T G.707. The fixed revisions send
+``3'b100`` in K4 bits 3:1 while the force is set, the remote defect code
+that ``force_rdi`` already sends in G1. The *Hatchetfish-TPOH interface*
+gives both rules by revision and says when an HO_CFG write reaches V5 and
+K4. A write that lands between a VT's V5 and its K4 makes the two disagree
+until the next V5, and no register closes that window.
+
+* RTL: one line in the inserter, at R3, where the slot's controls are
+  already held. No register was added.
+* Layout: 13 cuts in the base netlist, found and proved by simulation,
+  take 18 spares (8 ``mux2_1``, 5 ``nor2_1``, 5 ``inv_1``). 53 nets were
+  routed anew, 7,296 um on Metal2 and Metal3, with every other wire held.
+  No cell was added, removed, moved or resized.
+* Masks changed: Metal1, Via1, Metal2, Via2 and Metal3. Every other mask,
+  from the front end to TopMetal2, is the base's. The frozen check of
+  ``tpoh_fix`` holds the base layers, pins, pin order, outline, clock tree
+  and every layer from Via3 up.
+* Worst slack through the patch at 104 MHz: setup +4.718 ns, hold
+  +0.216 ns at the fast corner. The sign-off figures of both fixed
+  revisions equal the base's within 5 uW of power and 0 ps of slack.
+* Equivalence: the fixed layouts are proved against the patched RTL. The
+  same proof against the base RTL fails at the 12 D inputs that the fix
+  changes.
+* Bench: the patched bench adds ``vt_force`` and runs it inside ``config``.
+  Three faults planted in the fix's RTL each fail it. On the base RTL the
+  patched bench fails, as it must. CI runs the patched bench.
+* Review: a review of the fix before the run found seven faults, DR24 to
+  DR30 of the design review, all fixed.
+
+Open items
+~~~~~~~~~~
+
+The layer density row of release 1.2 stands for all four revisions. The
+fix adds 7.3 mm of wire on Metal2 and Metal3 to the r15 figures. It keeps no
+revision from being signed off.
+
+Weaknesses found and listed, none of them failing:
+
+* 78 free spares of the base have a tie wire on Via3 or above, and two
+  multiplexers have no pin access past the held wires, so a later fix on
+  Metal1 to Metal3 reaches every logic cell only within 326 to 350 um, not
+  the base plan's 240 um.
+* The force registers of lanes 2 and 3 lie 400 to 600 um from their K4
+  gates, so the fix's force nets run up to 903 um. They meet timing with
+  4.7 ns to spare.
+* One spare lies 302 um from one of its cut's cells, because the base
+  placed that cut's two cells 184 um apart.
+* The command's mutant draw did not land on the fix's new line. The three
+  planted faults cover it.
+* The patched bench holds the 240 ns bound of an HO_CFG write only in
+  ``vt_force`` and only for ``force_vt_rdi``, with no output stall across
+  the write.
+* The weaknesses of release 1.2 stand.
+
 Release 1.2
 -----------
 
