@@ -30,9 +30,9 @@ views``, ``make check-views-all`` and ``make release``. The record is
      - every port within 8 ps at all three corners
    * - ``tpoh_eco``
      - 104 MHz
-     - @TPOH_ECO@
+     - SIGNOFF PASS, 30 checks passed
      - @TPOH_ECO_RELEASE@
-     - @TPOH_ECO_VIEWS@
+     - every port within 8 ps at all three corners
    * - ``tpoh_fix`` (fixed base)
      - 100 MHz
      - SIGNOFF PASS, 31 checks passed
@@ -40,9 +40,9 @@ views``, ``make check-views-all`` and ``make release``. The record is
      - every port within 8 ps at all three corners
    * - ``tpoh_eco_fix``
      - 104 MHz
-     - @TPOH_ECO_FIX@
+     - SIGNOFF PASS, 30 checks passed
      - @TPOH_ECO_FIX_RELEASE@
-     - @TPOH_ECO_FIX_VIEWS@
+     - every port within 8 ps at all three corners
 
 The fix
 ~~~~~~~

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this page. The file
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
-each revision (``tpoh`` and ``tpoh_eco``), as ``make signoff
+each revision (``tpoh``, ``tpoh_eco``, ``tpoh_fix`` and ``tpoh_eco_fix``), as ``make signoff
 SIGNOFF_FLAGS=--record`` writes them, and the command's ``record`` check
 compares later runs with it. Slack is at
 the slow corner (setup) and the fast corner (hold) with 5% OCV and the
@@ -212,4 +212,44 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0
      - 0 (deck and router)
      - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)
+   * - `r17 <r17_k4_fix.rst>`_
+     - e2e2dcd, base, clean checkout of 6a3277d
+     - whole sign-off, PASS
+     - +1.368
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)
+   * - `r17 <r17_k4_fix.rst>`__
+     - e2e2dcd, 104 MHz revision, same checkout
+     - whole sign-off, PASS
+     - +0.983
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)
+   * - `r17 <r17_k4_fix.rst>`__
+     - e2e2dcd with the K4 patch, fixed base, same checkout
+     - K4 fix in metal, whole sign-off, PASS
+     - +1.368
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (18 of the 1,558 spares in use)
+     - 1,260,906 (20,234 of it spares)
+   * - `r17 <r17_k4_fix.rst>`__
+     - e2e2dcd with the K4 patch, fixed 104 MHz revision, same checkout
+     - whole sign-off, PASS
+     - +0.983
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (18 of the 1,558 spares in use)
      - 1,260,906 (20,234 of it spares)

@@ -175,16 +175,32 @@ Worst slack through the patch, from the flow's extracted parasitics
 Sign-off
 ~~~~~~~~
 
+``make signoff`` took 187 minutes. Every own check passed on all four
+revisions, and the command gave:
+
 .. code-block:: text
 
-   SIGNOFF PASS tpoh: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   PASS  frozen       13 of 13 items passed
-   PASS  faults       3 of 3 items passed
-   SIGNOFF PASS tpoh_fix: 31 passed; not applicable: rebuilt, levels, record
+   signoff: tpoh: SIGNOFF PASS tpoh: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: tpoh_fix: SIGNOFF PASS tpoh_fix: 31 passed; not applicable: rebuilt, levels, record
+   signoff: tpoh_eco: SIGNOFF PASS tpoh_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: tpoh_eco_fix: SIGNOFF PASS tpoh_eco_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       13 of 13 items passed      (tpoh_fix: base_layers, pins, pin_order, outline, clock_tree, 8 layers)
+   PASS  faults       3 of 3 items passed        (tpoh_fix)
 
 The three faults of ``tpoh_fix`` were each caught: the fix undone by
 ``config`` (2,932 errors), the forced code ``000`` by ``config`` (3,692),
 and the select inverted by ``workload`` (624).
+
+The ECO round on the fixed base found nothing failing at 9.615 ns, as on
+the base, and touched no instance:
+
+.. code-block:: text
+
+   sign-off slow: setup 0.983 ns (0 failing), hold 0.223 ns (0 failing); session off by -0.013 and +0.000 ns
+   sign-off fast: setup 3.827 ns (0 failing), hold 0.071 ns (0 failing); session off by -0.042 and -0.001 ns
+   round1: every corner meets setup and hold at this period, so no cell is changed
+   eco: base 1558 spare cells; revision 1558, 0 changed
+   eco: 0 instances touched in 1 rounds, budget 1432
 
 .. list-table:: Figures against r15
    :header-rows: 1
@@ -219,3 +235,56 @@ and the select inverted by ``workload`` (624).
    * - Mutants, all / control
      - 26 of 30 / 18 of 20
      - 26 of 30 / 18 of 20
+
+
+.. list-table:: 104 MHz revisions against r15
+   :header-rows: 1
+
+   * - Figure
+     - r15 ``tpoh_eco``
+     - r17 ``tpoh_eco``
+     - r17 ``tpoh_eco_fix``
+   * - Setup, slow, ``clk_core`` at 9.615 ns
+     - +0.983 ns
+     - +0.983 ns
+     - +0.983 ns
+   * - Hold, fast / slow
+     - +0.071 / +0.223 ns
+     - +0.071 / +0.223 ns
+     - +0.071 / +0.223 ns
+   * - Power (workload)
+     - 50.28 mW
+     - 50.28 mW
+     - 50.29 mW
+   * - IR drop, worst rail
+     - 0.050%
+     - 0.050%
+     - 0.050%
+   * - Router and deck DRC, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - Instances touched by the rounds
+     - 0
+     - 0
+     - 0
+
+Views
+~~~~~
+
+On the same checkout, ``make views`` wrote the views of all four
+revisions, each with its spare list, and ``make check-views-all`` compared
+221 arcs of each at each corner with the revision's own sign-off. Every
+port passed, with at most 8, 6 and 5 ps at the slow, typical and fast
+corners in each revision. ``make check-views-bad`` on the fixed base's
+views failed its altered view at ``pay_in_valid``, as it must.
+
+The worst-path tables of the fixed revisions are in
+``r17_paths_tpoh_fix.rst`` and ``r17_paths_tpoh_eco_fix.rst``. Those of the
+base stepping equal the r15 tables.
+
+Not run
+~~~~~~~
+
+The density deck was not run on the fixed GDS. The fix adds 7.3 mm of
+Metal2 and Metal3 wire to the r15 figures of ``signoff/pending``.

@@ -30,3 +30,34 @@ tpoh_eco,setup_slack_ns,0.982516
 tpoh_eco,synth_cells,33942
 tpoh_eco,timed_endpoints,75652
 tpoh_eco,wire_length_um,3.65553e+06
+tpoh_eco_fix,bench_frame_cycles,9720
+tpoh_eco_fix,bench_latency_cycles,7
+tpoh_eco_fix,cell_area_um2,1.26091e+06
+tpoh_eco_fix,core_area_um2,4.85937e+06
+tpoh_eco_fix,die_area_um2,4.94742e+06
+tpoh_eco_fix,eco_instances_touched,0
+tpoh_eco_fix,excepted_endpoints,2700
+tpoh_eco_fix,exceptions,14
+tpoh_eco_fix,hold_slack_ns,0.070633
+tpoh_eco_fix,max_delays_ns,64.066
+tpoh_eco_fix,period_ns,9.615
+tpoh_eco_fix,power_mw,50.2869
+tpoh_eco_fix,setup_slack_ns,0.982514
+tpoh_eco_fix,synth_cells,33956
+tpoh_eco_fix,timed_endpoints,75652
+tpoh_eco_fix,wire_length_um,3.66137e+06
+tpoh_fix,bench_frame_cycles,9720
+tpoh_fix,bench_latency_cycles,7
+tpoh_fix,cell_area_um2,1.26091e+06
+tpoh_fix,core_area_um2,4.85937e+06
+tpoh_fix,die_area_um2,4.94742e+06
+tpoh_fix,excepted_endpoints,2700
+tpoh_fix,exceptions,14
+tpoh_fix,hold_slack_ns,0.070633
+tpoh_fix,max_delays_ns,57.144
+tpoh_fix,period_ns,10
+tpoh_fix,power_mw,48.5544
+tpoh_fix,setup_slack_ns,1.36751
+tpoh_fix,synth_cells,33956
+tpoh_fix,timed_endpoints,75652
+tpoh_fix,wire_length_um,3.66137e+06
