@@ -26,22 +26,22 @@ views``, ``make check-views-all`` and ``make release``. The record is
    * - ``tpoh`` (base)
      - 100 MHz
      - SIGNOFF PASS, 29 checks passed
-     - @TPOH_RELEASE@
+     - SIGNOFF PASS, 30 checks passed
      - every port within 8 ps at all three corners
    * - ``tpoh_eco``
      - 104 MHz
      - SIGNOFF PASS, 30 checks passed
-     - @TPOH_ECO_RELEASE@
+     - SIGNOFF PASS, 31 checks passed
      - every port within 8 ps at all three corners
    * - ``tpoh_fix`` (fixed base)
      - 100 MHz
      - SIGNOFF PASS, 31 checks passed
-     - @TPOH_FIX_RELEASE@
+     - SIGNOFF PASS, 32 checks passed
      - every port within 8 ps at all three corners
    * - ``tpoh_eco_fix``
      - 104 MHz
      - SIGNOFF PASS, 30 checks passed
-     - @TPOH_ECO_FIX_RELEASE@
+     - SIGNOFF PASS, 31 checks passed
      - every port within 8 ps at all three corners
 
 The fix

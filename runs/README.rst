@@ -253,3 +253,13 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 49,302 (18 of the 1,558 spares in use)
      - 1,260,906 (20,234 of it spares)
+   * - `r17 <r17_k4_fix.rst>`__
+     - all four revisions, same checkout
+     - views, views check, release runs, PASS
+     - +1.368, +0.983
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (18 of the 1,558 spares in use in the fixed stepping)
+     - 1,260,906 (20,234 of it spares)

@@ -279,6 +279,23 @@ port passed, with at most 8, 6 and 5 ps at the slow, typical and fast
 corners in each revision. ``make check-views-bad`` on the fixed base's
 views failed its altered view at ``pay_in_valid``, as it must.
 
+Release runs
+~~~~~~~~~~~~
+
+``make release`` on the same checkout ran each revision with the release
+bars, which fail any open item, one or two at a time beside the views
+check:
+
+.. code-block:: text
+
+   SIGNOFF PASS tpoh: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tpoh_fix: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS tpoh_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tpoh_eco_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs leave out the kit's extra DRC rules for designs over
+10,000 cells. The whole runs above ran them on the same GDS and passed.
+
 The worst-path tables of the fixed revisions are in
 ``r17_paths_tpoh_fix.rst`` and ``r17_paths_tpoh_eco_fix.rst``. Those of the
 base stepping equal the r15 tables.
