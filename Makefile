@@ -216,11 +216,13 @@ model:
 # Layer densities of the GDS, with the kit's own density deck
 # The block carries no fill, so the minima fail here and the report gives
 # what the chip's fill must add. The deck exits 1 on any violation.
-DENSITY_DIR = $(BUILD)/density
-density: $(FLOW)/final.gds
+# Another revision's GDS is given as DENSITY_GDS, with a DENSITY_DIR of its own.
+DENSITY_GDS ?= $(FLOW)/final.gds
+DENSITY_DIR ?= $(BUILD)/density
+density: $(DENSITY_GDS)
 	@mkdir -p $(DENSITY_DIR)
 	set -o pipefail; $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
-	    --path=$(abspath $(FLOW)/final.gds) --topcell=tpoh --density_only --density_thr=$(PNR_THREADS) \
+	    --path=$(abspath $(DENSITY_GDS)) --topcell=tpoh --density_only --density_thr=$(PNR_THREADS) \
 	    --run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR)/density.log
 
 # 104 MHz revision by timing ECO on the routed base
@@ -330,7 +332,7 @@ VIEW_CORNERS = slow typ fast
 VIEW_SPEF_slow = slow_1p08V_125C.spef
 VIEW_SPEF_typ = typ_1p20V_25C.spef
 VIEW_SPEF_fast = fast_1p32V_m40C.spef
-VIEW_REVISIONS = tpoh tpoh_eco tpoh_fix tpoh_eco_fix
+VIEW_REVISIONS = tpoh tpoh_eco tpoh_fix tpoh_eco_fix tpoh_fast
 VIEW_DB_tpoh = $(FLOW)/final.odb
 VIEW_DB_tpoh_eco = $(ECO)/round1.odb
 VIEW_GDS_tpoh = $(FLOW)/final.gds
@@ -365,10 +367,19 @@ VIEW_EXTRA_SDC_tpoh_fix =
 VIEW_EXTRA_SDC_tpoh_eco_fix = eco/uncertainty.sdc
 VIEW_USED_tpoh_fix = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
 VIEW_USED_tpoh_eco_fix = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
+VIEW_DB_tpoh_fast = $(BUILD)/fast/final.odb
+VIEW_GDS_tpoh_fast = $(BUILD)/fast/final.gds
+VIEW_NETLIST_tpoh_fast = $(BUILD)/fast/final.v
+VIEW_DEF_tpoh_fast = $(BUILD)/fast/final.def
+VIEW_RC_tpoh_fast = $(BUILD)/views/tpoh_fast_rc/parasitics
+VIEW_CONFIG_tpoh_fast = signoff/tpoh_fast.toml
+VIEW_PERIOD_tpoh_fast = $(FAST_PERIOD_NS)
+VIEW_EXTRA_SDC_tpoh_fast = eco/uncertainty.sdc
+VIEW_USED_tpoh_fast = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
 
 views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
 
-views-%: final eco fix eco-fix
+views-%: final eco fix eco-fix fast
 	@mkdir -p $(VIEWS)/$*
 	signoff run $(VIEW_CONFIG_$*) --only parasitics -j $(SIGNOFF_JOBS) --out $(VIEWS)/$*_rc
 	cat $(FLOW_SDC) $(VIEW_EXTRA_SDC_$*) | grep -v '^set_driving_cell' > $(VIEWS)/$*/views_func.sdc
@@ -391,17 +402,18 @@ views-%: final eco fix eco-fix
 	    $(VIEW_USED_$*)
 	@echo "views: $$(ls $(VIEWS)/$* | grep -c '^tpoh') views of $* in $(VIEWS)/$*"
 
-# Whole sign-off of all four revisions
+# Whole sign-off of all five revisions
 # Every layout is rebuilt where its inputs changed and the project's own checks run on each. The
-# sign-off command then runs on each revision in a folder of its own, two at a time: the base and
-# the fixed base, then their 104 MHz revisions.
+# sign-off command then runs on each revision in a folder of its own: the base, the fixed base and
+# the fast grade side by side, then the two 104 MHz revisions.
 SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
-SIGNOFF_PAIRS = tpoh,tpoh_fix tpoh_eco,tpoh_eco_fix
+SIGNOFF_PAIRS = tpoh,tpoh_fix,tpoh_fast tpoh_eco,tpoh_eco_fix
 signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad \
   check-layers check-layers-bad fix fix-picture eco-fix check-spares-fix check-spares-fix-bad scan-shift-fix \
-  scan-shift-eco-fix equiv-fix equiv-eco-fix check-eco-fix check-layers-fix
+  scan-shift-eco-fix equiv-fix equiv-eco-fix check-eco-fix check-layers-fix fast fast-picture check-eco-fast \
+  check-eco-fast-bad scan-shift-fast equiv-fast check-layers-fast
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
@@ -417,7 +429,7 @@ signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck sc
 	done; \
 	exit $$status
 
-# Release runs of all four revisions, after make signoff
+# Release runs of all five revisions, after make signoff
 # The release bars fail any open item.
 release:
 	status=0; \
@@ -433,6 +445,7 @@ clock-slack:
 
 # Functional fix in metal on the routed base
 include eco/fix.mk
+include eco/fast.mk
 
 # Landing checks
 ci:

@@ -1615,6 +1615,109 @@ synthesis. Against the base RTL the same proof fails at exactly 12 points,
 the D inputs of ``value_r4[3:1]`` in the four lanes.
 
 
+Fast grade
+----------
+
+The fast grade (``tpoh_fast``) runs ``clk_core`` at 120 MHz (8.333 ns),
+which gives the mapper's shared-bus scheduler more idle slots. It carries
+the fixed stepping's function and is made from the routed fixed base
+(``tpoh_fix``) by timing ECO rounds, under the rules of the 104 MHz
+revision. The function, the frame of 9,720 words, the 7-cycle latency,
+``clk_rx`` and scan shift stay as they are. Frozen are the patched RTL, the
+netlist function, the floorplan, the macros, the pins, the power grid, the
+clock tree above its leaf buffers and every spare cell, used and free.
+
+All rounds together may resize, add or move at most 1,432 instances, 3% of
+the fixed base's 47,752 function instances (every placed cell but fill and
+spares). The port budgets keep their percentages of the period, and the
+crossing bound stays at 0.8 of the ``clk_core`` period (6.666 ns). The
+setup uncertainty stays at 0.30 ns, the specification's ``clk_core`` limit,
+which is 3.6% of 8.333 ns.
+
+Where the period goes
+~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 8.333 ns with the sign-off's parasitics of the fixed base, 117
+endpoints fail setup at the slow corner, and every one of them is a J2 trace
+read register (``read_data`` of a 1024x64 wrapper). No other path fails, and
+hold passes at both corners. The worst path, bit 32 of the tile 3 J2 macro,
+is spent as follows (session figures, which read slow setup about 13 ps low
+against the sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Time (ns)
+   * - Clock arrival at the macro's ``A_CLK``
+     - 2.397
+   * - Macro clock to ``A_DOUT`` (29 fF, derated)
+     - 7.734
+   * - Two ``sg13g2_inv_8`` and 582 um of wire to the register
+     - 0.178
+   * - Clock arrival at the register, with 0.109 ns of common path credit
+     - 2.287
+   * - Setup of ``sg13g2_sdfrbpq_1``
+     - 0.323
+   * - Setup uncertainty
+     - 0.300
+   * - Slack (8.333 + 2.287 - 0.300 - 0.323 - 2.397 - 7.734 - 0.178)
+     - -0.312
+
+The macro's own delay binds. Its Liberty gives 7.31 ns at 5 fF against
+7.36 ns at 29 fF, so a lighter load gains at most 0.05 ns. Moving the
+register beside the macro pin removes at most the 0.18 ns of the inverter
+pair and wire, and its clock would then come from a leaf near the macro,
+whose arrival is that of the macro itself. An earlier macro clock needs a
+change above the leaves, which is frozen. The read registers, on the other
+hand, launch paths (to ``result_data``) with 5.7 to 7.1 ns of setup slack,
+and the macro's clock to output holds their D inputs for 2.5 ns at the fast
+corner.
+
+Clock delay at the read registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 1 (``eco/fast_round1.tcl``) therefore clocks the J2 read registers
+later. A leaf buffer is a clock cell whose output net reaches at least one
+register or macro clock pin. Every cell above the leaves (root, spine,
+taps, trim buffers, clock gates and inner tree buffers) stays as it is.
+Below a leaf the round inserts one delay cell for every three or fewer
+selected registers on that leaf net, at their median position, so that the
+other sinks of the leaf keep their arrival.
+
+- A register is selected when it captures a macro read, its setup slack at
+  the slow corner is below +0.10 ns, and the paths that it launches keep at
+  least 1 ns beyond the largest delay cell. Any other endpoint below the
+  target is listed and left for a later round.
+- Each delay cell starts at the smallest of ``sg13g2_dlygate4sd1_1``,
+  ``sd2_1`` and ``sd3_1`` whose estimated delay (0.30, 0.38 and 0.66 ns
+  at the slow corner) covers the group's shortfall, and is enlarged while
+  the session still finds its group below the target.
+- A later clock moves the scan capture too. In shift mode each delayed
+  register takes its scan input (``SCD``) later by the added delay, which
+  at the fast corner is larger than the 0.14 to 0.35 ns of hold slack that
+  most of these inputs have. For each register the round takes the
+  sign-off's shift-mode hold slack at ``SCD``, subtracts the added clock
+  delay (slow late, and fast early scaled by 1.05/0.95 for the late
+  capture), adds any delay at the chain's previous register, and puts a
+  delay cell before ``SCD`` wherever less than 50 ps would remain. These
+  cells sit on the scan path alone, which functional mode does not time.
+- New and changed cells are legalized with every other cell locked, and
+  only their nets are routed again.
+
+About 90 leaf nets hold the 192 read registers, so the round adds about
+100 clock delay cells and up to 192 hold cells, under 300 of the 1,432.
+
+The sign-off's frozen ``clock_tree`` item compares every cell of the tree,
+leaves and delay cells included, so ``tpoh_fast`` keeps ports, logic,
+pins, pin order and the outline with the sign-off, and holds the tree above
+the leaves with the project's own ECO check (``make check-eco-fast``). That
+check compares every clock cell above the leaves by master, place, input
+net and loads, allows a leaf buffer a new size and new loads, accepts new
+clock cells only below a leaf, keeps every spare cell unchanged, and adds
+moved cells to the budget.
+
+
 Protocol models
 ---------------
 

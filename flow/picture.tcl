@@ -56,9 +56,10 @@ dict for {group points} $groups {
 }
 
 # Highlight the east-end units
-# Their registers are found by instance name, as the placement finds them.
+# Their registers are found by instance name, as the placement finds them. A picture of ECO
+# rounds leaves them out, with the spares, so that the rounds' cells stand out.
 set highlighted 0
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists ::env(PICTURE_CHANGES)] ? {} : [$block getInsts]}] {
   if {[lindex [split [$inst getName] .] 0] in $east_end_units} {
     gui::highlight_inst [$inst getName] 4
     incr highlighted
@@ -68,7 +69,7 @@ puts "picture: $highlighted east-end registers highlighted"
 
 # Highlight the spare cells
 set highlighted 0
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists ::env(PICTURE_CHANGES)] ? {} : [$block getInsts]}] {
   if {[string match ${spare_prefix}_* [$inst getName]]} {
     gui::highlight_inst [$inst getName] 2
     incr highlighted
@@ -96,6 +97,33 @@ if {[info exists ::env(PICTURE_FIX)]} {
     gui::set_display_controls $control visible false
   }
   puts "picture: [llength $used] used spares and [llength $nets] fix nets highlighted"
+}
+
+# Highlight the cells that timing ECO rounds added or resized
+# The cells are too small to see at this scale, so their nets are highlighted with them.
+if {[info exists ::env(PICTURE_CHANGES)]} {
+  set changed 0
+  foreach file $::env(PICTURE_CHANGES) {
+    set channel [open $file]
+    foreach line [lrange [split [read $channel] "\n"] 1 end] {
+      if {[lindex $line 0] in {added resized}} {
+        set inst [$block findInst [lindex $line 1]]
+        gui::highlight_inst [$inst getName] 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            gui::highlight_net [$net getName] 0
+          }
+        }
+        incr changed
+      }
+    }
+    close $channel
+  }
+  foreach control {Layers/Metal3 Layers/Metal4} {
+    gui::set_display_controls $control visible false
+  }
+  puts "picture: $changed cells of the rounds highlighted"
 }
 
 # Save the whole die
