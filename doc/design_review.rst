@@ -12,7 +12,10 @@ specification*, "Spare cells"), held the same way on that section alone.
 DR24 to DR30 come from a review of the K4 code fix of release 1.3
 (*Hatchetfish-TPOH specification*, "Fixed stepping", and the K4 rule of the
 *Hatchetfish-TPOH interface*), held on the fix's documents, scripts and built
-layout before the sign-off run.
+layout before the sign-off run. DR31 to DR35 come from a review of the
+120 MHz fast grade of release 1.4 (*Hatchetfish-TPOH specification*, "Fast
+grade"), held on the plan, the round's scripts, the ECO check and the first
+try of round 1 with its sign-off timing.
 
 Bench runs are named by their ``+test=`` argument in the testbench's run
 list. Flow runs are named by their record in the run table.
@@ -312,6 +315,60 @@ list. Flow runs are named by their record in the run table.
      - minor
      - The interface now says so. The 240 ns bound is unchanged.
      - ``vt_force`` (r17).
+   * - DR31
+     - The first try of round 1 gave 26 tile 3 read registers an
+       ``sg13g2_dlygate4sd3_1``. With ``scan_en`` free, every scan register
+       is on a port path, and those registers sat up to 0.616 ns from the
+       mean ``clk_core`` arrival against the sign-off's 500 ps. The round's
+       sign-off timing ran no ``clocks`` check, so nothing showed it.
+     - serious
+     - The round caps each register's late arrival at 1.05 times the mean
+       plus 0.47 ns, the delays take recalibrated estimates and a chain of
+       ``sd2`` and ``buf_1`` between ``sd2`` and ``sd3``, and the sign-off
+       timing of each round runs ``clocks`` too.
+     - ``clocks`` in ``make fast-timing`` and in the whole sign-off of
+       ``tpoh_fast`` (r18).
+   * - DR32
+     - ``signoff/tpoh_fast.toml`` had no ``[frozen]`` table, so the frozen
+       check had nothing to judge and the instance budget goal, which needs
+       its ``cells_added``, could not be evaluated.
+     - serious
+     - A ``[frozen]`` table from the fixed base's DEF keeps ports, logic,
+       placement, pins, pin order and the outline.
+     - ``frozen`` and ``goals`` of ``tpoh_fast`` (r18).
+   * - DR33
+     - The ECO check passed a copy with a delay cell between the
+       ``clk_core`` pin and the root buffer, because the port nets are of
+       the signal type and the check followed only clock nets. It compared
+       no wires.
+     - serious
+     - The check traces each clock from its port through buffers,
+       inverters, delay cells and clock gates, fails a new clock cell that
+       is not below a leaf, and reports every rerouted net, each net above
+       the leaves among them with its length, and the fix's nets.
+     - ``make check-eco-fast`` and ``make check-eco-fast-bad``, whose bad
+       copy now has a delay cell ahead of the root (r18).
+   * - DR34
+     - The round rerouted 144 nets that it did not change, among them lane
+       2's force net ``cfg_r3[10]`` of the fixed stepping, against the
+       plan's "only their nets are routed again".
+     - minor
+     - None in the round. The router reroutes neighbours in the changed
+       global-route cells and no setting keeps it from doing so, and a
+       rerouted net keeps its function and its spares. The plan now says
+       so, and the check reports the rerouted nets. In r18 one inner clock
+       net gained a 0.96 um jog, and the sign-off times the tree as routed.
+     - ``make check-eco-fast`` (r18).
+   * - DR35
+     - The scan-input hold estimate of the first try was up to 57 ps high
+       against the sign-off, and seven ``SCD`` pins ended between 35 and
+       50 ps of hold slack against the round's target of 50 ps. The plan
+       said that the functional mode does not time these paths, but
+       ``scan_en`` is free there.
+     - minor
+     - The round's target at ``SCD`` is 0.10 ns, and the plan's sentence is
+       corrected.
+     - Hold of ``tpoh_fast`` at both corners in both modes (r18).
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with
@@ -337,3 +394,19 @@ gives exactly ``erdi & !force``. The changed nets carry no antenna violation
 (worst 53% of the limit). The equivalence proof, the frozen check and the
 splice's comparison together cover what must stay unchanged. The 104 MHz
 round on the fixed base changes no cell, and the scan chains are unchanged.
+The review of the fast grade found these sound on the first try of round 1,
+whose delays and scan hold cells the final round has changed since, so the
+figures are that try's, and the r18 sign-off of ``tpoh_fast`` judges the
+same items again. Round 1 picks exactly the
+192 J2 read registers, and the nearest other endpoint has +0.112 ns. The
+paths that the delayed registers launch keep at least 5.75 ns of setup,
+and no hold check fails at either corner in either mode. The other sinks of
+the touched leaf nets moved by -16 to +6 ps. The output ports keep 1.308 ns
+of setup, the crossings keep at least 4.82 ns under the 6.666 ns bound, and
+the settling time left after each synchronizer's first flop is at least
+7.31 ns in ``clk_core`` and 11.67 ns in ``clk_rx``. Every scan source is
+unchanged through the hold cells, no chain end moved, no spare changed, the
+equivalence proof holds with ``scan_en`` at 0 (the hold cells on the scan
+path are covered by the chain trace), and the clock pins below the delays
+see at most 84.8 ps of slew at the typical corner, against 150 ps.
+

@@ -61,7 +61,8 @@ Clocks
      - Frequency
      - Source
    * - ``clk_core``
-     - 100 MHz in the base revision, 104 MHz in the ECO revision
+     - 100 MHz in the base revisions, 104 MHz in the ECO revisions,
+       120 MHz in the fast grade
      - The chip's core clock, which the payload assembler and the line
        framer also use.
    * - ``clk_rx``
@@ -131,8 +132,8 @@ Port budgets
 
 Port delays are shares of the period of the clock that each port belongs
 to, counted from the mean clock arrival at the block's registers. The chip's
-share is given here, and the block keeps to the rest. The 104 MHz revision
-keeps the same shares of its shorter period.
+share is given here, and the block keeps to the rest. The 104 MHz revisions
+and the 120 MHz fast grade keep the same shares of their shorter periods.
 
 .. list-table::
    :header-rows: 1
@@ -142,21 +143,25 @@ keeps the same shares of its shorter period.
      - Chip's share
      - At 100 MHz (ns)
      - At 104 MHz (ns)
+     - At 120 MHz (ns)
    * - ``pay_in_data``, ``pay_in_tag``, ``pay_in_valid``,
        ``pay_out_ready`` (inputs)
      - ``clk_core``
      - 40% input delay
      - 4.00
      - 3.85
+     - 3.33
    * - ``pay_out_data``, ``pay_out_sof``, ``pay_out_valid``,
        ``pay_in_ready`` (outputs)
      - ``clk_core``
      - 45% output delay
      - 4.50
      - 4.33
+     - 3.75
    * - ``rx_data``, ``rx_valid``, ``ret_ready`` (inputs)
      - ``clk_rx``
      - 55% input delay
+     - 7.07
      - 7.07
      - 7.07
    * - ``ret_data``, ``ret_valid``, ``rx_ready`` (outputs)
@@ -164,14 +169,17 @@ keeps the same shares of its shorter period.
      - 50% output delay
      - 6.43
      - 6.43
+     - 6.43
    * - Resets and scan ports
      - their own clock
      - 40% input, 45% output delay
      -
      -
+     -
    * - Every port in scan shift
      - 40 ns
      - 40% input, 45% output delay
+     - 16.0, 18.0
      - 16.0, 18.0
      - 16.0, 18.0
 
@@ -372,11 +380,11 @@ may need longer wires than the 240 um of the base's plan.
 Hand-off
 --------
 
-Four revisions are delivered, each as its own database with its own views:
-the base stepping at 100 MHz and 104 MHz, and the fixed stepping at both
-rates. ``make views`` writes them into ``build/views/tpoh/``,
-``build/views/tpoh_eco/``, ``build/views/tpoh_fix/`` and
-``build/views/tpoh_eco_fix/``, and ``make check-views-all`` times each
+Five revisions are delivered, each as its own database with its own views:
+the base stepping at 100 MHz and 104 MHz, and the fixed stepping at 100 MHz,
+104 MHz and 120 MHz (the fast grade). ``make views`` writes them into
+``build/views/REVISION/`` (``tpoh``, ``tpoh_eco``, ``tpoh_fix``,
+``tpoh_eco_fix`` and ``tpoh_fast``), and ``make check-views-all`` times each
 Liberty view against the revision's own sign-off at its corner.
 
 .. list-table::
@@ -480,9 +488,13 @@ Revisions
      - 9.615 ns, setup uncertainty 0.3 ns
      - the same percentages of 9.615 ns
      - the fixed base after the ECO rounds in ``eco/``
+   * - ``tpoh_fast`` (fast grade)
+     - 8.333 ns, setup uncertainty 0.3 ns
+     - the same percentages of 8.333 ns
+     - the fixed base after the fast grade's rounds in ``eco/``
 
-All four share the floorplan, the macros, the pins, the power grid and the
-clock tree, so their LEF views are the same. The two revisions of a
+All five share the floorplan, the macros, the pins, the power grid and the
+clock tree above its leaf buffers, so their LEF views are the same. The two revisions of a
 stepping share the netlist function. The fixed stepping's function differs
 from the base's only in K4 while ``force_vt_rdi`` is set, as the
 *Hatchetfish-TPOH interface* gives it. The clk_rx side, the scan shift mode
@@ -532,3 +544,36 @@ the fix used count as the fix's, and the rounds keep every spare out of
 their repair. Its netlist and DEF equal
 those of the base and its GDS holds the same layout, while its Liberty
 and SDC views are written for 9.615 ns.
+
+Fast grade
+~~~~~~~~~~
+
+The fast grade runs ``clk_core`` at 120 MHz for the chips whose
+shared-bus scheduler needs the extra idle slots. Its function, latency,
+``clk_rx`` side and scan shift are those of the fixed stepping, and its
+spare list equals the fixed base's. Its round added 193 cells to the fixed
+base and changed no other cell, as the table gives (r18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Where
+   * - ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sg13g2_buf_1`` named
+       ``fast_clock_delay_*`` and ``fast_clock_trim_*``
+     - 110 (72, 24, 14)
+     - Below the leaf buffers of the 192 J2 trace read registers
+       (``u_trace.g_tile[1..3].g_j2.u_ram.read_data``), which they clock
+       later at the slow corner
+   * - ``sg13g2_dlygate4sd1_1`` and ``sd2_1`` named ``fast_scan_hold_*``
+     - 83 (71, 12)
+     - Before the scan input of the read registers whose hold the later
+       clock would break
+
+The clock arrival that the views give is that of the common tree, as in
+the other revisions. The delay cells sit below the leaves, inside the
+block, and every delayed register stays within the sign-off's 500 ps of
+the mean ``clk_core`` arrival, so the chip's tree is balanced to the block
+pin as before. Hold ``scan_en`` low in functional operation, as for every
+revision.

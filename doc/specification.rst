@@ -1681,41 +1681,109 @@ Round 1 (``eco/fast_round1.tcl``) therefore clocks the J2 read registers
 later. A leaf buffer is a clock cell whose output net reaches at least one
 register or macro clock pin. Every cell above the leaves (root, spine,
 taps, trim buffers, clock gates and inner tree buffers) stays as it is.
-Below a leaf the round inserts one delay cell for every three or fewer
-selected registers on that leaf net, at their median position, so that the
-other sinks of the leaf keep their arrival.
+Below a leaf the round inserts one delay for every three or fewer selected
+registers on that leaf net, at their median position, so that the other
+sinks of the leaf keep their arrival.
 
-- A register is selected when it captures a macro read, its setup slack at
-  the slow corner is below +0.10 ns, and the paths that it launches keep at
-  least 1 ns beyond the largest delay cell. Any other endpoint below the
-  target is listed and left for a later round.
-- Each delay cell starts at the smallest of ``sg13g2_dlygate4sd1_1``,
-  ``sd2_1`` and ``sd3_1`` whose estimated delay (0.30, 0.38 and 0.66 ns
-  at the slow corner) covers the group's shortfall, and is enlarged while
-  the session still finds its group below the target.
-- A later clock moves the scan capture too. In shift mode each delayed
-  register takes its scan input (``SCD``) later by the added delay, which
-  at the fast corner is larger than the 0.14 to 0.35 ns of hold slack that
-  most of these inputs have. For each register the round takes the
-  sign-off's shift-mode hold slack at ``SCD``, subtracts the added clock
-  delay (slow late, and fast early scaled by 1.05/0.95 for the late
-  capture), adds any delay at the chain's previous register, and puts a
-  delay cell before ``SCD`` wherever less than 50 ps would remain. These
-  cells sit on the scan path alone, which functional mode does not time.
-- New and changed cells are legalized with every other cell locked, and
-  only their nets are routed again.
+A register is selected when it captures a macro read, its setup slack at
+the slow corner is below +0.10 ns, and the paths that it launches keep at
+least 1 ns beyond the longest delay. Any other endpoint below the target is
+listed and left for a later round. Each delay is the shortest of these
+chains that covers the group's shortfall:
 
-About 90 leaf nets hold the 192 read registers, so the round adds about
-100 clock delay cells and up to 192 hold cells, under 300 of the 1,432.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Slow, late (ns)
+     - Fast, early (ns)
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.25
+     - 0.09
+   * - ``sg13g2_dlygate4sd2_1``
+     - 0.32
+     - 0.13
+   * - ``sg13g2_dlygate4sd2_1`` and ``sg13g2_buf_1``
+     - 0.42
+     - 0.17
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.61
+     - 0.26
+
+The figures are those that the sign-off measured on the first try of the
+round. The round then times each group and moves it to the next chain while
+it is still below the target.
+
+Two limits bound the delay.
+
+- With ``scan_en`` free in the functional mode, every scan register is on a
+  port path (``scan_en`` to ``SCE``), and the sign-off holds each such
+  register within 500 ps of the mean ``clk_core`` arrival. A delayed
+  register keeps 30 ps of that. The sign-off takes arrivals midway between
+  early and late, and the clock path is derated by 5% either way, so the
+  round caps the late arrival at the slow corner at 1.05 times the mean plus
+  0.47 ns (2.914 ns in r18). The first try of the round used
+  ``sg13g2_dlygate4sd3_1`` for 26 tile 3 registers, which then sat up to
+  0.616 ns from the mean.
+- A later clock moves the scan capture too. Each delayed register takes its
+  scan input (``SCD``) later by the added delay, which at the fast corner is
+  larger than the 0.14 to 0.35 ns of hold slack that most of these inputs
+  have. The functional mode times these paths as well, because ``scan_en``
+  is free there. For each register the round takes the sign-off's
+  shift-mode hold slack at ``SCD``, subtracts the added clock delay (slow
+  late, and fast early scaled by 1.05/0.95 for the late capture), adds any
+  delay at the chain's previous register, and puts a delay cell before
+  ``SCD`` wherever less than 0.10 ns would remain. The target is 50 ps above
+  the hold uncertainty's own because this estimate was up to 57 ps high
+  against the sign-off on the first try.
+
+New cells are legalized with every other cell locked, and the nets of new
+cells are routed again. The router also reroutes some untouched neighbours
+in the changed global-route cells, and no setting keeps it from doing so.
+In r18 it rerouted 352 nets of the fixed base. One is the force net of lane
+2 of the fixed stepping, and one is an inner net of the tile 2 clock tree
+(``clknet_6_7__f_clk_core_tile2_1``), which gained a 0.96 um jog on Metal2
+next to a new wire. The sign-off times the tree as it is routed.
+
+Round 1 selected all 192 J2 read registers on 86 leaf nets, and no other
+endpoint. It added 96 delays (72 ``sd1``, 10 ``sd2`` and 14 ``sd2`` with a
+``buf_1``) and 83 scan hold cells (71 ``sd1`` and 12 ``sd2``), 193
+instances of the 1,432, and resized, moved or removed none.
+
+.. list-table:: Round 1 in the sign-off's timing, func mode (r18)
+   :header-rows: 1
+
+   * - Figure
+     - Fixed base at 8.333 ns
+     - After round 1
+   * - Setup WNS, slow
+     - -0.299 ns (113 failing, TNS -12.196 ns)
+     - +0.090 ns
+   * - Hold WNS, fast
+     - +0.071 ns
+     - +0.072 ns
+   * - Hold WNS, slow
+     - +0.223 ns
+     - +0.227 ns
+
+The round's own session read slow setup 24 ps low after the round
+(+0.066 ns), because it times the new nets without wire.
 
 The sign-off's frozen ``clock_tree`` item compares every cell of the tree,
 leaves and delay cells included, so ``tpoh_fast`` keeps ports, logic,
-pins, pin order and the outline with the sign-off, and holds the tree above
-the leaves with the project's own ECO check (``make check-eco-fast``). That
-check compares every clock cell above the leaves by master, place, input
-net and loads, allows a leaf buffer a new size and new loads, accepts new
-clock cells only below a leaf, keeps every spare cell unchanged, and adds
-moved cells to the budget.
+placement, pins, pin order and the outline with the sign-off, and holds the
+tree above the leaves with the project's own ECO check (``make
+check-eco-fast``). That check traces each clock from its port through
+buffers, inverters, delay cells and clock gates, whatever type its nets
+are given. It compares every cell above the leaves by master, place, input
+net and loads, and reports each net above the leaves whose wires changed,
+with its length before and after. It allows a leaf
+buffer a new size and new loads, accepts a new clock cell only below a
+leaf, keeps every spare cell unchanged, adds moved cells to the budget, and
+reports the untouched nets that the router rerouted, the fix's nets among
+them. ``make check-eco-fast-bad`` feeds it a copy with a round over budget,
+a moved spare, a smaller trunk buffer and a delay cell ahead of the root,
+and expects each to fail.
 
 
 Protocol models

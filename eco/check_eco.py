@@ -12,6 +12,8 @@ parser.add_argument("--rounds", nargs="+", required=True, help="change report of
 parser.add_argument("--budget", type=int, required=True, help="instances that all rounds may touch")
 parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
 parser.add_argument("--clock-tree", action="store_true", help="hold the clock tree above its leaf buffers")
+parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_rx"], help="clock ports")
+parser.add_argument("--fix-nets", help="nets of a metal fix, whose wires are reported")
 args = parser.parse_args()
 failures = []
 
@@ -70,9 +72,11 @@ def read_spares(path):
 
 
 # Read the clock tree of a DEF
-# A clock cell drives a clock net. Its output pin is the one that drives the net, and a sink is
-# any other cell's pin on a clock net. A leaf buffer drives at least one sink.
+# The tree is traced from the clock ports through buffers, inverters, delay cells and clock gates,
+# whatever type each net is given. Any other cell on a traced net is a sink. A leaf buffer drives
+# at least one sink.
 OUTPUT_PINS = {"X", "Y", "GCLK", "Q", "Q_N"}
+PASSING = re.compile(r"sg13g2_(buf|inv|dlygate|slgcp|lgcp)")
 
 
 def read_clock_tree(path):
@@ -88,34 +92,69 @@ def read_clock_tree(path):
     section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
     if not section:
         raise SystemExit(f"eco: no NETS section in {path}")
-    nets = {}
+    pins_of = {}
+    wires = {}
+    net_of = {}
     for statement in section.group(1).split(";\n"):
-        if "+ USE CLOCK" not in statement:
-            continue
         name = re.match(r"\s*- (\S+)", statement)
-        header = statement.split("+ ROUTED")[0].split("+ NONDEFAULTRULE")[0]
-        pins = re.findall(r"\( (\S+) (\S+) \)", header)
-        nets[name.group(1)] = pins
-    if not nets:
-        raise SystemExit(f"eco: no clock nets in {path}")
+        if not name:
+            continue
+        parts = re.split(r"\+ (?:ROUTED|NONDEFAULTRULE|USE|SOURCE|WEIGHT)\b", statement, maxsplit=1)
+        pins = re.findall(r"\( (\S+) (\S+) \)", parts[0])
+        pins_of[name.group(1)] = pins
+        routed = statement.find("+ ROUTED")
+        wires[name.group(1)] = " ".join(statement[routed:].split()) if routed >= 0 else ""
+        for component, pin in pins:
+            net_of[(component, pin)] = name.group(1)
+    ports = [net for net, pins in pins_of.items() if any(c == "PIN" and p in args.clocks for c, p in pins)]
+    if len(ports) != len(args.clocks):
+        raise SystemExit(f"eco: {path} has {len(ports)} nets on the clock ports {' '.join(args.clocks)}")
     drivers = {}
-    loads = {}
-    for net, pins in nets.items():
-        for component, pin in pins:
-            if component == "PIN":
-                continue
-            if pin in OUTPUT_PINS:
-                drivers[component] = net
-            else:
-                loads.setdefault(net, []).append((component, pin))
     inputs = {}
-    for net, pins in loads.items():
-        for component, pin in pins:
-            if component in drivers:
-                inputs[component] = net
-    leaves = {component for component, net in drivers.items()
-              if any(load not in drivers for load, pin in loads.get(net, []))}
-    return cells, nets, drivers, inputs, loads, leaves
+    loads = {}
+    sinks = {}
+    queue = list(ports)
+    seen = set(queue)
+    while queue:
+        net = queue.pop()
+        for component, pin in pins_of[net]:
+            if component == "PIN" or pin in OUTPUT_PINS and drivers.get(component) == net:
+                continue
+            master = cells.get(component, ("", None))[0]
+            if not PASSING.match(master) or pin in OUTPUT_PINS:
+                sinks.setdefault(net, []).append((component, pin))
+                loads.setdefault(net, []).append((component, pin))
+                continue
+            loads.setdefault(net, []).append((component, pin))
+            inputs[component] = net
+            for output in OUTPUT_PINS:
+                out = net_of.get((component, output))
+                if out is not None:
+                    drivers[component] = out
+                    if out not in seen:
+                        seen.add(out)
+                        queue.append(out)
+    leaves = {component for component, net in drivers.items() if sinks.get(net)}
+    tree_nets = set(ports) | set(drivers.values())
+    return cells, drivers, inputs, loads, leaves, tree_nets, wires
+
+
+# Length of a net's routed wires in microns, vias and patches aside
+def wire_length(routed):
+    total = 0
+    for segment in re.split(r"\+ ROUTED|\bNEW\b", routed):
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+        previous = None
+        for x, y in points:
+            if previous is None:
+                if "*" in (x, y):
+                    break
+                previous = (int(x), int(y))
+                continue
+            point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+    return total / 1000.0
 
 
 base_die, base_rows, base_pins, base_order = read_def(args.base)
@@ -153,8 +192,9 @@ print(f"eco: base {len(base_spares)} spare cells; revision {len(spares)}, {len(c
 # Every clock cell above the leaves keeps its master, place, input net and loads. A leaf buffer
 # keeps its place and input net and may change size. New clock cells stand only below a leaf.
 if args.clock_tree:
-    base_cells, base_nets, base_drivers, base_inputs, base_loads, base_leaves = read_clock_tree(args.base)
-    cells, nets, drivers, inputs, loads, leaves = read_clock_tree(args.revision)
+    base_cells, base_drivers, base_inputs, base_loads, base_leaves, base_tree_nets, base_wires = \
+        read_clock_tree(args.base)
+    cells, drivers, inputs, loads, leaves, tree_nets, wires = read_clock_tree(args.revision)
     tree_failures = []
     for component in sorted(base_drivers):
         if component not in cells:
@@ -174,13 +214,15 @@ if args.clock_tree:
         net = drivers.get(component)
         if net is None or sorted(loads.get(net, [])) != sorted(base_loads.get(base_net, [])):
             tree_failures.append(f"{component} drives other loads")
+    driver_of = {net: component for component, net in drivers.items()}
     below = 0
     for component in sorted(set(drivers) - set(base_drivers)):
         source = inputs.get(component)
         chain = set()
-        while source is not None:
-            driver = next((cell for cell, net in drivers.items() if net == source), None)
+        while True:
+            driver = driver_of.get(source)
             if driver is None or driver in chain:
+                tree_failures.append(f"{component} is not below a leaf buffer")
                 break
             if driver in base_leaves:
                 below += 1
@@ -190,11 +232,30 @@ if args.clock_tree:
                 break
             chain.add(driver)
             source = inputs.get(driver)
-        else:
-            tree_failures.append(f"{component} is on no clock net below a leaf")
-    leaf_resized = sum(1 for component in base_leaves if component in cells and cells[component][0] != base_cells[component][0])
-    print(f"eco: clock tree of {len(base_drivers)} cells, {len(base_leaves)} of them leaf buffers; "
-          f"{leaf_resized} leaf buffers resized, {below} new cells below the leaves")
+
+    # Compare the wires of every net above the leaves
+    # The router mends spacing next to new wires by small jogs on neighbours, so a changed wire is
+    # reported with its length, and the sign-off times the tree as it is routed.
+    above = {net for component, net in base_drivers.items() if component not in base_leaves}
+    above |= base_tree_nets - set(base_drivers.values())
+    for net in sorted(above):
+        if wires.get(net) != base_wires.get(net):
+            print(f"eco: net {net} above the leaves has other wires, {wire_length(base_wires.get(net, '')):.2f} um "
+                  f"before and {wire_length(wires.get(net, '')):.2f} um after")
+    rerouted = sorted(net for net in base_wires if net in wires and wires[net] != base_wires[net])
+    leaf_resized = sum(1 for component in base_leaves
+                       if component in cells and cells[component][0] != base_cells[component][0])
+    print(f"eco: clock tree of {len(base_drivers)} cells, {len(base_leaves)} of them leaf buffers, "
+          f"{len(above)} nets above the leaves; {leaf_resized} leaf buffers resized, {below} new cells below "
+          f"the leaves")
+    print(f"eco: {len(rerouted)} nets of the base have other wires"
+          + (f", such as {rerouted[0]}" if rerouted else ""))
+    if args.fix_nets:
+        with open(args.fix_nets) as handle:
+            fix_nets = {line.strip() for line in handle if line.strip()}
+        moved = sorted(fix_nets & set(rerouted))
+        print(f"eco: {len(moved)} of the fix's {len(fix_nets)} nets have other wires"
+              + (f": {' '.join(moved)}" if moved else ""))
     for failure in tree_failures[:20]:
         failures.append(f"clock tree: {failure}")
     if len(tree_failures) > 20:

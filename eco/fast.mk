@@ -29,7 +29,7 @@ $(FAST)/design.json: design.json eco/design_json.py $(FIX_SRC)/design.json
 # Sign-off timing of a layout under the fast grade's configuration
 # $(1) DEF, $(2) folder
 define fast_timing
-	signoff run $(FAST_CONFIG) --only parasitics,slack -D fast_def=$(1) -j $(SIGNOFF_JOBS) --out $(2); test $$? -le 1
+	signoff run $(FAST_CONFIG) --only parasitics,slack,clocks -D fast_def=$(1) -j $(SIGNOFF_JOBS) --out $(2); test $$? -le 1
 	for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  test -s $(2)/timing/$$mode/$$corner/sta.tsv || { echo "fast: no sign-off timing at $$mode $$corner in $(2)"; exit 1; }; \
 	done; done
@@ -90,14 +90,14 @@ equiv-fast: $(foreach round,$(FAST_ROUNDS),$(FAST)/$(round).v) fix-synth
 FAST_CHANGES = $(foreach round,$(FAST_ROUNDS),$(FAST)/reports/$(round)_changes.txt)
 check-eco-fast: $(FAST)/final.def
 	python3 eco/check_eco.py --base $(FIX)/final.def --revision $(FAST)/final.def --rounds $(FAST_CHANGES) \
-	    --budget $(FAST_BUDGET) --clock-tree
+	    --budget $(FAST_BUDGET) --clock-tree --fix-nets $(FIX)/changed_nets.txt
 
-# Expect the check to reject a round over budget, a moved spare and a changed cell above the leaves
+# Expect the check to reject a round over budget, a moved spare, a changed cell above the leaves and a
+# cell put in ahead of the root
 FAST_BAD = $(FAST)/bad
 check-eco-fast-bad: $(FAST)/final.def
 	@mkdir -p $(FAST_BAD)
-	sed -e '/^ *- clk_core_trunk_2_buffer /s/sg13g2_buf_16/sg13g2_buf_8/' \
-	    -e '/^ *- spare_0_inv_1_0 /s/( \([0-9]*\) \([0-9]*\) )/( \1 9999 )/' $(FAST)/final.def > $(FAST_BAD)/final.def
+	python3 eco/bad_revision.py $(FAST)/final.def $(FAST_BAD)/final.def
 	echo "round1: of 47752 instances (fill cells and 1558 spares aside): 10 resized, 1500 added, 0 moved, 0 removed" \
 	    > $(FAST_BAD)/round1_changes.txt
 	@python3 eco/check_eco.py --base $(FIX)/final.def --revision $(FAST_BAD)/final.def \
@@ -107,8 +107,10 @@ check-eco-fast-bad: $(FAST)/final.def
 	  grep -q "FAIL budget: the rounds touched 1510 instances" $(FAST_BAD)/check.log || \
 	    { echo "fast: round over budget not reported"; exit 1; }; \
 	  grep -q "FAIL spares: .* spare_0_inv_1_0" $(FAST_BAD)/check.log || { echo "fast: moved spare not reported"; exit 1; }; \
-	  grep -q "FAIL clock tree: clk_core_trunk_2_buffer" $(FAST_BAD)/check.log || \
-	    { echo "fast: changed cell above the leaves not reported"; exit 1; }
+	  grep -q "FAIL clock tree: clk_core_trunk_2_buffer changed" $(FAST_BAD)/check.log || \
+	    { echo "fast: changed cell above the leaves not reported"; exit 1; }; \
+	  grep -q "FAIL clock tree: bad_root_delay is not below a leaf buffer" $(FAST_BAD)/check.log || \
+	    { echo "fast: cell ahead of the root not reported"; exit 1; }
 	@echo "fast: bad revision rejected as expected"
 
 scan-shift-fast: $(FAST)/final.v

@@ -3,21 +3,38 @@
 source [file join [file dirname [info script]] fast_session.tcl]
 
 # Targets of the round
-# A read register gets a delay cell below its leaf buffer when its setup slack at the slow corner
-# is under the target, and only while the paths that it launches keep the delay and a margin.
+# A read register gets a delay below its leaf buffer when its setup slack at the slow corner is
+# under the target, and only while the paths that it launches keep the delay and a margin. The
+# scan-input hold target is 50 ps over the hold uncertainty's own, because the round's estimate
+# of it was seen up to 57 ps high against the sign-off.
 set setup_target 0.10
-set hold_target 0.05
+set hold_target 0.10
 set launch_margin 1.0
 set sinks_per_delay 3
-set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-# Delay of each delay cell at a light load
-# Slow late and fast early, from the cells' tables at about 50 ps in and 10 fF out, with 5% OCV.
-# They choose a first size and the hold cells; the session's timing then sizes each clock delay.
+# Room under the port-register skew bar
+# With scan_en free in the functional mode every scan register is on a port path, and sign-off
+# holds each to 500 ps of the mean clock arrival. A delayed register keeps 30 ps of that. Both are
+# taken midway between early and late arrival, and the clock path is derated by 5% either way, so
+# the late arrival at the slow corner may reach 1.05 times the mean plus the room.
+set skew_room 0.47
+set late_ratio 1.05
+
+# Delays below a leaf, shortest first
+# Each is a chain of cells, with its delay at the slow corner's late and the fast corner's early
+# arrival, as the sign-off measured the single cells after the first try of this round (r18).
+# The buffer after sd2 trims the step between sd2 and sd3.
+set delay_options {
+  {sg13g2_dlygate4sd1_1} {0.25 0.09}
+  {sg13g2_dlygate4sd2_1} {0.32 0.13}
+  {sg13g2_dlygate4sd2_1 sg13g2_buf_1} {0.42 0.17}
+  {sg13g2_dlygate4sd3_1} {0.61 0.26}
+}
+set hold_cells_by_size {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set delay_estimates {
-  sg13g2_dlygate4sd1_1 {0.30 0.09}
-  sg13g2_dlygate4sd2_1 {0.38 0.13}
-  sg13g2_dlygate4sd3_1 {0.66 0.26}
+  sg13g2_dlygate4sd1_1 {0.25 0.09}
+  sg13g2_dlygate4sd2_1 {0.32 0.13}
+  sg13g2_dlygate4sd3_1 {0.61 0.26}
 }
 
 set before [time_corners before]
@@ -58,7 +75,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_t
   }
   set clock_pin [get_pins [$end_inst getName]/CLK]
   set launch_slack [get_property $clock_pin slack_max]
-  if {$launch_slack < [lindex [dict get $delay_estimates sg13g2_dlygate4sd3_1] 0] + $launch_margin} {
+  if {$launch_slack < [lindex [lindex $delay_options end] 0] + $launch_margin} {
     lappend left [format "%.3f %s (launches a path with %.3f ns)" $slack $end_name $launch_slack]
     continue
   }
@@ -92,13 +109,26 @@ foreach name $registers {
 }
 puts "$round: [dict size $leaves] leaf nets hold the selected registers"
 
-# Put a delay cell below the leaf for each few registers
-# Each delay cell stands at the median of its registers and drives them alone. Its size starts
-# from the worst slack of its group.
+# Put a delay below the leaf for each few registers
+# Each delay stands at the median of its registers and drives them alone. Its first option is the
+# shortest that covers the group's shortfall and stays under the skew cap of every register.
+set mean_arrival [mean_clock_arrival clk_core slow]
+set late_cap [expr {$late_ratio * ($mean_arrival + $skew_room)}]
+puts [format "%s: mean clk_core arrival %.3f ns at the slow corner, late arrival cap %.3f ns" $round \
+  $mean_arrival $late_cap]
 remove_fillers
 global_route -start_incremental
 set delays {}
 set index 0
+proc option_delay {option} {
+  global delay_options
+  lindex [lindex $delay_options [expr {2 * $option + 1}]] 0
+}
+proc option_cells {option} {
+  global delay_options
+  lindex $delay_options [expr {2 * $option}]
+}
+set option_count [expr {[llength $delay_options] / 2}]
 dict for {leaf names} [lsort -stride 2 -index 0 $leaves] {
   set placed {}
   foreach name $names {
@@ -111,47 +141,72 @@ dict for {leaf names} [lsort -stride 2 -index 0 $leaves] {
     set names [lmap entry $group {lindex $entry 0}]
     set worst [tcl::mathfunc::min {*}[lmap name $names {dict get $selected $name}]]
     set need [expr {$setup_target - $worst}]
-    set master [lindex $delay_cells end]
-    foreach cell $delay_cells {
-      if {[lindex [dict get $delay_estimates $cell] 0] >= $need} {
-        set master $cell
-        break
-      }
+    set cap [tcl::mathfunc::min {*}[lmap name $names {expr {$late_cap - [lindex [dict get $arrivals_before $name] 0]}}]]
+    set option 0
+    while {$option < $option_count - 1 && [option_delay $option] < $need \
+      && [option_delay [expr {$option + 1}]] <= $cap} {
+      incr option
     }
     set xs [lsort -integer [lmap entry $group {lindex $entry 1}]]
     set ys [lsort -integer [lmap entry $group {lindex $entry 2}]]
     set middle [expr {[llength $group] / 2}]
     set location [list [expr {[lindex $xs $middle] / 1000.0}] [expr {[lindex $ys $middle] / 1000.0}]]
     set pins [get_pins [lmap name $names {string cat $name /CLK}]]
-    set cell [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
-      -buffer_name fast_clock_delay_$index -net_name fast_clock_delay_$index]
-    set inst [$block findInst [get_full_name $cell]]
-    set out_net [[$inst findITerm X] getNet]
-    $out_net setSigType CLOCK
-    dict set delays [$inst getName] $names
+    set cells {}
+    foreach master [option_cells $option] {
+      if {[llength $cells] == 0} {
+        set cell [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+          -buffer_name fast_clock_delay_$index -net_name fast_clock_delay_$index]
+      } else {
+        set cell [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+          -buffer_name fast_clock_trim_$index -net_name fast_clock_trim_$index]
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      lappend cells [$inst getName]
+    }
+    dict set delays $index [list $option $cells $names $cap $location]
     incr index
   }
 }
-puts "$round: [dict size $delays] delay cells inserted below leaf buffers"
+puts "$round: [dict size $delays] delays inserted below leaf buffers"
 
-# Size each delay cell by the session's timing
-# A group still under the target takes the next larger cell, up to the largest.
-for {set pass 0} {$pass < 2} {incr pass} {
-  set resized 0
-  dict for {name names} $delays {
+# Size each delay by the session's timing
+# A group still under the target takes the next option while its registers' late arrival stays
+# under the skew cap.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed_count 0
+  dict for {index entry} $delays {
+    lassign $entry option cells names cap location
     set worst [tcl::mathfunc::min {*}[lmap register $names {get_property [get_pins $register/D] slack_max}]]
-    if {$worst >= $setup_target} {
+    if {$worst >= $setup_target || $option >= $option_count - 1} {
       continue
     }
-    set inst [$block findInst $name]
-    set position [lsearch -exact $delay_cells [[$inst getMaster] getName]]
-    if {$position < [llength $delay_cells] - 1} {
-      replace_cell $name [lindex $delay_cells $position+1]
-      incr resized
+    set next [expr {$option + 1}]
+    set room [tcl::mathfunc::min {*}[lmap register $names {expr {$late_cap - \
+      [get_property [get_pins $register/CLK] arrival_max_rise]}}]]
+    if {[option_delay $next] - [option_delay $option] > $room} {
+      continue
     }
+    set pins [get_pins [lmap name $names {string cat $name /CLK}]]
+    if {[llength $cells] > 1} {
+      remove_buffers [lrange $cells 1 end]
+    }
+    set cells [lrange $cells 0 0]
+    set masters [option_cells $next]
+    replace_cell [lindex $cells 0] [lindex $masters 0]
+    foreach master [lrange $masters 1 end] {
+      set cell [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+        -buffer_name fast_clock_trim_$index -net_name fast_clock_trim_$index]
+      set inst [$block findInst [get_full_name $cell]]
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      lappend cells [$inst getName]
+    }
+    dict set delays $index [list $next $cells $names $cap $location]
+    incr changed_count
   }
-  puts "$round: sizing pass $pass enlarged $resized delay cells"
-  if {$resized == 0} {
+  puts "$round: sizing pass $pass lengthened $changed_count delays"
+  if {$changed_count == 0} {
     break
   }
 }
@@ -203,7 +258,7 @@ foreach name $registers {
     continue
   }
   set master ""
-  foreach cell $delay_cells {
+  foreach cell $hold_cells_by_size {
     lassign [dict get $delay_estimates $cell] cell_slow cell_fast
     if {$cell_slow * 0.95 / 1.05 >= $need_slow && $cell_fast >= $need_fast} {
       set master $cell
@@ -231,11 +286,10 @@ reroute $changed {}
 # Record the round
 write_changes $start_cells
 set channel [open $reports/${round}_delays.txt w]
-dict for {name names} $delays {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  puts $channel [format "%s %s %.1f %.1f %s" $name [[$inst getMaster] getName] [expr {$x / 1000.0}] \
-    [expr {$y / 1000.0}] [join $names " "]]
+dict for {index entry} $delays {
+  lassign $entry option cells names cap location
+  set masters [lmap cell $cells {[[$block findInst $cell] getMaster] getName}]
+  puts $channel [format "%s %s cap %.3f at %s: %s" [join $cells +] [join $masters +] $cap $location [join $names " "]]
 }
 close $channel
 time_corners after

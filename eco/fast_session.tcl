@@ -251,6 +251,15 @@ proc reroute {changed extra_nets} {
   global_route -end_incremental
   repair_antennas $diode_cell
   filler_placement $fill_cells
+
+  # Connect the supplies of new and fill cells
+  # The fixed base was read from its DEF, which keeps no global connection rules, so they are
+  # made again as the power grid stage makes them.
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
   global_connect
   detailed_route -output_drc $reports/${round}_route_drc.rpt -verbose 1
   foreach net {VDD VSS} {

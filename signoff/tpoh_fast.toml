@@ -33,10 +33,8 @@ sdc = ["constraints/shift.sdc"]
 # The command's clock_tree item compares every cell of the tree, leaf buffers and the cells below
 # them too, while the fast grade may resize a leaf buffer and add delay cells below the leaves. The
 # tree above the leaves is held by the project's own ECO check instead (make check-eco-fast), which
-# also keeps every spare cell as the fixed base has it. Fill cells are taken out and placed again
-# around new cells, so their names and places may differ.
+# also keeps every spare cell as the fixed base has it.
 [frozen]
 start = "build/fix/final.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
 reason = "the fast grade reaches 120 MHz by timing ECO on the fixed base, which keeps the netlist function, ports, placed cells and pins"
