@@ -18,7 +18,7 @@ FAST_STAMP_round1 = $(FIX)/finish.sha256
 
 .PHONY: fast fast-timing equiv-fast check-eco-fast check-eco-fast-bad scan-shift-fast fast-picture check-layers-fast
 
-fast: $(FAST)/final.gds $(FAST)/final.v $(FAST)/design.json fast-timing
+fast: $(FAST)/final.gds $(FAST)/final.v $(FAST)/final.odb $(FAST)/design.json fast-timing
 
 # Design description at the fast grade's period, on the patched sources
 $(FAST)/design.json: design.json eco/design_json.py $(FIX_SRC)/design.json
