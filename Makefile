@@ -404,12 +404,12 @@ views-%: final eco fix eco-fix fast
 
 # Whole sign-off of all five revisions
 # Every layout is rebuilt where its inputs changed and the project's own checks run on each. The
-# sign-off command then runs on each revision in a folder of its own: the base, the fixed base and
-# the fast grade side by side, then the two 104 MHz revisions.
+# sign-off command then runs on each revision in a folder of its own, two at a time: three whole
+# runs side by side took more than the machine's 47 GB while their DRC decks ran.
 SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
-SIGNOFF_PAIRS = tpoh,tpoh_fix,tpoh_fast tpoh_eco,tpoh_eco_fix
+SIGNOFF_PAIRS = tpoh,tpoh_fix tpoh_eco,tpoh_eco_fix tpoh_fast
 signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad \
   check-layers check-layers-bad fix fix-picture eco-fix check-spares-fix check-spares-fix-bad scan-shift-fix \
   scan-shift-eco-fix equiv-fix equiv-eco-fix check-eco-fix check-layers-fix fast fast-picture check-eco-fast \
