@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the fast grade ``tpoh_fast``: the fixed stepping of
+release 1.3 with ``clk_core`` at 120 MHz (8.333 ns), made from the routed
+fixed base by a timing ECO round under the rules of the 104 MHz revision.
+It delivers five revisions. The four of release 1.3 rebuild unchanged (the
+base DEF of r18 equals r17's byte for byte, and so do those of the fixed
+base and both 104 MHz revisions). Its commit is 1b9c359, from which a clean
+checkout ran ``make signoff`` (run r18). The fixed base's whole run was
+stopped by the kernel when three whole runs side by side took all of the
+machine's memory, and it was run again on the same checkout and build, so
+``make signoff`` now runs the revisions two at a time. The record is
+``runs/r18_fast_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Whole run (r18)
+   * - ``tpoh`` (base)
+     - 100 MHz
+     - SIGNOFF PASS, 29 checks passed
+   * - ``tpoh_eco``
+     - 104 MHz
+     - SIGNOFF PASS, 30 checks passed
+   * - ``tpoh_fix`` (fixed base)
+     - 100 MHz
+     - SIGNOFF PASS, 31 checks passed (run again, see below)
+   * - ``tpoh_eco_fix``
+     - 104 MHz
+     - SIGNOFF PASS, 30 checks passed
+   * - ``tpoh_fast`` (fast grade)
+     - 120 MHz
+     - SIGNOFF FAIL, 29 checks passed, failed only ``mutants`` (25 of 30
+       caught, bar 85%), which is listed in ``tb/pending``
+
+On the same checkout ``make views`` wrote the views of all five revisions,
+the fast grade's with the fixed base's spare list, and ``make
+check-views-all`` found every port of all five within 8 ps of the
+revision's own sign-off at all three corners.
+
+The fast grade
+~~~~~~~~~~~~~~
+
+At 8.333 ns the fixed base missed setup at 113 endpoints, all J2 trace read
+registers (worst -0.299 ns in the sign-off's timing), where the macro's
+clock to ``A_DOUT`` alone takes 7.734 ns. The round clocks those registers
+later instead, since the paths that they launch have 5.7 ns to spare.
+
+* Round 1 (``eco/fast_round1.tcl``) put 96 delays below the leaf buffers
+  of the 192 read registers (72 ``sg13g2_dlygate4sd1_1``, 10
+  ``sd2_1``, 14 ``sd2_1`` with an ``sg13g2_buf_1``) and 83 delay cells
+  before their scan inputs, whose shift hold the later clock would break.
+  It added 193 cells of the 1,432 allowed and resized, moved or removed
+  none. The clock tree above the leaves, the spares and the pins are
+  unchanged (``make check-eco-fast``).
+* Each delayed register stays within the sign-off's 500 ps of the mean
+  ``clk_core`` arrival that registers on port paths must keep (0.426 ns
+  at most).
+* Sign-off timing (r18): setup +0.090 ns at the slow corner (J2 read, with
+  the VT context read next at +0.112 ns), hold +0.072 ns at the fast corner,
+  in both modes. Power 58.02 mW on the workload, IR drop 0.070%, DRC 0,
+  LVS clean.
+* The round is proved equivalent to the patched RTL, and the scan shift
+  runs through all 8 chains of its netlist.
+* The locked testbench passes on the patched sources at 8.333 ns, with
+  coverage of 99.77% of lines and 99.31% of branches. It catches 25 of 30
+  mutants (18 of 20 in control logic), one fewer than at 10 ns, so the
+  fast grade is not signed off. The testbench is locked for this release,
+  so no test can be added, and the miss is listed with its cause.
+* Review: a review of the plan and of the round's first try found five
+  faults, DR31 to DR35 of the design review, all fixed before r18.
+
+Open items
+~~~~~~~~~~
+
+* ``tpoh_fast:mutants``: 83.3% against 85% with the locked testbench at
+  8.333 ns. The survivor that 10 ns catches is mutant 27, ``rcvd[82]``
+  inverted in lane 1's ``sel_rcvd``.
+* The layer density row, renewed on the GDS of the fixed base and of the
+  fast grade (r18). It keeps no revision from being signed off.
+* ``make release`` has not been run for release 1.4, so no revision has
+  passed the release bars at this commit yet. The fast grade cannot pass
+  them while ``tpoh_fast:mutants`` is open.
+
+Weaknesses found and listed, none of them failing:
+
+* The router rerouted 352 untouched nets near the new cells, among them
+  lane 2's force net of the fixed stepping and one inner net of the tile 2
+  clock tree (a 0.96 um jog). Their cells and connections are unchanged.
+* The fast grade's slack is thin: +0.090 ns on the J2 reads, which the
+  skew bar holds below about +0.1 ns, and +0.112 ns on the VT context read,
+  which the round does not touch.
+* The round's session reads slow setup 24 ps low after the round, because
+  it times the new nets without wire. The round is judged by the
+  sign-off's timing, which ``make fast-timing`` runs after it.
+
 Release 1.3
 -----------
 

@@ -1008,7 +1008,8 @@ Clocks and crossings
      - Pin
      - Logic
    * - ``clk_core``
-     - 10.0 ns (100 MHz), 9.615 ns (104 MHz) in ``tpoh_eco``
+     - 10.0 ns (100 MHz), 9.615 ns (104 MHz) in ``tpoh_eco`` and
+       ``tpoh_eco_fix``, 8.333 ns (120 MHz) in ``tpoh_fast``
      - west edge
      - All logic other than that listed for ``clk_rx``.
    * - ``clk_rx``
@@ -1143,26 +1144,32 @@ is therefore the clock-to-DOUT time of the macro and one short wire.
      - With 5% derate (ns)
      - Left at 100 MHz (ns)
      - Left at 104 MHz (ns)
+     - Left at 120 MHz (ns)
    * - 1P 1024x64
      - 7.30
      - 7.67
      - 1.70
      - 1.32
+     - 0.03
    * - 1P 512x64
      - 6.50
      - 6.83
      - 2.54
      - 2.16
+     - 0.87
    * - 2P 512x32
      - 6.60
      - 6.93
      - 2.44
      - 2.06
+     - 0.77
 
 The left time is the period less the derated clock-to-DOUT, the uncertainty
 and the setup (for example 10.0 - 7.67 - 0.30 - 0.33 = 1.70 ns). It must
 cover the wire from DOUT to the capture register and the clock skew between
-the macro and that register. The clock-to-DOUT figures are the kit's slow
+the macro and that register. At 120 MHz the 1024x64 read has nothing left
+for either, which is why the fast grade delays the clock of its capture
+registers (see "Fast grade"). The clock-to-DOUT figures are the kit's slow
 Liberty at a light load.
 
 The macros' input hold times (0.35 to 1.0 ns) are longer than the short

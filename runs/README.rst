@@ -3,8 +3,8 @@ Runs
 
 Each run that decided something has a record beside this page. The file
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
-each revision (``tpoh``, ``tpoh_eco``, ``tpoh_fix`` and ``tpoh_eco_fix``), as ``make signoff
-SIGNOFF_FLAGS=--record`` writes them, and the command's ``record`` check
+each revision (``tpoh``, ``tpoh_eco``, ``tpoh_fix``, ``tpoh_eco_fix`` and ``tpoh_fast``), as
+``make signoff SIGNOFF_FLAGS=--record`` writes them, and the command's ``record`` check
 compares later runs with it. Slack is at
 the slow corner (setup) and the fast corner (hold) with 5% OCV and the
 specification's uncertainty, in the ``func`` mode. Area is the standard-cell
@@ -263,3 +263,66 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 49,302 (18 of the 1,558 spares in use in the fixed stepping)
      - 1,260,906 (20,234 of it spares)
+   * - `r18 <r18_fast_grade.rst>`_
+     - e2e2dcd with the K4 patch, fast grade at 8.333 ns, round 1 first
+       try (04a78e4)
+     - round 1, sign-off timing only; port skew 0.616 ns and unconnected
+       fill supplies found after
+     - +0.096
+     - 0
+     - +0.035
+     - 0
+     - 0 (router)
+     - 49,430 (128 added)
+     - not measured
+   * - `r18 <r18_fast_grade.rst>`__
+     - e2e2dcd, base, clean checkout of 1b9c359
+     - whole sign-off, PASS
+     - +1.368
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)
+   * - `r18 <r18_fast_grade.rst>`__
+     - e2e2dcd, 104 MHz revision, same checkout
+     - whole sign-off, PASS
+     - +0.983
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (1,558 of them spares)
+     - 1,260,906 (20,234 of it spares)
+   * - `r18 <r18_fast_grade.rst>`__
+     - e2e2dcd with the K4 patch, fixed base, same checkout
+     - whole sign-off, PASS (run again after the machine ran out of
+       memory)
+     - +1.368
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (18 of the 1,558 spares in use)
+     - 1,260,906 (20,234 of it spares)
+   * - `r18 <r18_fast_grade.rst>`__
+     - e2e2dcd with the K4 patch, fixed 104 MHz revision, same checkout
+     - whole sign-off, PASS
+     - +0.983
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck and router)
+     - 49,302 (18 of the 1,558 spares in use)
+     - 1,260,906 (20,234 of it spares)
+   * - `r18 <r18_fast_grade.rst>`__
+     - e2e2dcd with the K4 patch, fast grade at 8.333 ns, same checkout
+     - whole sign-off, FAIL on ``mutants`` alone (25 of 30, listed)
+     - +0.090
+     - 0
+     - +0.072
+     - 0
+     - 0 (deck and router)
+     - 49,495 (193 added by round 1, 18 of the 1,558 spares in use)
+     - 1,263,606 (20,234 of it spares)
