@@ -1644,12 +1644,12 @@ which is 3.6% of 8.333 ns.
 Where the period goes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Timed at 8.333 ns with the sign-off's parasitics of the fixed base, 117
-endpoints fail setup at the slow corner, and every one of them is a J2 trace
-read register (``read_data`` of a 1024x64 wrapper). No other path fails, and
-hold passes at both corners. The worst path, bit 32 of the tile 3 J2 macro,
-is spent as follows (session figures, which read slow setup about 13 ps low
-against the sign-off):
+Timed by the sign-off at 8.333 ns, the fixed base fails setup at 113
+endpoints at the slow corner (worst -0.299 ns, r18), and every one of them
+is a J2 trace read register (``read_data`` of a 1024x64 wrapper). No other
+path fails, and hold passes at both corners. The worst path, bit 32 of the
+tile 3 J2 macro, is spent as follows (figures of the round's session, which
+reads slow setup 13 ps low against the sign-off and finds 117 endpoints):
 
 .. list-table::
    :header-rows: 1
