@@ -446,6 +446,7 @@ clock-slack:
 # Functional fix in metal on the routed base
 include eco/fix.mk
 include eco/fast.mk
+include tests/rei_trace/rei_trace.mk
 
 # Landing checks
 ci:
