@@ -430,11 +430,20 @@ signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck sc
 	exit $$status
 
 # Release runs of all five revisions, after make signoff
-# The release bars fail any open item.
+# The release bars fail any open item. The runs go two at a time, as in make signoff.
 release:
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  pids=""; \
+	  for name in $$(echo $$pair | tr , ' '); do \
+	    signoff run signoff/$$name.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$${name}_release \
+	        > $(BUILD)/signoff/$${name}_release.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
 	for name in $$(echo $(SIGNOFF_PAIRS) | tr , ' '); do \
-	  signoff run signoff/$$name.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$${name}_release || status=1; \
+	  echo "release: $$name: $$(tail -1 $(BUILD)/signoff/$${name}_release.log)"; \
 	done; \
 	exit $$status
 
