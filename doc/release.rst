@@ -13,8 +13,11 @@ base and both 104 MHz revisions). Its commit is 1b9c359, from which a clean
 checkout ran ``make signoff`` (run r18). The fixed base's whole run was
 stopped by the kernel when three whole runs side by side took all of the
 machine's memory, and it was run again on the same checkout and build, so
-``make signoff`` now runs the revisions two at a time. The record is
-``runs/r18_fast_grade.rst``.
+``make signoff`` now runs the revisions two at a time. On the same checkout
+``make release`` then ran all five (run r19), as two calls side by side,
+since the target at 1b9c359 ran the revisions one after another; it now
+runs them two at a time. The records are ``runs/r18_fast_grade.rst`` and
+``runs/r19_release_1_4.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +25,34 @@ machine's memory, and it was run again on the same checkout and build, so
    * - Revision
      - ``clk_core``
      - Whole run (r18)
+     - Release run (r19)
    * - ``tpoh`` (base)
      - 100 MHz
      - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
    * - ``tpoh_eco``
      - 104 MHz
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
    * - ``tpoh_fix`` (fixed base)
      - 100 MHz
-     - SIGNOFF PASS, 31 checks passed (run again, see below)
+     - SIGNOFF PASS, 31 checks passed (run again, see above)
+     - SIGNOFF PASS, 32 checks passed
    * - ``tpoh_eco_fix``
      - 104 MHz
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
    * - ``tpoh_fast`` (fast grade)
      - 120 MHz
      - SIGNOFF FAIL, 29 checks passed, failed only ``mutants`` (25 of 30
        caught, bar 85%), which is listed in ``tb/pending``
+     - SIGNOFF FAIL, 30 checks passed, failed only ``mutants`` (the same
+       25 of 30)
+
+With the miss listed in ``tb/pending``, a whole run of the fast grade on
+a checkout of 40ae296 (run r19, r18's layout) gave SIGNOFF OPEN: 30
+checks passed and ``mutants`` alone is open. The fast grade is not signed
+off.
 
 On the same checkout ``make views`` wrote the views of all five revisions,
 the fast grade's with the fixed base's spare list, and ``make
@@ -81,12 +96,14 @@ Open items
 
 * ``tpoh_fast:mutants``: 83.3% against 85% with the locked testbench at
   8.333 ns. The survivor that 10 ns catches is mutant 27, ``rcvd[82]``
-  inverted in lane 1's ``sel_rcvd``.
+  inverted in lane 1's ``sel_rcvd``. ``make rei-trace`` traced why (r19):
+  at 8.333 ns every G1 of that slot that sends a REI finds bit 2 of the
+  received and the sent totals equal, so the inverted bit cancels; the
+  bench notes give the trace.
 * The layer density row, renewed on the GDS of the fixed base and of the
   fast grade (r18). It keeps no revision from being signed off.
-* ``make release`` has not been run for release 1.4, so no revision has
-  passed the release bars at this commit yet. The fast grade cannot pass
-  them while ``tpoh_fast:mutants`` is open.
+* The fast grade fails the release bars (r19) while ``tpoh_fast:mutants``
+  is open. The four revisions of release 1.3 pass them at this commit.
 
 Weaknesses found and listed, none of them failing:
 

@@ -326,3 +326,16 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - 49,495 (193 added by round 1, 18 of the 1,558 spares in use)
      - 1,263,606 (20,234 of it spares)
+   * - `r19 <r19_release_1_4.rst>`__
+     - e2e2dcd with and without the K4 patch, all five revisions, r18's
+       checkout (1b9c359)
+     - release runs: PASS for the four revisions of release 1.3, FAIL on
+       ``mutants`` alone for the fast grade; whole run of the fast grade with the miss listed, OPEN on ``mutants`` alone; the surviving
+       mutant traced (``make rei-trace``)
+     - +1.368, +0.983, +1.368, +0.983, +0.090
+     - 0
+     - +0.071 (+0.072 fast grade)
+     - 0
+     - 0 (deck and router)
+     - as r18
+     - as r18

@@ -340,7 +340,8 @@ check-views-bad`` on the fast grade failed its altered view as it must:
    FAIL typ pay_in_valid: setup slack of the view 2.713 ns, of the block 2.811 ns, differs by -0.099 ns
    check-views-bad: passed, the check failed the altered view at pay_in_valid
 
-``make release`` was not run in this session.
+``make release`` was not run in this session; r19 ran it on this checkout
+(``r19_release_1_4.rst``).
 
 Not run or not checked
 ----------------------
@@ -348,7 +349,7 @@ Not run or not checked
 - The slack through the K4 fix was not timed apart at 8.333 ns. The
   sign-off times every path of the fast grade, the fix's among them.
 - No whole run has read the fast grade's verdict with the
-  ``tpoh_fast:mutants`` row in place.
+  ``tpoh_fast:mutants`` row in place (r19 did: SIGNOFF OPEN).
 - The cause given for mutant 27's survival at 8.333 ns is reasoning, not a
-  traced run.
+  traced run (r19 traced it with ``make rei-trace``).
 
