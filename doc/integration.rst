@@ -577,3 +577,9 @@ block, and every delayed register stays within the sign-off's 500 ps of
 the mean ``clk_core`` arrival, so the chip's tree is balanced to the block
 pin as before. Hold ``scan_en`` low in functional operation, as for every
 revision.
+
+The fast grade is not signed off. Its layout passes every check of the
+sign-off, timing, DRC, LVS and the views among them, but the locked
+testbench catches 25 of 30 drawn mutants at 8.333 ns against a bar of
+85%, so its verdict with that miss listed is SIGNOFF OPEN (r19), and the
+release bars fail it. The release notes give the cause that was traced.
