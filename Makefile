@@ -3,6 +3,7 @@
 include tools/tools.mk
 include scripts/views.mk
 include scripts/paths.mk
+include scripts/bench.mk
 .DEFAULT_GOAL := all
 
 FLOW = $(BUILD)/flow
