@@ -323,6 +323,8 @@ package tpoh_model_pkg;
     real idle_ns;
     longint vt_last_word[NUM_SLOTS * NUM_VTS];
     longint first_last_word[NUM_SLOTS];
+    longint j1_last_edge[NUM_SLOTS];
+    longint j2_last_edge[NUM_SLOTS * NUM_VTS];
 
     // Counters for the run summaries
     int count_kind[16];
@@ -434,6 +436,7 @@ package tpoh_model_pkg;
         j1_fetched[s] = 0;
         ho_remote[s].clear();
         first_last_word[s] = -1000;
+        j1_last_edge[s] = -1;
       end
       foreach (vt_run[i]) begin
         vt_run[i] = 0;
@@ -443,6 +446,7 @@ package tpoh_model_pkg;
         j2_fetched[i] = 0;
         vt_remote[i].clear();
         vt_last_word[i] = -1000;
+        j2_last_edge[i] = -1;
       end
     endfunction
 
@@ -717,6 +721,22 @@ package tpoh_model_pkg;
           if (words_in - vt_last_word[index] < 6)
             fail($sformatf("stimulus: VT %0d.%0d bytes %0d words apart", slot, vt, words_in - vt_last_word[index]));
           vt_last_word[index] = words_in;
+        end
+
+        // Two J1 or J2 bytes of a path at least the fetch time apart. The first after a core reset
+        // has nothing to wait for.
+        if (kind == KIND_J1) begin
+          if (j1_last_edge[slot] >= 0 && word.edge_in - j1_last_edge[slot] < FETCH_CYCLES)
+            fail($sformatf("stimulus: J1 of slot %0d taken %0d cycles after the one before, fewer than %0d",
+                           slot, word.edge_in - j1_last_edge[slot], FETCH_CYCLES));
+          j1_last_edge[slot] = word.edge_in;
+        end
+        if (kind == KIND_J2) begin
+          index = slot * NUM_VTS + vt;
+          if (j2_last_edge[index] >= 0 && word.edge_in - j2_last_edge[index] < FETCH_CYCLES)
+            fail($sformatf("stimulus: J2 of VT %0d.%0d taken %0d cycles after the one before, fewer than %0d",
+                           slot, vt, word.edge_in - j2_last_edge[index], FETCH_CYCLES));
+          j2_last_edge[index] = word.edge_in;
         end
 
         // B3 at least 16 words after every spe_first of its path

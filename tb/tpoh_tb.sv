@@ -12,6 +12,7 @@ module tpoh_tb;
   localparam int INIT_CYCLES = 1024;
   localparam int RETURN_DEPTH = 8;
   localparam int ANSWER_CYCLES = 8;
+  localparam int FETCH_MARGIN = 40;
 
   // Clocks and resets
   real core_period = 10.0;
@@ -464,6 +465,24 @@ module tpoh_tb;
     while (gen.frame < frame || (gen.frame == frame && gen.word < word)) @(posedge clk_core);
   endtask
 
+  // Hold the payload for a number of core cycles once the words asked for so far are taken
+  task automatic pause_payload(int cycles);
+    while (gen_words_left > 0 || gen.extra_data.size() > 0) @(posedge clk_core);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Send words of transport overhead only, which touch no context
+  task automatic fill_payload(int words);
+    logic [63:0] tags;
+    for (int index = 0; index < words; index++) begin
+      for (int lane = 0; lane < 4; lane++) tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
+      gen.extra_data.push_back($urandom);
+      gen.extra_tags.push_back(tags);
+    end
+    gen_on = 1;
+    while (gen.extra_data.size() > 0) @(posedge clk_core);
+  endtask
+
   // ---------------------------------------------------------------
   // Resets
 
@@ -823,7 +842,12 @@ module tpoh_tb;
     background_gap = 60;
     rx_ready_strict = 1;
     start_background();
+
+    // Words of transport overhead before each later superframe keep its first J1 of a path the fetch
+    // time after the last. They are traffic, not a pause, so that a rewrite more than 8,000 cycles after
+    // the second burst still counts as late for the third.
     for (int superframe = 0; superframe < 3; superframe++) begin
+      if (superframe > 0) fill_payload(FETCH_CYCLES - 2 * WORDS_PER_ROW + FETCH_MARGIN);
       gen.start(2 + 4 * superframe, 2 * WORDS_PER_ROW);
       run_to(3 + 4 * superframe, 4 * WORDS_PER_ROW);
 
@@ -866,7 +890,7 @@ module tpoh_tb;
     int slot_double;
     int total;
     frames = frames_or(5);
-    watchdog_ns = (frames + 3) * WORDS_PER_FRAME * core_period * 1.5;
+    watchdog_ns = (frames + 6) * WORDS_PER_FRAME * core_period * 1.5;
     for (int in_lane = 0; in_lane < 12; in_lane++) begin
       gen.map_sts1(4 * in_lane, 0);
       gen.map_sts1(4 * in_lane + 1, $urandom_range(86));
@@ -886,8 +910,13 @@ module tpoh_tb;
     foreach (gen.row_on[row]) gen.row_on[row] = (row >= 3 && row <= 7);
     gen.start(0, 3 * WORDS_PER_ROW);
 
-    // Send records after each frame's G1 row, so every G1 sees them settled
+    // Send records after each frame's G1 row, so every G1 sees them settled. The five rows of a frame
+    // are followed by a pause, so that the J1s of a path come the fetch time apart.
     for (int frame = 0; frame < frames; frame++) begin
+      if (frame > 0) begin
+        run_to(frame, 0);
+        pause_payload(FETCH_CYCLES - 5 * WORDS_PER_ROW + FETCH_MARGIN);
+      end
       run_to(frame, 7 * WORDS_PER_ROW);
       wait_gen(frame, 7 * WORDS_PER_ROW);
       case (frame)
@@ -947,6 +976,8 @@ module tpoh_tb;
       $display("rei_totals: frame %0d, %0d G1 REI and %0d V5 REI sent, %0d errors", frame, model.rei_sent_ho,
                model.rei_sent_vt, error_total());
     end
+    run_to(frames, 0);
+    pause_payload(FETCH_CYCLES - 5 * WORDS_PER_ROW + FETCH_MARGIN);
     run_to(frames, 7 * WORDS_PER_ROW);
     wait_words();
   endtask
@@ -1535,8 +1566,8 @@ module tpoh_tb;
     wait_gen(2, 0);
     $display("config: forced inserts checked for one frame");
 
-    // Only the rows of J1, B3, C2 and G1 from here on, to wrap 16-byte and 64-byte traces.
-    // Four rows keep two J1 of a path more than 4,000 words apart, the time a fetch may take.
+    // Only the rows of J1, B3, C2 and G1 from here on, to wrap 16-byte traces. A pause before the rows of
+    // each frame keeps two J1s of a path the fetch time apart.
     background_on = 0;
     for (int slot = 0; slot < NUM_SLOTS; slot++)
       write_config(TARGET_HO_CFG, slot, 0, 0, gen.path_config(slot) | extra[slot]);
@@ -1548,10 +1579,11 @@ module tpoh_tb;
     for (int other = 1; other < NUM_SLOTS; other++)
       if (other % 3 != 0 && j1_words[other * 32] > j1_words[slot * 32]) slot = other;
     for (int frame = 2; frame <= 16; frame++) begin
+      pause_payload(FETCH_CYCLES - 4 * WORDS_PER_ROW + FETCH_MARGIN);
       run_to(frame + 1, 0);
       if (frame == 9) begin
         // Land one rewrite about 1.3 us ahead of the J1 that asks for the next byte, which must then be new
-        wait_gen(frame, j1_words[slot * 32] - 130);
+        wait_gen(frame, j1_words[slot * 32] - int'($ceil(1300.0 / core_period)));
         rx_accept_edge.delete();
         write_trace(0, slot, 0, 1, random_text());
         wait_taken(3);
@@ -1601,6 +1633,7 @@ module tpoh_tb;
       trace_traffic();
     join_none
     for (int superframe = 0; superframe < 2; superframe++) begin
+      if (superframe > 0) pause_payload(FETCH_CYCLES - 3 * WORDS_PER_ROW + FETCH_MARGIN);
       gen.start(2 + 4 * superframe, 2 * WORDS_PER_ROW);
       run_to(3 + 4 * superframe, 5 * WORDS_PER_ROW);
       wait_words();
