@@ -17,6 +17,7 @@ module tpoh_tb;
   // Clocks and resets
   real core_period = 10.0;
   real rx_phase;
+  real rx_shift;
   logic clk_core = 0;
   logic clk_rx = 0;
   logic rst_core_n = 1;
@@ -89,16 +90,35 @@ module tpoh_tb;
   // ---------------------------------------------------------------
   // Clocks
 
+  // A run with +seed starts clk_rx later than clk_core by a part of its period drawn from the seed, in
+  // steps of 10 ps. Without +seed both clocks start together.
   initial begin
     int phase_seed;
+    real spread;
     void'($value$plusargs("period_ns=%f", core_period));
-    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    if ($value$plusargs("seed=%d", phase_seed)) begin
+      spread = 0.6180339887 * ((phase_seed < 0) ? -phase_seed : phase_seed);
+      rx_shift = $floor(1286.0 * (spread - $floor(spread))) * RX_PERIOD / 1286.0;
+    end else begin
+      phase_seed = 1;
+    end
     rx_phase = 0.61 + (phase_seed % 37) * 0.317;
+    $display("clocks: clk_rx starts %0.3f ns after clk_core, %0.4f of its period", rx_shift, rx_shift / RX_PERIOD);
     #(rx_phase);
-    fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
-      forever #(RX_PERIOD / 2.0) clk_rx = ~clk_rx;
-    join_none
+    if (rx_shift > 0.0) begin
+      fork
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+        begin
+          #(rx_shift);
+          forever #(RX_PERIOD / 2.0) clk_rx = ~clk_rx;
+        end
+      join_none
+    end else begin
+      fork
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+        forever #(RX_PERIOD / 2.0) clk_rx = ~clk_rx;
+      join_none
+    end
   end
 
   // Payload state
