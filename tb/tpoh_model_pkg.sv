@@ -54,6 +54,7 @@ package tpoh_model_pkg;
 
   localparam int NUM_SLOTS = 48;
   localparam int NUM_VTS = 28;
+  localparam int SHADOWS = 23;
 
   // Tag and link word builders
   function automatic logic [15:0] make_tag(int kind, bit first, int slot, int vt);
@@ -156,8 +157,19 @@ package tpoh_model_pkg;
     remote_t states[$];
     remote_t views[$];
 
+    // Shadows of the REI rule, each reading the received total with one bit inverted or stuck
+    int shadow_count;
+    int inverted_bits;
+    bit shadow_tracked;
+    bit shadow_lost;
+    int shadow_steps;
+    int shadow_sent[SHADOWS];
+    int shadow_hits[SHADOWS];
+
     function new(int modulus);
       this.modulus = modulus;
+      inverted_bits = (modulus == 256) ? 7 : 3;
+      shadow_count = inverted_bits + 2 * $clog2(modulus);
       clear();
     endfunction
 
@@ -167,6 +179,13 @@ package tpoh_model_pkg;
       updates.delete();
       states.delete();
       states.push_back(start);
+      shadow_tracked = 0;
+      shadow_lost = 0;
+      shadow_steps = 0;
+      foreach (shadow_hits[i]) begin
+        shadow_sent[i] = 0;
+        shadow_hits[i] = 0;
+      end
     endfunction
 
     function void add(update_t update);
@@ -250,6 +269,50 @@ package tpoh_model_pkg;
       state.sent = (state.sent + sent_now) % modulus;
       return sent_now;
     endfunction
+
+    // Received total as shadow k reads it: bits 0 up to inverted_bits - 1 inverted, then each bit
+    // stuck at 0 and at 1. The top bit is not inverted, because that adds half the modulus to every
+    // received and so to every copied total, and no REI can show it.
+    function int shadow_read(int k, int rcvd);
+      if (k < inverted_bits) return rcvd ^ (1 << k);
+      k -= inverted_bits;
+      if (k % 2 == 0) return rcvd & ~(1 << (k / 2));
+      return rcvd | (1 << (k / 2));
+    endfunction
+
+    function string shadow_name(int k);
+      if (k < inverted_bits) return $sformatf("bit %0d inverted", k);
+      k -= inverted_bits;
+      return $sformatf("bit %0d stuck at %0d", k / 2, k % 2);
+    endfunction
+
+    // Step every shadow at one G1 or V5 from the state that explained the byte, and count the
+    // bytes whose REI the shadow would have changed. A path is followed only from its first
+    // synchronizing insertion on.
+    function void shadow_step(remote_t explained, int rei_seen, bit vt);
+      int read;
+      int difference;
+      int rei;
+      if (!explained.known) return;
+      if (!shadow_tracked) begin
+        if (explained.started) return;
+        shadow_tracked = 1;
+      end
+      shadow_steps++;
+      for (int k = 0; k < shadow_count; k++) begin
+        read = shadow_read(k, explained.rcvd);
+        if (!explained.started) begin
+          shadow_sent[k] = read;
+          rei = 0;
+        end else begin
+          difference = (read - shadow_sent[k] + modulus) % modulus;
+          if (vt) rei = (difference != 0) ? 1 : 0;
+          else rei = (difference > 8) ? 8 : difference;
+          shadow_sent[k] = (shadow_sent[k] + rei) % modulus;
+        end
+        if (rei != rei_seen) shadow_hits[k]++;
+      end
+    endfunction
   endclass
 
   // HO_CFG write history of one slot
@@ -325,6 +388,9 @@ package tpoh_model_pkg;
     longint first_last_word[NUM_SLOTS];
     longint j1_last_edge[NUM_SLOTS];
     longint j2_last_edge[NUM_SLOTS * NUM_VTS];
+
+    // REI shadows are stepped while this is set
+    bit shadow_on;
 
     // Counters for the run summaries
     int count_kind[16];
@@ -934,6 +1000,7 @@ package tpoh_model_pkg;
                            logic [31:0] configs[$]);
       remote_path path;
       remote_t kept[$];
+      remote_t explained[$];
       remote_t state;
       logic [7:0] expected;
       logic [7:0] seen[$];
@@ -948,11 +1015,13 @@ package tpoh_model_pkg;
           seen.push_back(expected);
           if (expected === out) begin
             remote_path::add_unique(kept, state);
+            remote_path::add_unique(explained, path.views[v]);
             if (rei > 0) rei_sent_ho += rei;
           end
         end
       end
       if (path.views.size() > 1) ambiguous_views++;
+      if (shadow_on) shadow_follow(path, explained, int'(out[7:4]), 0);
       follow(path, kept, seen, out, "G1");
     endfunction
 
@@ -960,6 +1029,7 @@ package tpoh_model_pkg;
                            logic [31:0] configs[$]);
       remote_path path;
       remote_t kept[$];
+      remote_t explained[$];
       remote_t state;
       logic [7:0] expected;
       logic [7:0] seen[$];
@@ -975,11 +1045,13 @@ package tpoh_model_pkg;
           seen.push_back(expected);
           if (expected === out) begin
             remote_path::add_unique(kept, state);
+            remote_path::add_unique(explained, path.views[v]);
             if (rei > 0) rei_sent_vt++;
           end
         end
       end
       if (path.views.size() > 1) ambiguous_views++;
+      if (shadow_on) shadow_follow(path, explained, int'(out[5]), 1);
       follow(path, kept, seen, out, "V5");
     endfunction
 
@@ -996,6 +1068,83 @@ package tpoh_model_pkg;
         if (expected === out) remote_path::add_unique(kept, path.views[v]);
       end
       follow(path, kept, seen, out, "K4");
+    endfunction
+
+    // Step the shadows of a path from the one REI state that explained its byte. A byte that no state
+    // or more than one state explained leaves the shadows with nothing sure to follow.
+    function void shadow_follow(remote_path path, remote_t explained[$], int rei, bit vt);
+      if (path.shadow_lost) return;
+      if (explained.size() == 0) begin
+        path.shadow_lost = 1;
+        return;
+      end
+      foreach (explained[i])
+        if (explained[i].rcvd != explained[0].rcvd || explained[i].known != explained[0].known ||
+            explained[i].started != explained[0].started || explained[i].sent != explained[0].sent) begin
+          path.shadow_lost = 1;
+          return;
+        end
+      path.shadow_step(explained[0], rei, vt);
+    endfunction
+
+    // Print the shadow counts of each lane, and fail every followed path with a shadow that changed
+    // no REI. Paths that were never followed are counted and left to the caller.
+    function int shadow_report(string name, bit vt);
+      remote_path path;
+      int paths;
+      int steps;
+      int fewest[SHADOWS];
+      int followed;
+      int misses;
+      int stuck;
+      string text;
+      string units;
+      followed = 0;
+      misses = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        paths = 0;
+        steps = 1000000;
+        foreach (fewest[k]) fewest[k] = 1000000;
+        for (int slot = lane; slot < NUM_SLOTS; slot += 4)
+          for (int vt_index = 0; vt_index < (vt ? NUM_VTS : 1); vt_index++) begin
+            path = vt ? vt_remote[slot * NUM_VTS + vt_index] : ho_remote[slot];
+            if (path.shadow_lost) begin
+              fail($sformatf("%s: REI shadows of %s stopped, a byte was explained by no REI state or by more than one", name,
+                             vt ? $sformatf("VT %0d.%0d", slot, vt_index) : $sformatf("slot %0d", slot)));
+              misses++;
+              continue;
+            end
+            if (!path.shadow_tracked) continue;
+            paths++;
+            if (path.shadow_steps < steps) steps = path.shadow_steps;
+            for (int k = 0; k < path.shadow_count; k++) begin
+              if (path.shadow_hits[k] < fewest[k]) fewest[k] = path.shadow_hits[k];
+              if (path.shadow_hits[k] == 0) begin
+                misses++;
+                fail($sformatf("%s: %s of the received total changes no %s REI of %s", name, path.shadow_name(k),
+                               vt ? "V5" : "G1",
+                               vt ? $sformatf("VT %0d.%0d", slot, vt_index) : $sformatf("slot %0d", slot)));
+              end
+            end
+          end
+        followed += paths;
+        if (paths == 0) begin
+          $display("%s: lane %0d, no path followed", name, lane);
+          continue;
+        end
+        path = vt ? vt_remote[0] : ho_remote[0];
+        text = "";
+        stuck = 1000000;
+        for (int k = 0; k < path.shadow_count; k++) begin
+          if (k < path.inverted_bits) text = {text, $sformatf(" %0d", fewest[k])};
+          else if (fewest[k] < stuck) stuck = fewest[k];
+        end
+        units = vt ? "VTs, each with V5s" : "slots, each with G1s";
+        $display("%s: lane %0d, %0d %s %0d or more, fewest changed by bit 0 to %0d inverted%s, by a stuck bit %0d",
+                 name, lane, paths, units, steps, path.inverted_bits - 1, text, stuck);
+      end
+      if (misses > 0) $display("%s: %0d REI shadows changed nothing", name, misses);
+      return followed;
     endfunction
 
     // Keep the states that explain the byte seen

@@ -121,6 +121,38 @@ module tpoh_tb;
     end
   end
 
+  // Frame-locked records: the totals of each path, the VTs that take part, and for each path the
+  // next step and the link's acceptance of the record its next insertion must carry
+  localparam int LOCK_HO_STEPS = 16;
+  localparam int LOCK_VT_STEPS = 8;
+  localparam int LOCK_HO_TOTALS[LOCK_HO_STEPS] = '{120, 127, 128, 129, 131, 132, 135, 136, 143, 144, 151, 159, 160,
+                                                    160, 167, 168};
+  localparam int LOCK_VT_TOTALS[LOCK_VT_STEPS] = '{7, 5, 8, 1, 9, 9, 9, 0};
+  localparam int LOCK_KEYS = NUM_SLOTS + NUM_SLOTS * NUM_VTS;
+  localparam int LOCK_CYCLES = 64;
+
+  typedef struct {
+    longint due_edge;
+    int key;
+  } lock_due_t;
+
+  bit lock_on;
+  bit lock_hold;
+  bit lock_flat;
+  bit lock_vt[NUM_SLOTS * NUM_VTS];
+  int lock_step[LOCK_KEYS];
+  bit lock_pending[LOCK_KEYS];
+  bit lock_taken[LOCK_KEYS];
+  real lock_taken_time[LOCK_KEYS];
+  longint lock_taken_edge[LOCK_KEYS];
+  logic [7:0] lock_seen_codes[LOCK_KEYS];
+  logic [1:0] lock_seen_rdi[LOCK_KEYS];
+  lock_due_t lock_due[$];
+  lock_due_t lock_entry;
+  int lock_checks;
+  real lock_least_ns = 1.0e9;
+  longint lock_least_cycles = 1000000000;
+
   // Payload state
   word_t expected[$];
   longint core_edge;
@@ -227,9 +259,16 @@ module tpoh_tb;
         word.serial = serial_in++;
         last_in_time = $realtime;
         model.note_input(word);
+        if (lock_on) lock_note(word);
         word.idle_ns = model.idle_ns;
         expected.push_back(word);
         offer_taken = 1;
+      end
+
+      // Send the locked records that are due
+      while (lock_due.size() > 0 && lock_due[0].due_edge <= core_edge && !lock_hold) begin
+        lock_entry = lock_due.pop_front();
+        lock_send(lock_entry.key);
       end
 
       // Check that pay_in_ready stays high without a stall, and comes back once the FIFO drains
@@ -274,6 +313,7 @@ module tpoh_tb;
             last_out_time = $realtime;
             last_out_edge = core_edge;
             head_shown = 0;
+            if (lock_on) lock_codes(word, pay_out_data);
             if (pay_out_sof) begin
               if (sof_edge >= 0 && frame_cycles < 0 && !frame_stalled) frame_cycles = int'(core_edge - sof_edge);
               sof_edge = core_edge;
@@ -296,6 +336,7 @@ module tpoh_tb;
   typedef struct {
     logic [31:0] data;
     bit continues;
+    int lock_key;
   } link_word_t;
 
   link_word_t rx_queue[$];
@@ -345,6 +386,7 @@ module tpoh_tb;
 
       // Take link words
       if (rst_rx_n && rst_core_n && rx_valid && rx_ready === 1'b1) begin
+        if (rx_queue[0].lock_key >= 0) lock_accepted(rx_queue[0].lock_key);
         if (reads_open >= RETURN_DEPTH) fail("word taken while 8 reads were unanswered");
         if (rx_data[31:28] == 4'(TYPE_READ) && !rx_queue[0].continues) reads_open++;
         model.rx_word(rx_data, $realtime);
@@ -383,10 +425,11 @@ module tpoh_tb;
   // ---------------------------------------------------------------
   // Link requests
 
-  task automatic send(logic [31:0] data, bit continues = 0);
+  task automatic send(logic [31:0] data, bit continues = 0, int lock_key = -1);
     link_word_t entry;
     entry.data = data;
     entry.continues = continues;
+    entry.lock_key = lock_key;
     rx_queue.push_back(entry);
   endtask
 
@@ -1000,7 +1043,207 @@ module tpoh_tb;
     pause_payload(FETCH_CYCLES - 5 * WORDS_PER_ROW + FETCH_MARGIN);
     run_to(frames, 7 * WORDS_PER_ROW);
     wait_words();
+    rei_locked();
   endtask
+
+  // Frame-locked REI, RDI and ERDI on every slot and on 16 VTs of each lane. Each path gets its next
+  // record once the insertion before has left the block, and the run checks that the record was
+  // taken by the link 240 ns and 64 cycles before the insertion that must carry it, so the outcome
+  // does not depend on the clock ratio.
+  task automatic rei_locked();
+    string bad;
+    bit vt2;
+    int count;
+    int frames[$];
+    int vts;
+    int slots;
+    int missing;
+    if (!$value$plusargs("bad_stimulus=%s", bad)) bad = "";
+    lock_flat = (bad == "totals");
+
+    // Every slot is an STS-1 with its G1 in frame row 6. Slots 0, 5, 10 and 11 of each lane, whose
+    // numbers in the lane take each bit both ways, carry VT1.5 or VT2 with their V5s or K4s in the same
+    // row. VT 0, the highest VT and two between them, which move with the slot, take part.
+    vts = 0;
+    foreach (lock_vt[index]) lock_vt[index] = 0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      gen.map_sts1(slot, 0);
+      if (!(slot / 4 inside {0, 5, 10, 11})) continue;
+      vt2 = (slot / 4 + slot % 4) % 2 == 1;
+      gen.map_vt(slot, vt2, 0, vt2 ? 12 : 9, 0);
+      count = gen.vt_count(slot);
+      lock_vt[slot * NUM_VTS] = 1;
+      lock_vt[slot * NUM_VTS + 1 + (2 * (slot / 4)) % (count - 2)] = 1;
+      lock_vt[slot * NUM_VTS + 1 + (2 * (slot / 4) + 1) % (count - 2)] = 1;
+      lock_vt[slot * NUM_VTS + count - 1] = 1;
+      vts += 4;
+    end
+
+    // Row 6 of the frames whose SPE carries the K4s (0 modulo 4) and the V5s (1 modulo 4), 16 rows
+    // in all. The bad stimulus for the fetch check adds the J1 row and the frames of the J2s.
+    foreach (gen.row_on[row]) gen.row_on[row] = (row == 6) || (bad == "fetch" && row == 3);
+    for (int index = 0; index < LOCK_HO_STEPS; index++) begin
+      frames.push_back(4 * (index / 2) + index % 2);
+      if (bad == "fetch" && index % 2 == 1) frames.push_back(4 * (index / 2) + 2);
+    end
+
+    // Start from a core reset, with nothing on the link that it could keep
+    background_on = 0;
+    drain_link();
+    #(RESET_LOSS_NS);
+    $display("rei_totals: core reset, then frame-locked records for %0d slots and %0d VTs", NUM_SLOTS, vts);
+    core_reset();
+    wait_ready((INIT_CYCLES + 200) * core_period);
+    drain_link();
+
+    // First record of every path
+    foreach (lock_step[key]) begin
+      lock_step[key] = 0;
+      lock_pending[key] = 0;
+      lock_seen_codes[key] = 0;
+      lock_seen_rdi[key] = 0;
+    end
+    lock_checks = 0;
+    lock_hold = (bad == "records");
+    model.shadow_on = 1;
+    lock_on = 1;
+    for (int key = 0; key < LOCK_KEYS; key++) if (key < NUM_SLOTS || lock_vt[key - NUM_SLOTS]) lock_send(key);
+    drain_link();
+    lock_settle();
+
+    // One row at a time. Records follow the G1s and V5s as they leave, and the next row waits until
+    // the link has taken them all. The bad stimulus for the margin check holds them to the row's end
+    // and does not wait.
+    foreach (frames[index]) begin
+      gen.start(frames[index], ((bad == "fetch") ? 3 : 6) * WORDS_PER_ROW);
+      run_to(frames[index], 7 * WORDS_PER_ROW);
+      wait_words();
+      lock_hold = 0;
+      while (lock_due.size() > 0) @(posedge clk_core);
+      lock_hold = (bad == "records");
+      drain_link();
+      if (bad != "records") lock_settle();
+    end
+    lock_on = 0;
+    model.shadow_on = 0;
+    $display("rei_totals: %0d frame-locked rows sent, %0d records checked at the insertion that carries them",
+             frames.size(), lock_checks);
+    $display("rei_totals: least margin from the link to that insertion %0.1f ns and %0d cycles", lock_least_ns,
+             lock_least_cycles);
+
+    // Shadows and codes
+    slots = model.shadow_report("rei_totals", 0);
+    count = model.shadow_report("rei_totals", 1);
+    if (slots != NUM_SLOTS) fail($sformatf("rei_totals: REI shadows followed %0d slots, expected %0d", slots, NUM_SLOTS));
+    if (count != vts) fail($sformatf("rei_totals: REI shadows followed %0d VTs, expected %0d", count, vts));
+    missing = 0;
+    for (int key = 0; key < LOCK_KEYS; key++) begin
+      if (key < NUM_SLOTS) begin
+        if (lock_seen_codes[key] != 8'hFF) begin
+          missing++;
+          fail($sformatf("rei_totals: G1s of slot %0d carried RDI codes %08b only", key, lock_seen_codes[key]));
+        end
+      end else if (lock_vt[key - NUM_SLOTS] && (lock_seen_codes[key] != 8'hFF || lock_seen_rdi[key] != 2'b11)) begin
+        missing++;
+        fail($sformatf("rei_totals: VT %0d.%0d carried ERDI codes %08b and RDI %02b only", (key - NUM_SLOTS) / NUM_VTS,
+                       (key - NUM_SLOTS) % NUM_VTS, lock_seen_codes[key], lock_seen_rdi[key]));
+      end
+    end
+    if (missing == 0)
+      $display("rei_totals: every slot sent all eight G1 RDI codes, every VT both V5 RDI values and all eight K4 ERDI codes");
+  endtask
+
+  // Wait until a record taken by the link now would reach every insertion that follows
+  task automatic lock_settle();
+    #(UPDATE_NS);
+    repeat (LOCK_CYCLES) @(posedge clk_core);
+  endtask
+
+  // Record of a path for one step. The RDI and ERDI codes step with the path, so that each path
+  // cycles through all codes.
+  function automatic logic [31:0] lock_record(int key, int step);
+    int index;
+    int slot;
+    int vt;
+    if (key < NUM_SLOTS) return ho_record(key, lock_flat ? 8 * step : LOCK_HO_TOTALS[step], (step + key / 4) % 8);
+    index = key - NUM_SLOTS;
+    slot = index / NUM_VTS;
+    vt = index % NUM_VTS;
+    return vt_record(slot, vt, lock_flat ? 0 : LOCK_VT_TOTALS[step], (step + vt) % 2, (step + slot / 4 + vt) % 8);
+  endfunction
+
+  task automatic lock_send(int key);
+    if (lock_step[key] >= ((key < NUM_SLOTS) ? LOCK_HO_STEPS : LOCK_VT_STEPS)) return;
+    send(lock_record(key, lock_step[key]), 0, key);
+    lock_step[key]++;
+    lock_pending[key] = 1;
+    lock_taken[key] = 0;
+  endtask
+
+  function automatic void lock_accepted(int key);
+    lock_taken[key] = 1;
+    lock_taken_time[key] = $realtime;
+    lock_taken_edge[key] = core_edge;
+  endfunction
+
+  // Check the margin of the record that a G1, V5 or K4 taken at pay_in must carry, and plan the next
+  // record of a G1 or V5 for the edge after the byte has left
+  function automatic void lock_note(word_t word);
+    logic [15:0] tag;
+    int kind;
+    int key;
+    real margin_ns;
+    longint margin_cycles;
+    lock_due_t entry;
+    for (int lane = 0; lane < 4; lane++) begin
+      tag = word.tag[16 * lane +: 16];
+      kind = int'(tag[15:12]);
+      if (malformed(tag, lane)) continue;
+      if (kind == KIND_G1) key = int'(tag[10:5]);
+      else if ((kind == KIND_V5 || kind == KIND_K4) && lock_vt[int'(tag[10:5]) * NUM_VTS + int'(tag[4:0])])
+        key = NUM_SLOTS + int'(tag[10:5]) * NUM_VTS + int'(tag[4:0]);
+      else continue;
+      if (lock_pending[key]) begin
+        if (!lock_taken[key]) begin
+          fail($sformatf("stimulus: locked record %08h not taken by the link before word %0d", lock_record(key,
+                         lock_step[key] - 1), word.serial));
+        end else begin
+          margin_ns = word.t_in - lock_taken_time[key];
+          margin_cycles = word.edge_in - lock_taken_edge[key];
+          lock_checks++;
+          if (margin_ns < lock_least_ns) lock_least_ns = margin_ns;
+          if (margin_cycles < lock_least_cycles) lock_least_cycles = margin_cycles;
+          if (margin_ns < UPDATE_NS || margin_cycles < LOCK_CYCLES)
+            fail($sformatf("stimulus: locked record %08h taken %0.1f ns and %0d cycles before word %0d, which must carry it",
+                           lock_record(key, lock_step[key] - 1), margin_ns, margin_cycles, word.serial));
+        end
+        if (kind != KIND_K4) lock_pending[key] = 0;
+      end
+      if (kind != KIND_K4) begin
+        entry.due_edge = word.edge_in + 8;
+        entry.key = key;
+        lock_due.push_back(entry);
+      end
+    end
+  endfunction
+
+  // Collect the RDI and ERDI codes sent on the paths of the locked part
+  function automatic void lock_codes(word_t word, logic [31:0] out);
+    logic [15:0] tag;
+    logic [7:0] value;
+    int kind;
+    int index;
+    for (int lane = 0; lane < 4; lane++) begin
+      tag = word.tag[16 * lane +: 16];
+      value = out[8 * lane +: 8];
+      kind = int'(tag[15:12]);
+      index = int'(tag[10:5]) * NUM_VTS + int'(tag[4:0]);
+      if (malformed(tag, lane)) continue;
+      if (kind == KIND_G1) lock_seen_codes[int'(tag[10:5])][value[3:1]] = 1'b1;
+      if (kind == KIND_K4 && lock_vt[index]) lock_seen_codes[NUM_SLOTS + index][value[3:1]] = 1'b1;
+      if (kind == KIND_V5 && lock_vt[index]) lock_seen_rdi[NUM_SLOTS + index][value[0]] = 1'b1;
+    end
+  endfunction
 
   // Merge race: each lane's queue filled during a long VT run, and updates timed at V5 reads
   task automatic run_merge_race();
