@@ -1111,12 +1111,12 @@ module tpoh_tb;
     drain_link();
     lock_settle();
 
-    // One row at a time. Records follow the G1s and V5s as they leave, and the next row waits until
-    // the link has taken them all. The bad stimulus for the margin check holds them to the row's end
-    // and does not wait.
+    // One row at a time, up to column 61, where the last V5 or K4 of the row is. Records follow the
+    // G1s and V5s as they leave, and the next row waits until the link has taken them all. The bad
+    // stimulus for the margin check holds them to the row's end and does not wait.
     foreach (frames[index]) begin
       gen.start(frames[index], ((bad == "fetch") ? 3 : 6) * WORDS_PER_ROW);
-      run_to(frames[index], 7 * WORDS_PER_ROW);
+      run_to(frames[index], 6 * WORDS_PER_ROW + 62 * 12);
       wait_words();
       lock_hold = 0;
       while (lock_due.size() > 0) @(posedge clk_core);
