@@ -38,7 +38,7 @@ index 5adbad4..8ad1c8b 100644
        follow(path, kept, seen, out, "K4");
      endfunction
 diff --git a/tb/tpoh_tb.sv b/tb/tpoh_tb.sv
-index fc6d7c8..b424492 100644
+index fc6d7c8..0792ec8 100644
 --- a/tb/tpoh_tb.sv
 +++ b/tb/tpoh_tb.sv
 @@ -122,6 +122,9 @@ module tpoh_tb;
@@ -67,7 +67,7 @@ index fc6d7c8..b424492 100644
          rx_accept_edge.push_back(rx_edge);
          last_rx_accept_time = $realtime;
          void'(rx_queue.pop_front());
-@@ -1433,6 +1438,544 @@ module tpoh_tb;
+@@ -1433,6 +1438,959 @@ module tpoh_tb;
               gen.malformed_count[0], gen.malformed_count[1], gen.malformed_count[2], gen.malformed_count[3]);
    endtask
  
@@ -79,7 +79,7 @@ index fc6d7c8..b424492 100644
 +  // it is taken before the write. The model alone allows any value within 2 us.
 +
 +  localparam int FORCE_ROW = 4;
-+  localparam int FORCE_FRAMES = 16;
++  localparam int FORCE_FRAMES = 20;
 +  localparam int MAP_KINDS = 3;
 +
 +  // Watchdog allowance of the checks, with the set-up and two rows a frame
@@ -290,6 +290,7 @@ index fc6d7c8..b424492 100644
 +      if (write >= 0 && model.config_log[slot].writes[write].t >= force_watch_start &&
 +          force_value(slot, write) != force_value(slot, write - 1) && shows_force != shows_clear)
 +        note_write_seen(slot * 1000 + write, shows_force == force_value(slot, write), word.t_in);
++      note_held_byte(lane, slot, vt, kind, word.t_in, t_out);
 +    end
 +  endfunction
 +
@@ -505,6 +506,14 @@ index fc6d7c8..b424492 100644
 +      step_slot.push_back(superframe);
 +    end
 +
++    // Held and queued writes in frames 13 to 19
++    plan_extra_writes(first, settings);
++    foreach (extra_writes[number]) begin
++      step_at.push_back(extra_writes[number].at);
++      step_action.push_back(extra_writes[number].queued ? 6 : 5);
++      step_slot.push_back(number);
++    end
++
 +    // Traffic
 +    background_vt = 0;
 +    background_writes = 1;
@@ -527,6 +536,8 @@ index fc6d7c8..b424492 100644
 +          send_force_codes(2, 5);
 +          $display("vt_force: force cleared on every VT slot, ERDI codes of another quarter changed");
 +        end
++        5: held_write(slot);
++        6: queued_write(slot);
 +        default:
 +          $display("vt_force: superframe %0d sent, %0d V5 and %0d K4 checked, %0d errors", slot - 1, force_v5_checked,
 +                   force_k4_checked, error_total());
@@ -536,6 +547,7 @@ index fc6d7c8..b424492 100644
 +    $display("vt_force: superframe %0d sent, %0d V5 and %0d K4 checked, %0d errors", FORCE_FRAMES / 4 - 1,
 +             force_v5_checked, force_k4_checked, error_total());
 +    report_vt_force();
++    report_extra_writes();
 +  endtask
 +
 +  // Summaries and the checks that the run reached what it was built for
@@ -556,6 +568,7 @@ index fc6d7c8..b424492 100644
 +    new_low = 1.0e9;
 +    old_high = 0.0;
 +    foreach (write_first_new[key]) begin
++      if (extra_key.exists(key)) continue;
 +      slot = key / 1000;
 +      write_t = model.config_log[slot].writes[key % 1000].t;
 +      upper = write_first_new[key] - write_t;
@@ -600,6 +613,408 @@ index fc6d7c8..b424492 100644
 +    end
 +  endfunction
 +
++  // ---------------------------------------------------------------
++  // VT force: writes across an output stall and writes queued behind trace accesses
++
++  // After the frames above, the force is set again in frames 13 to 15 and cleared in frames 16 to
++  // 19, one slot at a time. In each lane and direction one write lands in a V5 run and one in a K4
++  // run while the output is stalled, and the other slots are written right behind trace accesses on
++  // the link. Every V5 and K4 stays held to the exact window of its write.
++
++  localparam int EXTRA_FRAME = 13;
++  localparam int SET_FRAMES = 3;
++  localparam int CLEAR_FRAMES = 4;
++  localparam int HELD_SPACING = 150;
++  localparam int QUEUED_SPACING = 80;
++  localparam int HELD_CYCLES = 32;
++
++  typedef struct {
++    longint at;
++    int lane;
++    int slot;
++    int kind;
++    bit set;
++    bit queued;
++    int variant;
++    logic [31:0] value;
++    int write;
++    real t_queued;
++    int ahead;
++    string burst;
++  } extra_write_t;
++
++  extra_write_t extra_writes[$];
++  int extra_key[int];
++
++  // Bytes held 32 cycles or more, by lane, set or clear, and V5 or K4
++  int held_old[4][2][2];
++  int held_new[4][2][2];
++
++  function automatic string kind_name(int kind);
++    return (kind == KIND_K4) ? "K4" : "V5";
++  endfunction
++
++  function automatic string direction_name(bit set);
++    if (set) return "set";
++    return "clear";
++  endfunction
++
++  // A byte whose received value differs from the forced one, so that it shows the force
++  function automatic bit force_visible(int kind, int slot, int vt);
++    int code;
++    code = force_code[slot * NUM_VTS + vt];
++    return (kind == KIND_K4) ? code != 4 : code < 4;
++  endfunction
++
++  // Plan the writes of each direction in run order, each at least two bytes into a run of its slot
++  // and ten bytes before its end. The stalled writes come first, one for each lane and kind of
++  // run, HELD_SPACING words apart. A stalled write blocks the steps while it runs, so the queued
++  // writes keep clear of them and are QUEUED_SPACING words apart. A queued write takes a run of a
++  // kind that its lane still lacks, or any run once the lane has both. A slot gets one write in
++  // each direction, and only slots that were set are cleared.
++  function automatic void plan_extra_writes(int first, logic [31:0] settings[NUM_SLOTS]);
++    int words[int];
++    int run_start[int];
++    int run_end[int];
++    longint candidate_start[$];
++    longint candidate_end[$];
++    int candidate_slot[$];
++    int candidate_kind[$];
++    int order[$];
++    longint held_at[$];
++    bit wanted[4][2];
++    bit was_set[NUM_SLOTS];
++    bit chosen[NUM_SLOTS];
++    bit lane_done;
++    bit clash;
++    extra_write_t entry;
++    longint busy;
++    longint at;
++    int frame;
++    int kind;
++    int slot;
++    int lane;
++    int queued_count;
++    int frame_count;
++    int first_frame;
++
++    queued_count = 0;
++    foreach (was_set[s]) was_set[s] = 0;
++    for (int phase = 0; phase < 2; phase++) begin
++      // Runs of every VT slot in the phase's frames
++      candidate_start.delete();
++      candidate_end.delete();
++      candidate_slot.delete();
++      candidate_kind.delete();
++      order.delete();
++      first_frame = first + EXTRA_FRAME + ((phase == 0) ? 0 : SET_FRAMES);
++      frame_count = (phase == 0) ? SET_FRAMES : CLEAR_FRAMES;
++      for (int frame_offset = 0; frame_offset < frame_count; frame_offset++) begin
++        frame = first_frame + frame_offset;
++        for (int kind_index = 0; kind_index < 2; kind_index++) begin
++          kind = kind_index ? KIND_K4 : KIND_V5;
++          gen.find(frame, kind, words);
++          run_start.delete();
++          run_end.delete();
++          foreach (words[key]) begin
++            slot = key / 32;
++            if (!run_start.exists(slot) || words[key] < run_start[slot]) run_start[slot] = words[key];
++            if (!run_end.exists(slot) || words[key] > run_end[slot]) run_end[slot] = words[key];
++          end
++          foreach (run_start[s]) begin
++            if (force_map[s] < 0) continue;
++            candidate_start.push_back(longint'(frame) * WORDS_PER_FRAME + run_start[s]);
++            candidate_end.push_back(longint'(frame) * WORDS_PER_FRAME + run_end[s]);
++            candidate_slot.push_back(s);
++            candidate_kind.push_back(kind);
++          end
++        end
++      end
++      foreach (candidate_start[i]) order.push_back(i);
++      order.sort() with (candidate_start[item] * 128 + candidate_slot[item] * 2 + (candidate_kind[item] == KIND_K4));
++      foreach (chosen[s]) chosen[s] = 0;
++
++      for (int test = 0; test < 2; test++) begin
++        foreach (wanted[l, k]) wanted[l][k] = 1;
++        busy = 0;
++        foreach (order[i]) begin
++          slot = candidate_slot[order[i]];
++          lane = slot % 4;
++          kind = candidate_kind[order[i]];
++          if (chosen[slot] || (phase == 1 && !was_set[slot])) continue;
++          lane_done = !wanted[lane][0] && !wanted[lane][1];
++          if (!wanted[lane][kind == KIND_K4] && (test == 0 || !lane_done)) continue;
++
++          // Place the write, behind the one before and clear of the stalled writes
++          at = candidate_start[order[i]] + 24;
++          if (at < busy) at = busy;
++          do begin
++            clash = 0;
++            if (test == 1)
++              foreach (held_at[h])
++                if (at > held_at[h] - QUEUED_SPACING && at < held_at[h] + HELD_SPACING) begin
++                  at = held_at[h] + HELD_SPACING;
++                  clash = 1;
++                end
++          end while (clash);
++          if (at + 120 > candidate_end[order[i]]) continue;
++
++          entry.at = at;
++          entry.lane = lane;
++          entry.slot = slot;
++          entry.kind = kind;
++          entry.set = (phase == 0);
++          entry.queued = (test == 1);
++          entry.variant = queued_count;
++          entry.value = settings[slot] | ((phase == 0) ? (1 << CFG_FORCE_VT_RDI) : 0);
++          entry.write = -1;
++          entry.t_queued = 0.0;
++          entry.ahead = 0;
++          entry.burst = "";
++          extra_writes.push_back(entry);
++          if (test == 0) held_at.push_back(at);
++          else queued_count++;
++          wanted[lane][kind == KIND_K4] = 0;
++          chosen[slot] = 1;
++          if (phase == 0) was_set[slot] = 1;
++          busy = at + (test ? QUEUED_SPACING : HELD_SPACING);
++        end
++        foreach (wanted[l, k])
++          if (wanted[l][k])
++            fail($sformatf("lane %0d: no room in frames %0d to %0d for a %s write of force_vt_rdi in a %s run", l,
++                           first_frame - first, first_frame - first + frame_count - 1,
++                           test ? "queued" : "held", k ? "K4" : "V5"));
++      end
++    end
++  endfunction
++
++  // Wait for the next byte of a slot's run that shows the force, taken after word `after` and no
++  // earlier than not_before, and return its place among the words in flight (-1 when none came)
++  task automatic wait_run_byte(int lane, int kind, int slot, longint after, real not_before, output int place);
++    logic [15:0] tag;
++    real start;
++    start = $realtime;
++    place = -1;
++    while (place < 0 && $realtime - start < 400 * core_period) begin
++      @(negedge clk_core);
++      for (int i = expected.size() - 1; i >= 0 && expected[i].serial > after; i--) begin
++        tag = expected[i].tag[16 * lane +: 16];
++        if (int'(tag[15:12]) == kind && int'(tag[10:5]) == slot && force_visible(kind, slot, int'(tag[4:0])) &&
++            expected[i].t_in >= not_before)
++          place = i;
++      end
++    end
++  endtask
++
++  // Check that a write starts within its run, since a step can only be late behind a stalled write
++  function automatic void check_extra_start(int number);
++    longint late;
++    late = longint'(gen.frame) * WORDS_PER_FRAME + gen.word - extra_writes[number].at;
++    if (late > 24)
++      fail($sformatf("write of slot %0d started %0d words after its planned word", extra_writes[number].slot, late));
++  endfunction
++
++  // Wait until the HO_CFG write of a slot is taken, and note its place in the slot's log
++  task automatic wait_extra_write(int number, int logged);
++    real start;
++    int slot;
++    slot = extra_writes[number].slot;
++    start = $realtime;
++    while (model.config_log[slot].writes.size() == logged && $realtime - start < 20000.0) @(posedge clk_core);
++    if (model.config_log[slot].writes.size() == logged) begin
++      fail($sformatf("HO_CFG write of slot %0d not taken within 20 us", slot));
++      return;
++    end
++    extra_writes[number].write = logged;
++    extra_key[slot * 1000 + logged] = number;
++  endtask
++
++  // Stall the output so that a byte of the run taken before the write is held while the write is
++  // taken and for 240 ns after, then hold a byte taken after that
++  task automatic held_write(int number);
++    extra_write_t entry;
++    int place;
++    int logged;
++    longint held_serial;
++    real held_t_in;
++    real released;
++    real start;
++    real accepted;
++    entry = extra_writes[number];
++    check_extra_start(number);
++
++    // Hold the next byte of the run before it leaves
++    wait_run_byte(entry.lane, entry.kind, entry.slot, serial_in - 1, 0.0, place);
++    if (place < 0) begin
++      fail($sformatf("no %s of slot %0d came to hold", kind_name(entry.kind), entry.slot));
++      return;
++    end
++    held_serial = expected[place].serial;
++    held_t_in = expected[place].t_in;
++    @(posedge clk_core);
++    stall_left = 1000000;
++
++    // Write once the byte is in the output FIFO and pay_in_ready has fallen
++    start = $realtime;
++    repeat (8) @(posedge clk_core);
++    while (pay_in_ready === 1'b1 && $realtime - start < 64 * core_period) @(posedge clk_core);
++    logged = model.config_log[entry.slot].writes.size();
++    extra_writes[number].t_queued = $realtime;
++    extra_writes[number].ahead = rx_queue.size();
++    write_config(TARGET_HO_CFG, entry.slot, 0, 0, entry.value);
++    wait_extra_write(number, logged);
++    if (extra_writes[number].write < 0) begin
++      stall_left = 0;
++      return;
++    end
++
++    // Release the output once the write must have reached the line
++    accepted = model.config_log[entry.slot].writes[logged].t;
++    while ($realtime < accepted + UPDATE_NS) @(posedge clk_core);
++    stall_left = 0;
++    released = $realtime;
++
++    // Hold a byte taken after that, and stop the input so that the FIFO drains behind it
++    wait_run_byte(entry.lane, entry.kind, entry.slot, held_serial, accepted + UPDATE_NS, place);
++    if (place < 0)
++      fail($sformatf("no %s of slot %0d taken after its write to hold", kind_name(entry.kind), entry.slot));
++    @(posedge clk_core);
++    stall_left = HELD_CYCLES + 8;
++    gen_on = 0;
++    start = $realtime;
++    while ((stall_left > 0 || expected.size() > 0) && $realtime - start < 400 * core_period) @(posedge clk_core);
++    gen_on = 1;
++    $display("vt_force: held %s of slot %0d (%s run): byte taken %0.1f ns before it, released %0.1f ns after",
++             direction_name(entry.set), entry.slot, kind_name(entry.kind), accepted - held_t_in, released - accepted);
++  endtask
++
++  // Send trace writes and reads, then the HO_CFG write right behind them. The mix changes with
++  // each write: a J1 and one or two J2 trace writes, and 0 to 7 trace reads, mostly after them.
++  // The write's place in the slot's log is known when it is sent, so the steps go on at once.
++  task automatic queued_write(int number);
++    extra_write_t entry;
++    string writes;
++    int j1_slot;
++    int vt;
++    int reads;
++    int j2_writes;
++    bit reads_first;
++    int logged;
++    entry = extra_writes[number];
++    check_extra_start(number);
++    j1_slot = 32 + entry.lane;
++    vt = (5 * entry.variant + 3) % gen.vt_count(entry.slot);
++    reads = entry.variant % 8;
++    j2_writes = (entry.variant % 3 == 2) ? 2 : 1;
++    reads_first = (entry.variant % 4 == 3);
++    writes = $sformatf("J1 and %0sJ2 trace writes", (j2_writes > 1) ? "2 " : "");
++    logged = model.config_log[entry.slot].writes.size();
++    extra_writes[number].t_queued = $realtime;
++    extra_writes[number].ahead = rx_queue.size();
++    extra_writes[number].burst = reads_first ? $sformatf("%0d trace reads, %s", reads, writes)
++                                             : $sformatf("%s, %0d trace reads", writes, reads);
++
++    // Trace accesses, then the write
++    for (int pass = 0; pass < 2; pass++) begin
++      if (pass == (reads_first ? 0 : 1)) begin
++        for (int read = 0; read < reads; read++)
++          if (read % 2 == 0)
++            read_config(TARGET_J2, entry.slot, (vt + read) % gen.vt_count(entry.slot), read / 2 % 2, read % 3 == 0);
++          else read_config(TARGET_J1, j1_slot, 0, read, read % 3 == 1);
++      end else begin
++        write_trace(0, j1_slot, 0, entry.variant % 2, random_text());
++        for (int write = 0; write < j2_writes; write++)
++          write_trace(1, entry.slot, (vt + 7 * write) % gen.vt_count(entry.slot), write, random_text());
++      end
++    end
++    write_config(TARGET_HO_CFG, entry.slot, 0, 0, entry.value);
++    extra_writes[number].write = logged;
++    extra_key[entry.slot * 1000 + logged] = number;
++  endtask
++
++  // Count V5 and K4 bytes held at the output across a stalled write, or taken 240 ns after it
++  function automatic void note_held_byte(int lane, int slot, int vt, int kind, real t_in, real t_out);
++    extra_write_t entry;
++    real accepted;
++    int waited;
++    waited = int'((t_out - t_in) / core_period) - 7;
++    if (waited < HELD_CYCLES || !force_visible(kind, slot, vt)) return;
++    foreach (extra_writes[e]) begin
++      entry = extra_writes[e];
++      if (entry.queued || entry.slot != slot || entry.write < 0) continue;
++      accepted = model.config_log[slot].writes[entry.write].t;
++      if (t_in + 7 * core_period <= accepted && t_out > accepted) held_old[lane][!entry.set][kind == KIND_K4]++;
++      else if (t_in >= accepted + UPDATE_NS && force_write_at(slot, t_in) == entry.write)
++        held_new[lane][!entry.set][kind == KIND_K4]++;
++    end
++  endfunction
++
++  // Summaries of the stalled and queued writes, and the checks that each lane saw them
++  function automatic void report_extra_writes();
++    extra_write_t entry;
++    int key;
++    real accepted;
++    real first_new;
++    real last_old;
++    string figures;
++    real new_low;
++    real old_high;
++    int measured;
++    bit queued_seen[4][2];
++
++    // Held bytes, each way
++    for (int lane = 0; lane < 4; lane++)
++      $display("vt_force: lane %0d V5 and K4 held: set %0d %0d old, %0d %0d new, clear %0d %0d old, %0d %0d new",
++               lane, held_old[lane][0][0], held_old[lane][0][1], held_new[lane][0][0], held_new[lane][0][1],
++               held_old[lane][1][0], held_old[lane][1][1], held_new[lane][1][0], held_new[lane][1][1]);
++    foreach (held_old[lane, direction, kind_index]) begin
++      if (held_old[lane][direction][kind_index] == 0)
++        fail($sformatf("lane %0d: no %s held at the output across a %s of force_vt_rdi", lane,
++                       kind_index ? "K4" : "V5", direction_name(!direction)));
++      if (held_new[lane][direction][kind_index] == 0)
++        fail($sformatf("lane %0d: no %s taken after a %s of force_vt_rdi was held at the output", lane,
++                       kind_index ? "K4" : "V5", direction_name(!direction)));
++    end
++
++    // Queued writes, one by one
++    foreach (queued_seen[l, d]) queued_seen[l][d] = 0;
++    new_low = 1.0e9;
++    old_high = 0.0;
++    measured = 0;
++    foreach (extra_writes[e]) begin
++      entry = extra_writes[e];
++      if (!entry.queued || entry.write < 0) continue;
++      key = entry.slot * 1000 + entry.write;
++      if (model.config_log[entry.slot].writes.size() <= entry.write) begin
++        fail($sformatf("queued write of slot %0d was never taken", entry.slot));
++        continue;
++      end
++      accepted = model.config_log[entry.slot].writes[entry.write].t;
++      if (!write_first_new.exists(key)) begin
++        fail($sformatf("queued write of slot %0d never seen in a V5 or K4", entry.slot));
++        continue;
++      end
++      first_new = write_first_new[key] - accepted;
++      last_old = write_last_old.exists(key) ? write_last_old[key] - accepted : 0.0;
++      figures = $sformatf("earliest new word %0.1f ns after it, latest old %0.1f ns", first_new, last_old);
++      $display("vt_force: queued %s of slot %0d (%s run) behind %s%s, taken %0.1f ns after it was sent: %s",
++               direction_name(entry.set), entry.slot, kind_name(entry.kind), entry.burst,
++               (entry.ahead > 0) ? $sformatf(" and %0d more link words", entry.ahead) : "", accepted - entry.t_queued,
++               figures);
++      if (last_old >= UPDATE_NS)
++        fail($sformatf("queued %s of slot %0d: a word taken %0.1f ns after the write still had the old value",
++                       direction_name(entry.set), entry.slot, last_old));
++      if (first_new < new_low) new_low = first_new;
++      if (last_old > old_high) old_high = last_old;
++      measured++;
++      queued_seen[entry.lane][!entry.set] = 1;
++    end
++    $display("vt_force: %0d queued writes seen: earliest new word %0.1f ns after its write, latest old %0.1f ns",
++             measured, new_low, old_high);
++    foreach (queued_seen[l, d])
++      if (!queued_seen[l][d]) fail($sformatf("lane %0d: no queued %s of force_vt_rdi was seen", l, direction_name(!d)));
++  endfunction
++
 +  // Standalone run of the force checks
 +  task automatic run_vt_force();
 +    watchdog_ns = force_phase_ns();
@@ -612,7 +1027,7 @@ index fc6d7c8..b424492 100644
    // Configuration: registers, labels, traces, identity and forced inserts
    task automatic run_config();
      logic [31:0] extra[NUM_SLOTS];
-@@ -1440,7 +1983,7 @@ module tpoh_tb;
+@@ -1440,7 +2398,7 @@ module tpoh_tb;
      int j1_words[int];
      int slot;
      int vt;
@@ -621,7 +1036,7 @@ index fc6d7c8..b424492 100644
      for (int in_lane = 0; in_lane < 12; in_lane++) begin
        gen.map_sts1(4 * in_lane, $urandom_range(80));
        gen.map_sts1(4 * in_lane + 1, $urandom_range(80));
-@@ -1561,6 +2104,11 @@ module tpoh_tb;
+@@ -1561,6 +2519,11 @@ module tpoh_tb;
        end
      end
      wait_words();
@@ -633,7 +1048,7 @@ index fc6d7c8..b424492 100644
    endtask
  
    // VC-12s in 16 VC-4s, rows without idle cycles, two superframes of J2
-@@ -1850,6 +2398,7 @@ module tpoh_tb;
+@@ -1850,6 +2813,7 @@ module tpoh_tb;
        "vc12_rows": run_vc12_rows();
        "resets_core": run_resets_core();
        "resets_rx": run_resets_rx();
