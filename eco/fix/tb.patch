@@ -38,7 +38,7 @@ index 5adbad4..8ad1c8b 100644
        follow(path, kept, seen, out, "K4");
      endfunction
 diff --git a/tb/tpoh_tb.sv b/tb/tpoh_tb.sv
-index fc6d7c8..0792ec8 100644
+index fc6d7c8..b220725 100644
 --- a/tb/tpoh_tb.sv
 +++ b/tb/tpoh_tb.sv
 @@ -122,6 +122,9 @@ module tpoh_tb;
@@ -67,7 +67,7 @@ index fc6d7c8..0792ec8 100644
          rx_accept_edge.push_back(rx_edge);
          last_rx_accept_time = $realtime;
          void'(rx_queue.pop_front());
-@@ -1433,6 +1438,959 @@ module tpoh_tb;
+@@ -1433,6 +1438,967 @@ module tpoh_tb;
               gen.malformed_count[0], gen.malformed_count[1], gen.malformed_count[2], gen.malformed_count[3]);
    endtask
  
@@ -659,6 +659,11 @@ index fc6d7c8..0792ec8 100644
 +    return "clear";
 +  endfunction
 +
++  function automatic string write_kind(bit queued);
++    if (queued) return "queued";
++    return "held";
++  endfunction
++
 +  // A byte whose received value differs from the forced one, so that it shows the force
 +  function automatic bit force_visible(int kind, int slot, int vt);
 +    int code;
@@ -783,7 +788,7 @@ index fc6d7c8..0792ec8 100644
 +          if (wanted[l][k])
 +            fail($sformatf("lane %0d: no room in frames %0d to %0d for a %s write of force_vt_rdi in a %s run", l,
 +                           first_frame - first, first_frame - first + frame_count - 1,
-+                           test ? "queued" : "held", k ? "K4" : "V5"));
++                           write_kind(test == 1), k ? "K4" : "V5"));
 +      end
 +    end
 +  endfunction
@@ -894,6 +899,7 @@ index fc6d7c8..0792ec8 100644
 +  task automatic queued_write(int number);
 +    extra_write_t entry;
 +    string writes;
++    string read_text;
 +    int j1_slot;
 +    int vt;
 +    int reads;
@@ -907,12 +913,14 @@ index fc6d7c8..0792ec8 100644
 +    reads = entry.variant % 8;
 +    j2_writes = (entry.variant % 3 == 2) ? 2 : 1;
 +    reads_first = (entry.variant % 4 == 3);
-+    writes = $sformatf("J1 and %0sJ2 trace writes", (j2_writes > 1) ? "2 " : "");
++    writes = "J1 and J2 trace writes";
++    if (j2_writes > 1) writes = "J1 and 2 J2 trace writes";
++    read_text = $sformatf("%0d trace reads", reads);
++    if (reads == 1) read_text = "1 trace read";
 +    logged = model.config_log[entry.slot].writes.size();
 +    extra_writes[number].t_queued = $realtime;
 +    extra_writes[number].ahead = rx_queue.size();
-+    extra_writes[number].burst = reads_first ? $sformatf("%0d trace reads, %s", reads, writes)
-+                                             : $sformatf("%s, %0d trace reads", writes, reads);
++    extra_writes[number].burst = reads_first ? {read_text, ", ", writes} : {writes, ", ", read_text};
 +
 +    // Trace accesses, then the write
 +    for (int pass = 0; pass < 2; pass++) begin
@@ -1027,7 +1035,7 @@ index fc6d7c8..0792ec8 100644
    // Configuration: registers, labels, traces, identity and forced inserts
    task automatic run_config();
      logic [31:0] extra[NUM_SLOTS];
-@@ -1440,7 +2398,7 @@ module tpoh_tb;
+@@ -1440,7 +2406,7 @@ module tpoh_tb;
      int j1_words[int];
      int slot;
      int vt;
@@ -1036,7 +1044,7 @@ index fc6d7c8..0792ec8 100644
      for (int in_lane = 0; in_lane < 12; in_lane++) begin
        gen.map_sts1(4 * in_lane, $urandom_range(80));
        gen.map_sts1(4 * in_lane + 1, $urandom_range(80));
-@@ -1561,6 +2519,11 @@ module tpoh_tb;
+@@ -1561,6 +2527,11 @@ module tpoh_tb;
        end
      end
      wait_words();
@@ -1048,7 +1056,7 @@ index fc6d7c8..0792ec8 100644
    endtask
  
    // VC-12s in 16 VC-4s, rows without idle cycles, two superframes of J2
-@@ -1850,6 +2813,7 @@ module tpoh_tb;
+@@ -1850,6 +2821,7 @@ module tpoh_tb;
        "vc12_rows": run_vc12_rows();
        "resets_core": run_resets_core();
        "resets_rx": run_resets_rx();
