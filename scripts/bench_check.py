@@ -166,7 +166,7 @@ def faults(args):
                 continue
             fields = line.split("\t")
             if len(fields) != 4 or fields[1] not in ("base", "fixed"):
-                raise RuntimeError(f"{args.table}:{number}: expected patch, base or fixed, run and message")
+                raise RuntimeError(f"{args.table}:{number}: expected patch, base or fixed, run and pattern")
             table.append(fields)
 
     def build_one(entry):
@@ -199,7 +199,7 @@ def faults(args):
             verdict, seconds, error = future.result()
             with open(log, errors="replace") as handle:
                 text = handle.read()
-            hits = text.count(message)
+            hits = len(re.findall(message, text))
             caught = verdict == "FAIL" and hits > 0
             if not caught:
                 failures += 1

@@ -1,8 +1,8 @@
 diff --git a/tb/tpoh_model_pkg.sv b/tb/tpoh_model_pkg.sv
-index 5adbad4..8ad1c8b 100644
+index ad45112..d6e69bc 100644
 --- a/tb/tpoh_model_pkg.sv
 +++ b/tb/tpoh_model_pkg.sv
-@@ -835,7 +835,7 @@ package tpoh_model_pkg;
+@@ -921,7 +921,7 @@ package tpoh_model_pkg;
          end
          KIND_G1: check_g1(slot, in, out, word, t_out, configs);
          KIND_V5: check_v5(slot, index, in, out, word, t_out, configs);
@@ -11,7 +11,7 @@ index 5adbad4..8ad1c8b 100644
          KIND_J2: begin
            check_trace_byte("J2", j2_key(slot, vt, j2_index[index] / 8), j2_index[index], j2_fetched[index],
                             j2_since[index], j2_before[index], j2_idle[index], word, out);
-@@ -963,7 +963,9 @@ package tpoh_model_pkg;
+@@ -1055,7 +1055,9 @@ package tpoh_model_pkg;
        follow(path, kept, seen, out, "V5");
      endfunction
  
@@ -22,7 +22,7 @@ index 5adbad4..8ad1c8b 100644
        remote_path path;
        remote_t kept[$];
        logic [7:0] expected;
-@@ -971,9 +973,11 @@ package tpoh_model_pkg;
+@@ -1063,9 +1065,11 @@ package tpoh_model_pkg;
        path = vt_remote[index];
        path.collect(word.t_in, t_out);
        foreach (path.views[v]) begin
@@ -38,10 +38,10 @@ index 5adbad4..8ad1c8b 100644
        follow(path, kept, seen, out, "K4");
      endfunction
 diff --git a/tb/tpoh_tb.sv b/tb/tpoh_tb.sv
-index fc6d7c8..b220725 100644
+index 5da3216..aceb794 100644
 --- a/tb/tpoh_tb.sv
 +++ b/tb/tpoh_tb.sv
-@@ -122,6 +122,9 @@ module tpoh_tb;
+@@ -175,6 +175,9 @@ module tpoh_tb;
    real last_in_time;
    real last_out_time;
  
@@ -51,7 +51,7 @@ index fc6d7c8..b220725 100644
    // ---------------------------------------------------------------
    // Payload driver
  
-@@ -249,6 +252,7 @@ module tpoh_tb;
+@@ -309,6 +312,7 @@ module tpoh_tb;
            if (pay_out_ready) begin
              word = expected.pop_front();
              model.check_word(word, pay_out_data, pay_out_sof, $realtime);
@@ -59,7 +59,7 @@ index fc6d7c8..b220725 100644
              words_out++;
              last_out_time = $realtime;
              last_out_edge = core_edge;
-@@ -327,6 +331,7 @@ module tpoh_tb;
+@@ -390,6 +394,7 @@ module tpoh_tb;
          if (reads_open >= RETURN_DEPTH) fail("word taken while 8 reads were unanswered");
          if (rx_data[31:28] == 4'(TYPE_READ) && !rx_queue[0].continues) reads_open++;
          model.rx_word(rx_data, $realtime);
@@ -67,7 +67,7 @@ index fc6d7c8..b220725 100644
          rx_accept_edge.push_back(rx_edge);
          last_rx_accept_time = $realtime;
          void'(rx_queue.pop_front());
-@@ -1433,6 +1438,967 @@ module tpoh_tb;
+@@ -1727,6 +1732,967 @@ module tpoh_tb;
               gen.malformed_count[0], gen.malformed_count[1], gen.malformed_count[2], gen.malformed_count[3]);
    endtask
  
@@ -1035,7 +1035,7 @@ index fc6d7c8..b220725 100644
    // Configuration: registers, labels, traces, identity and forced inserts
    task automatic run_config();
      logic [31:0] extra[NUM_SLOTS];
-@@ -1440,7 +2406,7 @@ module tpoh_tb;
+@@ -1734,7 +2700,7 @@ module tpoh_tb;
      int j1_words[int];
      int slot;
      int vt;
@@ -1044,10 +1044,13 @@ index fc6d7c8..b220725 100644
      for (int in_lane = 0; in_lane < 12; in_lane++) begin
        gen.map_sts1(4 * in_lane, $urandom_range(80));
        gen.map_sts1(4 * in_lane + 1, $urandom_range(80));
-@@ -1561,6 +2527,11 @@ module tpoh_tb;
+@@ -1856,6 +2822,14 @@ module tpoh_tb;
        end
      end
      wait_words();
++
++    // Keep the J2s of the new mapping the fetch time after those of the old one
++    pause_payload(FETCH_CYCLES + FETCH_MARGIN);
 +
 +    // VT force checks on a new mapping
 +    $display("config: J1 wraps checked, starting the VT force checks");
@@ -1056,7 +1059,7 @@ index fc6d7c8..b220725 100644
    endtask
  
    // VC-12s in 16 VC-4s, rows without idle cycles, two superframes of J2
-@@ -1850,6 +2821,7 @@ module tpoh_tb;
+@@ -2146,6 +3120,7 @@ module tpoh_tb;
        "vc12_rows": run_vc12_rows();
        "resets_core": run_resets_core();
        "resets_rx": run_resets_rx();
