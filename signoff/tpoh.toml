@@ -21,3 +21,15 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Faults of the REI logic
+# Each inverts one bit of a received REI total where a lane reads it, in a copy of the RTL, and the
+# frame-locked part of rei_totals must fail on it: bit 5 of lane 3 slot 23's G1 select, and bit 1 of
+# lane 2's V5 total.
+[[fault]]
+patch = "tests/cases/rei_g1_lane3_slot23_bit5.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/rei_v5_lane2_bit1.patch"
+fails = "bench"

@@ -37,3 +37,10 @@ sdc = ["constraints/shift.sdc"]
 start = "build/flow/final.v"
 keep = ["ports", "logic", "netlist", "clock_tree"]
 reason = "the revision reaches 104 MHz by timing ECO on the routed base, which keeps the netlist function, ports and clock tree"
+
+# Fault of the REI logic
+# Bit 2 of lane 1 slot 10's received G1 REI total inverted where the G1 select reads it, the change
+# of the fast grade's mutant 27, in a copy of the RTL: the bench must fail on it at 9.615 ns too.
+[[fault]]
+patch = "tests/cases/rei_g1_lane1_slot10_bit2.patch"
+fails = "bench"

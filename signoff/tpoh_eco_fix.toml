@@ -33,3 +33,14 @@ sdc = ["constraints/shift.sdc"]
 start = "build/fix/final.v"
 keep = ["ports", "logic", "netlist", "clock_tree"]
 reason = "the revision reaches 104 MHz by timing ECO on the fixed base, which keeps the netlist function, ports and clock tree"
+
+# Faults of the force timing, as in the fixed base, at 9.615 ns
+[[fault]]
+patch = "tests/cases/fix_stall_force_at_output.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fix_queue_cfg_behind_trace.patch"
+build = "make fix-sources"
+fails = "bench"

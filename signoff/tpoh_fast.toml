@@ -38,3 +38,21 @@ sdc = ["constraints/shift.sdc"]
 start = "build/fix/final.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
 reason = "the fast grade reaches 120 MHz by timing ECO on the fixed base, which keeps the netlist function, ports, placed cells and pins"
+
+# Faults at 8.333 ns
+# The change of mutant 27, which the release 1.4 bench let through at this period, and the two
+# faults of the force timing that the fixed base's file describes.
+[[fault]]
+patch = "tests/cases/rei_g1_lane1_slot10_bit2.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fix_stall_force_at_output.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fix_queue_cfg_behind_trace.patch"
+build = "make fix-sources"
+fails = "bench"

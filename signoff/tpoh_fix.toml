@@ -52,3 +52,17 @@ fails = "bench"
 patch = "tests/cases/fix_k4_select_inverted.patch"
 build = "make fix-sources"
 fails = "bench"
+
+# Faults of the force timing
+# A copy of the fixed RTL that looks the K4 force up again for a byte held in the output FIFO, and
+# one that holds an HO_CFG write 24 cycles after the last trace access: the held and the queued
+# writes of vt_force must fail on them.
+[[fault]]
+patch = "tests/cases/fix_stall_force_at_output.patch"
+build = "make fix-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fix_queue_cfg_behind_trace.patch"
+build = "make fix-sources"
+fails = "bench"
