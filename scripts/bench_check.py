@@ -147,7 +147,7 @@ def seeds(args):
         for name, plusargs, period, verdict, seconds, error, log in results:
             phase = ""
             with open(log, errors="replace") as run_log:
-                match = re.search(r"clk_rx .*phase[^\n]*", run_log.read())
+                match = re.search(r"clk_rx starts [^\n]*", run_log.read())
                 if match:
                     phase = match.group(0)
             handle.write(f"{verdict}\t{name}\t{plusargs}\t{period}\t{seconds:.1f}\t{phase}\t{error}\n")
