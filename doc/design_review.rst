@@ -15,7 +15,9 @@ DR24 to DR30 come from a review of the K4 code fix of release 1.3
 layout before the sign-off run. DR31 to DR35 come from a review of the
 120 MHz fast grade of release 1.4 (*Hatchetfish-TPOH specification*, "Fast
 grade"), held on the plan, the round's scripts, the ECO check and the first
-try of round 1 with its sign-off timing.
+try of round 1 with its sign-off timing. DR36 is a gap of the testbench
+that release 1.5 closes, found when the fast grade's mutant score missed its
+bar.
 
 Bench runs are named by their ``+test=`` argument in the testbench's run
 list. Flow runs are named by their record in the run table.
@@ -369,6 +371,25 @@ list. Flow runs are named by their record in the run table.
      - The round's target at ``SCD`` is 0.10 ns, and the plan's sentence is
        corrected.
      - Hold of ``tpoh_fast`` at both corners in both modes (r18).
+   * - DR36
+     - At 8.333 ns the fast grade's mutant 27, bit 2 of lane 1 slot 10's
+       received REI total inverted where the G1 select reads it, passed
+       every bench run. The bench sent its REI records at fixed times on
+       ``clk_rx``, and at that ratio every G1 of the slot that sent a REI
+       found bit 2 of the received and sent totals equal, so the inverted
+       bit cancelled. At 10 and 9.615 ns the records happened to meet the
+       frames elsewhere and the same bench caught it.
+     - serious
+     - None in the design. The bench places the records of the last part
+       of ``rei_totals`` by the G1, V5 and K4 bytes that it sees taken at
+       ``pay_in``, one record after each insertion, with totals that flip
+       every bit from 0 to 6 (G1) and 0 to 2 (V5) between two insertions.
+       It follows a shadow of each inverted or stuck bit and fails a path
+       whose shadows no REI revealed. Bit 7 of a G1 total and bit 3 of a
+       VT total cannot show when inverted, since the sent total is copied
+       from the received one.
+     - ``rei_totals`` at 10, 9.615 and 8.333 ns, and ``make bench-faults``
+       with mutant 27's change and two more select faults (r20).
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with
