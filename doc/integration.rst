@@ -578,8 +578,8 @@ the mean ``clk_core`` arrival, so the chip's tree is balanced to the block
 pin as before. Hold ``scan_en`` low in functional operation, as for every
 revision.
 
-The fast grade is not signed off. Its layout passes every check of the
-sign-off, timing, DRC, LVS and the views among them, but the locked
-testbench catches 25 of 30 drawn mutants at 8.333 ns against a bar of
-85%, so its verdict with that miss listed is SIGNOFF OPEN (r19), and the
-release bars fail it. The release notes give the cause that was traced.
+The fast grade passes the whole sign-off (run r20, SIGNOFF PASS with 32
+checks) with the testbench of release 1.5, whose REI checks no longer
+depend on the clock ratio. With the testbench of release 1.4 it missed the
+mutant bar at 8.333 ns, and its release 1.4 verdict with that miss listed
+was SIGNOFF OPEN. Its release run on the new bench is still to be made.

@@ -339,3 +339,17 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - as r18
      - as r18
+   * - `r20 <r20_bench_ratio.rst>`__
+     - e2e2dcd with and without the K4 patch, a clean checkout of f9cdd4a
+       brought to 062060b
+     - all five layouts rebuilt equal to r18's; testbench with
+       ratio-independent REI, stall and queued-write tests; whole sign-off
+       of the fast grade PASS (mutants 26 of 30) and of the fixed base
+       PASS (5 of 5 planted faults); function checks of the other three PASS
+     - +0.090 (fast grade), +1.368 (fixed base)
+     - 0
+     - +0.072 (fast grade), +0.071 (fixed base)
+     - 0
+     - 0 (deck and router)
+     - as r18
+     - as r18
