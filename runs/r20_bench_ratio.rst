@@ -84,8 +84,8 @@ The first version of the queued-write fault held the write 12 cycles. It
 failed at 10 and 9.615 ns and passed at 8.333 ns, where its writes still
 reached the line within 240 ns (197.8 ns), so the fault was made 24 cycles
 long. Both stepping faults pass the release 1.4 bench. ``make
-bench-faults-bad`` is the runner's bad case, a fault that changes only a
-comment.
+bench-faults-bad``, the runner's bad case, plants a fault that changes only
+a comment, and reported it as missed (0 of 1 caught).
 
 ``make bench-seeds`` ran every listed run at its own seed and at ``+seed``
 1, 2 and 3, at the three periods, on both benches: 288 of 288 passed. The
