@@ -389,7 +389,9 @@ list. Flow runs are named by their record in the run table.
        VT total cannot show when inverted, since the sent total is copied
        from the received one.
      - ``rei_totals`` at 10, 9.615 and 8.333 ns, and ``make bench-faults``
-       with mutant 27's change and two more select faults (r20).
+       with mutant 27's change and two more select faults (r20). The
+       whole sign-off of all five revisions, each with its planted faults
+       (r21).
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with

@@ -578,8 +578,9 @@ the mean ``clk_core`` arrival, so the chip's tree is balanced to the block
 pin as before. Hold ``scan_en`` low in functional operation, as for every
 revision.
 
-The fast grade passes the whole sign-off (run r20, SIGNOFF PASS with 32
-checks) with the testbench of release 1.5, whose REI checks no longer
-depend on the clock ratio. With the testbench of release 1.4 it missed the
-mutant bar at 8.333 ns, and its release 1.4 verdict with that miss listed
-was SIGNOFF OPEN. Its release run on the new bench is still to be made.
+The fast grade passes the whole sign-off with the testbench of release
+1.5, whose REI checks no longer depend on the clock ratio: SIGNOFF PASS in
+run r20 and again in run r21, the whole sign-off of all five revisions at
+commit aeb401d. With the testbench of release 1.4 it missed the mutant bar
+at 8.333 ns, and its release 1.4 verdict with that miss listed was SIGNOFF
+OPEN. The release runs of all five on the new bench are still to be made.

@@ -1,6 +1,112 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 delivers the five revisions of release 1.4, unchanged, with a
+testbench whose checks no longer depend on the ratio of ``clk_core`` to
+``clk_rx``. With it the fast grade passes the mutant bar at 8.333 ns, so
+all five revisions pass the whole sign-off. No RTL, constraint, layout
+script or limit changed, and every DEF equals release 1.4's byte for byte.
+Its commit is aeb401d, at which one checkout ran ``make signoff`` with
+``--record`` for all five (run r21). That checkout is r20's, a fresh clone
+of f9cdd4a that rebuilt all five layouts from an empty build folder and
+was then brought to aeb401d. The records are ``runs/r20_bench_ratio.rst``
+and ``runs/r21_clean_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Whole run (r21)
+     - Release run
+     - Views check (r21)
+   * - ``tpoh`` (base)
+     - 100 MHz
+     - SIGNOFF PASS, 30 checks passed
+     - not yet run
+     - every port within 8 ps at all three corners
+   * - ``tpoh_eco``
+     - 104 MHz
+     - SIGNOFF PASS, 31 checks passed
+     - not yet run
+     - every port within 8 ps at all three corners
+   * - ``tpoh_fix`` (fixed base)
+     - 100 MHz
+     - SIGNOFF PASS, 31 checks passed
+     - not yet run
+     - every port within 8 ps at all three corners
+   * - ``tpoh_eco_fix``
+     - 104 MHz
+     - SIGNOFF PASS, 31 checks passed
+     - not yet run
+     - every port within 8 ps at all three corners
+   * - ``tpoh_fast`` (fast grade)
+     - 120 MHz
+     - SIGNOFF PASS, 31 checks passed
+     - not yet run
+     - every port within 8 ps at all three corners
+
+The release runs (``make release``, with the release bars and the
+``record`` check against ``runs/signoff.csv``) are still to be made on
+this bench, so release 1.5 is not yet released and release 1.4 stays the
+last release.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+The testbench notes (``tb/README.rst``) give each test in full.
+
+* ``rei_totals`` ends with a frame-locked part. Each path gets its next
+  record on the eighth ``clk_core`` edge after its G1 or V5 is taken at
+  ``pay_in``, so every record lands between the same two insertions at any
+  clock ratio. The totals flip every bit of the received G1 total of every
+  STS-1 slot, and of the V5 total of 16 VTs in each lane, between two
+  insertions, so that an inverted or stuck bit changes a REI at 10, 9.615
+  and 8.333 ns alike. Bit 7 of a G1 total and bit 3 of a VT total are the
+  exception: the design copies the received total into the sent one, so
+  their inversion cannot show.
+* ``+seed`` moves the start of ``clk_rx`` by a drawn part of its period,
+  and the run prints the phase. ``make bench-seeds`` ran every listed run
+  at its own seed and at seeds 1 to 3, at the three periods, on both
+  benches: 288 of 288 passed (r20).
+* The bench fails its own stimulus when two J1 bytes of a path, or two J2
+  bytes of a VT, are taken fewer than 8,000 cycles apart.
+* The fixed stepping's ``vt_force`` holds V5 and K4 in the output FIFO
+  across ``force_vt_rdi`` writes, and times writes queued behind trace
+  accesses against the 240 ns bound.
+* Five fault copies in ``tests/cases/`` each fail the run they are for at
+  all three periods (``make bench-faults``, 24 of 24 fault runs), and each
+  revision's sign-off plants those for its period.
+* Mutant scores: the fast grade went from 25 of 30 (release 1.4) to 26 of
+  30, with 18 of 20 in control logic. The other four stay at 26 of 30 and
+  18 of 20, with the same survivors.
+
+Open items
+~~~~~~~~~~
+
+* The release runs of all five revisions, to be made with no other work
+  beside them.
+* The layer density row of release 1.2. It keeps no revision from being
+  signed off.
+
+Weaknesses found and listed, none of them failing, are in the testbench
+notes under "Known gaps". Those that this release leaves:
+
+* The ``clk_rx`` phase moves only with ``+seed``, which one listed run has.
+* The frame-locked part covers 16 VTs in each lane, on one mapping without
+  output stalls or pointer moves.
+* A held write checks one old byte of its slot, and a write queued behind
+  trace accesses is delayed only a little at the link's rate.
+* A 64-byte J1 trace never wraps.
+* The model counts pauses after a write toward the 8,007-cycle window.
+* The message that names a late queued write prints only within the first
+  20 printed errors.
+
+The weaknesses of release 1.4 stand, except the fast grade's mutant miss.
+
 Release 1.4
 -----------
 

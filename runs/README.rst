@@ -353,3 +353,16 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - as r18
      - as r18
+   * - `r21 <r21_clean_signoff.rst>`__
+     - e2e2dcd with and without the K4 patch, r20's checkout brought to
+       aeb401d
+     - whole sign-off of all five with ``--record``: PASS for all five
+       (mutants 26 of 30 in each, every planted fault caught); views of
+       all five checked
+     - +1.368, +0.983, +1.368, +0.983, +0.090
+     - 0
+     - +0.071 (+0.072 fast grade)
+     - 0
+     - 0 (deck and router)
+     - as r18
+     - as r18
