@@ -136,7 +136,7 @@ Figures
      - 3 of 3
 
 The bench time is the sum of the simulator's wall times of the twelve
-listed runs in the bench check, on a machine shared with the other runs.
+listed runs in the bench check, while other runs used the machine.
 Every revision's survivors are mutants 7, 15, 16 and 24 (all) and 105 and
 107 (control), as in r20. IR drop is below 0.08% on both rails and DRC,
 with the kit's extra rules, finds no violation in any revision.
