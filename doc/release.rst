@@ -10,10 +10,11 @@ testbench whose checks no longer depend on the ratio of ``clk_core`` to
 all five revisions pass the whole sign-off. No RTL, constraint, layout
 script or limit changed, and every DEF equals release 1.4's byte for byte.
 Its commit is aeb401d, at which one checkout ran ``make signoff`` with
-``--record`` for all five (run r21). That checkout is r20's, a fresh clone
-of f9cdd4a that rebuilt all five layouts from an empty build folder and
-was then brought to aeb401d. The records are ``runs/r20_bench_ratio.rst``
-and ``runs/r21_clean_signoff.rst``.
+``--record`` for all five, then ``make check-views-all`` and ``make
+release`` (run r21). That checkout is r20's, a fresh clone of f9cdd4a that
+rebuilt all five layouts from an empty build folder and was then brought
+to aeb401d. The records are ``runs/r20_bench_ratio.rst`` and
+``runs/r21_clean_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -21,38 +22,38 @@ and ``runs/r21_clean_signoff.rst``.
    * - Revision
      - ``clk_core``
      - Whole run (r21)
-     - Release run
+     - Release run (r21)
      - Views check (r21)
    * - ``tpoh`` (base)
      - 100 MHz
      - SIGNOFF PASS, 30 checks passed
-     - not yet run
+     - SIGNOFF PASS, 31 checks passed
      - every port within 8 ps at all three corners
    * - ``tpoh_eco``
      - 104 MHz
      - SIGNOFF PASS, 31 checks passed
-     - not yet run
+     - SIGNOFF PASS, 32 checks passed
      - every port within 8 ps at all three corners
    * - ``tpoh_fix`` (fixed base)
      - 100 MHz
      - SIGNOFF PASS, 31 checks passed
-     - not yet run
+     - SIGNOFF PASS, 32 checks passed
      - every port within 8 ps at all three corners
    * - ``tpoh_eco_fix``
      - 104 MHz
      - SIGNOFF PASS, 31 checks passed
-     - not yet run
+     - SIGNOFF PASS, 32 checks passed
      - every port within 8 ps at all three corners
    * - ``tpoh_fast`` (fast grade)
      - 120 MHz
      - SIGNOFF PASS, 31 checks passed
-     - not yet run
+     - SIGNOFF PASS, 32 checks passed
      - every port within 8 ps at all three corners
 
-The release runs (``make release``, with the release bars and the
-``record`` check against ``runs/signoff.csv``) are still to be made on
-this bench, so release 1.5 is not yet released and release 1.4 stays the
-last release.
+``make release`` ran on the same checkout with nothing beside it, two
+revisions at a time, and the ``record`` check compared every main figure
+with ``runs/signoff.csv``. Mutant 17 was caught only by a hang in four of
+the release runs, as the weaknesses below say.
 
 Changes since 1.4
 ~~~~~~~~~~~~~~~~~
@@ -87,8 +88,6 @@ The testbench notes (``tb/README.rst``) give each test in full.
 Open items
 ~~~~~~~~~~
 
-* The release runs of all five revisions, to be made with no other work
-  beside them.
 * The layer density row of release 1.2. It keeps no revision from being
   signed off.
 
@@ -104,6 +103,11 @@ notes under "Known gaps". Those that this release leaves:
 * The model counts pauses after a write toward the 8,007-cycle window.
 * The message that names a late queued write prints only within the first
   20 printed errors.
+* A run whose core domain does not leave reset goes on to its watchdog,
+  longer than the sign-off allows a mutant run, so mutant 17 (the
+  ``clk_core`` reset synchronizer's first stage inverted) was caught only
+  by a hang in the release runs of ``tpoh_eco``, ``tpoh_fix``,
+  ``tpoh_eco_fix`` and ``tpoh_fast`` (r21).
 
 The weaknesses of release 1.4 stand, except the fast grade's mutant miss.
 

@@ -358,7 +358,7 @@ area without fill, and the macros add 1,544,541 um2 to every row.
        aeb401d
      - whole sign-off of all five with ``--record``: PASS for all five
        (mutants 26 of 30 in each, every planted fault caught); views of
-       all five checked
+       all five checked; release runs PASS for all five
      - +1.368, +0.983, +1.368, +0.983, +0.090
      - 0
      - +0.071 (+0.072 fast grade)

@@ -4,7 +4,8 @@ r21: whole sign-off of all five revisions on the release 1.5 bench
 Run r20 brought the testbench of release 1.5 and the first whole runs on
 it, of the fast grade and the fixed base. This run makes the whole sign-off
 of all five revisions at one commit, aeb401d, on one checkout, with
-``--record``, and checks the views of all five against those runs. No RTL,
+``--record``, checks the views of all five against those runs, and makes
+the release runs of all five on the same checkout. No RTL,
 constraint, layout script, sign-off configuration or limit changed since
 r20's whole runs (commit 062060b); the commits between change documents,
 records and the pattern list of ``make bench-faults``.
@@ -217,9 +218,75 @@ corner.
    check_views: slow: 221 arcs compared, 4 crossing bounds left out, 0 failures, table in build/views/tpoh_fast/check_views_slow.txt
    largest difference -0.008 ns (pay_in_tag[13] setup), tolerance 0.020 ns
 
+Release runs
+------------
+
+``make release`` then ran on the same checkout with nothing else on the
+machine, as two calls one after the other: the base and the fixed base
+(``SIGNOFF_PAIRS=tpoh,tpoh_fix``, started while the records of this run
+were written), then the other three (``SIGNOFF_PAIRS="tpoh_eco,tpoh_eco_fix
+tpoh_fast"``). Each call runs its pairs one after another and the
+revisions of a pair side by side, as the target does. The release bars
+fail any open item, and ``record`` compares the main figures with
+``runs/signoff.csv``. All five passed, ``record`` among the checks, in 1 h
+32 min in all (16:42 to 17:15 and 17:16 to 18:15).
+
+.. code-block:: text
+
+   release: tpoh: SIGNOFF PASS tpoh: 31 passed; not applicable: frozen, rebuilt, levels
+   release: tpoh_fix: SIGNOFF PASS tpoh_fix: 32 passed; not applicable: rebuilt, levels
+   release: tpoh_eco: SIGNOFF PASS tpoh_eco: 32 passed; not applicable: rebuilt, levels
+   release: tpoh_eco_fix: SIGNOFF PASS tpoh_eco_fix: 32 passed; not applicable: rebuilt, levels
+   release: tpoh_fast: SIGNOFF PASS tpoh_fast: 32 passed; not applicable: rebuilt, levels
+
+How the mutants were caught. A run that the command stops for taking too
+long counts as a hang, and a hang counts as caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Whole run (r21)
+     - Release run
+   * - ``tpoh``
+     - 35 by a failing run, 9 by a hang (6, 9, 13, 17, 20, 91, 102, 106,
+       108, all in ``resets_rx``)
+     - 44 by a failing run
+   * - ``tpoh_eco``
+     - 39 by a failing run, 5 by a hang (6, 9, 17, 20, 102, in
+       ``resets_rx``)
+     - 43 by a failing run, 1 by a hang (17, in ``resets_rx``)
+   * - ``tpoh_fix``
+     - 43 by a failing run, 1 by a hang (17, in ``resets_rx``)
+     - 43 by a failing run, 1 by a hang (17, in ``resets_rx``)
+   * - ``tpoh_eco_fix``
+     - 44 by a failing run
+     - 43 by a failing run, 1 by a hang (17, in ``resets_rx``)
+   * - ``tpoh_fast``
+     - 44 by a failing run
+     - 43 by a failing run, 1 by a hang (17, in ``resets_rx``)
+
+The extra hangs of the whole runs came while two or three whole runs
+shared the machine, and the release runs caught each of those mutants by a
+failing run, except mutant 17. Mutant 17 inverts the first stage of the
+``clk_core`` reset synchronizer, so the core domain does not leave reset.
+In the release runs of ``tpoh_eco``, ``tpoh_fix``, ``tpoh_eco_fix`` and
+``tpoh_fast``, and in the whole runs of the base and of the first two, the command tried
+``resets_rx`` on it first, and that run printed nothing before it was
+stopped. The bench's
+``wait_ready`` reports a reset that does not end, but the run goes on, and
+the later waits for link words have no limit of their own, so it lasts
+until its watchdog at 2 ms of simulated time, longer than the command
+allows a mutant run (the clean run ends at 180 us, in 0.6 s). This is
+reasoning from the bench, not a traced run. Where the command tried
+``ret_backpressure`` first (the base's release run and the whole runs of
+``tpoh_eco_fix`` and ``tpoh_fast``), mutant 17 failed it. So in the release
+runs of four revisions mutant 17 was caught only by a hang. The bench
+notes list this as a known gap.
+
 Not run
 -------
 
-* ``make release`` for the five revisions. It must run with no other work
-  beside it and takes about two hours, which did not fit after these runs.
 * ``make density`` on this build's GDS, whose DEFs equal r18's.
+* A traced run of mutant 17 in ``resets_rx``: why it runs past the
+  command's limit is reasoned from the bench above.
