@@ -921,7 +921,7 @@ package tpoh_model_pkg;
         end
         KIND_G1: check_g1(slot, in, out, word, t_out, configs);
         KIND_V5: check_v5(slot, index, in, out, word, t_out, configs);
-        KIND_K4: check_k4(index, in, out, word, t_out);
+        KIND_K4: check_k4(index, in, out, word, t_out, configs);
         KIND_J2: begin
           check_trace_byte("J2", j2_key(slot, vt, j2_index[index] / 8), j2_index[index], j2_fetched[index],
                            j2_since[index], j2_before[index], j2_idle[index], word, out);
@@ -1055,7 +1055,9 @@ package tpoh_model_pkg;
       follow(path, kept, seen, out, "V5");
     endfunction
 
-    function void check_k4(int index, logic [7:0] in, logic [7:0] out, word_t word, real t_out);
+    // K4 sends the remote defect code while V5 RDI is forced, so that K4 bit 3 equals V5 RDI
+    function void check_k4(int index, logic [7:0] in, logic [7:0] out, word_t word, real t_out,
+                           logic [31:0] configs[$]);
       remote_path path;
       remote_t kept[$];
       logic [7:0] expected;
@@ -1063,9 +1065,11 @@ package tpoh_model_pkg;
       path = vt_remote[index];
       path.collect(word.t_in, t_out);
       foreach (path.views[v]) begin
-        expected = {in[7:4], path.views[v].erdi[2:0], in[0]};
-        seen.push_back(expected);
-        if (expected === out) remote_path::add_unique(kept, path.views[v]);
+        foreach (configs[c]) begin
+          expected = {in[7:4], configs[c][CFG_FORCE_VT_RDI] ? 3'b100 : path.views[v].erdi[2:0], in[0]};
+          seen.push_back(expected);
+          if (expected === out) remote_path::add_unique(kept, path.views[v]);
+        end
       end
       follow(path, kept, seen, out, "K4");
     endfunction
