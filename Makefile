@@ -19,7 +19,7 @@ ROUTED_PICTURE = runs/img/routed.png
 
 .PHONY: all ci flow floorplan place placed-report picture check-floorplan check-floorplan-bad check-spares model clean
 .PHONY: cts clock-report route gds final routed-picture report-period signoff density views
-.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad check-layers-fix clock-slack release
+.PHONY: eco equiv-eco eco-picture check-eco check-eco-bad scan-shift-eco check-layers check-layers-bad clock-slack release
 
 all: flow
 
@@ -197,10 +197,6 @@ check-layers: $(FLOW)/final.gds $(ECO)/final.gds
 	$(PYTHON_EXE) flow/check_layers.py $(FLOW)/final.gds
 	$(PYTHON_EXE) flow/check_layers.py $(ECO)/final.gds
 
-check-layers-fix: fix eco-fix
-	$(PYTHON_EXE) flow/check_layers.py $(FIX)/final.gds
-	$(PYTHON_EXE) flow/check_layers.py $(BUILD)/eco_fix/final.gds
-
 # Expect the layer check to reject a TopMetal2 strap
 check-layers-bad:
 	@mkdir -p $(BUILD)/layers
@@ -230,8 +226,6 @@ density: $(DENSITY_GDS)
 # The sign-off first times the routed base under the revision's configuration, in a run of its own.
 # The round reads that run's parasitics, Liberty files and figures. A failing slack check there is
 # what the round repairs, so the run's verdict is not the step's.
-# The same rules make the fixed revision from the fixed base, with ECO, ECO_BASE, ECO_CONFIG and
-# ECO_SOURCES set by the fix's rules.
 ECO_BASE ?= $(FLOW)
 ECO_CONFIG ?= signoff/tpoh_eco.toml
 ECO_SOURCES ?=
@@ -325,7 +319,7 @@ $(ECO_PICTURE): $(ECO)/final.def flow/picture.tcl
 	convert $(ECO)/routed.png -colors 64 $@
 	@echo "eco: $@ is $$(stat -c %s $@) bytes"
 
-# Hand-off views of both revisions
+# Hand-off views of every revision
 # Each revision gets a folder of its own. Each corner's Liberty is written in a session with that
 # corner alone and the sign-off's own parasitics of that corner, which its SPEF view also carries.
 VIEWS = $(BUILD)/views
@@ -333,7 +327,7 @@ VIEW_CORNERS = slow typ fast
 VIEW_SPEF_slow = slow_1p08V_125C.spef
 VIEW_SPEF_typ = typ_1p20V_25C.spef
 VIEW_SPEF_fast = fast_1p32V_m40C.spef
-VIEW_REVISIONS = tpoh tpoh_eco tpoh_fix tpoh_eco_fix tpoh_fast
+VIEW_REVISIONS = tpoh tpoh_eco tpoh_fast
 VIEW_DB_tpoh = $(FLOW)/final.odb
 VIEW_DB_tpoh_eco = $(ECO)/round1.odb
 VIEW_GDS_tpoh = $(FLOW)/final.gds
@@ -350,24 +344,6 @@ VIEW_PERIOD_tpoh = 10.0
 VIEW_PERIOD_tpoh_eco = $(ECO_PERIOD_NS)
 VIEW_EXTRA_SDC_tpoh =
 VIEW_EXTRA_SDC_tpoh_eco = eco/uncertainty.sdc
-VIEW_DB_tpoh_fix = $(BUILD)/fix/final.odb
-VIEW_DB_tpoh_eco_fix = $(BUILD)/eco_fix/round1.odb
-VIEW_GDS_tpoh_fix = $(BUILD)/fix/final.gds
-VIEW_GDS_tpoh_eco_fix = $(BUILD)/eco_fix/final.gds
-VIEW_NETLIST_tpoh_fix = $(BUILD)/fix/final.v
-VIEW_NETLIST_tpoh_eco_fix = $(BUILD)/eco_fix/final.v
-VIEW_DEF_tpoh_fix = $(BUILD)/fix/final.def
-VIEW_DEF_tpoh_eco_fix = $(BUILD)/eco_fix/final.def
-VIEW_RC_tpoh_fix = $(BUILD)/views/tpoh_fix_rc/parasitics
-VIEW_RC_tpoh_eco_fix = $(BUILD)/views/tpoh_eco_fix_rc/parasitics
-VIEW_CONFIG_tpoh_fix = signoff/tpoh_fix.toml
-VIEW_CONFIG_tpoh_eco_fix = signoff/tpoh_eco_fix.toml
-VIEW_PERIOD_tpoh_fix = 10.0
-VIEW_PERIOD_tpoh_eco_fix = $(ECO_PERIOD_NS)
-VIEW_EXTRA_SDC_tpoh_fix =
-VIEW_EXTRA_SDC_tpoh_eco_fix = eco/uncertainty.sdc
-VIEW_USED_tpoh_fix = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
-VIEW_USED_tpoh_eco_fix = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
 VIEW_DB_tpoh_fast = $(BUILD)/fast/final.odb
 VIEW_GDS_tpoh_fast = $(BUILD)/fast/final.gds
 VIEW_NETLIST_tpoh_fast = $(BUILD)/fast/final.v
@@ -376,11 +352,10 @@ VIEW_RC_tpoh_fast = $(BUILD)/views/tpoh_fast_rc/parasitics
 VIEW_CONFIG_tpoh_fast = signoff/tpoh_fast.toml
 VIEW_PERIOD_tpoh_fast = $(FAST_PERIOD_NS)
 VIEW_EXTRA_SDC_tpoh_fast = eco/uncertainty.sdc
-VIEW_USED_tpoh_fast = --used $(BUILD)/fix/spares_used.txt --unusable $(BUILD)/fix/spares_unusable.txt
 
 views: $(foreach revision,$(VIEW_REVISIONS),views-$(revision))
 
-views-%: final eco fix eco-fix fast
+views-%: final eco fast
 	@mkdir -p $(VIEWS)/$*
 	signoff run $(VIEW_CONFIG_$*) --only parasitics -j $(SIGNOFF_JOBS) --out $(VIEWS)/$*_rc
 	cat $(FLOW_SDC) $(VIEW_EXTRA_SDC_$*) | grep -v '^set_driving_cell' > $(VIEWS)/$*/views_func.sdc
@@ -403,18 +378,17 @@ views-%: final eco fix eco-fix fast
 	    $(VIEW_USED_$*)
 	@echo "views: $$(ls $(VIEWS)/$* | grep -c '^tpoh') views of $* in $(VIEWS)/$*"
 
-# Whole sign-off of all five revisions
+# Whole sign-off of all three revisions
 # Every layout is rebuilt where its inputs changed and the project's own checks run on each. The
 # sign-off command then runs on each revision in a folder of its own, two at a time: three whole
 # runs side by side took more than the machine's 47 GB while their DRC decks ran.
 SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
-SIGNOFF_PAIRS = tpoh,tpoh_fix tpoh_eco,tpoh_eco_fix tpoh_fast
+SIGNOFF_PAIRS = tpoh,tpoh_eco tpoh_fast
 signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad \
-  check-layers check-layers-bad fix fix-picture eco-fix check-spares-fix check-spares-fix-bad scan-shift-fix \
-  scan-shift-eco-fix equiv-fix equiv-eco-fix check-eco-fix check-layers-fix fast fast-picture check-eco-fast \
-  check-eco-fast-bad scan-shift-fast equiv-fast check-layers-fast
+  check-layers check-layers-bad fast fast-picture check-eco-fast check-eco-fast-bad scan-shift-fast equiv-fast \
+  check-layers-fast
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
@@ -430,7 +404,7 @@ signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck sc
 	done; \
 	exit $$status
 
-# Release runs of all five revisions, after make signoff
+# Release runs of all three revisions, after make signoff
 # The release bars fail any open item. The runs go two at a time, as in make signoff.
 release:
 	@mkdir -p $(BUILD)/signoff
@@ -453,8 +427,6 @@ clock-slack:
 	python3 scripts/slack_by_clock.py $(SIGNOFF_OUT)
 	python3 scripts/slack_by_clock.py $(ECO_SIGNOFF_OUT)
 
-# Functional fix in metal on the routed base
-include eco/fix.mk
 include eco/fast.mk
 include tests/rei_trace/rei_trace.mk
 

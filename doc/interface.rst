@@ -17,8 +17,8 @@ Clocks and resets
      - Use
    * - ``clk_core``
      - Payload, contexts, traces, configuration. 100 MHz (10.0 ns) in the
-       base revision and the fixed base, 104 MHz (9.615 ns) in their ECO
-       revisions.
+       base revision ``tpoh``, 104 MHz (9.615 ns) in ``tpoh_eco`` and
+       120 MHz (8.333 ns) in the fast grade ``tpoh_fast``.
    * - ``clk_rx``
      - Receive link and return link. 77.76 MHz (12.86 ns), asynchronous to
        ``clk_core``.
@@ -313,41 +313,19 @@ VT and VC-1x
      - ``J2 trace[s][vt]`` byte ``j2_index``, then ``j2_index`` advances by
        one, modulo 16.
    * - ``K4``
-     - ``{input bits 7:4, erdi[2:0], input bit 0}``. In the fixed
-       revisions ``erdi`` is ``3'b100`` if ``HO_CFG[s].force_vt_rdi`` is 1
-       and the last received ERDI code if not. In the base and its 104 MHz
-       revision it is always the last received ERDI code.
+     - ``{input bits 7:4, erdi[2:0], input bit 0}``. ``erdi`` is
+       ``3'b100`` if ``HO_CFG[s].force_vt_rdi`` is 1 and the last received
+       ERDI code if not.
    * - ``N2``, ``VT_BYTE``
      - input byte.
 
-The K4 rule of the fixed revisions keeps K4 bit 3 equal to the V5 RDI bit
-while RDI is forced, as the enhanced RDI coding of ITU-T G.707 requires for
-VC-1x paths (V5 bit 8 with K4 bits 5 to 7, where K4 bit 5 repeats V5 bit 8 in
-every code). The forced code ``3'b100`` is the remote defect code that
-``force_rdi`` already sends in G1. It claims no server or connectivity
-defect, so a far end that reads only the one-bit RDI and a far end that
-reads the enhanced code both see a remote defect. In the base revisions a
-forced V5 RDI is sent with the received code, so a healthy path (code
-``3'b001``) sends a K4 that contradicts its V5.
-
-.. list-table:: Revisions and their K4 rule
-   :header-rows: 1
-
-   * - Revision
-     - clk_core
-     - K4 code while ``force_vt_rdi`` is 1
-   * - ``tpoh`` (base)
-     - 100 MHz
-     - last received ERDI code
-   * - ``tpoh_eco``
-     - 104 MHz
-     - last received ERDI code
-   * - ``tpoh_fix`` (fixed base)
-     - 100 MHz
-     - ``3'b100``
-   * - ``tpoh_eco_fix``
-     - 104 MHz
-     - ``3'b100``
+The K4 rule keeps K4 bit 3 equal to the V5 RDI bit while RDI is forced, as
+the enhanced RDI coding of ITU-T G.707 requires for VC-1x paths (V5 bit 8
+with K4 bits 5 to 7, where K4 bit 5 repeats V5 bit 8 in every code). The
+forced code ``3'b100`` is the remote defect code that ``force_rdi`` already
+sends in G1. It claims no server or connectivity defect, so a far end that
+reads only the one-bit RDI and a far end that reads the enhanced code both
+see a remote defect.
 
 Every byte takes the insert controls of ``HO_CFG[s]`` as they stand two
 ``clk_core`` edges after its word is taken, when its slot is looked up, so a
@@ -557,8 +535,7 @@ Registers
    * - 16
      - ``force_vt_rdi``
      - 0
-     - Send V5 RDI 1 on every VT of the slot, and in the fixed revisions
-       K4 code ``3'b100``.
+     - Send V5 RDI 1 and K4 code ``3'b100`` on every VT of the slot.
    * - 17
      - ``force_bip2``
      - 0

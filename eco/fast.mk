@@ -1,4 +1,4 @@
-# 120 MHz fast grade by timing ECO rounds on the fixed base
+# 120 MHz fast grade by timing ECO rounds on the routed base
 
 FAST = $(BUILD)/fast
 FAST_PERIOD_NS = 8.333
@@ -11,19 +11,19 @@ FAST_ENV = FLOW_DIR=$(FAST) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) F
 # Rounds, each with its start and the sign-off's timing of that start
 FAST_ROUNDS = round1
 FAST_LAST = round1
-FAST_START_round1 = $(FIX)
-FAST_START_DEF_round1 = $(FIX)/final.def
-FAST_START_ODB_round1 = $(FIX)/final.odb
-FAST_STAMP_round1 = $(FIX)/finish.sha256
+FAST_START_round1 = $(FLOW)
+FAST_START_DEF_round1 = $(FLOW)/final.def
+FAST_START_ODB_round1 = $(FLOW)/final.odb
+FAST_STAMP_round1 = $(FLOW)/finish.sha256
 
 .PHONY: fast fast-timing equiv-fast check-eco-fast check-eco-fast-bad scan-shift-fast fast-picture check-layers-fast
 
 fast: $(FAST)/final.gds $(FAST)/final.v $(FAST)/final.odb $(FAST)/design.json fast-timing
 
-# Design description at the fast grade's period, on the patched sources
-$(FAST)/design.json: design.json eco/design_json.py $(FIX_SRC)/design.json
+# Design description at the fast grade's period
+$(FAST)/design.json: design.json eco/design_json.py
 	@mkdir -p $(@D)
-	python3 eco/design_json.py design.json $(FAST_PERIOD_NS) $(FIX_SRC) > $@.new
+	python3 eco/design_json.py design.json $(FAST_PERIOD_NS) > $@.new
 	mv $@.new $@
 
 # Sign-off timing of a layout under the fast grade's configuration
@@ -36,19 +36,19 @@ define fast_timing
 	@test -s $(2)/parasitics/slow_1p08V_125C.spef || { echo "fast: no sign-off parasitics in $(2)"; exit 1; }
 endef
 
-# Start of round 1: the fixed base
-$(FAST)/start_timing/parasitics/slow_1p08V_125C.spef: $(FIX)/final.def $(FAST)/design.json $(FAST_CONFIG) \
+# Start of round 1: the routed base
+$(FAST)/start_timing/parasitics/slow_1p08V_125C.spef: $(FLOW)/final.def $(FAST)/design.json $(FAST_CONFIG) \
   signoff/tpoh_fast.targets.toml constraints/func.sdc constraints/shift.sdc eco/uncertainty.sdc
-	$(call fast_timing,$(FIX)/final.def,$(FAST)/start_timing)
+	$(call fast_timing,$(FLOW)/final.def,$(FAST)/start_timing)
 
 # Round 1
-$(FAST)/round1.sha256: $(FIX)/final.odb $(FAST)/start_timing/parasitics/slow_1p08V_125C.spef FORCE
-	$(call stamp,$(FIX)/finish.sha256 $(FAST)/start_timing/parasitics/slow_1p08V_125C.spef $(FLOW_SDC) \
+$(FAST)/round1.sha256: $(FLOW)/final.odb $(FAST)/start_timing/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(FLOW)/finish.sha256 $(FAST)/start_timing/parasitics/slow_1p08V_125C.spef $(FLOW_SDC) \
 	  flow/settings.tcl eco/uncertainty.sdc eco/fast_session.tcl eco/fast_round1.tcl)
 
 $(FAST)/round1.def $(FAST)/round1.v $(FAST)/round1.odb &: $(FAST)/round1.sha256
 	@echo "fast: round1 at $(FAST_PERIOD_NS) ns"
-	$(FAST_ENV) ECO_ROUND=round1 ECO_START=$(FIX)/final.odb ECO_SIGNOFF_DIR=$(FAST)/start_timing \
+	$(FAST_ENV) ECO_ROUND=round1 ECO_START=$(FLOW)/final.odb ECO_SIGNOFF_DIR=$(FAST)/start_timing \
 	    $(PNR_RUN) $(PNR_LOG_FLAG) $(FAST)/round1.log eco/fast_round1.tcl
 	@head -1 $(FAST)/reports/round1_changes.txt
 
@@ -79,18 +79,17 @@ $(FAST)/final.gds: $(FAST)/gds.sha256
 	set -o pipefail; $(GDS_RUN) -rd def_file=$(FAST)/final.def -rd gds_file=$@ -rd pdk_root=$(PDK_ROOT) \
 	    -rd macros="$(SRAM_MASTERS)" -r flow/def2gds.py 2>&1 | tee $(FAST)/gds.log
 
-# Each round against the patched RTL
-equiv-fast: $(foreach round,$(FAST_ROUNDS),$(FAST)/$(round).v) fix-synth
+# Each round against the RTL
+equiv-fast: $(foreach round,$(FAST_ROUNDS),$(FAST)/$(round).v)
 	for round in $(FAST_ROUNDS); do \
-	  $(MAKE) equiv-placed EQ_PLACED_NETLIST=$(FAST)/$$round.v EQ_DIR=$(FAST)/equiv_$$round \
-	      RTL_LIST=$(FIX_SRC)/rtl/files.f SYNTH_STAGES=$(FIX_SYNTH)/stages || exit 1; \
+	  $(MAKE) equiv-placed EQ_PLACED_NETLIST=$(FAST)/$$round.v EQ_DIR=$(FAST)/equiv_$$round || exit 1; \
 	done
 
 # Frozen items, the clock tree above its leaves, spares and the instance budget
 FAST_CHANGES = $(foreach round,$(FAST_ROUNDS),$(FAST)/reports/$(round)_changes.txt)
 check-eco-fast: $(FAST)/final.def
-	python3 eco/check_eco.py --base $(FIX)/final.def --revision $(FAST)/final.def --rounds $(FAST_CHANGES) \
-	    --budget $(FAST_BUDGET) --clock-tree --fix-nets $(FIX)/changed_nets.txt
+	python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(FAST)/final.def --rounds $(FAST_CHANGES) \
+	    --budget $(FAST_BUDGET) --clock-tree
 
 # Expect the check to reject a round over budget, a moved spare, a changed cell above the leaves and a
 # cell put in ahead of the root
@@ -100,7 +99,7 @@ check-eco-fast-bad: $(FAST)/final.def
 	python3 eco/bad_revision.py $(FAST)/final.def $(FAST_BAD)/final.def
 	echo "round1: of 47752 instances (fill cells and 1558 spares aside): 10 resized, 1500 added, 0 moved, 0 removed" \
 	    > $(FAST_BAD)/round1_changes.txt
-	@python3 eco/check_eco.py --base $(FIX)/final.def --revision $(FAST_BAD)/final.def \
+	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(FAST_BAD)/final.def \
 	    --rounds $(FAST_BAD)/round1_changes.txt --budget $(FAST_BUDGET) --clock-tree > $(FAST_BAD)/check.log 2>&1; \
 	  status=$$?; cat $(FAST_BAD)/check.log; \
 	  test $$status -eq 1 || { echo "fast: expected exit 1 from the check, got $$status"; exit 1; }; \

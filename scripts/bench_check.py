@@ -12,7 +12,6 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FIX_PATCHES = ["eco/fix/rtl.patch", "eco/fix/tb.patch"]
 
 
 def listed_runs():
@@ -27,20 +26,15 @@ def apply_patch(folder, patch):
         raise RuntimeError(f"{patch} does not apply in {folder}: {result.stdout}{result.stderr}")
 
 
-def make_sources(folder, fixed, fault=None):
-    """Copy rtl/ and tb/ (and the fix patches), plant the fault, and patch for the fixed stepping."""
+def make_sources(folder, fault=None):
+    """Copy rtl/ and tb/ and plant the fault."""
     if os.path.exists(folder):
         shutil.rmtree(folder)
-    os.makedirs(os.path.join(folder, "eco", "fix"))
+    os.makedirs(folder)
     for name in ("rtl", "tb"):
         shutil.copytree(os.path.join(ROOT, name), os.path.join(folder, name))
-    for patch in FIX_PATCHES:
-        shutil.copy(os.path.join(ROOT, patch), os.path.join(folder, patch))
     if fault:
         apply_patch(folder, os.path.join(ROOT, fault))
-    if fixed:
-        for patch in FIX_PATCHES:
-            apply_patch(folder, os.path.join(folder, patch))
     return folder
 
 
@@ -106,11 +100,11 @@ def label(plusargs):
 
 
 def seeds(args):
-    """Every listed run at its listed seed and at each seed given, at each period, on both benches."""
-    benches = {"base": False, "fixed": True}
+    """Every listed run at its listed seed and at each seed given, at each period."""
+    benches = ["bench"]
     binaries = {}
-    for name, fixed in benches.items():
-        folder = make_sources(os.path.join(args.out, name), fixed)
+    for name in benches:
+        folder = make_sources(os.path.join(args.out, name))
         print(f"bench-seeds: building the {name} bench", flush=True)
         binaries[name] = build_bench(folder, os.path.join(args.out, f"{name}_build.log"))
 
@@ -165,14 +159,14 @@ def faults(args):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            if len(fields) != 4 or fields[1] not in ("base", "fixed"):
-                raise RuntimeError(f"{args.table}:{number}: expected patch, base or fixed, run and pattern")
+            if len(fields) != 3:
+                raise RuntimeError(f"{args.table}:{number}: expected patch, run and pattern")
             table.append(fields)
 
     def build_one(entry):
-        patch, sources, run, message = entry
-        name = os.path.splitext(os.path.basename(patch))[0] + "_" + sources
-        folder = make_sources(os.path.join(args.out, name), sources == "fixed", patch)
+        patch, run, message = entry
+        name = os.path.splitext(os.path.basename(patch))[0]
+        folder = make_sources(os.path.join(args.out, name), patch)
         print(f"bench-faults: building {name}", flush=True)
         return name, build_bench(folder, os.path.join(args.out, f"{name}_build.log"))
 
@@ -184,8 +178,8 @@ def faults(args):
     failures = 0
     lines = []
     jobs = []
-    for patch, sources, run, message in table:
-        name = os.path.splitext(os.path.basename(patch))[0] + "_" + sources
+    for patch, run, message in table:
+        name = os.path.splitext(os.path.basename(patch))[0]
         for period in args.periods:
             jobs.append((name, run, period, message))
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:

@@ -39,9 +39,6 @@ signoff_step() {
 step "tools installed" make check-tools
 step "sign-off lock, design, bench, coverage and mutants" signoff_step signoff/tpoh.toml build/signoff/ci-function \
   --only lock,design,bench,coverage,mutants -j 8
-step "patched sources of the fixed revisions" make fix-sources
-step "sign-off design and bench of the patched sources" signoff_step signoff/tpoh_fix.toml build/signoff/ci-fix-bench \
-  --only design,bench -j 8
 step "design description of the fast grade" make build/fast/design.json
 step "sign-off design of the fast grade" signoff_step signoff/tpoh_fast.toml build/signoff/ci-fast-design --only design
 step "flow through placement" make flow

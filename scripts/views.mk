@@ -31,7 +31,7 @@ check-views:
 	exit $$status
 
 # Check every revision
-CHECK_VIEWS_REVISIONS ?= tpoh tpoh_eco tpoh_fix tpoh_eco_fix tpoh_fast
+CHECK_VIEWS_REVISIONS ?= tpoh tpoh_eco tpoh_fast
 check-views-all:
 	@status=0; \
 	for revision in $(CHECK_VIEWS_REVISIONS); do \

@@ -33,3 +33,31 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/rei_v5_lane2_bit1.patch"
 fails = "bench"
+
+# Faults of the K4 force
+# The mutant draw may miss the one line that forces K4, so three copies of the RTL plant a fault
+# there and the bench must fail on each: the force undone, the forced code sent as 000, and the
+# force's select inverted.
+[[fault]]
+patch = "tests/cases/k4_force_undone.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/k4_force_code_000.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/k4_force_select_inverted.patch"
+fails = "bench"
+
+# Faults of the force timing
+# A copy of the RTL that looks the K4 force up again for a byte held in the output FIFO, and one
+# that holds an HO_CFG write 24 cycles after the last trace access: the held and the queued writes
+# of vt_force must fail on them.
+[[fault]]
+patch = "tests/cases/k4_force_at_output.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/cfg_queued_behind_trace.patch"
+fails = "bench"

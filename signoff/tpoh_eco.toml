@@ -44,3 +44,12 @@ reason = "the revision reaches 104 MHz by timing ECO on the routed base, which k
 [[fault]]
 patch = "tests/cases/rei_g1_lane1_slot10_bit2.patch"
 fails = "bench"
+
+# Faults of the force timing, as in the base, at 9.615 ns
+[[fault]]
+patch = "tests/cases/k4_force_at_output.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/cfg_queued_behind_trace.patch"
+fails = "bench"

@@ -1,6 +1,6 @@
 # Trace of one slot's G1 REI in the bench runs, and the replay of a select-bit mutant
 #
-# Builds the patched RTL and the unchanged testbench with rei_monitor.sv bound in, runs every bench
+# Builds the RTL and the unchanged testbench with rei_monitor.sv bound in, runs every bench
 # run of design.json at each period of REI_TRACE_PERIODS with the seed that the sign-off's runs use,
 # and replays the REI of lane REI_TRACE_LANE, slot REI_TRACE_SLOT with bit REI_TRACE_BIT of the
 # selected received total inverted. The defaults are the survivor of the fast grade's mutant draw.
@@ -21,13 +21,13 @@ REI_TRACE_SIM = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
 rei-trace: $(REI_TRACE_REPORT)
 	cat $(REI_TRACE_REPORT)
 
-$(REI_TRACE)/obj/bench: $(FIX_SRC)/design.json tests/rei_trace/rei_monitor.sv
+$(REI_TRACE)/obj/bench: $(wildcard rtl/* tb/*) tests/rei_trace/rei_monitor.sv
 	rm -rf $(REI_TRACE)/obj
 	mkdir -p $(REI_TRACE)
-	$(REI_TRACE_SIM) --Mdir $(REI_TRACE)/obj -I$(FIX_SRC)/tb -I$(FIX_SRC)/rtl \
-	  $$(grep '^\$$PDK_ROOT' $(FIX_SRC)/tb/files.f | sed "s|^\$$PDK_ROOT|$(PDK_ROOT)|") \
-	  $$(grep -v '^-' $(FIX_SRC)/rtl/files.f) tests/rei_trace/rei_monitor.sv \
-	  $$(grep '^tb/' $(FIX_SRC)/tb/files.f | sed "s|^tb/|$(FIX_SRC)/tb/|") > $(REI_TRACE)/build.log 2>&1 \
+	$(REI_TRACE_SIM) --Mdir $(REI_TRACE)/obj -Itb -Irtl \
+	  $$(grep '^\$$PDK_ROOT' tb/files.f | sed "s|^\$$PDK_ROOT|$(PDK_ROOT)|") \
+	  $$(grep -v '^-' rtl/files.f) tests/rei_trace/rei_monitor.sv \
+	  $$(grep '^tb/' tb/files.f) > $(REI_TRACE)/build.log 2>&1 \
 	  || { tail -20 $(REI_TRACE)/build.log; exit 1; }
 	$(MAKE) -s -C $(REI_TRACE)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(REI_TRACE)/build.log 2>&1 \
 	  || { tail -20 $(REI_TRACE)/build.log; exit 1; }
