@@ -1277,6 +1277,7 @@ module tpoh_tb;
     power_up();
     read_identity();
     depth = model.merge_depth;
+    label_credit();
     write_labels(5);
     settle();
     background_vt = 0;
@@ -1359,6 +1360,206 @@ module tpoh_tb;
     $display("merge_race: %0d updates timed at V5 reads, %0d V5 checked", order.size(), model.count_kind[KIND_V5]);
     wait_words();
     merge_superframe();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Label writes at a lane's last merge credit
+
+  localparam int CREDIT_RETURN_CYCLES = 40;
+
+  bit busy_on;
+  int busy_lane;
+  int busy_step;
+  int credit_slot[4][$];
+  int credit_vt[4][$];
+
+  // Keep port B of one lane busy: a VT byte of the lane in every word, over 12 VTs in turn
+  task automatic busy_words();
+    logic [63:0] tags;
+    while (busy_on) begin
+      if (gen.extra_data.size() < 8) begin
+        for (int lane = 0; lane < 4; lane++) tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
+        tags[16 * busy_lane +: 16] = make_tag(KIND_VT_BYTE, 0, 4 * (busy_step % 12) + busy_lane, NUM_VTS - 1);
+        busy_step++;
+        gen.extra_data.push_back($urandom);
+        gen.extra_tags.push_back(tags);
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic start_busy(int lane);
+    busy_lane = lane;
+    busy_on = 1;
+    gen_on = 1;
+    fork
+      busy_words();
+    join_none
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  task automatic stop_busy();
+    busy_on = 0;
+    while (gen.extra_data.size() > 0) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // End the run at the first broken rule, rather than wait for the watchdog behind held words
+  task automatic credit_fail(string message);
+    fail(message);
+    $display("label_credit: stopped at the first failure");
+    stop_busy();
+    finish_run();
+  endtask
+
+  // Send an update for a new VT of the lane, and keep the VT for the read-back
+  task automatic credit_update(int lane, bit label);
+    int slot;
+    int vt;
+    slot = 4 * (credit_slot[lane].size() % 12) + lane;
+    vt = credit_slot[lane].size() / 12;
+    credit_slot[lane].push_back(slot);
+    credit_vt[lane].push_back(vt);
+    if (label) write_config(TARGET_LABEL, slot, vt, 0, $urandom_range(7));
+    else send(vt_record(slot, vt, $urandom_range(15), $urandom_range(1), $urandom_range(7)));
+  endtask
+
+  // Send a record or a label write for queued VT k of the lane
+  task automatic credit_again(int lane, int k, bit label);
+    if (label) write_config(TARGET_LABEL, credit_slot[lane][k], credit_vt[lane][k], 0, $urandom_range(7));
+    else send(vt_record(credit_slot[lane][k], credit_vt[lane][k], $urandom_range(15), $urandom_range(1),
+                        $urandom_range(7)));
+  endtask
+
+  // Wait for an open link, so that the words sent next are counted from the first
+  task automatic credit_begin();
+    while (rx_ready !== 1'b1) @(posedge clk_rx);
+    rx_accept_edge.delete();
+  endtask
+
+  // Require the words sent since credit_begin on consecutive rx edges
+  task automatic credit_back_to_back(string what, int words, output bit ok);
+    longint offered;
+    offered = rx_edge;
+    while (rx_accept_edge.size() < words && rx_edge - offered < words + CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+    ok = 0;
+    if (rx_accept_edge.size() < words)
+      credit_fail($sformatf("%s: %0d of %0d words taken, the rest held %0d rx cycles with port B busy", what,
+                            rx_accept_edge.size(), words, rx_edge - offered));
+    else if (rx_accept_edge[words - 1] - rx_accept_edge[0] != words - 1)
+      credit_fail($sformatf("%s: %0d words taken over %0d rx cycles", what, words,
+                            rx_accept_edge[words - 1] - rx_accept_edge[0] + 1));
+    else
+      ok = 1;
+    if (ok) $display("label_credit: %s: %0d words taken back to back", what, words);
+  endtask
+
+  // Fill a lane's queue with port B busy, the last update a label write, then merge into it
+  task automatic label_credit();
+    int depth;
+    int words;
+    int word;
+    int gap;
+    int longest;
+    longint offered;
+    bit label;
+    bit ok;
+    logic [31:0] data;
+    logic [63:0] tags;
+    depth = model.merge_depth;
+    foreach (credit_slot[lane]) begin
+      credit_slot[lane].delete();
+      credit_vt[lane].delete();
+    end
+
+    // Lane 3: a label write for a new VT takes the last credit
+    start_busy(3);
+    credit_begin();
+    for (int index = 0; index < depth - 1; index++) credit_update(3, 0);
+    credit_update(3, 1);
+    credit_back_to_back($sformatf("lane 3, %0d records and a label write for a new VT", depth - 1), depth + 1, ok);
+    if (!ok) return;
+
+    // With every credit of lane 3 taken, a further record must wait for port B
+    credit_update(3, 0);
+    offered = rx_edge;
+    while (rx_queue.size() > 0 && rx_edge - offered < CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+    if (rx_queue.size() == 0) begin
+      credit_fail("lane 3: a record was taken with every merge credit in use");
+      return;
+    end
+    stop_busy();
+    drain_link();
+    repeat (CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+
+    // Lane 0: a label write for a queued VT takes the last credit and merges
+    start_busy(0);
+    credit_begin();
+    for (int index = 0; index < depth - 1; index++) credit_update(0, 0);
+    credit_again(0, 0, 1);
+    credit_back_to_back($sformatf("lane 0, %0d records and a label write for a queued VT", depth - 1), depth + 1, ok);
+    if (!ok) return;
+
+    // Lane 0 has one credit free now. Label writes and records for queued VTs merge and give it back.
+    credit_begin();
+    offered = rx_edge;
+    words = 0;
+    for (int index = 0; index < 8; index++) begin
+      label = index % 2 == 0;
+      credit_again(0, (3 * index + 1) % (depth - 1), label);
+      words += label ? 2 : 1;
+    end
+    while (rx_accept_edge.size() < words) begin
+      @(posedge clk_rx);
+      gap = int'(rx_edge - ((rx_accept_edge.size() > 0) ? rx_accept_edge[rx_accept_edge.size() - 1] : offered));
+      if (gap > CREDIT_RETURN_CYCLES + 1) begin
+        credit_fail($sformatf("lane 0, queue one short of full: %0d of %0d words taken, then none for %0d rx cycles",
+                              rx_accept_edge.size(), words, gap));
+        return;
+      end
+    end
+    longest = int'(rx_accept_edge[0] - offered);
+    word = 0;
+    for (int index = 0; index < 8; index++) begin
+      if (index % 2 == 0 && rx_accept_edge[word + 1] != rx_accept_edge[word] + 1) begin
+        credit_fail($sformatf("lane 0: a label write's data word taken %0d rx cycles after its header",
+                              rx_accept_edge[word + 1] - rx_accept_edge[word]));
+        return;
+      end
+      word += (index % 2 == 0) ? 2 : 1;
+    end
+    for (int index = 1; index < words; index++)
+      if (rx_accept_edge[index] - rx_accept_edge[index - 1] > longest)
+        longest = int'(rx_accept_edge[index] - rx_accept_edge[index - 1]);
+    $display("label_credit: lane 0, 8 updates merged into a queue one short of full, at most %0d rx cycles apart",
+             longest);
+    stop_busy();
+    drain_link();
+
+    // Read the merged fields back through a V5 and a K4 of every VT updated
+    #(2 * UPDATE_NS);
+    for (int kind = 0; kind < 2; kind++)
+      for (int index = 0; index <= depth; index++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          data[8 * lane +: 8] = $urandom;
+          tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
+          if (index < credit_slot[lane].size())
+            tags[16 * lane +: 16] = make_tag((kind == 0) ? KIND_V5 : KIND_K4, 0, credit_slot[lane][index],
+                                             credit_vt[lane][index]);
+        end
+        gen.extra_data.push_back(data);
+        gen.extra_tags.push_back(tags);
+      end
+    wait_words();
+    $display("label_credit: V5 and K4 read back for %0d VTs", credit_slot[0].size() + credit_slot[3].size());
+  endtask
+
+  task automatic run_label_credit();
+    watchdog_ns = 200000.0;
+    power_up();
+    read_identity();
+    label_credit();
   endtask
 
   // Newest remote state of a VT, with every update taken so far applied
@@ -3121,6 +3322,7 @@ module tpoh_tb;
       "resets_core": run_resets_core();
       "resets_rx": run_resets_rx();
       "vt_force": run_vt_force();
+      "label_credit": run_label_credit();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
