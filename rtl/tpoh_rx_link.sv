@@ -88,6 +88,7 @@ module tpoh_rx_link
 
   // Follow packet boundaries
   logic [1:0] words_left;
+  logic [1:0] words_left_next;
   logic       at_header;
   logic       drop_rest;
   logic [3:0] word_type;
@@ -97,11 +98,18 @@ module tpoh_rx_link
   assign word_type = fifo_word[31:28];
   assign header_words = word_type == TYPE_WRITE ? write_data_words(fifo_word[27:24]) : 2'd0;
 
+  always_comb begin
+    words_left_next = words_left;
+    if (word_valid) begin
+      words_left_next = at_header ? header_words : words_left - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_left <= '0;
-    end else if (word_valid) begin
-      words_left <= at_header ? header_words : words_left - 1'b1;
+    end else begin
+      words_left <= words_left_next;
     end
   end
 
@@ -181,11 +189,16 @@ module tpoh_rx_link
   assign fifo_next = (FIFO_DEPTH_LOG2 + 2)'(fifo_used) + (FIFO_DEPTH_LOG2 + 2)'(fifo_write);
 
   // Open the link for the next cycle
-  // A word taken at this edge is known only in the next cycle, so it is
-  // counted as a read, a FIFO word and a VT update for every lane. Only the
-  // rx_valid and rx_ready pair reaches the register from the port.
+  // A word taken at this edge is parsed only in the next cycle, so it is
+  // counted as a read and a FIFO word. Its credits come from its type bits at
+  // the port: only a VT record header needs two free in every lane, since the
+  // word after it may take one too. A label header needs one, so that its data
+  // word never waits for a credit.
+  logic port_vt_record;
   logic room_for_one;
   logic room_for_two;
+
+  assign port_vt_record = words_left_next == 2'd0 && rx_data[31:28] == TYPE_VT_RECORD;
 
   assign room_for_one = core_up
                      && fifo_next < (FIFO_DEPTH_LOG2 + 2)'(1 << FIFO_DEPTH_LOG2)
@@ -194,7 +207,7 @@ module tpoh_rx_link
   assign room_for_two = core_up
                      && fifo_next < (FIFO_DEPTH_LOG2 + 2)'((1 << FIFO_DEPTH_LOG2) - 1)
                      && reads_next < 4'(MAX_READS - 1)
-                     && &credit_for_two;
+                     && (port_vt_record ? &credit_for_two : &credit_for_one);
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
