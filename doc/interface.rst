@@ -580,13 +580,16 @@ their answers, and while some lane has no free merge credit. Each lane has
 ``MERGE_DEPTH`` credits (8 in this build). A VT record or a VT label write
 for the lane takes one, and the lane returns it when the update is written
 to the VT context memory or merged into a queued update for the same VT.
-A label write takes its credit when its header is taken, so a label write
-that takes a lane's last credit has its data word held until a credit
-returns. High-order records and writes take no credit and never wait. The link
+A label write takes its credit with its header, and its data word needs
+none. High-order records and writes take no credit and never wait. The link
 therefore takes up to ``MERGE_DEPTH`` VT updates for one lane without
-back-pressure, however long the lane's context memory is busy. Only beyond
-that is ``rx_ready`` held low, for every record, until the lane returns a
-credit. An accepted record never waits for a queue.
+back-pressure, however long the lane's context memory is busy. A label
+write that takes the lane's last credit is still taken whole, and its data
+word can follow on the edge after its header. Only beyond that is
+``rx_ready`` held low, for every record, until the lane returns a credit.
+An update for a VT that is already queued still takes a credit, which comes
+back as soon as it merges. An accepted record never waits for a queue, and
+a packet is never held part-way for a credit.
 
 Return link
 -----------

@@ -778,15 +778,30 @@ update merges into a queued entry for the same address. Returns are counted
 in ``clk_core`` for each lane and cross into ``clk_rx`` as Gray counters.
 
 The receive link captures each accepted word in a register at the port and
-parses it one ``clk_rx`` cycle later. ``rx_ready`` is registered. It is high
-only while both domains are out of reset and initialized, the receive FIFO
-has room, fewer than 8 reads are unanswered, and each lane still has a free
-credit. The word in the capture register, not yet parsed, is counted as a
-read, a FIFO word and a credit in every lane, so every limit holds exactly.
-When that word turns out to need none of them, ``rx_ready`` can be low for
-one cycle more than needed. An accepted record therefore does not wait for a
-full queue, and the link takes up to ``MERGE_DEPTH`` VT updates for one lane
-however long its port B stays busy.
+parses it one ``clk_rx`` cycle later. A VT record and the header of a label
+write take their credit there, and the data word of a label write takes
+none. ``rx_ready`` is registered. It is high only while both domains are out
+of reset and initialized, the receive FIFO has room, fewer than 8 reads are
+unanswered, and each lane still has a free credit. A word taken on the edge
+that loads ``rx_ready`` is not parsed yet, so it is counted as a read and a
+FIFO word. Its credit is judged at the port instead, from bits 31:28 of
+``rx_data`` and from whether the packet tracker expects a header. If the word
+is a VT record, ``rx_ready`` needs two free credits in every lane, one for
+the record and one for the word after it. For any other word one is enough.
+A label header takes one and is followed by its data word, which takes none,
+and every other word takes none itself. Every limit therefore holds exactly,
+and the data word of a label write that takes a lane's last credit can be
+taken on the next edge. When the word taken needs no read or FIFO place, or
+is a VT record out of range, ``rx_ready`` can be low for one cycle more than
+needed. An accepted record therefore does not wait for a full queue, and the
+link takes up to ``MERGE_DEPTH`` VT updates for one lane however long its
+port B stays busy, whether the last of them is a record or a label write.
+
+An update for a VT that is already queued takes a credit at the link like
+any other, because the link cannot know that it will merge. The credit comes
+back once the update has merged and the return has crossed into ``clk_rx``.
+With a lane's queue one short of full, such updates are therefore taken one
+per round trip, which the testbench measures at 15 to 17 ``clk_rx`` cycles.
 
 Merge queue
 ~~~~~~~~~~~
@@ -1195,6 +1210,14 @@ They leave about 3 ns, enough to absorb a wire three times slower than
 assumed. If placed timing shows otherwise, the handshake pins can move to
 the middle of the strip, which halves the distance. ``pay_in_valid`` has
 the same budget and a shorter logic path.
+
+On the receive link, ``rx_valid`` and bits 31:28 of ``rx_data`` reach the
+``rx_ready`` register through logic. The type compare and the choice
+between one and two free credits take five gate levels after the input
+buffer. The 55% input delay leaves 12.86 - 7.07 - 0.39 - 0.33 = 5.07 ns
+for them and the wire, and the routed layout has 3.79 ns of slack on the
+path at the slow corner. The worst ``clk_rx`` path, from ``ret_ready``
+through the count of unanswered reads into the same register, has 2.47 ns.
 
 Band
 ~~~~
