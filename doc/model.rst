@@ -68,9 +68,9 @@ the proofs.
      - Time
      - Result
    * - ``messages``
-     - 2,046,810
-     - 13,050,776
-     - 75 s
+     - 2,697,306
+     - 16,890,136
+     - 121 s
      - no error
    * - ``pipeline``
      - 35,255
@@ -98,7 +98,7 @@ the proofs.
      - 9 s
      - port A samples the word that port B writes on the same edge
 
-The whole target, generation and compilation included, takes about two
+The whole target, generation and compilation included, takes about three
 minutes.
 
 Message model
@@ -107,8 +107,10 @@ Message model
 Each rule of the message model is one step of one unit, and the steps of
 different units interleave freely. The model holds:
 
-* the receive link with its credits for the lane, which it takes when it
-  accepts a VT record or label write;
+* the receive link with its credits for the lane. A VT record takes one
+  when it is accepted, and a label write takes one with its header. The
+  label's data word is the next word on the link and is taken without a
+  credit, so no record comes between the two;
 * the path from the link to the lane queue, in order;
 * the merge queue, in which an update for a VT already queued merges into
   that entry, field by field, and returns its credit at once;
@@ -151,8 +153,9 @@ A message that the receiving state does not expect is an error:
    * - Property
      - Meaning
    * - merge credits are conserved
-     - credits at the link, updates on the way, queue entries and returns
-       on the way add up to the queue depth
+     - credits at the link, a label write whose data word is still to come,
+       updates on the way, queue entries and returns on the way add up to
+       the queue depth
    * - reply credits are conserved
      - reply credits, requests and reply-buffer entries add up to the
        buffer's size
@@ -169,8 +172,9 @@ A message that the receiving state does not expect is an error:
    * - J2 byte index (assertion)
      - a J2 always finds the byte for its own ``j2_index``
    * - messages drain and every error is reported (liveness)
-     - from every reachable state the link, the queue, the requests and
-       the reply buffer can empty and every owed error can be sent
+     - from every reachable state an open label write can finish, the link,
+       the queue, the requests and the reply buffer can empty and every owed
+       error can be sent
 
 The liveness property is also the deadlock check. Rumur's own deadlock
 check is set to states with no rule enabled, which never occur here because

@@ -56,6 +56,9 @@ type
 var
   context : array [vt_t] of context_t;
   credits : count_t;
+  label_open : boolean;
+  label_vt : vt_t;
+  label_value : boolean;
   link : array [slot_t] of update_t;
   link_count : count_t;
   queue : array [slot_t] of entry_t;
@@ -73,7 +76,6 @@ procedure send(u : update_t);
 begin
   link[link_count] := u;
   link_count := link_count + 1;
-  credits := credits - 1;
 end;
 
 function queue_count() : count_t;
@@ -204,6 +206,9 @@ begin
     source[v].owed := 0;
   end;
   credits := DEPTH;
+  label_open := false;
+  undefine label_vt;
+  undefine label_value;
   undefine link;
   link_count := 0;
   for q : slot_t do
@@ -226,10 +231,11 @@ end;
 -- requires of it.
 ruleset v : vt_t; errors : 0..1 do
 rule "link takes a defect record"
-  credits > 0 & (!source[v].counting | source[v].owed + errors < TOTAL)
+  credits > 0 & !label_open & (!source[v].counting | source[v].owed + errors < TOTAL)
 ==>
 var u : update_t;
 begin
+  credits := credits - 1;
   source[v].total := (source[v].total + errors) % TOTAL;
   if source[v].counting then
     source[v].owed := source[v].owed + errors;
@@ -243,20 +249,35 @@ begin
 end;
 end;
 
+-- A label write takes its credit with its header. Its data word is the next
+-- word on the link and is taken without one.
 ruleset v : vt_t; label : boolean do
-rule "link takes a label write"
-  credits > 0
+rule "link takes a label header"
+  credits > 0 & !label_open
+==>
+begin
+  credits := credits - 1;
+  label_open := true;
+  label_vt := v;
+  label_value := label;
+end;
+end;
+
+rule "link takes a label data word"
+  label_open
 ==>
 var u : update_t;
 begin
-  source[v].label := label;
-  u.vt := v;
+  source[label_vt].label := label_value;
+  u.vt := label_vt;
   u.has_record := false;
   undefine u.total;
   u.has_label := true;
-  u.label := label;
+  u.label := label_value;
   send(u);
-end;
+  label_open := false;
+  undefine label_vt;
+  undefine label_value;
 end;
 
 rule "credit returns to the link"
@@ -448,7 +469,7 @@ end;
 -- Properties
 
 invariant "merge credits are conserved"
-  credits + link_count + queue_count() + returns = DEPTH;
+  credits + (label_open ? 1 : 0) + link_count + queue_count() + returns = DEPTH;
 
 invariant "reply credits are conserved"
   reply_credits + request_count + buffer_count() = REPLIES;
@@ -472,7 +493,7 @@ invariant "REI backlog matches what is still to be sent"
   end;
 
 liveness "messages drain and every error is reported"
-  link_count = 0 & returns = 0 & request_count = 0 &
+  !label_open & link_count = 0 & returns = 0 & request_count = 0 &
   (forall q : slot_t do !queue[q].valid end) &
   (forall r : reply_slot_t do !buffer[r].valid end) &
   (forall v : vt_t do source[v].owed = 0 end);
