@@ -864,7 +864,6 @@ package tpoh_model_pkg;
       int index;
       bit first;
       logic [31:0] configs[$];
-      logic [7:0] fold;
       tag = word.tag[16 * lane +: 16];
       in = word.data[8 * lane +: 8];
       kind = int'(tag[15:12]);
@@ -909,9 +908,7 @@ package tpoh_model_pkg;
           j1_idle[slot] = word.idle_ns;
         end
         KIND_B3: begin
-          fold = b3_fold(slot, word.t_in);
-          value_scratch.delete();
-          foreach (configs[i]) push_unique(32'(fold ^ {8{configs[i][CFG_FORCE_B3]}}));
+          b3_values(slot, word.t_in - CONFIG_SETTLE_NS, t_out);
           if (!in_list(out)) fail($sformatf("%s: B3 %02h, expected %s", where(), out, list_text(value_scratch)));
         end
         KIND_C2: begin
@@ -981,19 +978,46 @@ package tpoh_model_pkg;
       trace_held += held;
     endfunction
 
-    function logic [7:0] b3_fold(int slot, real t);
-      logic [7:0] fold;
-      logic [31:0] value;
-      fold = 0;
-      value = config_now(slot, t);
-      for (int other = 0; other < NUM_SLOTS; other++) begin
-        if (value[CFG_STS48C]) begin
-          if (config_now(other, t)[CFG_STS48C]) fold ^= ho_prev[other];
-        end else if (other % 4 == slot % 4 && in_master_path(other, slot, t)) begin
-          fold ^= ho_prev[other];
+    // Collect into value_scratch every B3 of a slot that the open HO_CFG writes allow
+    // Each register takes one of its values, old or new, for the whole byte. The XOR of the
+    // members is kept as a set of its 256 values, so open registers add to it one at a time.
+    function void b3_values(int slot, real definite, real latest);
+      logic [31:0] own[$];
+      logic [31:0] values[$];
+      bit [255:0] allowed;
+      bit [255:0] sums;
+      bit [255:0] next;
+      logic [7:0] part;
+      allowed = '0;
+      config_values(slot, definite, latest);
+      own = value_scratch;
+      foreach (own[i]) begin
+        sums = '0;
+        sums[own[i][CFG_FORCE_B3] ? 8'hff : 8'h00] = 1'b1;
+        for (int other = 0; other < NUM_SLOTS; other++) begin
+          if (other == slot) begin
+            values = '{own[i]};
+          end else begin
+            config_values(other, definite, latest);
+            values = value_scratch;
+          end
+          next = '0;
+          foreach (values[v]) begin
+            part = b3_member(own[i], slot, other, values[v]) ? ho_prev[other] : 8'h00;
+            for (int sum = 0; sum < 256; sum++) if (sums[sum]) next[8'(sum) ^ part] = 1'b1;
+          end
+          sums = next;
         end
+        allowed |= sums;
       end
-      return fold;
+      value_scratch.delete();
+      for (int sum = 0; sum < 256; sum++) if (allowed[sum]) value_scratch.push_back(32'(sum));
+    endfunction
+
+    // Tell whether slot other counts in the B3 of slot, for one value of each HO_CFG
+    static function bit b3_member(logic [31:0] own, int slot, int other, logic [31:0] value);
+      if (own[CFG_STS48C]) return value[CFG_STS48C];
+      return other % 4 == slot % 4 && !value[CFG_STS48C] && int'(value[3:0]) == slot / 4;
     endfunction
 
     function void check_g1(int slot, logic [7:0] in, logic [7:0] out, word_t word, real t_out,
