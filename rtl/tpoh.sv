@@ -122,7 +122,7 @@ module tpoh #(
   logic [3:0][7:0]  trep_byte;
 
   logic [3:0][7:0]  fold_partial;
-  logic [7:0]       fold_total;
+  logic [3:0][7:0]  fold_rest;
 
   // Mark the words that carry a frame start
   for (genvar l = 0; l < 4; l++) begin : g_sof
@@ -178,7 +178,7 @@ module tpoh #(
       .trep_addr(trep_addr[l]),
       .trep_byte(trep_byte[l]),
       .fold_partial(fold_partial[l]),
-      .fold_total(fold_total)
+      .fold_rest(fold_rest[l])
     );
   end
 
@@ -206,12 +206,12 @@ module tpoh #(
   assign lane_init_run = init_hop_run;
   assign lane_init_addr = init_hop_addr;
 
-  // Fold the STS-48c partials into lane 0
+  // Fold the STS-48c partials of the other lanes into each lane
   tpoh_fold u_fold (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .partial(fold_partial),
-    .total(fold_total)
+    .rest(fold_rest)
   );
 
   // Link FIFOs between the clocks

@@ -30,7 +30,7 @@ module tpoh_ho_ctx (
   input  logic        count_first,
   input  logic [7:0]  count_byte,
   output logic [7:0]  fold_partial,
-  input  logic [7:0]  fold_total
+  input  logic [7:0]  fold_rest
 );
 
   localparam int SLOTS = 12;
@@ -61,6 +61,9 @@ module tpoh_ho_ctx (
   logic [7:0]       sent_next;
   logic             sync_next;
   logic [5:0]       index_next;
+  logic [SLOTS-1:0] look_member;
+  logic [SLOTS-1:0] member_r2;
+  logic             sts48c_r2;
   logic [7:0]       member_sum;
   logic [7:0]       fold_sum;
   logic [17:0]      look_word;
@@ -107,11 +110,15 @@ module tpoh_ho_ctx (
   assign index_next = sel_cfg[13] ? j1_index + 6'd1 : {2'b00, j1_index[3:0] + 4'd1};
 
   // Form B3 from the finished BIP-8 of the path's slots
+  // Read the R1 slot's path members, its own sts48c bit and this lane's fold partial on the edge
+  // that reads its insert controls, so that one B3 never mixes the old and the new value of an
+  // HO_CFG write. The other lanes' partials each enter the fold once.
   always_comb begin
     member_sum = '0;
     fold_sum = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      if (!cfg[k][4] && cfg[k][3:0] == slot) begin
+      look_member[k] = !cfg[k][4] && cfg[k][3:0] == look_slot;
+      if (member_r2[k]) begin
         member_sum = member_sum ^ bip_prev[k];
       end
       if (cfg[k][4]) begin
@@ -120,14 +127,18 @@ module tpoh_ho_ctx (
     end
   end
 
-  assign b3 = sel_cfg[4] ? fold_total : member_sum;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_partial <= '0;
     end else begin
       fold_partial <= fold_sum;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    member_r2 <= look_member;
+    sts48c_r2 <= look_word[4];
+    b3 <= sts48c_r2 ? (fold_rest ^ fold_partial) : member_sum;
   end
 
   // Slot registers, one clock gate for each group and writer

@@ -36,7 +36,7 @@ module tpoh_lane #(
   input  logic [8:0]  trep_addr,
   input  logic [7:0]  trep_byte,
   output logic [7:0]  fold_partial,
-  input  logic [7:0]  fold_total
+  input  logic [7:0]  fold_rest
 );
 
   localparam logic [1:0] OP_VT = 2'd0;
@@ -198,7 +198,7 @@ module tpoh_lane #(
     .count_first   (ho_count_first),
     .count_byte    (ins_byte),
     .fold_partial  (fold_partial),
-    .fold_total    (fold_total)
+    .fold_rest     (fold_rest)
   );
 
   // Byte inserter
