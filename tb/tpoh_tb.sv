@@ -879,6 +879,147 @@ module tpoh_tb;
     // only if it would have been the stuck value in all six.
     run_to(6, 5 * WORDS_PER_ROW);
     wait_words();
+    b3_write_phase();
+  endtask
+
+  // B3 across HO_CFG writes
+  // In lane 1, slot 21 goes between its own path with slot 25 and another master with force_b3, and
+  // slot 25 joins and leaves that path. In lane 2, slot 14 goes between the STS-48c path and its own
+  // path with slot 18 and force_b3. Slot 23 (lane 3) and slot 4 (lane 0) join and leave the STS-48c
+  // path, which slot 0 stays in. Every word carries a B3 of slots 0, 21, 14 and 23.
+  localparam int B3_WRITTEN = 5;
+  localparam int B3_ROUNDS = 6;
+  localparam int B3_ROUND_WORDS = 48;
+  localparam int B3_WRITE_GAP = 9;
+  localparam int B3_WRITTEN_SLOT[B3_WRITTEN] = '{21, 25, 14, 23, 4};
+  localparam logic [31:0] B3_VALUES[B3_WRITTEN][2] = '{
+    '{32'h0000_0005, 32'h0000_4000},
+    '{32'h0000_0005, 32'h0000_0006},
+    '{32'h0000_0013, 32'h0000_4003},
+    '{32'h0000_0015, 32'h0000_0005},
+    '{32'h0000_0011, 32'h0000_0001}};
+  localparam int B3_PREV_SLOT[7] = '{0, 21, 14, 23, 4, 25, 18};
+  localparam int B3_PREV_WORD[7] = '{0, 0, 0, 0, 1, 1, 1};
+  localparam logic [7:0] B3_PREV[7] = '{8'h1d, 8'he5, 8'h96, 8'h71, 8'h3a, 8'h82, 8'h4b};
+
+  bit b3_watch_on;
+  int b3_checked;
+  int b3_open;
+
+  // Check each B3 as it leaves against the values that the 240 ns rule leaves open
+  // The words are kept here as they are taken, so the payload monitor is not touched.
+  task automatic watch_b3();
+    word_t taken[$];
+    word_t word;
+    logic [15:0] tag;
+    logic [7:0] out;
+    while (b3_watch_on) begin
+      @(posedge clk_core);
+      if (rst_core_n && pay_out_valid === 1'b1 && pay_out_ready && taken.size() > 0) begin
+        word = taken.pop_front();
+        for (int lane = 0; lane < 4; lane++) begin
+          tag = word.tag[16 * lane +: 16];
+          if (int'(tag[15:12]) != KIND_B3) continue;
+          out = pay_out_data[8 * lane +: 8];
+          model.b3_values(int'(tag[10:5]), word.t_in - UPDATE_NS, word.t_in);
+          b3_checked++;
+          if (model.value_scratch.size() > 1) b3_open++;
+          if (!model.in_list(out))
+            fail($sformatf("b3_write: B3 of slot %0d taken at %0.1f ns is %02h, allowed %s", int'(tag[10:5]),
+                           word.t_in, out, model.list_text(model.value_scratch)));
+        end
+      end
+      if (rst_core_n && pay_in_valid && pay_in_ready === 1'b1) begin
+        word.tag = pay_in_tag;
+        word.t_in = $realtime;
+        taken.push_back(word);
+      end
+    end
+  endtask
+
+  // Queue one hand-made word
+  function automatic void push_word(logic [63:0] tags, logic [31:0] data);
+    gen.extra_data.push_back(data);
+    gen.extra_tags.push_back(tags);
+  endfunction
+
+  task automatic b3_write_phase();
+    logic [63:0] tags;
+    logic [63:0] toh;
+    logic [31:0] data;
+    int stream_start;
+    int total;
+    int due;
+    real start;
+    background_on = 0;
+    gen_words_left = 0;
+    wait_words();
+    drain_link();
+    toh = {4{4'(KIND_TOH), 12'd0}};
+
+    // Configure the paths
+    write_config(TARGET_HO_CFG, 0, 0, 0, 32'h0000_0010);
+    write_config(TARGET_HO_CFG, 18, 0, 0, 32'h0000_0003);
+    for (int index = 0; index < B3_WRITTEN; index++)
+      write_config(TARGET_HO_CFG, B3_WRITTEN_SLOT[index], 0, 0, B3_VALUES[index][0]);
+    drain_link();
+
+    // Finish each slot's BIP-8 on a chosen value, then keep 16 words clear of spe_first
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int word = 0; word < 2; word++) begin
+        tags = toh;
+        data = $urandom;
+        foreach (B3_PREV_SLOT[index]) begin
+          if (B3_PREV_WORD[index] != word) continue;
+          tags[16 * (B3_PREV_SLOT[index] % 4) +: 16] = make_tag(KIND_FIXED_STUFF, 1, B3_PREV_SLOT[index], 0);
+          if (pass == 0) data[8 * (B3_PREV_SLOT[index] % 4) +: 8] = B3_PREV[index];
+        end
+        push_word(tags, data);
+      end
+    end
+    for (int index = 0; index < 16; index++) push_word(toh, $urandom);
+    stream_start = gen.extra_data.size();
+
+    // Send a B3 of slots 0, 21, 14 and 23 in every word
+    tags = {make_tag(KIND_B3, 0, 23, 0), make_tag(KIND_B3, 0, 14, 0), make_tag(KIND_B3, 0, 21, 0), make_tag(KIND_B3, 0, 0, 0)};
+    for (int index = 0; index < (B3_ROUNDS + 1) * B3_ROUND_WORDS; index++) push_word(tags, $urandom);
+    total = gen.extra_data.size();
+    b3_checked = 0;
+    b3_open = 0;
+    b3_watch_on = 1;
+    fork
+      watch_b3();
+    join_none
+    gen_on = 1;
+
+    // Write each slot once a round, the slots 9 words apart
+    start = $realtime;
+    for (int round = 0; round < B3_ROUNDS; round++) begin
+      for (int index = 0; index < B3_WRITTEN; index++) begin
+        due = stream_start + round * B3_ROUND_WORDS + index * B3_WRITE_GAP;
+        while (total - gen.extra_data.size() < due && $realtime - start < 100000.0) @(posedge clk_core);
+        write_config(TARGET_HO_CFG, B3_WRITTEN_SLOT[index], 0, 0, B3_VALUES[index][(round + 1) % 2]);
+      end
+      $display("b3_write: round %0d written, %0d B3 bytes checked", round, b3_checked);
+    end
+    wait_words();
+    drain_link();
+    repeat (20) @(posedge clk_core);
+    b3_watch_on = 0;
+
+    $display("b3_write: %0d B3 bytes checked against the 240 ns rule, %0d of them inside a write's window",
+             b3_checked, b3_open);
+    if (b3_checked != 4 * (B3_ROUNDS + 1) * B3_ROUND_WORDS)
+      fail($sformatf("b3_write: %0d B3 bytes checked, expected %0d", b3_checked, 4 * (B3_ROUNDS + 1) * B3_ROUND_WORDS));
+    if (b3_open == 0) fail("b3_write: no B3 was taken inside a write's window");
+  endtask
+
+  // Standalone run of the B3 write checks
+  task automatic run_b3_write();
+    watchdog_ns = 100000.0;
+    power_up();
+    read_identity();
+    b3_write_phase();
   endtask
 
   // Equal pointers on 48 VT1.5 STS-1s: J2 bytes of a lane back to back
@@ -3121,6 +3262,7 @@ module tpoh_tb;
       "resets_core": run_resets_core();
       "resets_rx": run_resets_rx();
       "vt_force": run_vt_force();
+      "b3_write": run_b3_write();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
