@@ -285,7 +285,9 @@ The overhead bytes of slot ``s`` are formed as follows.
      - If ``HO_CFG[s].sts48c`` is 0, the XOR of ``prev[j]`` over all slots
        ``j`` of the path of master ``s``. If it is 1, the XOR of ``prev[j]``
        over all 48 slots with ``sts48c`` set. Inverted if
-       ``HO_CFG[s].force_b3`` is 1.
+       ``HO_CFG[s].force_b3`` is 1. Each ``HO_CFG`` register enters one B3
+       with a single value, old or new, as given at the end of `VT and
+       VC-1x`_.
    * - ``C2``
      - ``HO_CFG[s].c2``.
    * - ``G1``
@@ -351,16 +353,28 @@ forced V5 RDI is sent with the received code, so a healthy path (code
 
 Every byte takes the insert controls of ``HO_CFG[s]`` as they stand two
 ``clk_core`` edges after its word is taken, when its slot is looked up, so a
-V5 and a K4 each follow the value at their own word. A write of ``HO_CFG[s]`` accepted at time ``T`` (the ``clk_rx``
-edge that takes its last word) is carried by every byte of slot ``s`` whose
-word is taken at ``pay_in`` 240 ns or more after ``T``, and by no byte whose
-word was taken before ``T``. In between, a byte carries the old or the new
-value. A write of ``force_vt_rdi`` that lands between a VT's V5 and its K4
-therefore makes the two disagree until that VT's next V5, at most one
-superframe: after setting, the V5 still has the received RDI while the K4
-has ``3'b100``; after clearing, the V5 still has RDI 1 while the K4 has the
-received code. The fix has no register to close this window, because the
-window needs one bit of state for each VT.
+V5 and a K4 each follow the value at their own word. A write of
+``force_vt_rdi`` that lands between a VT's V5 and its K4 therefore makes the
+two disagree until that VT's next V5, at most one superframe: after setting,
+the V5 still has the received RDI while the K4 has ``3'b100``; after
+clearing, the V5 still has RDI 1 while the K4 has the received code. The fix
+has no register to close this window, because the window needs one bit of
+state for each VT.
+
+A B3 takes the ``master`` and ``sts48c`` fields of every slot of its lane at
+the same edge as the insert controls. In the STS-48c path it takes the
+``sts48c`` field of a slot ``d`` lanes away ``d`` edges earlier, so a B3 in
+lane 0 takes those of lane 3 one edge before its word is taken. Each
+register is read once for a byte, so a B3 never mixes the old and the new
+value of one register.
+
+A write of ``HO_CFG[s]`` accepted at time ``T`` (the ``clk_rx`` edge that
+takes its last word) is carried by every byte of slot ``s`` whose word is
+taken at ``pay_in`` 240 ns or more after ``T``, and by no byte whose word was
+taken before ``T``. In between, a byte carries the old or the new value. A
+write that moves slot ``s`` into or out of a path counts for the B3 of that
+path under the same rule: the B3 of the path's master slot, or in the STS-48c
+path the B3 of each slot in it.
 
 REI rule
 ~~~~~~~~

@@ -562,12 +562,12 @@ seven.
        macro.
    * - R2
      - ``t+2``
-     - The macro samples the address. The slot's HO fields are read into
-       flops.
+     - The macro samples the address. The slot's HO fields and the members
+       of its B3 path are read into flops.
    * - R3
      - ``t+3``
-     - DOUT is captured. The R2 address is compared with all queued
-       updates and with the port B register.
+     - DOUT and the slot's B3 are captured. The R2 address is compared with
+       all queued updates and with the port B register.
    * - R4
      - ``t+4``
      - The newest matching merge fields are laid over DOUT, and the
@@ -738,8 +738,13 @@ A slot holds 70 bits, and the four lanes hold 3,360 flops of high-order
 context.
 
 The B3 of master slot ``k`` is the XOR of ``bip_prev`` over the lane's
-slots that name ``k`` as master and are not in the STS-48c path. This is at
-most 12 bytes, formed within one stage.
+slots that name ``k`` as master and are not in the STS-48c path. At R2 the
+lane reads which slots these are, and the slot's own ``sts48c`` bit, from the
+same ``HO_CFG`` flops and on the same edge as the insert controls. It then
+forms the XOR of at most 12 bytes, or adds its fold partial to the other
+lanes' fold (see "STS-48c fold"), and captures the B3 at R3. A write of
+``HO_CFG`` therefore enters one B3 with either its old or its new value, and
+never splits between the controls and the path.
 
 REI
 ~~~
@@ -851,6 +856,16 @@ A word taken 143 ns after ``T`` carries the update, against the 240 ns
 bound. The margin of about 97 ns, or 9 core cycles, lets the RTL add
 register stages in the crossing or along the band without a change to the
 interface.
+
+An ``HO_CFG`` write takes the same path and is written into the HO flops of
+its lane on the edge where a VT update would enter the queue. A byte reads
+its own lane's flops at R2, so a word taken 143 ns after ``T`` carries the
+write as well. A B3 of the STS-48c path reads the ``sts48c`` bits of a lane
+three tiles away three edges earlier (see "STS-48c fold"), so it carries a
+write there from a take 173 ns after ``T`` at 100 MHz, or 167 ns at 104 MHz.
+No byte reads a flop later than its own R2 edge, and a write needs more than
+two core cycles after ``T`` to cross into the core, so no word taken before
+``T`` carries it.
 
 The requirement is stated at the output. An update must appear in the next
 G1 or V5 of its path that leaves 64 or more core cycles after ``T``. A word
@@ -988,13 +1003,25 @@ STS-48c fold
 ------------
 
 Each lane keeps the BIP-8 of its slots that are in the STS-48c path, and
-registers their XOR as ``fold_partial``. ``tpoh_fold`` carries the partials
-west along the band with one register stage in each tile and XORs them into
-``fold_total``, which lane 0 inserts as the B3 of slot 0. The total is
-complete at most five cycles after the last ``spe_first`` byte of the path
-has been counted at R6, which is well inside the 16 words that the interface
-keeps between the ``spe_first`` bytes and the B3. In a real frame, B3 comes
-about a row (1,080 words) later.
+registers their XOR as ``fold_partial`` on every edge. ``tpoh_fold`` carries
+the partials along the band both ways, west and east, with one register
+stage in each tile, and gives each lane the XOR of the other three lanes'
+partials (``fold_rest``). A lane forms the B3 of a slot in the STS-48c path as
+``fold_rest`` XOR its own partial, taken on the edge that reads the slot's
+insert controls (R2). Its own slots' ``sts48c`` bits thus come from the same
+reading as the slot's ``force_b3`` and ``sts48c``. The partial of a lane
+``d`` tiles away has passed ``d`` stages and was formed ``d`` edges earlier.
+Each lane's partial enters a B3 once, so a write of ``HO_CFG`` in any lane
+gives the fold its old or its new value.
+
+A ``spe_first`` byte taken at edge ``t0`` updates ``bip_prev`` on edge
+``t0+6`` and its lane's partial on edge ``t0+7``. A lane three tiles away
+sees that partial in ``fold_rest`` from edge ``t0+10``, so its B3 carries it
+from a word taken at ``t0+8``, whose B3 is captured on edge ``t0+11``. A B3
+taken 8 or more cycles after the last ``spe_first`` byte of its path
+therefore counts every finished BIP-8, well inside the 16 words that the
+interface keeps between them. In a real frame, B3 comes about a row (1,080
+words) later.
 
 
 Clocks and crossings
