@@ -231,18 +231,19 @@ module tpoh_lane #(
   logic [8:0]  held_addr;
   logic [11:0] held_remote_mask;
   logic [11:0] held_remote_data;
+  logic        port_idle;
   logic        queue_free;
   logic        queue_drain;
   logic [8:0]  queue_addr;
   logic [11:0] queue_mask;
   logic [11:0] queue_data;
-  logic        reply_free;
   logic        reply_drain;
   logic [8:0]  reply_addr;
   logic [7:0]  reply_byte;
 
-  assign queue_free = !init_run && !ctx_wr_en;
-  assign reply_free = queue_free && !queue_drain;
+  // Give a word without write-back to the reply buffer first, then to the queue
+  assign port_idle = !init_run && !ctx_wr_en;
+  assign queue_free = port_idle && !reply_drain;
 
   tpoh_merge_queue #(
     .DEPTH (MERGE_DEPTH)
@@ -262,6 +263,8 @@ module tpoh_lane #(
     .fwd_mask   (ctx_fwd_mask),
     .fwd_data   (ctx_fwd_data),
     .port_free  (queue_free),
+    .share_en   (ctx_wr_en),
+    .share_addr (ctx_wr_addr),
     .read_en    (ctx_rd_en),
     .read_addr  (ctx_rd_addr),
     .drain      (queue_drain),
@@ -278,7 +281,9 @@ module tpoh_lane #(
     .reply_valid (trep_valid && !trep_j1),
     .reply_addr  (trep_addr),
     .reply_byte  (trep_byte),
-    .port_free   (reply_free),
+    .port_free   (port_idle),
+    .share_en    (ctx_wr_en),
+    .share_addr  (ctx_wr_addr),
     .read_en     (ctx_rd_en),
     .read_addr   (ctx_rd_addr),
     .drain       (reply_drain),
@@ -288,32 +293,24 @@ module tpoh_lane #(
     .credit_ok   (reply_credit)
   );
 
-  // Arbitrate port B: sweep, write-back, queue, replies
+  // Arbitrate port B: sweep, then write-back, reply and queue
+  // The reply head and a queue entry of the VT being written back go in the same access, since
+  // the three writers own disjoint fields.
   logic        wr_en;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
   logic [31:0] wr_mask;
 
   always_comb begin
-    wr_en = 1'b0;
-    wr_addr = reply_addr;
+    wr_en = ctx_wr_en | reply_drain | queue_drain;
+    wr_addr = ctx_wr_en ? ctx_wr_addr : (reply_drain ? reply_addr : queue_addr);
     wr_data = {queue_data, reply_byte, ctx_wr_data};
-    wr_mask = 32'h000f_f000;
+    wr_mask = {{12{queue_drain}} & queue_mask, {8{reply_drain}}, {12{ctx_wr_en}}};
     if (init_run) begin
       wr_en = !init_addr[9];
       wr_addr = init_addr[8:0];
       wr_data = 32'h0000_0800;
       wr_mask = 32'hffff_ffff;
-    end else if (ctx_wr_en) begin
-      wr_en = 1'b1;
-      wr_addr = ctx_wr_addr;
-      wr_mask = 32'h0000_0fff;
-    end else if (queue_drain) begin
-      wr_en = 1'b1;
-      wr_addr = queue_addr;
-      wr_mask = {queue_mask, 20'd0};
-    end else if (reply_drain) begin
-      wr_en = 1'b1;
     end
   end
 

@@ -18,6 +18,8 @@ module tpoh_merge_queue #(
   output logic [11:0] fwd_mask,
   output logic [11:0] fwd_data,
   input  logic        port_free,
+  input  logic        share_en,
+  input  logic [8:0]  share_addr,
   input  logic        read_en,
   input  logic [8:0]  read_addr,
   output logic        drain,
@@ -31,32 +33,62 @@ module tpoh_merge_queue #(
   logic [DEPTH-1:0][8:0]  entry_addr;
   logic [DEPTH-1:0][11:0] entry_mask;
   logic [DEPTH-1:0][11:0] entry_data;
-  logic [DEPTH-1:0]       first;
   logic [DEPTH-1:0]       free_first;
   logic [DEPTH-1:0]       match;
   logic [DEPTH-1:0]       alloc;
   logic [DEPTH-1:0]       write;
-  logic                   any_valid;
+  logic [DEPTH-1:0]       offer;
+  logic [DEPTH-1:0]       after_last;
+  logic [DEPTH-1:0]       preferred;
+  logic [DEPTH-1:0]       candidates;
+  logic [DEPTH-1:0]       chosen;
+  logic [DEPTH-1:0]       chosen_below;
   logic                   any_free;
   logic                   merged;
   logic [11:0]            queue_mask;
   logic [11:0]            queue_data;
   logic                   held_hit;
 
-  // Find the lowest queued entry and the lowest free one
-  always_comb begin
-    any_valid = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      first[i] = valid[i] & !any_valid;
-      any_valid = any_valid | valid[i];
-    end
-  end
-
+  // Find the lowest free entry
   always_comb begin
     any_free = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       free_first[i] = !valid[i] & !any_free;
       any_free = any_free | !valid[i];
+    end
+  end
+
+  // Offer the entry of the VT written back, else any entry that port A does not read
+  // An entry that an update merges into stays queued on that edge, so that the merged fields
+  // are not lost with the old ones.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      offer[i] = valid[i] & !(upd_valid & match[i]) &
+                 (share_en ? (entry_addr[i] == share_addr) : !(read_en & (entry_addr[i] == read_addr)));
+    end
+  end
+
+  // Pick round robin, from the entry after the last one drained
+  assign preferred = offer & after_last;
+  assign candidates = |preferred ? preferred : offer;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      chosen[i] = candidates[i] & !seen;
+      chosen_below[i] = seen;
+      seen = seen | candidates[i];
+    end
+  end
+
+  // Move the turn only in free words, so that an entry leaving with its VT's write-back does not
+  // skip the entries between
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else if (drain && !share_en) begin
+      after_last <= chosen_below;
     end
   end
 
@@ -66,14 +98,13 @@ module tpoh_merge_queue #(
     drain_mask = '0;
     drain_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      drain_addr = drain_addr | ({9{first[i]}} & entry_addr[i]);
-      drain_mask = drain_mask | ({12{first[i]}} & entry_mask[i]);
-      drain_data = drain_data | ({12{first[i]}} & entry_data[i]);
+      drain_addr = drain_addr | ({9{chosen[i]}} & entry_addr[i]);
+      drain_mask = drain_mask | ({12{chosen[i]}} & entry_mask[i]);
+      drain_data = drain_data | ({12{chosen[i]}} & entry_data[i]);
     end
   end
 
-  // Hold the drain back for a port A read or a merge into it
-  assign drain = port_free & any_valid & !(read_en & (read_addr == drain_addr)) & !(upd_valid & (upd_addr == drain_addr));
+  assign drain = |offer & (share_en | port_free);
 
   // Merge into a queued entry or take a free one
   always_comb begin
@@ -90,7 +121,7 @@ module tpoh_merge_queue #(
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~({DEPTH{drain}} & first)) | alloc;
+      valid <= (valid & ~({DEPTH{drain}} & chosen)) | alloc;
     end
   end
 

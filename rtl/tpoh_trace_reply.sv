@@ -8,6 +8,8 @@ module tpoh_trace_reply (
   input  logic [8:0] reply_addr,
   input  logic [7:0] reply_byte,
   input  logic       port_free,
+  input  logic       share_en,
+  input  logic [8:0] share_addr,
   input  logic       read_en,
   input  logic [8:0] read_addr,
   output logic       drain,
@@ -56,10 +58,10 @@ module tpoh_trace_reply (
     assign entry_byte[i] = byte_q;
   end
 
-  // Offer the registered head to port B
-  // The head comes from flops so that the compare with the port A address
-  // does not follow the entry select.
-  assign drain = port_free & head_valid & !(read_en & (read_addr == head_addr));
+  // Write the head with the write-back of its VT, or in a free word that port A does not read
+  // The head comes from flops so that the compares do not follow the entry select.
+  assign drain = head_valid & (share_en ? (head_addr == share_addr)
+                                            : port_free & !(read_en & (read_addr == head_addr)));
   assign drain_addr = head_addr;
   assign drain_byte = head_byte;
 
