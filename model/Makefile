@@ -16,9 +16,9 @@ TIME_LIMIT := 300
 CHECK_FLAGS := --threads 2 --deadlock-detection stuck
 VARIANT_FLAGS := --threads 1 --deadlock-detection stuck
 
-.PHONY: all messages pipeline pipeline-race merge-race block-race gap-race check-tools
+.PHONY: all messages pipeline pipeline-race merge-race block-race gap-race share-race check-tools
 
-all: messages pipeline pipeline-race merge-race block-race gap-race
+all: messages pipeline pipeline-race merge-race block-race gap-race share-race
 
 check-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
@@ -50,6 +50,10 @@ $(BUILD)/tpoh_pipeline_block_r1.m: tpoh_pipeline.m | $(BUILD)
 $(BUILD)/tpoh_pipeline_gap5.m: tpoh_pipeline.m | $(BUILD)
 	sed 's/^  MIN_GAP : 6;/  MIN_GAP : 5;/' $< > $@
 	grep -q '^  MIN_GAP : 5;' $@
+
+$(BUILD)/tpoh_pipeline_no_share.m: tpoh_pipeline.m | $(BUILD)
+	sed 's/^  SHARE_WRITE_BACK : true;/  SHARE_WRITE_BACK : false;/' $< > $@
+	grep -q '^  SHARE_WRITE_BACK : false;' $@
 
 # Verifiers
 
@@ -87,13 +91,16 @@ block-race: VARIANT := block_r1
 block-race: EXPECT := port A samples the word that port B writes on the same edge
 gap-race: VARIANT := gap5
 gap-race: EXPECT := port A samples the word that port B writes on the same edge
+share-race: VARIANT := no_share
+share-race: EXPECT := waits past a port B word it could use
 
 pipeline-race: $(BUILD)/tpoh_pipeline_no_forward.bin check-tools
 merge-race: $(BUILD)/tpoh_pipeline_no_wait.bin check-tools
 block-race: $(BUILD)/tpoh_pipeline_block_r1.bin check-tools
 gap-race: $(BUILD)/tpoh_pipeline_gap5.bin check-tools
+share-race: $(BUILD)/tpoh_pipeline_no_share.bin check-tools
 
-pipeline-race merge-race block-race gap-race:
+pipeline-race merge-race block-race gap-race share-race:
 	@echo "model: variant $(VARIANT) must show: $(EXPECT)"
 	@log=$(BUILD)/tpoh_pipeline_$(VARIANT).log; \
 	timeout $(TIME_LIMIT) $< > $$log 2>&1; status=$$?; \

@@ -10,6 +10,7 @@ const
   FORWARD_PORT_B : true;
   DRAIN_WAITS_FOR_MERGE : true;
   BLOCK_STAGE : 0;
+  SHARE_WRITE_BACK : true;
 
 type
   address_t : 0..ENTRIES-1;
@@ -20,7 +21,6 @@ type
   reply_or_none_t : 0..REPLIES;
   stage_t : 0..5;
   field_t : enum { REMOTE, LABEL };
-  source_t : enum { LANE, QUEUE, REPLY };
 
   -- Update from the band: 0 is none, else address and field
   update_in_t : 0..ENTRIES * 2;
@@ -57,12 +57,15 @@ type
     address : address_t;
   end;
 
+  -- One port B access carries the fields of up to three writers, each
+  -- with the word it was queued for
   write_t : record
     valid : boolean;
-    source : source_t;
     address : address_t;
     mask : mask_t;
     fresh : array [field_t] of boolean;
+    trace_address : address_t;
+    remote_address : address_t;
   end;
 
 var
@@ -70,8 +73,10 @@ var
   pipe : array [stage_t] of byte_t;
   port_b : write_t;
   queue : array [slot_t] of entry_t;
-  replies : array [reply_slot_t] of reply_t;
+  replies : array [reply_slot_t] of reply_t;  -- in arrival order, the head first
   credits : 0..DEPTH;
+  passed : array [slot_t] of boolean;
+  reply_passed : boolean;
 
 -- Clear helpers
 
@@ -117,22 +122,47 @@ begin
 end;
 
 -- An entry stays in the queue on the edge an update merges into it.
-function queue_eligible(q : slot_t; u : update_in_t) : boolean;
+function merging(q : slot_t; u : update_in_t) : boolean;
 begin
-  if !queue[q].valid then
-    return false;
-  end;
   if DRAIN_WAITS_FOR_MERGE & u != 0 then
     if update_address(u) = queue[q].address then
-      return false;
+      return true;
     end;
   end;
-  return !blocked_by_read(queue[q].address);
+  return false;
 end;
 
-function reply_eligible(r : reply_slot_t) : boolean;
+-- Whether the port B access of this edge goes with the write-back in R5
+function sharing() : boolean;
 begin
-  return replies[r].valid & !blocked_by_read(replies[r].address);
+  return SHARE_WRITE_BACK & pipe[5].valid;
+end;
+
+-- The reply head goes with the write-back of its word, or alone in a
+-- word without write-back that port A does not read.
+function reply_eligible() : boolean;
+begin
+  if !replies[0].valid then
+    return false;
+  end;
+  if pipe[5].valid then
+    return sharing() & replies[0].address = pipe[5].address;
+  end;
+  return !blocked_by_read(replies[0].address);
+end;
+
+-- A queue entry goes with the write-back of its word, or alone in a word
+-- that neither the write-back nor the reply head takes and whose read is
+-- for another word.
+function queue_eligible(q : slot_t; u : update_in_t) : boolean;
+begin
+  if !queue[q].valid | merging(q, u) then
+    return false;
+  end;
+  if pipe[5].valid then
+    return sharing() & queue[q].address = pipe[5].address;
+  end;
+  return !reply_eligible() & !blocked_by_read(queue[q].address);
 end;
 
 -- Input guards
@@ -157,16 +187,18 @@ end;
 
 function reply_allowed(r : address_in_t) : boolean;
 begin
-  return r = ENTRIES | exists i : reply_slot_t do !replies[i].valid end;
+  return r = ENTRIES | !replies[REPLIES - 1].valid;
 end;
 
--- The arbiter may take any eligible entry or none; its order is left open.
+-- The queue takes an eligible entry whenever it has one. Which one is left
+-- open, since the order among them (round robin in the design) changes no
+-- value.
 function pick_allowed(p : slot_or_none_t; u : update_in_t) : boolean;
 begin
   if p = DEPTH then
-    return true;
+    return forall q : slot_t do !queue_eligible(q, u) end;
   end;
-  return !pipe[5].valid & queue_eligible(p, u);
+  return queue_eligible(p, u);
 end;
 
 function queue_count() : 0..DEPTH;
@@ -187,10 +219,8 @@ var fresh : boolean;
 begin
   fresh := memory[a].remote_fresh[f];
   if port_b.valid then
-    if port_b.source = QUEUE & port_b.address = a then
-      if port_b.mask.remote[f] then
-        fresh := port_b.fresh[f];
-      end;
+    if port_b.address = a & port_b.mask.remote[f] then
+      fresh := port_b.fresh[f];
     end;
   end;
   for q : slot_t do
@@ -223,6 +253,10 @@ begin
   end;
   clear_write(port_b);
   credits := DEPTH;
+  for q : slot_t do
+    passed[q] := false;
+  end;
+  reply_passed := false;
 end;
 
 ruleset byte_in : address_in_t do
@@ -239,7 +273,7 @@ var
   forward_fresh : array [field_t] of boolean;
   next_port_b : write_t;
   leaving : slot_or_none_t;
-  leaving_reply : reply_or_none_t;
+  reply_leaves : boolean;
   target : slot_or_none_t;
   free_slot : slot_or_none_t;
   free_reply : reply_or_none_t;
@@ -273,40 +307,51 @@ begin
     end;
   end;
 
-  -- Arbitrate port B: write-back, queue, reply
+  -- Note what port B could take on this edge and leaves waiting
+  for q : slot_t do
+    passed[q] := false;
+    if queue[q].valid & !merging(q, update_in) then
+      if pipe[5].valid then
+        passed[q] := queue[q].address = pipe[5].address & q != pick;
+      elsif !blocked_by_read(queue[q].address) then
+        passed[q] := pick = DEPTH & !(replies[0].valid & !blocked_by_read(replies[0].address));
+      end;
+    end;
+  end;
+  reply_passed := false;
+  if replies[0].valid & !reply_eligible() then
+    reply_passed := !pipe[5].valid & !blocked_by_read(replies[0].address) |
+                    pipe[5].valid & replies[0].address = pipe[5].address;
+  end;
+
+  -- Arbitrate port B: the write-back with the reply head and queue entry
+  -- of its word, else the reply head, else a queue entry
   clear_write(next_port_b);
-  leaving := DEPTH;
-  leaving_reply := REPLIES;
+  clear_mask(next_port_b.mask);
+  leaving := pick;
+  reply_leaves := reply_eligible();
   if pipe[5].valid then
     next_port_b.valid := true;
-    next_port_b.source := LANE;
     next_port_b.address := pipe[5].address;
-    clear_mask(next_port_b.mask);
     next_port_b.mask.lane := true;
-  elsif pick != DEPTH then
-    leaving := pick;
+  elsif reply_leaves then
     next_port_b.valid := true;
-    next_port_b.source := QUEUE;
+    next_port_b.address := replies[0].address;
+  elsif pick != DEPTH then
+    next_port_b.valid := true;
     next_port_b.address := queue[pick].address;
-    clear_mask(next_port_b.mask);
+  end;
+  if reply_leaves then
+    next_port_b.mask.trace := true;
+    next_port_b.trace_address := replies[0].address;
+  end;
+  if pick != DEPTH then
+    next_port_b.remote_address := queue[pick].address;
     for f : field_t do
       next_port_b.mask.remote[f] := queue[pick].mask[f];
       if queue[pick].mask[f] then
         next_port_b.fresh[f] := queue[pick].fresh[f];
       end;
-    end;
-  else
-    for r : reply_slot_t do
-      if leaving_reply = REPLIES & reply_eligible(r) then
-        leaving_reply := r;
-      end;
-    end;
-    if leaving_reply != REPLIES then
-      next_port_b.valid := true;
-      next_port_b.source := REPLY;
-      next_port_b.address := replies[leaving_reply].address;
-      clear_mask(next_port_b.mask);
-      next_port_b.mask.trace := true;
     end;
   end;
 
@@ -317,11 +362,9 @@ begin
     for f : field_t do
       hit[f] := false;
       if FORWARD_PORT_B & port_b.valid then
-        if port_b.source = QUEUE & port_b.address = pipe[2].address then
-          if port_b.mask.remote[f] then
-            hit[f] := true;
-            forward_fresh[f] := port_b.fresh[f];
-          end;
+        if port_b.address = pipe[2].address & port_b.mask.remote[f] then
+          hit[f] := true;
+          forward_fresh[f] := port_b.fresh[f];
         end;
       end;
       for q : slot_t do
@@ -359,10 +402,8 @@ begin
     -- Mark every older copy
     memory[address].remote_fresh[field] := false;
     if next_port_b.valid then
-      if next_port_b.source = QUEUE & next_port_b.address = address then
-        if next_port_b.mask.remote[field] then
-          next_port_b.fresh[field] := false;
-        end;
+      if next_port_b.address = address & next_port_b.mask.remote[field] then
+        next_port_b.fresh[field] := false;
       end;
     end;
     if pipe[1].valid then
@@ -405,12 +446,17 @@ begin
     clear_entry(queue[leaving]);
     credits := credits + 1;
   end;
-  if leaving_reply != REPLIES then
-    undefine replies[leaving_reply];
-    replies[leaving_reply].valid := false;
+  if reply_leaves then
+    for r : reply_slot_t do
+      if r + 1 < REPLIES then
+        replies[r] := replies[r + 1];
+      end;
+    end;
+    undefine replies[REPLIES - 1];
+    replies[REPLIES - 1].valid := false;
   end;
 
-  -- Accept a trace reply
+  -- Accept a trace reply behind the others
   if reply_in != ENTRIES then
     free_reply := REPLIES;
     for r : reply_slot_t do
@@ -466,7 +512,7 @@ invariant "one queue entry per word"
   end end;
 
 invariant "port B register and queue never hold one word"
-  (port_b.valid & port_b.source = QUEUE) ->
+  (port_b.valid & exists f : field_t do port_b.mask.remote[f] end) ->
     forall q : slot_t do queue[q].valid -> queue[q].address != port_b.address end;
 
 invariant "newest value wins"
@@ -476,11 +522,14 @@ invariant "newest value wins"
 
 invariant "each field keeps its writer"
   port_b.valid ->
-    ((port_b.source = LANE ->
-        (!port_b.mask.trace & forall f : field_t do !port_b.mask.remote[f] end)) &
-     (port_b.source = QUEUE -> (!port_b.mask.lane & !port_b.mask.trace)) &
-     (port_b.source = REPLY ->
-        (!port_b.mask.lane & forall f : field_t do !port_b.mask.remote[f] end)));
+    ((port_b.mask.trace -> port_b.trace_address = port_b.address) &
+     ((exists f : field_t do port_b.mask.remote[f] end) -> port_b.remote_address = port_b.address));
+
+invariant "a queued update never waits past a port B word it could use"
+  forall q : slot_t do !passed[q] end;
+
+invariant "a trace reply never waits past a port B word it could use"
+  !reply_passed;
 
 liveness "pipeline, queue and replies drain"
   !port_b.valid &
