@@ -1359,6 +1359,8 @@ module tpoh_tb;
     $display("merge_race: %0d updates timed at V5 reads, %0d V5 checked", order.size(), model.count_kind[KIND_V5]);
     wait_words();
     merge_superframe();
+    portb_restart();
+    portb_checks(4'b1111);
   endtask
 
   // Newest remote state of a VT, with every update taken so far applied
@@ -3099,6 +3101,238 @@ module tpoh_tb;
     gen_words_left = 0;
   endtask
 
+  // ---------------------------------------------------------------
+  // Port B sharing
+
+  // Each lane repeats a pattern of VT bytes and words without one. Port B is free only in the write-back
+  // slot of a word without a VT byte, and port A then reads the byte taken five words later, so the
+  // patterns fix which VT each free word meets.
+  localparam int PORTB_PERIOD[4] = '{8, 6, 8, 8};
+  localparam int PORTB_VTS[4] = '{6, 5, 8, 7};
+  localparam int PORTB_J2_WORDS = FETCH_CYCLES + 100;
+  localparam int PORTB_BLOCKED = 4;
+
+  bit portb_watch;
+  bit portb_flood;
+  logic [63:0] portb_tags[$];
+  logic [7:0] portb_byte0[int];
+  int portb_j2_checked;
+  int portb_flood_records;
+
+  function automatic int portb_vt_at(int lane, int word);
+    int place;
+    place = word % PORTB_PERIOD[lane];
+    case (lane)
+      0: return (place == 3 || place == 7) ? -1 : place - ((place > 3) ? 1 : 0);
+      1: return (place == 5) ? -1 : place;
+      2: return place;
+      default: return (place == 7) ? -1 : place;
+    endcase
+  endfunction
+
+  function automatic int portb_slot(int lane, int index);
+    return 4 * index + lane;
+  endfunction
+
+  function automatic int portb_vt(int index);
+    return 2 + index;
+  endfunction
+
+  function automatic string portb_case(int lane);
+    case (lane)
+      0: return "reply_first";
+      1: return "reply_phase";
+      2: return "reply_busy";
+      default: return "queue_phase";
+    endcase
+  endfunction
+
+  // Follow the words through the block and check the J2 bytes of the watched VTs
+  always @(posedge clk_core) begin
+    if (portb_watch && rst_core_n) begin
+      if (pay_in_valid && pay_in_ready === 1'b1) portb_tags.push_back(pay_in_tag);
+      if (pay_out_valid === 1'b1 && pay_out_ready && portb_tags.size() > 0)
+        portb_check(portb_tags.pop_front(), pay_out_data);
+    end
+  end
+
+  function automatic void portb_check(logic [63:0] tags, logic [31:0] out);
+    logic [15:0] tag;
+    int key;
+    for (int lane = 0; lane < 4; lane++) begin
+      tag = tags[16 * lane +: 16];
+      key = int'(tag[10:5]) * NUM_VTS + int'(tag[4:0]);
+      if (int'(tag[15:12]) != KIND_J2 || !portb_byte0.exists(key)) continue;
+      portb_j2_checked++;
+      if (out[8 * lane +: 8] !== portb_byte0[key])
+        fail($sformatf("%s: lane %0d VT %0d.%0d first J2 is %02h, expected byte 0 %02h, %0d words after its first byte",
+                       portb_case(lane), lane, key / NUM_VTS, key % NUM_VTS, out[8 * lane +: 8], portb_byte0[key],
+                       portb_j2_period(lane) * PORTB_PERIOD[lane]));
+    end
+  endfunction
+
+  // The J2 of every VT of a lane falls in the first period that starts PORTB_J2_WORDS or more after the
+  // pattern, so that it comes the same whole number of periods after the VT's first byte
+  function automatic int portb_j2_period(int lane);
+    return (PORTB_J2_WORDS + PORTB_PERIOD[lane] - 1) / PORTB_PERIOD[lane];
+  endfunction
+
+  // Push one word of the lane patterns, with the J2 of each VT where asked
+  function automatic void portb_push(int word, bit [3:0] lanes, bit with_j2);
+    logic [31:0] data;
+    logic [63:0] tags;
+    int index;
+    int kind;
+    for (int lane = 0; lane < 4; lane++) begin
+      index = lanes[lane] ? portb_vt_at(lane, word) : -1;
+      data[8 * lane +: 8] = $urandom;
+      if (index < 0) begin
+        tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
+      end else begin
+        kind = (with_j2 && word / PORTB_PERIOD[lane] == portb_j2_period(lane)) ? KIND_J2 : KIND_VT_BYTE;
+        tags[16 * lane +: 16] = make_tag(kind, 0, portb_slot(lane, index), portb_vt(index));
+      end
+    end
+    gen.extra_data.push_back(data);
+    gen.extra_tags.push_back(tags);
+  endfunction
+
+  // Keep the link full of VT records for other VTs of the lane, which can only leave in free words
+  task automatic portb_flood_link(int lane);
+    while (portb_flood) begin
+      if (rx_queue.size() < 4) begin
+        send(vt_record(portb_slot(lane, portb_flood_records % 12), 16 + (portb_flood_records / 12) % 8, 0, 0, 0));
+        portb_flood_records++;
+      end else begin
+        @(posedge clk_rx);
+      end
+    end
+  endtask
+
+  // J2 replies: the first J2 of each VT comes 8,100 words after its first byte and must carry byte 0
+  task automatic portb_replies(bit [2:0] lanes);
+    logic [63:0] text;
+    int expected_j2;
+    int words;
+    portb_byte0.delete();
+    portb_j2_checked = 0;
+    expected_j2 = 0;
+    words = 0;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (!lanes[lane]) continue;
+      if ((portb_j2_period(lane) + 1) * PORTB_PERIOD[lane] > words)
+        words = (portb_j2_period(lane) + 1) * PORTB_PERIOD[lane];
+      for (int index = 0; index < PORTB_VTS[lane]; index++) begin
+        text = random_text();
+        text[63:56] = 8'($urandom_range(255, 1));
+        write_trace(1, portb_slot(lane, index), portb_vt(index), 0, text);
+        portb_byte0[portb_slot(lane, index) * NUM_VTS + portb_vt(index)] = text[63:56];
+        expected_j2++;
+      end
+    end
+    settle();
+
+    // Run the patterns, with lane 0's queue kept full from the start
+    gen_on = 0;
+    for (int word = 0; word < words; word++) portb_push(word, {1'b0, lanes}, 1);
+    portb_tags.delete();
+    portb_watch = 1;
+    if (lanes[0]) begin
+      portb_flood = 1;
+      portb_flood_records = 0;
+      fork
+        portb_flood_link(0);
+      join_none
+      repeat (40) @(posedge clk_core);
+    end
+    $display("%s: %0d words with %0d VTs in lanes %03b, J2 after %0d words", test_name, words, expected_j2, lanes,
+             PORTB_J2_WORDS);
+    gen_on = 1;
+    while (gen.extra_data.size() > 0) begin
+      repeat (1000) @(posedge clk_core);
+      $display("%s: %0d words left, %0d link records", test_name, gen.extra_data.size(), portb_flood_records);
+    end
+    portb_flood = 0;
+    wait_words();
+    drain_link();
+    portb_watch = 0;
+    $display("%s: %0d first J2 bytes checked, %0d records sent to lane 0", test_name, portb_j2_checked,
+             portb_flood_records);
+    if (portb_j2_checked != expected_j2)
+      fail($sformatf("%s: %0d first J2 bytes checked of %0d", test_name, portb_j2_checked, expected_j2));
+  endtask
+
+  // Queued updates: a record for the VT that port A reads in every free word, then more than the queue
+  // holds for other VTs, and an HO record. The three updates beyond the depth need three credits, and
+  // each credit comes back by the MERGE_DEPTH-th free word, so MERGE_DEPTH + 3 free words cover them.
+  // The 200 cycles are for the link, whose latency the interface does not give.
+  task automatic portb_queue();
+    int depth;
+    int word;
+    int limit;
+    int waited;
+    depth = model.merge_depth;
+    word = 0;
+    repeat (20 * PORTB_PERIOD[3]) portb_push(word++, 4'b1000, 0);
+    gen_on = 1;
+    while (gen.extra_data.size() > 2 * PORTB_PERIOD[3]) @(posedge clk_core);
+
+    // Keep the pattern going while the link is watched
+    send(vt_record(portb_slot(3, PORTB_BLOCKED), portb_vt(PORTB_BLOCKED), 3, 1, 5));
+    for (int index = 0; index < depth + 2; index++)
+      send(vt_record(portb_slot(3, index % 12), 16 + index / 12, 1, 0, 2));
+    send(ho_record(3, 9, 2));
+    limit = (depth + 3) * PORTB_PERIOD[3] + 200;
+    waited = 0;
+    while (rx_queue.size() > 0 && waited < limit) begin
+      if (gen.extra_data.size() < 2 * PORTB_PERIOD[3]) repeat (PORTB_PERIOD[3]) portb_push(word++, 4'b1000, 0);
+      @(posedge clk_core);
+      waited++;
+    end
+    if (rx_queue.size() > 0) begin
+      fail($sformatf("%s: the link still holds %0d of the %0d queue_phase words after %0d cycles, rx_ready %b",
+                     test_name, rx_queue.size(), depth + 4, limit, rx_ready));
+      $display("BENCH FAIL: %0d errors, link stopped", error_total());
+      $finish;
+    end else begin
+      $display("%s: queue_phase took %0d link words in %0d cycles, bound %0d", test_name, depth + 4, waited, limit);
+      wait_words();
+      drain_link();
+    end
+  endtask
+
+  // Stop the run's traffic and start again from a core reset
+  task automatic portb_restart();
+    background_on = 0;
+    gen_words_left = 0;
+    wait_words();
+    drain_link();
+    core_reset();
+    wait_ready((INIT_CYCLES + 200) * core_period);
+    read_identity();
+  endtask
+
+  task automatic portb_checks(bit [3:0] cases);
+    int idle_percent;
+    bit strict;
+    idle_percent = gen_idle_percent;
+    strict = rx_ready_strict;
+    gen_idle_percent = 0;
+    stall_percent = 0;
+    rx_ready_strict = 0;
+    if (cases[2:0] != 0) portb_replies(cases[2:0]);
+    if (cases[3]) portb_queue();
+    gen_idle_percent = idle_percent;
+    rx_ready_strict = strict;
+  endtask
+
+  task automatic run_portb(bit [3:0] cases);
+    watchdog_ns = (INIT_CYCLES + 3 * PORTB_J2_WORDS) * core_period * 1.5 + 20000.0;
+    power_up();
+    read_identity();
+    portb_checks(cases);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -3121,6 +3355,10 @@ module tpoh_tb;
       "resets_core": run_resets_core();
       "resets_rx": run_resets_rx();
       "vt_force": run_vt_force();
+      "reply_first": run_portb(4'b0001);
+      "reply_phase": run_portb(4'b0010);
+      "reply_busy": run_portb(4'b0100);
+      "queue_phase": run_portb(4'b1000);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
