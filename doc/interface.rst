@@ -399,6 +399,14 @@ from the next byte fetched after the write. Bytes fetched before the write
 keep the old value, and the order of a write and a fetch of the same trace
 word is free.
 
+A lane completes its J2 fetches in the order in which it made them. Once
+the fetches before it are done, a fetch completes with the next byte of its
+own VT, or at the latest 5 words after the next word that carries no VT
+byte (kinds 10 to 14) of the lane. The bound therefore needs one more
+condition, which every frame meets: if a lane carries a VT byte in every
+word, the VT of its oldest fetch that has not completed must keep sending
+bytes. While it does not, the later fetches of that lane wait for it.
+
 A trace write reaches its memory within 1 us of the ``clk_rx`` edge that
 takes its last data word. For a J1 or J2 byte ``b`` and a write ``W`` of the
 trace word that holds it, let ``P`` be the time at which the previous J1 or
@@ -587,6 +595,14 @@ therefore takes up to ``MERGE_DEPTH`` VT updates for one lane without
 back-pressure, however long the lane's context memory is busy. Only beyond
 that is ``rx_ready`` held low, for every record, until the lane returns a
 credit. An accepted record never waits for a queue.
+
+A lane writes a VT update with the next byte of the same VT, or in a word
+that carries no VT byte of the lane. J2 fetches take such words first, and
+the updates waiting in the lane take the rest in turn. An update that has
+reached its lane is therefore written, and its credit returned, within 5
+words of the ``MERGE_DEPTH``-th word without a VT byte that no J2 fetch
+takes, or with the next byte of its VT if that comes first. A further update
+for the same VT that merges into it holds it back for one word.
 
 Return link
 -----------

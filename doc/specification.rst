@@ -683,11 +683,16 @@ merge update a subset of bits 31:20. The initialization sweep writes each
 word with ``trace_pending`` set and all other bits 0, so the first access to
 a VT requests byte 0 of its trace.
 
-Port B is granted in this order: the lane's write-back, the merge queue, the
-trace-reply buffer. During the initialization sweep the sweep owns it. The
-queue and the reply buffer do not write the address that port A samples on
-the same edge, because the macro does not define a read of a word that the
-other port is writing.
+During the initialization sweep the sweep owns port B. After it, one port
+B access can carry the fields of all three writers, because their masks never
+overlap. In a word whose R5 byte is a VT byte of the lane, the access writes
+that VT's word back, and the head of the trace-reply buffer and the queue
+entry of the same VT go with it. Port A read that word five edges earlier,
+and the next byte of the VT comes at least 6 words later, so no read meets
+the write. In a word without write-back, the reply head goes first, and a
+queue entry takes the word only when the head cannot. Neither writes the
+address that port A samples on the same edge, because the macro does not
+define a read of a word that the other port is writing.
 
 High-order context
 ~~~~~~~~~~~~~~~~~~
@@ -765,7 +770,7 @@ label or an ``HO_CFG`` register into an update (lane, address, field mask,
 value) and sends it west along the band, one register hop a tile. A
 high-order update is written straight into the HO flops of its lane without
 waiting. A VT update goes into that lane's merge queue, which writes it to
-port B in a free cycle.
+port B with the next write-back of its VT or in a word without write-back.
 
 Credits
 ~~~~~~~
@@ -798,6 +803,18 @@ including the cycle it spends in the port B register. Any lane read whose
 macro sample (R2) comes at least one edge after the update entered the queue
 therefore sees it, whether it is still queued, in the port B register or
 already in the macro.
+
+When the lane writes back a VT that has a queued entry, the entry goes with
+the write-back. In a word without write-back that the reply buffer leaves
+free, the queue offers every entry whose VT port A does not sample on that
+edge, and takes them round robin, from the entry after the one it last wrote
+in such a word. An entry whose VT port A samples leaves five edges later with
+that byte's write-back, and an entry that an update merges into stays on
+that edge. An entry therefore waits for at most ``MERGE_DEPTH`` words without
+write-back that the reply buffer leaves free, and five edges more if port A
+samples its VT in the last of them, as the interface states under "Flow
+control". Rides on write-backs do not move the turn, so that they cannot
+pass an entry over.
 
 Update timing
 ~~~~~~~~~~~~~
@@ -886,13 +903,15 @@ than 32 credits are out. A J1 reply needs no credit, because it is written
 straight into the HO flops.
 
 The head entry of the reply buffer is held in flops. Its address is compared
-with the port A read address before it is offered to port B, and the
-register keeps that compare off the entry select.
+with the write-back address and with the port A read address before it is
+offered to port B, and the register keeps both compares off the entry
+select. Replies are written in the order they arrive.
 
 The trace engine serves the four lanes' requests and the configuration
 accesses to trace words round robin, one access a cycle for each macro. It
-returns a J2 byte to the lane's reply buffer, which writes it to port B at
-the lowest priority, and a J1 byte straight into the HO flops. Trace replies
+returns a J2 byte to the lane's reply buffer, which writes it to port B with
+the write-back of its VT or in a word without write-back, ahead of the merge
+queue, and a J1 byte straight into the HO flops. Trace replies
 do not use the merge queue or its credits. The next byte of a trace is needed
 a frame (J1) or a superframe (J2) later. The request and reply paths can
 therefore be pipelined along the whole strip without a timing exception.
@@ -926,14 +945,13 @@ lane's 12 slots, a gap of 36 words, and the other 36 free words are spread
 over the row.
 
 No VT byte passes in the gap at the row start, so the lane makes no request
-there. Only replies that the buffer already holds can use the gap, and they
-share it with the writes of the lane's merge queue. With 16 entries, fewer
-than 16 replies a row got through in the bench run
-``+test=vc12_rows +seed=5`` (VC-12s in VC-4s, rows back to back). The J2
-bytes of VT 22.0 stayed 00, as did those of three more VTs of lane 2. With
-32 entries that run passes at seeds 1 to 12, and so do ``+test=workload``
-and ``+test=rei_totals``. No lower bound on the replies a row is derived for
-32 entries, so the rate rests on those runs.
+there, and only replies that the buffer already holds can use the gap. The
+buffer writes its head in every free word unless port A samples the head's
+VT on that edge. Port A samples the word five words further on, so in a run
+of ``n`` free words the first ``n - 5`` meet no read, and the run writes at
+least ``n - 5`` replies when the buffer holds them. The merge queue takes a
+free word only when the reply head cannot use it, so VT records do not
+change this count.
 
 .. list-table::
    :header-rows: 1
@@ -962,6 +980,20 @@ cycles, about 2,400 in a superframe of 38,880 words, so the pacing does not
 limit the rate. The 48 J1 requests of a lane's 12 slots in a superframe need
 no credit and add little to the pacing.
 
+With VT1.5 or VT2 and equal pointers, the other free words come as three
+columns of 12 words (path overhead and the two fixed-stuff columns), at
+most 29 columns apart. A row then writes at least 31 + 3 x 7 = 52 replies,
+and at least 40 in a row whose H3 bytes carry payload, which shortens the
+gap to 24 words. Pacing allows 67 requests a row, more than the buffer
+writes, so when a lane's 336 J2 bytes come together the buffer holds replies
+until the last of them is written, and later requests wait for its credits.
+Seven rows then write at least 6 x 52 + 40 = 352 replies, since a pointer
+moves at most once in four frames. The 336 fetches of the run therefore
+complete within 7,560 words of the first reply, about 7,600 of the first J2,
+inside the 8,000 cycles of the interface. Outside such a run, the 22
+requests that full pace allows in 348 words without a free word fit in the 32
+entries, so requests do not wait for credits.
+
 A negative pointer justification turns H3 bytes into payload and shortens
 the gap. A pointer moves at most once in four frames, so the 12 slots of a
 lane lose at most 12 words of gap a superframe. The bench run
@@ -978,10 +1010,13 @@ still gets through.
 
 A J2 reply reaches the reply buffer within about 20 cycles of its request
 (four hops to the trace engine, the round robin, the two-edge macro read and
-four hops back). It then waits in the buffer, behind the replies ahead of
-it, for a free port B word. No bound on that wait is derived for 32 entries.
-The runs named above check every J2 byte that leaves, so a fetch that comes
-too late for its J2 shows there as a wrong byte.
+four hops back). It then waits behind the replies ahead of it, and is
+written with the next write-back of its VT or in a free word, as derived
+above. In a stream without free words, the head waits for its own VT, and
+the replies behind it wait with it, which is the condition that the
+interface adds to its fetch bound. The runs named above check every J2 byte
+that leaves, so a fetch that comes too late for its J2 shows there as a
+wrong byte.
 
 
 STS-48c fold
@@ -1203,8 +1238,9 @@ Buses between the east end and the tiles (updates, trace requests and
 replies, the fold, the initialization sweep and HO_CFG read answers) get one
 register hop a tile, about 1 mm of wire. After clock-to-output, setup and
 uncertainty, a hop keeps about 9 ns for that wire, so no multicycle path or
-timing exception is needed. The merge queue compare
-(``MERGE_DEPTH`` entries, 9-bit address) is local to the lane and takes one cycle.
+timing exception is needed. The merge queue compares (``MERGE_DEPTH``
+entries, each with a 9-bit address against the band update, the port A read
+and the write-back) are local to the lane and take one cycle.
 
 Placed timing, with scan flops, clock gates, derating and uncertainty, must
 come within 5% of the period before routing. The base flow repairs setup
