@@ -15,7 +15,7 @@ Running the models
 ------------------
 
 The models are checked with rumur (Debian package ``rumur``). Run
-``make -C model`` to check both models and the four pipeline variants. Each
+``make -C model`` to check both models and the five pipeline variants. Each
 verifier is generated into ``build/model/``, compiled with
 ``-std=c11 -O2 -mcx16`` and given 300 seconds. A missing tool, a crash, a
 time-out or any violation makes the target fail. The log of each run, with
@@ -48,6 +48,10 @@ its counterexample if there is one, stays in ``build/model/NAME.log``.
      - pipeline model with two bytes of one VT allowed 5 words apart,
        1 thread
      - port A and port B meet on one word
+   * - ``share-race``
+     - pipeline model whose reply head and queue entries never go with a
+       write-back, 1 thread
+     - a reply or update waits past a port B word it could use
 
 The variants run on one thread so that you get the same counterexample on
 every run. Every variant is a constant near the top of
@@ -70,36 +74,42 @@ the proofs.
    * - ``messages``
      - 2,046,810
      - 13,050,776
-     - 75 s
+     - 103 s
      - no error
    * - ``pipeline``
-     - 35,255
-     - 688,093
-     - 11 s
+     - 22,974
+     - 410,450
+     - 10 s
      - no error
    * - ``pipeline-race``
-     - 5,485
-     - 31,999
+     - 4,607
+     - 21,344
      - under 1 s
      - read misses an update accepted into the queue before it
    * - ``merge-race``
-     - 170
-     - 183
+     - 262
+     - 367
      - under 1 s
      - invariant "newest value wins" failed
    * - ``block-race``
-     - 1,533
-     - 2,331
+     - 1,030
+     - 1,620
      - under 1 s
      - port A samples the word that port B writes on the same edge
    * - ``gap-race``
-     - 46,173
-     - 768,067
-     - 9 s
+     - 31,836
+     - 337,540
+     - 5 s
      - port A samples the word that port B writes on the same edge
+   * - ``share-race``
+     - 13,822
+     - 149,577
+     - 3 s
+     - invariant "a trace reply never waits past a port B word it could
+       use" failed
 
-The whole target, generation and compilation included, takes about two
-minutes.
+The whole target, generation and compilation included, takes about three
+minutes on a machine shared with other builds.
 
 Message model
 -------------
@@ -182,7 +192,12 @@ configuration reads and the return link, the pacing timer, configuration
 writes of trace words and the clock-domain crossing itself. It assumes that
 a J2 comes only after the fetch for its byte has been written, because the
 next J2 of a VT comes a superframe later and a fetch completes within
-8,000 cycles (see *Hatchetfish-TPOH interface*, "Traces").
+8,000 cycles (see *Hatchetfish-TPOH interface*, "Traces"). A queue entry or
+reply that goes to port B with the write-back of its VT is a lane step
+followed at once by the queue's or the reply buffer's own step, and the
+reply buffer may write its entries in any order, which includes the order
+of arrival that the design keeps. The port B arbiter itself is left to the
+pipeline model.
 
 Pipeline model
 --------------
@@ -195,11 +210,13 @@ offers to port B. It then does, in this order:
 
 #. Port A samples the word in R1 and port B writes the word in the port B
    register. The two on one word is an error.
-#. The arbiter loads the port B register: the write-back of the byte in R5,
-   else the chosen queue entry, else a reply. An entry or reply is eligible
-   only if the byte in R0, which is sampled on the next edge, is for
-   another word, and a queue entry also waits while an update merges into
-   it.
+#. The arbiter loads the port B register. With a byte in R5 it takes that
+   word's write-back, and with it the reply head and the queue entry of the
+   same word. Otherwise it takes the reply head, else the chosen queue
+   entry, each only if the byte in R0, which is sampled on the next edge,
+   is for another word. A queue entry also waits while an update merges
+   into it. Replies leave in the order they came, and the queue must take
+   an eligible entry whenever it has one, but which one is left open.
 #. The R2 address is compared with the port B register and the queue, the
    queue ranking as newer, and the overlaid value is checked.
 #. The update from the band merges or takes a free entry, and the credit
@@ -235,8 +252,16 @@ the edge that forms its new value until the edge that writes it.
      - credits and queue entries add up to the queue depth, and no update
        finds the queue full
    * - each field keeps its writer
-     - the port B mask of a write-back, a queue entry and a reply covers
-       only that writer's fields
+     - the reply and queue fields of a port B access are for the word that
+       the access writes, and the masks of the writers never overlap
+   * - a queued update never waits past a port B word it could use
+     - no queue entry stays while port B takes the write-back of its word,
+       or while port B is left empty in a word whose R0 byte is for another
+       word and that the reply head does not take
+   * - a trace reply never waits past a port B word it could use
+     - the reply head never stays while port B takes the write-back of its
+       word, or in a word without write-back whose R0 byte is for another
+       word
    * - pipeline, queue and replies drain (liveness)
      - from every reachable state all stages, the queue, the port B
        register and the reply buffer can empty
@@ -280,6 +305,13 @@ targets shows what happens without the rule.
        that works.
      - At 5 words the lane's write-back and the second read meet on one
        edge (``gap-race``).
+   * - The reply head and the queue entry of a word go to port B with the
+       write-back of that word.
+     - A word that port A reads in every word without write-back is
+       otherwise never written, and with no word free at all nothing but
+       the write-backs is (``share-race``). The write-back's own read came
+       five edges earlier and the next read of the word comes later, so the
+       shared access meets no read.
    * - A read sees every update accepted into the queue on or before the
        edge on which port A samples its word.
      - This is one edge more than the specification promises, and it holds
@@ -370,3 +402,16 @@ Edges are counted from the first rule of the trace.
        V5). BIP-2, REI and ERDI are checked against the reference model.
        With ``+vt_gap=5`` the stimulus check reports every pair, and the
        design also returns wrong V5 bytes.
+   * - ``share-race``
+     - Edge 1 takes a byte of word 0 into R0 and a reply for word 0, and
+       edge 2 a byte of word 1 and a second reply for word 0. The first
+       reply leaves on edge 3, while R0 holds the byte of word 1. On edge 7
+       port B takes the write-back of word 0 alone, while the second reply
+       for word 0 is at the head of the buffer.
+     - ``+test=merge_race``, port B part (see *Testbench*): in one lane a
+       word without a VT byte comes every 6 words and port A always reads
+       the same VT in it, and in another every word carries a VT byte. The
+       first J2 of each VT, 8,100 words after its first byte, must carry
+       byte 0 of its trace. In a third lane, a record for the VT that port A
+       reads in every free word and more records than the queue holds must
+       all be taken by the link within the bound of the interface.
