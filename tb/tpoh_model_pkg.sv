@@ -569,9 +569,17 @@ package tpoh_model_pkg;
     // Assert rst_rx_n. The packet in progress is dropped and recent words may be lost.
     function void rx_reset(real t);
       real after;
+      config_write_t entry;
       after = t - RESET_LOSS_NS;
+
+      // Mark recent writes through a copy, because the simulator clears the other fields of the entry
+      // when one field is written in place
       foreach (config_log[s]) foreach (config_log[s].writes[i])
-        if (config_log[s].writes[i].t > after) config_log[s].writes[i].optional = 1;
+        if (config_log[s].writes[i].t > after) begin
+          entry = config_log[s].writes[i];
+          entry.optional = 1;
+          config_log[s].writes[i] = entry;
+        end
       foreach (ho_remote[s]) ho_remote[s].mark_optional(after);
       foreach (vt_remote[v]) vt_remote[v].mark_optional(after);
       foreach (traces[key]) foreach (traces[key].t[i])
