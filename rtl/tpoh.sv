@@ -5,8 +5,11 @@ module tpoh #(
 ) (
   input  logic        clk_core,
   input  logic        clk_rx,
+  // Each reset also reaches the other clock as a level, through a synchronizer
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_core_n,
   input  logic        rst_rx_n,
+  // verilator lint_on SYNCASYNCNET
 
   input  logic [31:0] pay_in_data,
   input  logic [63:0] pay_in_tag,
@@ -38,13 +41,14 @@ module tpoh #(
   assign scan_out = '0;
 
   // Synchronize resets
-  logic link_reset_in_n;
+  // Each reset clears its own domain at once. The other domain's link logic
+  // takes it through a synchronizer and enters reset at one of its clock edges.
   logic core_rst_n;
   logic core_link_rst_n;
+  logic core_pointer_rst_n;
   logic rx_rst_n;
   logic rx_link_rst_n;
-
-  assign link_reset_in_n = rst_core_n && rst_rx_n;
+  logic rx_pointer_rst_n;
 
   tpoh_reset_sync u_core_reset (
     .clk(clk_core),
@@ -53,11 +57,15 @@ module tpoh #(
     .rst_out_n(core_rst_n)
   );
 
-  tpoh_reset_sync u_core_link_reset (
+  tpoh_link_reset #(
+    .POINTER_WAIT(6)
+  ) u_core_link_reset (
     .clk(clk_core),
-    .rst_in_n(link_reset_in_n),
+    .rst_in_n(rst_core_n),
+    .far_rst_n(rst_rx_n),
     .scan_mode(scan_mode),
-    .rst_out_n(core_link_rst_n)
+    .rst_out_n(core_link_rst_n),
+    .pointer_rst_n(core_pointer_rst_n)
   );
 
   tpoh_reset_sync u_rx_reset (
@@ -67,11 +75,15 @@ module tpoh #(
     .rst_out_n(rx_rst_n)
   );
 
-  tpoh_reset_sync u_rx_link_reset (
+  tpoh_link_reset #(
+    .POINTER_WAIT(4)
+  ) u_rx_link_reset (
     .clk(clk_rx),
-    .rst_in_n(link_reset_in_n),
+    .rst_in_n(rst_rx_n),
+    .far_rst_n(rst_core_n),
     .scan_mode(scan_mode),
-    .rst_out_n(rx_link_rst_n)
+    .rst_out_n(rx_link_rst_n),
+    .pointer_rst_n(rx_pointer_rst_n)
   );
 
   // Sweep the memories after a core reset
@@ -235,12 +247,12 @@ module tpoh #(
   ) u_rx_fifo (
     .scan_en(scan_en),
     .wr_clk(clk_rx),
-    .wr_rst_n(rx_link_rst_n),
+    .wr_rst_n(rx_pointer_rst_n),
     .wr_en(rx_fifo_write),
     .wr_data(rx_fifo_data),
     .wr_used(rx_fifo_used),
     .rd_clk(clk_core),
-    .rd_rst_n(core_link_rst_n),
+    .rd_rst_n(core_pointer_rst_n),
     .rd_empty(rx_fifo_empty),
     .rd_data(rx_fifo_word),
     .rd_pop(rx_fifo_pop)
@@ -252,12 +264,12 @@ module tpoh #(
   ) u_ret_fifo (
     .scan_en(scan_en),
     .wr_clk(clk_core),
-    .wr_rst_n(core_link_rst_n),
+    .wr_rst_n(core_pointer_rst_n),
     .wr_en(ret_fifo_write),
     .wr_data(ret_fifo_data),
     .wr_used(ret_fifo_used),
     .rd_clk(clk_rx),
-    .rd_rst_n(rx_link_rst_n),
+    .rd_rst_n(rx_pointer_rst_n),
     .rd_empty(ret_fifo_empty),
     .rd_data(ret_fifo_word),
     .rd_pop(ret_fifo_pop)
