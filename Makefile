@@ -211,6 +211,34 @@ check-layers-bad:
 	    { echo "layers: the TopMetal2 strap was not reported"; exit 1; }
 	@echo "layers: bad layout rejected as expected"
 
+# Reset ports behind every flop's asynchronous pins
+# Each clk_core flop may be reset at once by rst_core_n alone, each clk_rx flop by rst_rx_n alone.
+.PHONY: check-resets check-resets-bad
+RESET_CHECK = $(BUILD)/resets
+RESET_CHECK_LIBS = $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+
+check-resets:
+	python3 scripts/check_resets.py --files $(RTL_LIST) --top $(TOP) --lib $(RESET_CHECK_LIBS) --out $(RESET_CHECK)
+
+# Expect the reset check to reject link resets that both ports assert at once
+RESET_BAD_CASE = tests/cases/shared_link_reset.patch
+RESET_BAD = $(RESET_CHECK)/bad
+
+check-resets-bad:
+	rm -rf $(RESET_BAD)
+	mkdir -p $(RESET_BAD)
+	cp -r rtl $(RESET_BAD)/
+	patch -p1 -d $(RESET_BAD) < $(RESET_BAD_CASE)
+	sed "s|^rtl/|$(RESET_BAD)/rtl/|" $(RTL_LIST) > $(RESET_BAD)/files.f
+	@python3 scripts/check_resets.py --files $(RESET_BAD)/files.f --top $(TOP) --lib $(RESET_CHECK_LIBS) \
+	    --out $(RESET_BAD) > $(RESET_BAD)/check.log 2>&1; status=$$?; cat $(RESET_BAD)/check.log; \
+	  test $$status -eq 1 || { echo "resets: expected exit 1 from the check, got $$status"; exit 1; }
+	@for failure in "u_cfg.cmd_valid (clk_core): rst_rx_n" "u_cfg.trace_valid (clk_core): rst_rx_n" \
+	    "u_rx_link.rx_ready (clk_rx): rst_core_n" "u_ret_link.ret_valid (clk_rx): rst_core_n"; do \
+	  grep -qF "FAIL $$failure" $(RESET_BAD)/check.log || { echo "resets: not reported: $$failure"; exit 1; }; \
+	done
+	@echo "resets: shared link resets rejected as expected"
+
 model:
 	$(MAKE) -C model
 
