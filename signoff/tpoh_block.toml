@@ -39,12 +39,12 @@ reason = "return FIFO words, read only once the synchronized write pointer shows
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_rx_link_reset.held", "u_rx_link_reset.meta"]
-reason = "a core reset also resets the clk_rx sides of both FIFOs through the link's reset synchronizer"
+to = ["u_rx_link_reset.meta", "u_rx_link_reset.meta_far"]
+reason = "a core reset reaches clk_rx only as a level, through the two-flop chains of the receive side's link reset (meta, held and meta_far, held_far), which assert its link and pointer resets at a clk_rx edge"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_rx_n"]
-to = ["u_core_link_reset.held", "u_core_link_reset.meta"]
-reason = "a receive reset also resets the clk_core sides of both FIFOs and the decoder through the core's link reset synchronizer"
+to = ["u_core_link_reset.meta", "u_core_link_reset.meta_far"]
+reason = "a receive reset reaches clk_core only as a level, through the two-flop chains of the core's link reset (meta, held and meta_far, held_far), which assert the decoder's and the FIFO sides' resets at a clk_core edge"
