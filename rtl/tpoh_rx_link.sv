@@ -106,13 +106,16 @@ module tpoh_rx_link
   end
 
   // Drop the rest of a packet that a core reset cut
+  // The link takes words for two or three cycles after a core reset, so the
+  // last word of a packet can arrive while the core is down. It must still
+  // end the drop, or the next packet would be dropped too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_rest <= 1'b0;
-    end else if (!core_up && !at_header) begin
-      drop_rest <= 1'b1;
     end else if (word_valid && words_left == 2'd1) begin
       drop_rest <= 1'b0;
+    end else if (!core_up && !at_header) begin
+      drop_rest <= 1'b1;
     end
   end
 
