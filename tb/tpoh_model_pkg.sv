@@ -318,11 +318,16 @@ package tpoh_model_pkg;
   // HO_CFG write history of one slot
   // Entries go in through a method. The simulator loses entries pushed straight onto a queue that is
   // an element of an array of more than 32, and the reset's keyed arrays below avoid it the same way.
+  // It also clears the whole entry when one field is set from outside, so entries are marked here too.
   class config_history;
     config_write_t writes[$];
 
     function void add(config_write_t entry);
       writes.push_back(entry);
+    endfunction
+
+    function void mark_optional(real after);
+      foreach (writes[i]) if (writes[i].t > after) writes[i].optional = 1;
     endfunction
   endclass
 
@@ -570,8 +575,7 @@ package tpoh_model_pkg;
     function void rx_reset(real t);
       real after;
       after = t - RESET_LOSS_NS;
-      foreach (config_log[s]) foreach (config_log[s].writes[i])
-        if (config_log[s].writes[i].t > after) config_log[s].writes[i].optional = 1;
+      foreach (config_log[s]) config_log[s].mark_optional(after);
       foreach (ho_remote[s]) ho_remote[s].mark_optional(after);
       foreach (vt_remote[v]) vt_remote[v].mark_optional(after);
       foreach (traces[key]) foreach (traces[key].t[i])
@@ -580,6 +584,21 @@ package tpoh_model_pkg;
       pending_words = 0;
       packet_cut = 0;
       packet_data.delete();
+    endfunction
+
+    // Follow a word taken after rst_core_n fell, before the reset reached the link. The word is
+    // dropped, and so is the rest of a packet that it starts.
+    function void rx_word_lost(logic [31:0] word);
+      if (pending_words > 0) begin
+        pending_words--;
+        if (pending_words == 0) begin
+          packet_cut = 0;
+          packet_data.delete();
+        end
+      end else if (int'(word[31:28]) == TYPE_WRITE) begin
+        pending_words = data_words(int'(word[27:24]));
+        packet_cut = pending_words > 0;
+      end
     endfunction
 
     // ---------------------------------------------------------------

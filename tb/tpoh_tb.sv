@@ -8,7 +8,7 @@ module tpoh_tb;
   import tpoh_frame_pkg::*;
 
   localparam real RX_PERIOD = 12.86;
-  localparam real RESET_MIN = 51.5;
+  localparam real RESET_MIN = 5 * RX_PERIOD;
   localparam int INIT_CYCLES = 1024;
   localparam int RETURN_DEPTH = 8;
   localparam int ANSWER_CYCLES = 8;
@@ -376,11 +376,16 @@ module tpoh_tb;
   int rx_ready_low_count;
   longint ret_edge;
 
+  // A core reset reaches the link outputs at one of the first three clk_rx edges after it
+  localparam int CORE_RESET_EDGES = 3;
+  longint core_fall_edge;
+  int rx_dropped;
+
   always @(posedge clk_rx) begin
     rx_edge++;
     if (checking) begin
       // Check reset and sweep
-      if (!rst_rx_n || !rst_core_n) begin
+      if (!rst_rx_n || (!rst_core_n && rx_edge > core_fall_edge + CORE_RESET_EDGES)) begin
         if (rx_ready !== 1'b0) fail("rx_ready high during a reset");
         if (ret_valid !== 1'b0) fail("ret_valid high during a reset");
         ret_held = 0;
@@ -388,12 +393,17 @@ module tpoh_tb;
         if (rx_ready !== 1'b0) fail("rx_ready high during the initialization sweep");
       end
 
-      // Take link words
-      if (rst_rx_n && rst_core_n && rx_valid && rx_ready === 1'b1) begin
+      // Take link words, and drop those that a core reset meets
+      if (rst_rx_n && rx_valid && rx_ready === 1'b1) begin
         if (rx_queue[0].lock_key >= 0) lock_accepted(rx_queue[0].lock_key);
         if (reads_open >= RETURN_DEPTH) fail("word taken while 8 reads were unanswered");
-        if (rx_data[31:28] == 4'(TYPE_READ) && !rx_queue[0].continues) reads_open++;
-        model.rx_word(rx_data, $realtime);
+        if (rx_data[31:28] == 4'(TYPE_READ) && !rx_queue[0].continues && rst_core_n) reads_open++;
+        if (rst_core_n) begin
+          model.rx_word(rx_data, $realtime);
+        end else begin
+          model.rx_word_lost(rx_data);
+          rx_dropped++;
+        end
         if (force_watch) note_force_record(rx_data, rx_queue[0].continues, $realtime);
         rx_accept_edge.push_back(rx_edge);
         last_rx_accept_time = $realtime;
@@ -414,7 +424,7 @@ module tpoh_tb;
       ret_held = 0;
 
       // Check answers
-      if (rst_rx_n && rst_core_n && ret_valid === 1'b1) begin
+      if (rst_rx_n && ret_valid === 1'b1) begin
         if (ret_ready) begin
           model.ret_word(ret_data);
           ret_edge = rx_edge;
@@ -425,6 +435,17 @@ module tpoh_tb;
         end
       end
     end
+  end
+
+  // Check that rx_ready and ret_valid change only at rising clk_rx edges, or at once with rst_rx_n
+  real rx_rise_time;
+
+  always @(posedge clk_rx) rx_rise_time = $realtime;
+
+  always @(rx_ready or ret_valid) begin
+    if (checking && rst_rx_n === 1'b1 && $realtime != rx_rise_time)
+      fail($sformatf("rx_ready %b or ret_valid %b changed %0.3f ns after a clk_rx edge", rx_ready, ret_valid,
+                     $realtime - rx_rise_time));
   end
 
   // ---------------------------------------------------------------
@@ -565,6 +586,7 @@ module tpoh_tb;
   task automatic assert_core_reset();
     #(0.137);
     rst_core_n = 0;
+    core_fall_edge = rx_edge;
     model.core_reset($realtime, 1);
   endtask
 
@@ -2922,6 +2944,46 @@ module tpoh_tb;
     while (rx_accept_edge.size() < count) @(posedge clk_rx);
   endtask
 
+  // Core resets at three phases of clk_rx, each while a trace write is on the link and an answer is
+  // held on the return link. The monitors check that rx_ready and ret_valid fall at clk_rx edges and
+  // that words taken before they fall are dropped with their packet, so the text is never a read.
+  task automatic reset_edges();
+    int slot;
+    int dropped;
+    dropped = rx_dropped;
+    background_on = 0;
+    for (int step = 0; step < 3; step++) begin
+      drain_link();
+      ret_hold = 1;
+      read_config(TARGET_IDENTITY, 0, 0, 0, 0);
+      repeat (4 * ANSWER_CYCLES) if (ret_valid !== 1'b1) @(posedge clk_rx);
+      if (ret_valid !== 1'b1) fail("reset_edges: identity read not answered");
+      slot = master_slot(step);
+      write_trace(0, slot, 0, 4 + step, {ho_record(slot, step, 5), read_request(TARGET_IDENTITY, 0, 0, 0, 0)});
+      wait (rx_queue.size() == 1);
+      #(0.4 + 4.1 * step);
+      assert_core_reset();
+      $display("reset_edges: rst_core_n falls %0.3f ns after a clk_rx edge, rx_ready %b, ret_valid %b",
+               $realtime - rx_rise_time, rx_ready, ret_valid);
+      reads_open = 0;
+      #(RESET_MIN);
+      release_core_reset();
+      ret_hold = 0;
+      wait_ready((INIT_CYCLES + 200) * core_period);
+      read_config(TARGET_J1, slot, 0, 4 + step, 0);
+      drain_link();
+    end
+    $display("reset_edges: %0d link words taken after rst_core_n fell, and dropped", rx_dropped - dropped);
+  endtask
+
+  task automatic run_reset_edges();
+    watchdog_ns = 2.0e5;
+    reset_setup();
+    power_up();
+    read_identity();
+    reset_edges();
+  endtask
+
   // Resets of the core domain, alone and with the rx domain
   task automatic run_resets_core();
     int slot;
@@ -2964,6 +3026,8 @@ module tpoh_tb;
       reconfigure();
       start_background();
     end
+
+    reset_edges();
 
     // Core reset with a read outstanding
     background_on = 0;
@@ -3120,6 +3184,7 @@ module tpoh_tb;
       "vc12_rows": run_vc12_rows();
       "resets_core": run_resets_core();
       "resets_rx": run_resets_rx();
+      "reset_edges": run_reset_edges();
       "vt_force": run_vt_force();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);

@@ -6,7 +6,7 @@ module xprop_tb;
 
   localparam realtime CORE_PERIOD = 10ns;
   localparam realtime RX_PERIOD = 12.86ns;
-  localparam int RESET_CYCLES = 4;
+  localparam int RESET_CYCLES = 5;
   localparam int SETTLE_CYCLES = 2;
   localparam int INIT_CYCLES = 1024;
   localparam int IDLE_CYCLES = 300;
