@@ -83,14 +83,14 @@ Resets
 
 Both resets are active low and asserted asynchronously, and each is released
 through a synchronizer in its own domain. Both clocks must run while either
-reset is low, and each reset must stay low for at least 4 ``clk_rx`` cycles
-(51.5 ns). The derivation is in *Hatchetfish-TPOH specification*, "Resets
+reset is low, and each reset must stay low for at least 5 ``clk_rx`` cycles
+(64.3 ns). The derivation is in *Hatchetfish-TPOH specification*, "Resets
 and initialization".
 
 A start from power-up goes as follows.
 
 1. Start both clocks, and hold ``rst_core_n`` and ``rst_rx_n`` low for at
-   least 51.5 ns.
+   least 64.3 ns.
 2. Release the resets in either order.
 3. Wait for ``rx_ready``. It rises after the initialization sweep, which
    clears every trace and context memory in 1,024 ``clk_core`` cycles.
@@ -103,7 +103,10 @@ reset clears the payload path and all context, and the receive link then
 drops the rest of any packet that the reset cut. A receive reset clears the
 links and leaves payload, context and configuration as they were. The full
 list is in *Hatchetfish-TPOH interface*, "Resets". No port accepts a
-transfer while the logic behind it is in reset or initializing.
+transfer while the logic behind it is in reset or initializing. The links
+learn of a core reset through a synchronizer, so ``rx_ready`` and
+``ret_valid`` fall two or three ``clk_rx`` edges after ``rst_core_n``, and a
+link word taken before then is dropped with its packet.
 
 Links
 -----
@@ -447,10 +450,10 @@ block bounds it with ``set_max_delay -ignore_clock_latency``:
      - What it reaches
    * - ``rst_core_n``
      - ``clk_rx``
-     - The link's reset synchronizer, both FIFOs' ``clk_rx`` sides
+     - The data inputs of the receive side's link reset synchronizer
    * - ``rst_rx_n``
      - ``clk_core``
-     - The core's link reset synchronizer
+     - The data inputs of the core's link reset synchronizer
    * - ``scan_en``, ``scan_mode``
      - ``clk_rx``
      - Scan enables and reset bypasses of the ``clk_rx`` registers

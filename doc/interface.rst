@@ -30,9 +30,10 @@ Clocks and resets
        in ``clk_rx``.
 
 Both clocks must run while either reset is asserted. Each reset must be held
-low for at least 4 ``clk_rx`` cycles (51.5 ns). That is the time that the
-reset synchronizers of both domains need to assert and settle. The
-synchronizers assert at once, so no pipeline or handshake needs more.
+low for at least 5 ``clk_rx`` cycles (64.3 ns). Each reset clears its own
+domain at once, and the other domain takes it through a synchronizer. The
+length covers that synchronizer and the order in which the two sides of each
+crossing FIFO are cleared.
 
 What each reset does is listed in `Resets`_ below.
 
@@ -698,11 +699,41 @@ Resets
      - All payload, context, configuration and trace state.
 
 No port takes a transfer while the logic behind it is in reset or
-initializing. ``pay_in_ready`` is low during a core reset and the
-initialization sweep, and ``pay_out_valid`` is low during a core reset.
-``rx_ready`` is low during either reset and during the sweep, and
-``ret_valid`` is low during either reset. A word offered in the first cycle
-that ``pay_in_ready`` or ``rx_ready`` is high is taken normally.
+initializing, apart from the links in the first ``clk_rx`` cycles of a core
+reset (below). ``pay_in_ready`` is low during a core reset and the
+initialization sweep, and ``pay_out_valid`` is low during a core reset. A
+word offered in the first cycle that ``pay_in_ready`` or ``rx_ready`` is high
+is taken normally.
+
+``rx_ready`` and ``ret_valid`` change only at rising ``clk_rx`` edges, except
+that ``rst_rx_n`` clears them at once. They stay low while ``rst_rx_n`` is
+low, and ``rx_ready`` stays low until the end of the sweep after a core
+reset. A core reset reaches them through a synchronizer, so they fall after
+the second or third rising ``clk_rx`` edge that follows the fall of
+``rst_core_n``, and are low from the fourth edge on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taken at one of the first three ``clk_rx`` edges after ``rst_core_n`` falls
+     - Outcome
+   * - A link word
+     - Taken, and dropped. If the word starts a packet, the rest of the
+       packet is taken and dropped too, before ``rx_ready`` falls or after
+       the sweep. A read taken then is never answered.
+   * - An answer on ``ret_data``
+     - A valid answer to the oldest unanswered read. The reads that are
+       still unanswered when ``ret_valid`` falls are forgotten.
+
+After ``rst_rx_n`` falls, the core side goes on for two or three
+``clk_core`` edges before the reset reaches it. An update (a record, or a
+label or ``HO_CFG`` write) whose last word was taken before ``rst_rx_n``
+fell is either written in full or dropped in full, and a credit that it
+took follows it. It is written if the core side had passed it to the lanes
+when the reset reached it, which an otherwise idle link does within 103 ns
+of taking it (*Hatchetfish-TPOH specification*, "Update timing"). An update
+taken earlier than that is always written, unless words ahead of it on the
+link were still waiting for the decoder.
 
 Scan
 ----

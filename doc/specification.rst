@@ -135,7 +135,7 @@ use the west edge.
    W    |                   +--------------+    +--------------+    +--------------+    |    E
         |  trace engine, along the north side of the band                    +---------+|
  clk_*  |                                                                    | east end||  rx_*
- rst_*  |  lane 0              lane 1              lane 2            lane 3  | 492 um  ||  ret_*
+ rst_*  |  lane 0              lane 1              lane 2            lane 3  | 496 um  ||  ret_*
  scan_* |                                                                    | links,  ||
         |  band: pipelines, HO context, inserters, queues, reply buffers     | merge,  ||
         |                                                                    | cfg,    ||
@@ -276,23 +276,24 @@ for the planned utilization.
      - Arithmetic
      - Result
    * - Cells of the east-end units
-     - 1,520 registers (scan size) and 2,710 gates
-     - 120,808 um2
+     - 1,534 registers (scan size) and 2,689 gates
+     - 121,748 um2
    * - Band height at the east end
      - 731.1 - 267.3
      - 463.8 um
    * - Region area at 53%
-     - 120,808 / 0.53
-     - 227,940 um2
+     - 121,748 / 0.53
+     - 229,713 um2
    * - Region width
-     - 227,940 / 463.8
-     - 491.5 um, so 492 um from the core's east edge
+     - 229,713 / 463.8
+     - 495.3 um, so 496 um from the core's east edge
 
 The region is released before repair. Cells that repair adds belong to no
 group, and legalization would move them out of it. The units stay where
-global placement put them, and legalization moves a cell by less than
-30 um, so the floorplan check holds every east-end register within 522 um
-of the core's east edge and inside the band.
+global placement put them, and legalization moves a cell by up to 35 um
+(the merge's output registers, which sit on the region's west edge and
+drive the band), so the floorplan check holds every east-end register
+within 536 um of the core's east edge and inside the band.
 
 Port buffers
 ~~~~~~~~~~~~
@@ -1104,8 +1105,9 @@ Crossings
      - Level through a two-flop synchronizer.
    * - Each domain's reset
      - both ways
-     - Asynchronous assertion, release through the other domain's
-       synchronizer.
+     - Level through a two-flop synchronizer into the other domain's link
+       reset, which it asserts and releases at a clock edge, and through a
+       second two-flop chain that lets the pointer reset follow it.
 
 Nothing else crosses. Each Gray counter is registered in its source domain
 at the east end, beside its synchronizer, so that the crossing paths are
@@ -1336,63 +1338,221 @@ high-order context, the queues and the reply buffers alone take about 6,800.
 Resets and initialization
 -------------------------
 
-Both resets are active low, asserted asynchronously and released through a
-synchronizer in the domain that they reset. Both clocks must run while
-either reset is low. What each reset clears is given in *Hatchetfish-TPOH
-interface*, "Resets". This section says how.
+Both resets are active low. Each is asserted asynchronously in its own
+domain and released there through a two-flop synchronizer. The other domain
+takes it as a level through a two-flop synchronizer of its own and enters
+reset at one of its clock edges, so no reset port reaches an asynchronous
+pin of the other clock's flops. Both clocks must run while either reset is
+low. What each reset clears is given in *Hatchetfish-TPOH interface*,
+"Resets". This section says how.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - In its domain, at once
-     - In the other domain
-   * - ``rst_core_n``
-     - All ``clk_core`` logic. This includes the pipelines, output FIFOs,
-       HO context and ``HO_CFG``, merge queues, reply buffers, trace engine,
-       configuration decoder and the core sides of both FIFOs.
-     - The ``clk_rx`` sides of both FIFOs are held in reset. The receive link
-       drops the rest of a packet that the reset cut, clears the count of
-       unanswered reads and restores the credits of all lanes to
-       ``MERGE_DEPTH``.
-   * - ``rst_rx_n``
-     - The receive and return link registers, the ``clk_rx`` sides of both
-       FIFOs, the count of unanswered reads.
-     - The core sides of both FIFOs, the configuration decoder's packet
-       state, and answers not yet in the return FIFO.
+   * - Reset net (instance)
+     - Asserted
+     - Clears
+   * - ``core_rst_n`` (``u_core_reset``)
+     - At once by ``rst_core_n``.
+     - All ``clk_core`` logic other than that below: the pipelines, output
+       FIFOs, HO context and ``HO_CFG``, merge queues and dispatch, reply
+       buffers, trace engine and the initialization sweep.
+   * - ``core_link_rst_n`` (``u_core_link_reset``)
+     - At once by ``rst_core_n``. After the second or third ``clk_core``
+       edge that follows the fall of ``rst_rx_n``.
+     - The configuration decoder and the trace engine's hand-over to it
+       (``cfg_taken``, ``cfg_up``).
+   * - ``core_pointer_rst_n`` (``u_core_link_reset``)
+     - Six ``clk_core`` edges after ``core_link_rst_n``, or as soon as
+       ``rst_rx_n`` has passed a second two-flop chain, whichever is first.
+     - The ``clk_core`` sides of both FIFOs, pointers and synchronizers.
+   * - ``rx_rst_n`` (``u_rx_reset``)
+     - At once by ``rst_rx_n``.
+     - The receive link's word capture and packet tracker, and the
+       synchronizer of the end of the sweep.
+   * - ``rx_link_rst_n`` (``u_rx_link_reset``)
+     - At once by ``rst_rx_n``. After the second or third ``clk_rx`` edge
+       that follows the fall of ``rst_core_n``.
+     - ``rx_ready``, the count of unanswered reads and the return link.
+   * - ``rx_pointer_rst_n`` (``u_rx_link_reset``)
+     - Four ``clk_rx`` edges after ``rx_link_rst_n``, or as soon as
+       ``rst_core_n`` has passed a second two-flop chain, whichever is first.
+     - The ``clk_rx`` sides of both FIFOs, pointers and synchronizers.
 
-A reset of either domain resets both sides of both FIFOs. The far side holds
-its pointers in reset until the near side's reset has been seen through a
-synchronizer.
+``core_rst_n`` and ``rx_rst_n`` are released two edges after their own port
+rises, and the link and pointer nets two or three edges after both ports
+are high. In test mode ``scan_mode`` bypasses all six, and each clock's
+flops are reset by that clock's own port. ``make check-resets`` reads the
+RTL with ``scan_mode`` at 0 and fails any flop whose asynchronous set or
+reset is reached, through logic and the asynchronous pins of other flops,
+by a port other than its own clock's reset.
 
 The receive link follows packet boundaries itself, from each header's type
 and target. After a core reset it discards the remaining words of a packet
 that was open. No word then reaches the decoder until a packet boundary,
 and trace text cannot be taken as a record. A trace, label or ``HO_CFG`` write
 takes effect only when its last word has arrived, so a packet cut by either
-reset changes nothing.
+reset changes nothing. A word taken in the two or three ``clk_rx`` cycles
+before a core reset reaches ``rx_ready`` is counted by the packet tracker,
+which runs on ``rx_rst_n`` alone, and goes to a FIFO that the core side
+never reads before both sides are cleared. If that word ends a packet, it
+also ends the drop, so the next packet is taken whole.
 
 After ``rst_rx_n`` alone, the lane queues can still hold updates that were
 dispatched before the reset, and their credits come back later. The credit
 count in ``clk_rx`` must therefore restart from the number of updates that
 each lane still holds, never from ``MERGE_DEPTH``, or a queue could
-overflow.
+overflow. It reloads from the dispatch counts while the end of the sweep is
+not seen in ``clk_rx``, which after a receive reset lasts until two edges
+after ``rx_rst_n`` is released.
+
+Reset domains
+~~~~~~~~~~~~~
+
+A flop that samples a flop of another reset net is safe if the sampled flop
+changes at the sampling clock's edges, or if one assertion clears both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sampling flops
+     - Sampled flops
+     - Why it is safe
+   * - Merge dispatch (``upd_valid``, ``dispatched``), trace arbiter and
+       return slots, on ``core_rst_n``
+     - Decoder and hand-over (``cmd_valid``, ``trace_valid``,
+       ``cfg_taken``, ``cfg_up``), on ``core_link_rst_n``
+     - ``rst_core_n`` clears both at once. After ``rst_rx_n`` the decoder
+       is cleared at a ``clk_core`` edge, so an update is either dispatched
+       and counted or neither.
+   * - Decoder, on ``core_link_rst_n``
+     - Trace and ``HO_CFG`` answers, on ``core_rst_n``
+     - Only ``rst_core_n`` clears the answers, and it clears the decoder at
+       once.
+   * - FIFO sides, on the pointer nets
+     - Decoder, receive and return links
+     - See below.
+   * - Word capture (``word_valid``), on ``rx_rst_n``
+     - ``rx_ready``, on ``rx_link_rst_n``
+     - ``rst_rx_n`` clears both at once, and ``rst_core_n`` clears
+       ``rx_ready`` at a ``clk_rx`` edge.
+   * - Credit counts (``taken``), without reset
+     - ``core_up``, on ``rx_rst_n``
+     - A value caught as ``rst_rx_n`` clears ``core_up`` is overwritten
+       by the reload, which goes on until two edges after the release.
+
+Every other path between reset nets lies within one net, or passes a
+synchronizer of the other clock (Crossings).
+
+FIFO pointers
+~~~~~~~~~~~~~
+
+Each side of a crossing FIFO holds a Gray pointer that the far side reads
+through its synchronizer. An own reset clears the near side's link logic at
+once, but the far side learns of it only through its own synchronizer, two
+or three of its edges later. A pointer cleared at once could reach the far
+side first, as a jump to 0 against its own pointer. The far side would then
+take stale words for new ones and pass them on, as a junk update into a
+lane queue or a junk answer on ``ret_data``.
+
+The near side therefore holds its pointers and their synchronizers for
+``POINTER_WAIT`` of its own edges after an own reset (6 in ``clk_core``, 4
+in ``clk_rx``), and clears them only once the far side's link logic is in
+reset. While it holds them, its own link logic is in reset. Its writers are
+stopped and its readers only discard what they read, so its pointers move
+by single steps, and what its synchronizers see of the far side goes no
+further than the FIFO. The own reset port is driven from its own clock
+(*Integration notes*, "Hand-off"), so the pointer flops, which are not yet
+cleared, see the link logic clear at a known point of their cycle, as on
+any timed path. After a far reset the near side
+clears its pointers together with its link logic, because the far side's
+link logic is already in reset.
+
+The reset port reaches the far synchronizer within the crossing bound of
+0.8 ``clk_core`` periods (Crossings). The first far edge after that may go
+metastable and resolve to the old level, the next one captures it, and the
+far link reset is asserted one edge later. The near side samples its link
+reset on its own edges, the first of which may come at once, so it clears
+its pointers no sooner than ``POINTER_WAIT - 1`` of its periods after the
+fall.
+
+.. list-table:: Ordering after an own reset, in ns from the fall of the port
+   :header-rows: 1
+
+   * - Event
+     - 10 ns
+     - 9.615 ns
+     - 8.333 ns
+   * - ``rst_rx_n``: core link reset asserted, at most
+       0.8 T\ :sub:`core` + 2 T\ :sub:`core`
+     - 28.0
+     - 26.9
+     - 23.3
+   * - ``rst_rx_n``: ``clk_rx`` pointers cleared, at least 3 x 12.86
+     - 38.6
+     - 38.6
+     - 38.6
+   * - ``rst_core_n``: receive link reset asserted, at most
+       0.8 T\ :sub:`core` + 2 x 12.86
+     - 33.7
+     - 33.4
+     - 32.4
+   * - ``rst_core_n``: ``clk_core`` pointers cleared, at least
+       5 T\ :sub:`core`
+     - 50.0
+     - 48.1
+     - 41.7
+   * - Least margin
+     - 10.6
+     - 11.7
+     - 9.3
+
+The margin must also cover the far link reset's clock-to-output and its
+net to the flops it clears. At the slow corner of the routed layout these
+take 1.3 ns in ``clk_rx`` and 1.7 ns in ``clk_core``, which leaves at least
+8.0 ns.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 4 ``clk_rx`` cycles (51.5 ns), which
-is just over five ``clk_core`` cycles. A reset clears the flops of its
-domain by its asynchronous assertion, whatever its length, so no pipeline
-or handshake sets the minimum. The logic of the other domain that must
-react (the receive link's packet tracker and read count after a core reset,
-the decoder and the FIFO sides after a receive reset) samples the reset
-level through a two-flop synchronizer. Its first flop may go metastable and
-resolve to the old value, so the level must span two rising edges of the
-sampling clock. With any phase, that needs a little over two periods of the
-slower clock, 25.7 ns plus setup and hold. The rest of the 4 cycles is
-margin, and it covers the reset synchronizers of both domains as they
-assert and settle.
+Each reset must stay low for at least 5 ``clk_rx`` cycles (64.3 ns). A reset
+clears its own domain by its asynchronous assertion, whatever its length,
+so the minimum is set by the other domain and the FIFO pointers.
+
+The near side must clear its pointers before the far side leaves reset, or
+the far side would still see the jump. It clears them at most
+``POINTER_WAIT + 1`` of its periods after the fall, one period more than
+the count if the first sample goes metastable. The far link reset is
+released no sooner than one far period after the port rises.
+
+.. list-table:: Least reset length, in ns
+   :header-rows: 1
+
+   * - Reset
+     - Arithmetic
+     - 10 ns
+     - 9.615 ns
+     - 8.333 ns
+   * - ``rst_rx_n``
+     - 5 x 12.86 - T\ :sub:`core`
+     - 54.3
+     - 54.7
+     - 56.0
+   * - ``rst_core_n``
+     - 7 T\ :sub:`core` - 12.86
+     - 57.1
+     - 54.4
+     - 45.5
+
+At 64.3 ns the least margin is 7.2 ns, and 5.5 ns after the delay of the
+near pointer reset to its flops (1.7 ns in ``clk_core``). The other needs
+are shorter. The far synchronizer must see the low level at one clean edge,
+a little over one period of the slower clock (12.86 ns). After a receive
+reset, the core's dispatch counts stop changing at the core link reset, at
+most 3.8 ``clk_core`` periods after the fall (38 ns at 100 MHz). Their
+crossing into ``clk_rx`` takes up to three ``clk_rx`` periods, and the
+credit count goes on reloading for at least three ``clk_rx`` periods after
+the release, so any reset longer than 38 ns leaves it settled.
 
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~

@@ -91,7 +91,7 @@ Four-state reset check
 ``make xcheck`` simulates the RTL in four states, with every register,
 memory word and input unknown at the start. Both clocks run at their
 functional periods. After three ``clk_rx`` cycles, both resets are asserted
-together for their minimum length of 4 ``clk_rx`` cycles while ``scan_en``,
+together for their minimum length of 5 ``clk_rx`` cycles while ``scan_en``,
 ``scan_mode`` and the valid inputs are driven low. After release, the
 testbench waits out the initialization sweep and 300 idle cycles, then sends
 43 payload words of ten tag kinds and six link words (an HO and a VT

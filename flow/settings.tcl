@@ -107,7 +107,7 @@ set sequential_patterns {sg13g2_*df* sg13g2_dl* sg13g2_*lgcp*}
 # Units of the east end, by instance name, and the width of their region
 set east_end_units {u_rx_link u_ret_link u_rx_fifo u_ret_fifo u_cfg u_merge u_init u_rx_reset u_rx_link_reset u_core_link_reset}
 set east_end_width 496.0
-set east_end_tolerance 30.0
+set east_end_tolerance 40.0
 # Spare cells
 # Each group holds these kinds, and tie cells hold every input but a clock low. Groups stand on a
 # grid of bins, one for each share of logic area, and more go where logic is still out of reach.
