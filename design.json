@@ -5,6 +5,7 @@
     "rtl/tpoh_clock_gate.sv",
     "rtl/tpoh_sync.sv",
     "rtl/tpoh_reset_sync.sv",
+    "rtl/tpoh_link_reset.sv",
     "rtl/tpoh_async_fifo.sv",
     "rtl/tpoh_trace_ram.sv",
     "rtl/tpoh_fold.sv",

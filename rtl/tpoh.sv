@@ -5,11 +5,8 @@ module tpoh #(
 ) (
   input  logic        clk_core,
   input  logic        clk_rx,
-  // Each reset also reaches the other clock as a level, through a synchronizer
-  // verilator lint_off SYNCASYNCNET
   input  logic        rst_core_n,
   input  logic        rst_rx_n,
-  // verilator lint_on SYNCASYNCNET
 
   input  logic [31:0] pay_in_data,
   input  logic [63:0] pay_in_tag,

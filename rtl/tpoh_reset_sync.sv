@@ -1,4 +1,4 @@
-// Reset synchronizers
+// Reset synchronizer
 
 module tpoh_reset_sync (
   input  logic clk,
@@ -24,49 +24,3 @@ module tpoh_reset_sync (
   assign rst_out_n = scan_mode ? rst_in_n : held;
 
 endmodule
-
-// verilator lint_off DECLFILENAME
-module tpoh_link_reset #(
-  parameter int POINTER_WAIT = 4
-) (
-  input  logic clk,
-  input  logic rst_in_n,
-  input  logic far_rst_n,
-  input  logic scan_mode,
-  output logic rst_out_n,
-  output logic pointer_rst_n
-);
-
-  logic                    meta;
-  logic                    held;
-  logic                    meta_far;
-  logic                    held_far;
-  logic [POINTER_WAIT-1:0] own_wait;
-
-  // Assert at once with the own reset, and at a clock edge after the far one
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      meta <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      meta <= far_rst_n;
-      held <= meta;
-    end
-  end
-
-  // Follow the far reset alone, and the link reset POINTER_WAIT cycles late
-  always_ff @(posedge clk) begin
-    meta_far <= far_rst_n;
-    held_far <= meta_far;
-    own_wait <= {own_wait[POINTER_WAIT-2:0], held};
-  end
-
-  // Hold the FIFO pointers of this side for POINTER_WAIT cycles after an own reset
-  // The far side reads them through its synchronizers and learns of this reset only
-  // two or three of its edges later, so a pointer cleared at once could show it a
-  // FIFO full of stale words. After a far reset the far side is already in reset.
-  assign rst_out_n = scan_mode ? rst_in_n : held;
-  assign pointer_rst_n = scan_mode ? rst_in_n : held || (own_wait[POINTER_WAIT-1] && held_far);
-
-endmodule
-// verilator lint_on DECLFILENAME
