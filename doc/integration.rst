@@ -103,10 +103,11 @@ reset clears the payload path and all context, and the receive link then
 drops the rest of any packet that the reset cut. A receive reset clears the
 links and leaves payload, context and configuration as they were. The full
 list is in *Hatchetfish-TPOH interface*, "Resets". No port accepts a
-transfer while the logic behind it is in reset or initializing. The links
-learn of a core reset through a synchronizer, so ``rx_ready`` and
-``ret_valid`` fall two or three ``clk_rx`` edges after ``rst_core_n``, and a
-link word taken before then is dropped with its packet.
+transfer while the logic behind it is in reset or initializing, with one
+exception. The links learn of a core reset through a synchronizer, so
+``rx_ready`` and ``ret_valid`` fall two or three ``clk_rx`` edges after
+``rst_core_n``, while their own logic is still out of reset, and a link
+word taken before then is dropped with its packet.
 
 Links
 -----

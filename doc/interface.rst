@@ -24,16 +24,21 @@ Clocks and resets
        ``clk_core``.
    * - ``rst_core_n``
      - Active low, asserted asynchronously, released through a synchronizer
-       in ``clk_core``.
+       in ``clk_core``. Must be driven from a ``clk_core`` register, changing
+       no later than 40% of the period after the edge.
    * - ``rst_rx_n``
      - Active low, asserted asynchronously, released through a synchronizer
-       in ``clk_rx``.
+       in ``clk_rx``. Must be driven from a ``clk_rx`` register, changing
+       no later than 40% of the period after the edge.
 
 Both clocks must run while either reset is asserted. Each reset must be held
 low for at least 5 ``clk_rx`` cycles (64.3 ns). Each reset clears its own
 domain at once, and the other domain takes it through a synchronizer. The
 length covers that synchronizer and the order in which the two sides of each
-crossing FIFO are cleared.
+crossing FIFO are cleared. A reset clears the link logic of its own domain
+while the FIFO pointers beside it run on for a few cycles, and only a reset
+driven from its own clock lets that clear meet the pointer flops at a timed
+point of their cycle.
 
 What each reset does is listed in `Resets`_ below.
 
@@ -383,22 +388,24 @@ J1 traces are 64 or 16 bytes a path and J2 traces 16 bytes a VT. Both are
 held in single-port memories and fetched ahead of use, so a J1 or J2 byte is
 the trace's value at the time it was fetched. The fetch for the next byte
 is made at a later byte of the same path or VT, after the J1 or J2 that used
-the previous one, and completes within 8,000 core cycles of the J1 or J2
-byte that used the previous one, provided that bytes of the path or VT keep
-arriving in that time. The bound covers a lane whose 336 VTs all need a
-fetch at once, at one request every 16 cycles. A
+the previous one, and completes within 8,000 words taken at ``pay_in``
+after the J1 or J2 byte that used the previous one, provided that bytes of
+the path or VT keep arriving in that time. Cycles in which ``pay_in`` takes
+no word do not count, since a fetch is requested only at a byte of its path
+or VT. The bound covers a lane whose 336 VTs all need a fetch at once, at
+one request every 16 cycles. A
 trace rewritten through the configuration link therefore reaches the line
 from the next byte fetched after the write. Bytes fetched before the write
 keep the old value, and the order of a write and a fetch of the same trace
 word is free.
 
-A lane completes its J2 fetches in the order in which it made them. Once
-the fetches before it are done, a fetch completes with the next byte of its
-own VT, or at the latest 5 words after the next word that carries no VT
-byte (kinds 10 to 14) of the lane. The bound therefore needs one more
-condition, which every frame meets: if a lane carries a VT byte in every
-word, the VT of its oldest fetch that has not completed must keep sending
-bytes. While it does not, the later fetches of that lane wait for it.
+A lane completes its J2 fetches mostly in the order in which it made them.
+Once the fetches before it are done, a fetch completes with the next byte of
+its own VT, or at the latest 5 words after the next word that carries no VT
+byte (kinds 10 to 14) of the lane. A fetch that has waited 64 words at the
+head of that order while others wait behind it moves behind them, so a VT
+that stops sending bytes delays the other fetches of its lane by at most 64
+words each time its fetch comes to the head.
 
 A trace write reaches its memory within 1 us of the ``clk_rx`` edge that
 takes its last data word. For a J1 or J2 byte ``b`` and a write ``W`` of the
@@ -414,8 +421,8 @@ J2 byte of the same path or VT was taken at ``pay_in``:
 
 After a core reset every trace index is 0 and every trace memory is cleared
 to 0. The first J1 or J2 byte of each path after a core reset is 00 when its
-fetch has not completed by then, which can take up to 8,000 cycles from the
-path's first byte. Write the traces before you start traffic if the first
+fetch has not completed by then, which can take up to 8,000 words taken at
+``pay_in`` from the path's first byte. Write the traces before you start traffic if the first
 bytes matter.
 
 Receive link
@@ -574,8 +581,9 @@ reset to 0 and ``known`` to 0.
 Flow control
 ~~~~~~~~~~~~
 
-``rx_ready`` is low while either domain is in reset or the core is
-initializing, while the receive FIFO is full, while 8 reads are waiting for
+``rx_ready`` is low while the receive side is in reset, from the fourth
+``clk_rx`` edge after ``rst_core_n`` falls until the core has initialized
+(`Resets`_), while the receive FIFO is full, while 8 reads are waiting for
 their answers, and while some lane has no free merge credit. Each lane has
 ``MERGE_DEPTH`` credits (8 in this build). A VT record or a VT label write
 for the lane takes one, and the lane returns it when the update is written
@@ -588,8 +596,9 @@ write that takes the lane's last credit is still taken whole, and its data
 word can follow on the edge after its header. Only beyond that is
 ``rx_ready`` held low, for every record, until the lane returns a credit.
 An update for a VT that is already queued still takes a credit, which comes
-back as soon as it merges. An accepted record never waits for a queue, and
-a packet is never held part-way for a credit.
+back as soon as it merges. A record for one lane never waits for the
+credits of another lane, an accepted record never waits for a queue, and a
+packet is never held part-way for a credit.
 
 A lane writes a VT update with the next byte of the same VT, or in a word
 that carries no VT byte of the lane. J2 fetches take such words first, and
@@ -597,7 +606,7 @@ the updates waiting in the lane take the rest in turn. An update that has
 reached its lane is therefore written, and its credit returned, within 5
 words of the ``MERGE_DEPTH``-th word without a VT byte that no J2 fetch
 takes, or with the next byte of its VT if that comes first. A further update
-for the same VT that merges into it holds it back for one word.
+for the same VT that merges into it as it is written is written with it.
 
 Return link
 -----------

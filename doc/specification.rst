@@ -797,8 +797,10 @@ unanswered, and each lane still has a free credit. A word taken on the edge
 that loads ``rx_ready`` is not parsed yet, so it is counted as a read and a
 FIFO word. Its credit is judged at the port instead, from bits 31:28 of
 ``rx_data`` and from whether the packet tracker expects a header. If the word
-is a VT record, ``rx_ready`` needs two free credits in every lane, one for
-the record and one for the word after it. For any other word one is enough.
+is a VT record, ``rx_ready`` needs two free credits in the record's lane
+(bits 23:22 of ``rx_data``), one for the record and one for the word after
+it, and one in every other lane. For any other word one in every lane is
+enough.
 A label header takes one and is followed by its data word, which takes none,
 and every other word takes none itself. Every limit therefore holds exactly,
 and the data word of a label write that takes a lane's last credit can be
@@ -830,12 +832,14 @@ the write-back. In a word without write-back that the reply buffer leaves
 free, the queue offers every entry whose VT port A does not sample on that
 edge, and takes them round robin, from the entry after the one it last wrote
 in such a word. An entry whose VT port A samples leaves five edges later with
-that byte's write-back, and an entry that an update merges into stays on
-that edge. An entry therefore waits for at most ``MERGE_DEPTH`` words without
+that byte's write-back, and an entry that an update merges into on its
+turn leaves with the update. An entry therefore waits for at most ``MERGE_DEPTH`` words without
 write-back that the reply buffer leaves free, and five edges more if port A
 samples its VT in the last of them, as the interface states under "Flow
 control". Rides on write-backs do not move the turn, so that they cannot
-pass an entry over.
+pass an entry over. An update that merges into the entry being written on
+that edge is written with it, its masked fields over the entry's, and both
+credits return.
 
 Update timing
 ~~~~~~~~~~~~~
@@ -936,7 +940,14 @@ straight into the HO flops.
 The head entry of the reply buffer is held in flops. Its address is compared
 with the write-back address and with the port A read address before it is
 offered to port B, and the register keeps both compares off the entry
-select. Replies are written in the order they arrive.
+select. Replies are written in the order they arrive, with one exception. A
+head that has waited 64 cycles while other replies are stored is written
+back behind them, and the oldest stored reply becomes the head, in a cycle
+in which no reply arrives. In a lane with a VT byte in every word, a head
+whose VT no longer comes could otherwise never be written, and every reply
+behind it would wait. A VT has at most one fetch open, so replies need no
+order among themselves, and the buffer never holds more than its 32
+credits allow.
 
 The trace engine serves the four lanes' requests and the configuration
 accesses to trace words round robin, one access a cycle for each macro. It
@@ -1021,7 +1032,10 @@ until the last of them is written, and later requests wait for its credits.
 Seven rows then write at least 6 x 52 + 40 = 352 replies, since a pointer
 moves at most once in four frames. The 336 fetches of the run therefore
 complete within 7,560 words of the first reply, about 7,600 of the first J2,
-inside the 8,000 cycles of the interface. Outside such a run, the 22
+inside the 8,000 words of the interface. The bound is in words taken at
+``pay_in`` because requests are made only at VT bytes. In the fast grade a
+frame of 9,720 words takes 15,000 cycles, and pauses in the payload stream
+add cycles but no requests. Outside such a run, the 22
 requests that full pace allows in 348 words without a free word fit in the 32
 entries, so requests do not wait for credits.
 
@@ -1196,7 +1210,18 @@ the bound.
 
 The receive FIFO must cover the round trip of its pointers and the
 registered ``rx_ready``, so that the link can run at one word a ``clk_rx``
-cycle.
+cycle. With ``rx_ready`` judged for two words, the 8 entries sustain that
+rate while the round trip stays under 5 ``clk_rx`` periods (64.3 ns). The
+round trip is the write pointer's crossing, two ``clk_core`` edges of its
+synchronizer, the read, the read pointer's crossing, two ``clk_rx`` edges and
+the ``rx_ready`` register. At the crossing bound of 0.8 ``clk_core`` periods
+it comes to 4.6 ``clk_core`` plus 2 ``clk_rx`` periods, 71.7 ns at 100 MHz,
+70.0 ns at 104 MHz and 64.1 ns at 120 MHz, so the bound alone does not
+guarantee the rate at the two slower clocks. The routed crossing paths are
+far shorter than the bound, and the round trip then comes to about 59 ns at
+100 MHz. A link that sends words back to back can therefore see
+``rx_ready`` low for one cycle in eight only if the crossing paths approach
+their bound.
 
 
 Timing budgets
@@ -1635,10 +1660,11 @@ near pointer reset to its flops (1.7 ns in ``clk_core``). The other needs
 are shorter. The far synchronizer must see the low level at one clean edge,
 a little over one period of the slower clock (12.86 ns). After a receive
 reset, the core's dispatch counts stop changing at the core link reset, at
-most 3.8 ``clk_core`` periods after the fall (38 ns at 100 MHz). Their
-crossing into ``clk_rx`` takes up to three ``clk_rx`` periods, and the
-credit count goes on reloading for at least three ``clk_rx`` periods after
-the release, so any reset longer than 38 ns leaves it settled.
+most 0.8 ``clk_core`` periods plus two after the fall (28.0 ns at 100 MHz,
+26.9 ns at 104 MHz and 23.3 ns at 120 MHz). Their crossing into ``clk_rx``
+takes up to three ``clk_rx`` periods, and the credit count goes on
+reloading for at least three ``clk_rx`` periods after the release, so any
+reset longer than 28 ns leaves it settled.
 
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~

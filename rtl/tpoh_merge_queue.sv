@@ -45,6 +45,9 @@ module tpoh_merge_queue #(
   logic [DEPTH-1:0]       chosen_below;
   logic                   any_free;
   logic                   merged;
+  logic                   merge_drained;
+  logic [11:0]            chosen_mask;
+  logic [11:0]            chosen_data;
   logic [11:0]            queue_mask;
   logic [11:0]            queue_data;
   logic                   held_hit;
@@ -59,12 +62,9 @@ module tpoh_merge_queue #(
   end
 
   // Offer the entry of the VT written back, else any entry that port A does not read
-  // An entry that an update merges into stays queued on that edge, so that the merged fields
-  // are not lost with the old ones.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      offer[i] = valid[i] & !(upd_valid & match[i]) &
-                 (share_en ? (entry_addr[i] == share_addr) : !(read_en & (entry_addr[i] == read_addr)));
+      offer[i] = valid[i] & (share_en ? (entry_addr[i] == share_addr) : !(read_en & (entry_addr[i] == read_addr)));
     end
   end
 
@@ -95,14 +95,20 @@ module tpoh_merge_queue #(
   // Select the drain candidate
   always_comb begin
     drain_addr = '0;
-    drain_mask = '0;
-    drain_data = '0;
+    chosen_mask = '0;
+    chosen_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
       drain_addr = drain_addr | ({9{chosen[i]}} & entry_addr[i]);
-      drain_mask = drain_mask | ({12{chosen[i]}} & entry_mask[i]);
-      drain_data = drain_data | ({12{chosen[i]}} & entry_data[i]);
+      chosen_mask = chosen_mask | ({12{chosen[i]}} & entry_mask[i]);
+      chosen_data = chosen_data | ({12{chosen[i]}} & entry_data[i]);
     end
   end
+
+  // Write an update that merges into the drained entry on the same edge along with it
+  // Holding the entry back for the merge instead could cost it its turn on every merge.
+  assign merge_drained = upd_valid & |(match & chosen);
+  assign drain_mask = chosen_mask | ({12{merge_drained}} & upd_mask);
+  assign drain_data = merge_drained ? ((upd_data & upd_mask) | (chosen_data & ~upd_mask)) : chosen_data;
 
   assign drain = |offer & (share_en | port_free);
 

@@ -193,15 +193,18 @@ module tpoh_rx_link
 
   // Open the link for the next cycle
   // A word taken at this edge is parsed only in the next cycle, so it is
-  // counted as a read and a FIFO word. Its credits come from its type bits at
-  // the port: only a VT record header needs two free in every lane, since the
-  // word after it may take one too. A label header needs one, so that its data
-  // word never waits for a credit.
-  logic port_vt_record;
-  logic room_for_one;
-  logic room_for_two;
+  // counted as a read and a FIFO word. Its credits come from its type and
+  // lane bits at the port: a VT record header needs two free in its own lane,
+  // since the word after it may take one there too, and one in every other
+  // lane. A label header needs one, so that its data word never waits for a
+  // credit.
+  logic       port_vt_record;
+  logic [1:0] port_lane;
+  logic       room_for_one;
+  logic       room_for_two;
 
   assign port_vt_record = words_left_next == 2'd0 && rx_data[31:28] == TYPE_VT_RECORD;
+  assign port_lane = rx_data[23:22];
 
   assign room_for_one = core_up
                      && fifo_next < (FIFO_DEPTH_LOG2 + 2)'(1 << FIFO_DEPTH_LOG2)
@@ -210,7 +213,7 @@ module tpoh_rx_link
   assign room_for_two = core_up
                      && fifo_next < (FIFO_DEPTH_LOG2 + 2)'((1 << FIFO_DEPTH_LOG2) - 1)
                      && reads_next < 4'(MAX_READS - 1)
-                     && (port_vt_record ? &credit_for_two : &credit_for_one);
+                     && (port_vt_record ? credit_for_two[port_lane] && &credit_for_one : &credit_for_one);
 
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin

@@ -34,9 +34,11 @@ module tpoh_trace_reply (
   logic                  head_valid;
   logic [8:0]            head_addr;
   logic [7:0]            head_byte;
+  logic [5:0]            head_wait;
+  logic                  rotate;
   logic                  load;
 
-  // Store replies in arrival order
+  // Store replies in arrival order, and a head moved behind them
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic       gclk;
     logic [8:0] addr_q;
@@ -44,14 +46,14 @@ module tpoh_trace_reply (
 
     tpoh_clock_gate u_gate (
       .clk     (clk),
-      .enable  (reply_valid && wr_ptr[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i)),
+      .enable  ((reply_valid || rotate) && wr_ptr[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i)),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      addr_q <= reply_addr;
-      byte_q <= reply_byte;
+      addr_q <= rotate ? head_addr : reply_addr;
+      byte_q <= rotate ? head_byte : reply_byte;
     end
 
     assign entry_addr[i] = addr_q;
@@ -65,23 +67,35 @@ module tpoh_trace_reply (
   assign drain_addr = head_addr;
   assign drain_byte = head_byte;
 
+  // Move a head that has waited 64 words behind the stored replies
+  // In a lane with a VT byte in every word, a head whose VT no longer comes
+  // is never written, and it would hold every reply behind it. Replies have no
+  // order among themselves, since a VT has at most one fetch open.
+  assign rotate = head_valid & !drain & stored & !reply_valid & (&head_wait);
+
   // Refill the head from the oldest stored reply
   assign stored = (wr_ptr != rd_ptr);
-  assign load = stored & (!head_valid | drain);
+  assign load = stored & (!head_valid | drain | rotate);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
       head_valid <= 1'b0;
+      head_wait <= '0;
     end else begin
-      if (reply_valid) begin
+      if (reply_valid || rotate) begin
         wr_ptr <= wr_ptr + 1'b1;
       end
       if (load) begin
         rd_ptr <= rd_ptr + 1'b1;
       end
       head_valid <= load | (head_valid & !drain);
+      if (load) begin
+        head_wait <= '0;
+      end else if (head_valid && !drain) begin
+        head_wait <= head_wait + 1'b1;
+      end
     end
   end
 

@@ -1524,7 +1524,7 @@ module tpoh_tb;
     wait_words();
     merge_superframe();
     portb_restart();
-    portb_checks(4'b1111);
+    portb_checks(5'b11111);
   endtask
 
   // ---------------------------------------------------------------
@@ -3520,14 +3520,18 @@ module tpoh_tb;
   localparam int PORTB_BLOCKED = 4;
 
   bit portb_watch;
+  bit portb_stuck;
   bit portb_flood;
   logic [63:0] portb_tags[$];
   logic [7:0] portb_byte0[int];
   int portb_j2_checked;
   int portb_flood_records;
 
+  // In reply_stuck, lane 3 carries 8 VTs in turn for one period and then only the last 7, a VT byte in
+  // every word. The first VT's fetch is open when it stops, so its reply can never share a write-back.
   function automatic int portb_vt_at(int lane, int word);
     int place;
+    if (lane == 3 && portb_stuck) return (word < 8) ? word : 1 + (word - 8) % 7;
     place = word % PORTB_PERIOD[lane];
     case (lane)
       0: return (place == 3 || place == 7) ? -1 : place - ((place > 3) ? 1 : 0);
@@ -3550,7 +3554,7 @@ module tpoh_tb;
       0: return "reply_first";
       1: return "reply_phase";
       2: return "reply_busy";
-      default: return "queue_phase";
+      default: return portb_stuck ? "reply_stuck" : "queue_phase";
     endcase
   endfunction
 
@@ -3574,7 +3578,7 @@ module tpoh_tb;
       if (out[8 * lane +: 8] !== portb_byte0[key])
         fail($sformatf("%s: lane %0d VT %0d.%0d first J2 is %02h, expected byte 0 %02h, %0d words after its first byte",
                        portb_case(lane), lane, key / NUM_VTS, key % NUM_VTS, out[8 * lane +: 8], portb_byte0[key],
-                       portb_j2_period(lane) * PORTB_PERIOD[lane]));
+                       (lane == 3) ? PORTB_J2_WORDS : portb_j2_period(lane) * PORTB_PERIOD[lane]));
     end
   endfunction
 
@@ -3596,7 +3600,10 @@ module tpoh_tb;
       if (index < 0) begin
         tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
       end else begin
-        kind = (with_j2 && word / PORTB_PERIOD[lane] == portb_j2_period(lane)) ? KIND_J2 : KIND_VT_BYTE;
+        if (lane == 3)
+          kind = (with_j2 && word >= PORTB_J2_WORDS && word < PORTB_J2_WORDS + 7) ? KIND_J2 : KIND_VT_BYTE;
+        else
+          kind = (with_j2 && word / PORTB_PERIOD[lane] == portb_j2_period(lane)) ? KIND_J2 : KIND_VT_BYTE;
         tags[16 * lane +: 16] = make_tag(kind, 0, portb_slot(lane, index), portb_vt(index));
       end
     end
@@ -3617,7 +3624,8 @@ module tpoh_tb;
   endtask
 
   // J2 replies: the first J2 of each VT comes 8,100 words after its first byte and must carry byte 0
-  task automatic portb_replies(bit [2:0] lanes);
+  // Lane 3 takes part for reply_stuck, where the first VT has no J2.
+  task automatic portb_replies(bit [3:0] lanes);
     logic [63:0] text;
     int expected_j2;
     int words;
@@ -3625,14 +3633,19 @@ module tpoh_tb;
     portb_j2_checked = 0;
     expected_j2 = 0;
     words = 0;
-    for (int lane = 0; lane < 3; lane++) begin
+    portb_stuck = lanes[3];
+    for (int lane = 0; lane < 4; lane++) begin
       if (!lanes[lane]) continue;
-      if ((portb_j2_period(lane) + 1) * PORTB_PERIOD[lane] > words)
+      if (lane == 3) begin
+        if (PORTB_J2_WORDS + 14 > words) words = PORTB_J2_WORDS + 14;
+      end else if ((portb_j2_period(lane) + 1) * PORTB_PERIOD[lane] > words) begin
         words = (portb_j2_period(lane) + 1) * PORTB_PERIOD[lane];
-      for (int index = 0; index < PORTB_VTS[lane]; index++) begin
+      end
+      for (int index = 0; index < ((lane == 3) ? 8 : PORTB_VTS[lane]); index++) begin
         text = random_text();
         text[63:56] = 8'($urandom_range(255, 1));
         write_trace(1, portb_slot(lane, index), portb_vt(index), 0, text);
+        if (lane == 3 && index == 0) continue;
         portb_byte0[portb_slot(lane, index) * NUM_VTS + portb_vt(index)] = text[63:56];
         expected_j2++;
       end
@@ -3641,7 +3654,7 @@ module tpoh_tb;
 
     // Run the patterns, with lane 0's queue kept full from the start
     gen_on = 0;
-    for (int word = 0; word < words; word++) portb_push(word, {1'b0, lanes}, 1);
+    for (int word = 0; word < words; word++) portb_push(word, lanes, 1);
     portb_tags.delete();
     portb_watch = 1;
     if (lanes[0]) begin
@@ -3652,7 +3665,7 @@ module tpoh_tb;
       join_none
       repeat (40) @(posedge clk_core);
     end
-    $display("%s: %0d words with %0d VTs in lanes %03b, J2 after %0d words", test_name, words, expected_j2, lanes,
+    $display("%s: %0d words with %0d VTs in lanes %04b, J2 after %0d words", test_name, words, expected_j2, lanes,
              PORTB_J2_WORDS);
     gen_on = 1;
     while (gen.extra_data.size() > 0) begin
@@ -3663,6 +3676,7 @@ module tpoh_tb;
     wait_words();
     drain_link();
     portb_watch = 0;
+    portb_stuck = 0;
     $display("%s: %0d first J2 bytes checked, %0d records sent to lane 0", test_name, portb_j2_checked,
              portb_flood_records);
     if (portb_j2_checked != expected_j2)
@@ -3719,7 +3733,7 @@ module tpoh_tb;
     read_identity();
   endtask
 
-  task automatic portb_checks(bit [3:0] cases);
+  task automatic portb_checks(bit [4:0] cases);
     int idle_percent;
     bit strict;
     idle_percent = gen_idle_percent;
@@ -3727,13 +3741,13 @@ module tpoh_tb;
     gen_idle_percent = 0;
     stall_percent = 0;
     rx_ready_strict = 0;
-    if (cases[2:0] != 0) portb_replies(cases[2:0]);
+    if (cases[2:0] != 0 || cases[4]) portb_replies({cases[4], cases[2:0]});
     if (cases[3]) portb_queue();
     gen_idle_percent = idle_percent;
     rx_ready_strict = strict;
   endtask
 
-  task automatic run_portb(bit [3:0] cases);
+  task automatic run_portb(bit [4:0] cases);
     watchdog_ns = (INIT_CYCLES + 3 * PORTB_J2_WORDS) * core_period * 1.5 + 20000.0;
     power_up();
     read_identity();
@@ -3765,10 +3779,11 @@ module tpoh_tb;
       "vt_force": run_vt_force();
       "label_credit": run_label_credit();
       "b3_write": run_b3_write();
-      "reply_first": run_portb(4'b0001);
-      "reply_phase": run_portb(4'b0010);
-      "reply_busy": run_portb(4'b0100);
-      "queue_phase": run_portb(4'b1000);
+      "reply_first": run_portb(5'b00001);
+      "reply_phase": run_portb(5'b00010);
+      "reply_busy": run_portb(5'b00100);
+      "queue_phase": run_portb(5'b01000);
+      "reply_stuck": run_portb(5'b10000);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
