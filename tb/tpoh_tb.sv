@@ -3524,14 +3524,24 @@ module tpoh_tb;
   bit portb_flood;
   logic [63:0] portb_tags[$];
   logic [7:0] portb_byte0[int];
+  logic [7:0] portb_byte1[int];
+  int portb_seen[int];
   int portb_j2_checked;
   int portb_flood_records;
 
-  // In reply_stuck, lane 3 carries 8 VTs in turn for one period and then only the last 7, a VT byte in
-  // every word. The first VT's fetch is open when it stops, so its reply can never share a write-back.
+  // In reply_stuck, lane 3 carries 8 VTs in turn, a VT byte in every word, and then only the last 7. The
+  // first VT takes a J2 two turns before it stops, and its last byte requests the next trace byte, so
+  // that reply can never go with a write-back of its VT. The other VTs then take a J2 each, and their
+  // fetches queue behind it. Their next J2, 8,100 words on, must carry trace byte 1. The last 7 words
+  // carry no VT byte of the lane, to keep the next part's bytes apart from these.
+  localparam int PORTB_STUCK_START = 400;
+
   function automatic int portb_vt_at(int lane, int word);
     int place;
-    if (lane == 3 && portb_stuck) return (word < 8) ? word : 1 + (word - 8) % 7;
+    if (lane == 3 && portb_stuck) begin
+      if (word >= PORTB_STUCK_START + PORTB_J2_WORDS + 15) return -1;
+      return (word < PORTB_STUCK_START) ? word % 8 : 1 + (word - PORTB_STUCK_START) % 7;
+    end
     place = word % PORTB_PERIOD[lane];
     case (lane)
       0: return (place == 3 || place == 7) ? -1 : place - ((place > 3) ? 1 : 0);
@@ -3575,10 +3585,17 @@ module tpoh_tb;
       key = int'(tag[10:5]) * NUM_VTS + int'(tag[4:0]);
       if (int'(tag[15:12]) != KIND_J2 || !portb_byte0.exists(key)) continue;
       portb_j2_checked++;
-      if (out[8 * lane +: 8] !== portb_byte0[key])
+      if (lane == 3 && portb_stuck) begin
+        if (!portb_seen.exists(key)) portb_seen[key] = 0;
+        if (out[8 * lane +: 8] !== (portb_seen[key] == 0 ? portb_byte0[key] : portb_byte1[key]))
+          fail($sformatf("%s: lane 3 VT %0d.%0d J2 %0d is %02h, expected trace byte %0d %02h",
+                         portb_case(lane), key / NUM_VTS, key % NUM_VTS, portb_seen[key] + 1, out[8 * lane +: 8],
+                         portb_seen[key], portb_seen[key] == 0 ? portb_byte0[key] : portb_byte1[key]));
+        portb_seen[key]++;
+      end else if (out[8 * lane +: 8] !== portb_byte0[key])
         fail($sformatf("%s: lane %0d VT %0d.%0d first J2 is %02h, expected byte 0 %02h, %0d words after its first byte",
                        portb_case(lane), lane, key / NUM_VTS, key % NUM_VTS, out[8 * lane +: 8], portb_byte0[key],
-                       (lane == 3) ? PORTB_J2_WORDS : portb_j2_period(lane) * PORTB_PERIOD[lane]));
+                       portb_j2_period(lane) * PORTB_PERIOD[lane]));
     end
   endfunction
 
@@ -3601,7 +3618,10 @@ module tpoh_tb;
         tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
       end else begin
         if (lane == 3)
-          kind = (with_j2 && word >= PORTB_J2_WORDS && word < PORTB_J2_WORDS + 7) ? KIND_J2 : KIND_VT_BYTE;
+          kind = (with_j2 && (word == PORTB_STUCK_START - 16 ||
+                              (word >= PORTB_STUCK_START + 8 && word < PORTB_STUCK_START + 15) ||
+                              (word >= PORTB_STUCK_START + 8 + PORTB_J2_WORDS &&
+                               word < PORTB_STUCK_START + 15 + PORTB_J2_WORDS))) ? KIND_J2 : KIND_VT_BYTE;
         else
           kind = (with_j2 && word / PORTB_PERIOD[lane] == portb_j2_period(lane)) ? KIND_J2 : KIND_VT_BYTE;
         tags[16 * lane +: 16] = make_tag(kind, 0, portb_slot(lane, index), portb_vt(index));
@@ -3630,6 +3650,8 @@ module tpoh_tb;
     int expected_j2;
     int words;
     portb_byte0.delete();
+    portb_byte1.delete();
+    portb_seen.delete();
     portb_j2_checked = 0;
     expected_j2 = 0;
     words = 0;
@@ -3637,17 +3659,18 @@ module tpoh_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (!lanes[lane]) continue;
       if (lane == 3) begin
-        if (PORTB_J2_WORDS + 14 > words) words = PORTB_J2_WORDS + 14;
+        if (PORTB_STUCK_START + PORTB_J2_WORDS + 22 > words) words = PORTB_STUCK_START + PORTB_J2_WORDS + 22;
       end else if ((portb_j2_period(lane) + 1) * PORTB_PERIOD[lane] > words) begin
         words = (portb_j2_period(lane) + 1) * PORTB_PERIOD[lane];
       end
       for (int index = 0; index < ((lane == 3) ? 8 : PORTB_VTS[lane]); index++) begin
         text = random_text();
         text[63:56] = 8'($urandom_range(255, 1));
+        text[55:48] = text[63:56] ^ 8'($urandom_range(255, 1));
         write_trace(1, portb_slot(lane, index), portb_vt(index), 0, text);
-        if (lane == 3 && index == 0) continue;
         portb_byte0[portb_slot(lane, index) * NUM_VTS + portb_vt(index)] = text[63:56];
-        expected_j2++;
+        portb_byte1[portb_slot(lane, index) * NUM_VTS + portb_vt(index)] = text[55:48];
+        expected_j2 += (lane == 3 && index > 0) ? 2 : 1;
       end
     end
     settle();
@@ -3677,10 +3700,10 @@ module tpoh_tb;
     drain_link();
     portb_watch = 0;
     portb_stuck = 0;
-    $display("%s: %0d first J2 bytes checked, %0d records sent to lane 0", test_name, portb_j2_checked,
+    $display("%s: %0d J2 bytes checked, %0d records sent to lane 0", test_name, portb_j2_checked,
              portb_flood_records);
     if (portb_j2_checked != expected_j2)
-      fail($sformatf("%s: %0d first J2 bytes checked of %0d", test_name, portb_j2_checked, expected_j2));
+      fail($sformatf("%s: %0d J2 bytes checked of %0d", test_name, portb_j2_checked, expected_j2));
   endtask
 
   // Queued updates: a record for the VT that port A reads in every free word, then more than the queue
