@@ -414,7 +414,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/tpoh_eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_PAIRS = tpoh,tpoh_eco tpoh_fast
-signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck scan-shift-eco equiv-eco check-eco check-eco-bad \
+signoff: final eco eco-picture check-floorplan check-spares scan-shift xcheck check-resets check-resets-bad scan-shift-eco \
+  equiv-eco check-eco check-eco-bad \
   check-layers check-layers-bad fast fast-picture check-eco-fast check-eco-fast-bad scan-shift-fast equiv-fast \
   check-layers-fast
 	@mkdir -p $(BUILD)/signoff

@@ -1496,7 +1496,10 @@ are high. In test mode ``scan_mode`` bypasses all six, and each clock's
 flops are reset by that clock's own port. ``make check-resets`` reads the
 RTL with ``scan_mode`` at 0 and fails any flop whose asynchronous set or
 reset is reached, through logic and the asynchronous pins of other flops,
-by a port other than its own clock's reset.
+by a port other than its own clock's reset or by a register of another
+clock. A register of the flop's own clock, such as the one behind each
+pointer reset, asserts the pin at an edge of that clock, which the timing
+covers.
 
 The receive link follows packet boundaries itself, from each header's type
 and target. After a core reset it discards the remaining words of a packet

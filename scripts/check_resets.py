@@ -110,6 +110,7 @@ class Design:
         self.constant = {}
         self.propagate(held)
         self.reach_memo = {}
+        self.launch_memo = {}
 
     @staticmethod
     def label(name, net, index):
@@ -223,6 +224,35 @@ class Design:
         self.reach_memo[bit] = found
         return found
 
+    def launch_clocks(self, bit, trail=()):
+        """Clocks of the flops whose outputs reach this bit through logic and asynchronous pins."""
+        if bit in ("0", "1", "x", "z") or bit in self.constant or bit in self.port_of:
+            return frozenset()
+        if bit in self.launch_memo:
+            return self.launch_memo[bit]
+        if bit in trail:
+            raise CheckError("combinational loop through %s" % self.name(bit))
+        if bit not in self.driver:
+            raise CheckError("%s has no driver" % self.name(bit))
+        name, pin, index = self.driver[bit]
+        cell = self.cells[name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        found = frozenset()
+        if kind in FLOPS:
+            found = frozenset([self.clock(connections[FLOPS[kind][0]][0])])
+            sources = self.async_bits(name, index)
+        elif kind == "$_MUX_" and self.value(connections["S"][0]) is not None:
+            sources = connections["B" if self.value(connections["S"][0]) else "A"]
+        elif kind in GATES or kind in WORD_CELLS:
+            sources = [b for p, bits in connections.items() if cell["port_directions"][p] == "input" for b in bits]
+        else:
+            raise CheckError("%s reaches an asynchronous pin through %s (%s)" % (self.name(bit), name, kind))
+        for source in sources:
+            found |= self.launch_clocks(source, trail + (bit,))
+        self.launch_memo[bit] = found
+        return found
+
     def clock(self, bit, depth=0):
         """Clock port that drives a clock pin, through buffers, inverters and clock gates."""
         if depth > 50:
@@ -271,29 +301,37 @@ def main():
                 flops += 1
                 pins = design.async_bits(name, index)
                 ports = frozenset()
+                launches = frozenset()
                 for bit in pins:
                     ports |= design.reach(bit)
+                    launches |= design.launch_clocks(bit)
                 register = design.flop_name(name, index)
-                if not ports:
+                if not ports and not launches:
                     if pins and all(design.value(bit) is not None for bit in pins):
                         tied += 1
                     elif pins:
-                        failures.append("%s: no port reaches its asynchronous pin" % register)
+                        failures.append("%s: nothing drives its asynchronous pin" % register)
                     continue
                 clock = design.clock(cell["connections"][FLOPS[cell["type"]][0]][0])
                 if clock not in OWN_RESET:
                     raise CheckError("flop %s runs on %s, which is no functional clock" % (register, clock))
-                key = (clock, ", ".join(sorted(ports)))
+
+                # A register of the flop's own clock asserts the pin at an edge of that clock, which timing covers
+                key = (clock, ", ".join(sorted(ports)) if ports else "a %s register alone" % clock)
                 counts[key] = counts.get(key, 0) + 1
                 foreign = sorted(ports - {OWN_RESET[clock]})
                 if foreign:
                     failures.append("%s (%s): %s reaches its asynchronous pin" % (register, clock, ", ".join(foreign)))
+                foreign_clocks = sorted(launches - {clock})
+                if foreign_clocks:
+                    failures.append("%s (%s): a register of %s drives its asynchronous pin"
+                                    % (register, clock, ", ".join(foreign_clocks)))
     except (CheckError, OSError, ValueError, KeyError, IndexError, subprocess.TimeoutExpired) as error:
         print("check_resets: FAIL cannot check: %s" % error)
         return 2
 
     # Report by clock and reset, then every failure
-    print("check_resets: %d flop bits, %d with an asynchronous set or reset that a port reaches, %d with it tied off"
+    print("check_resets: %d flop bits, %d with an asynchronous set or reset in use, %d with it tied off"
           % (flops, sum(counts.values()), tied))
     for (clock, ports), count in sorted(counts.items()):
         print("check_resets: %s flops reset by %s: %d" % (clock, ports, count))
@@ -305,7 +343,7 @@ def main():
     if failures:
         print("check_resets: FAIL %d flop bits" % len(failures))
         return 1
-    print("check_resets: PASS, every asynchronous pin is reached only by its own clock's reset")
+    print("check_resets: PASS, every asynchronous pin is reached only by its own clock's reset and registers")
     return 0
 
 

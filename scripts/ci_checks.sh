@@ -41,6 +41,8 @@ step "sign-off lock, design, bench, coverage and mutants" signoff_step signoff/t
   --only lock,design,bench,coverage,mutants -j 8
 step "design description of the fast grade" make build/fast/design.json
 step "sign-off design of the fast grade" signoff_step signoff/tpoh_fast.toml build/signoff/ci-fast-design --only design
+step "reset ports behind every asynchronous pin" make check-resets
+step "reset check rejects shared link resets" make check-resets-bad
 step "flow through placement" make flow
 step "floorplan check rejects a bad layout" make check-floorplan-bad
 step "equivalence of the placed netlist with the RTL" make equiv-placed
