@@ -17,7 +17,11 @@ layout before the sign-off run. DR31 to DR35 come from a review of the
 grade"), held on the plan, the round's scripts, the ECO check and the first
 try of round 1 with its sign-off timing. DR36 is a gap of the testbench
 that release 1.5 closes, found when the fast grade's mutant score missed its
-bar.
+bar. DR37 to DR42 are faults of release 1.5's RTL, found by verification
+against the requirements and the *Hatchetfish-TPOH interface*, and DR43 to
+DR49 come from a review of their fixes (the port B sharing, the link
+credits, the B3 reading of ``HO_CFG`` and the reset crossings), held on the
+specification and the interface before the layout of release 2.0.
 
 Bench runs are named by their ``+test=`` argument in the testbench's run
 list. Flow runs are named by their record in the run table.
@@ -392,6 +396,115 @@ list. Flow runs are named by their record in the run table.
        with mutant 27's change and two more select faults (r20). The
        whole sign-off of all five revisions, each with its planted faults
        (r21).
+   * - DR37
+     - A lane's trace-reply buffer wrote port B only in words that neither
+       the write-back nor the merge queue took. With VT records kept
+       flowing, J2 replies were never written, and a VT's J2 left as 00
+       after its fetch bound.
+     - serious
+     - Replies go ahead of the queue in words without write-back, and with
+       the write-back of their own VT (*Hatchetfish-TPOH specification*,
+       "Merge queue" and "Trace prefetch").
+     - ``reply_first`` in ``merge_race`` (r22).
+   * - DR38
+     - The reply head and the queue's lowest entry waited while port A
+       read their VT. Where every free word met that read, or no word was
+       free, they never left, and the queue's credits stopped the link.
+     - serious
+     - Both write with the write-back of their VT, in one port B access
+       (disjoint fields). The queue offers any entry that port A does not
+       read, round robin.
+     - ``reply_phase``, ``reply_busy`` and ``queue_phase`` in
+       ``merge_race`` (r22).
+   * - DR39
+     - A label write that took a lane's last credit had its data word held
+       by ``rx_ready``, with everything behind it, while the lane's port B
+       stayed busy.
+     - serious
+     - ``rx_ready`` asks for two credits only after a VT record header,
+       decoded at the port, and a label's data word takes none.
+     - ``label_credit`` in ``merge_race`` (r22).
+   * - DR40
+     - A B3 took ``force_b3`` from the controls read at R1 and the path
+       membership from the HO flops at R3, and the STS-48c fold from
+       earlier still, so a byte near an ``HO_CFG`` write mixed the old and
+       new values.
+     - serious
+     - Every input of one B3 comes from one reading of ``HO_CFG``, and the
+       fold runs both ways along the band so that each lane adds its own
+       partial at that reading.
+     - ``b3_write`` in ``sts48c`` (r22).
+   * - DR41
+     - ``rst_rx_n`` cleared the decoder's command register at once, at a
+       time unrelated to ``clk_core``, while the dispatch flops that sample
+       it ran on, so a credit could be lost or counted twice.
+     - serious
+     - Each domain's asynchronous reset pins take only its own reset port.
+       The other port enters through a synchronizer, and the FIFO pointer
+       resets wait until the far side is in reset.
+     - ``make check-resets`` and its bad case, ``reset_edges`` in
+       ``resets_core``, ``resets_rx`` (r22).
+   * - DR42
+     - ``rst_core_n`` cleared ``rx_ready`` and ``ret_valid`` between
+       ``clk_rx`` edges, so the monitor could count a word that the block
+       never took, and parse later data words as headers.
+     - serious
+     - As DR41. Both fall at a ``clk_rx`` edge, and the interface states
+       what happens to a word taken in the first ``clk_rx`` edges of a core
+       reset.
+     - As DR41, with the link outputs checked at each core reset.
+   * - DR43
+     - A merge into the queue entry whose turn had come held it back, and
+       the turn moved on, so repeated merges could keep the entry queued
+       with its credit out.
+     - serious
+     - A merge into the entry being written is written with it, and both
+       credits return.
+     - Directed check in ``merge_race`` (r22).
+   * - DR44
+     - The J2 fetch bound of 8,000 core cycles failed at 8.333 ns when the
+       payload paused after each row's overhead, since requests come only
+       with VT bytes.
+     - serious
+     - The bound is stated in words taken at ``pay_in``, as the rule for
+       trace writes already counted them.
+     - Interface "Traces". Not run as a bench case.
+   * - DR45
+     - After a VT record, ``rx_ready`` asked for two free credits in every
+       lane, so one lane near full slowed a burst of records for another.
+     - serious
+     - Two credits are asked only in the record's own lane, one in the
+       others.
+     - Directed check in ``merge_race`` (r22).
+   * - DR46
+     - The receive link takes words for two or three ``clk_rx`` edges after
+       ``rst_core_n`` falls, while the logic behind it is in reset, and two
+       documents said it never does.
+     - serious
+     - None in the design: the link must change only at ``clk_rx`` edges.
+       The interface and the integration notes state the exception and the
+       outcome of each such word.
+     - ``resets_core`` checks the link outputs at each core reset (r22).
+   * - DR47
+     - The design relies on each reset port being driven from its own
+       clock, which only the integration notes and the constraints said.
+     - minor
+     - The interface states it with the port's input delay.
+     - Interface "Clocks and resets".
+   * - DR48
+     - At the crossing bound the receive FIFO's pointer round trip exceeds
+       the 5 ``clk_rx`` periods that one word a cycle needs at 100 and
+       104 MHz.
+     - minor
+     - The specification derives the depth and states the limit. The
+       routed crossings are far shorter than the bound.
+     - Specification "Crossings". Not run as a bench case.
+   * - DR49
+     - The minimum-length derivation gave the core link reset 3.8 periods
+       after ``rst_rx_n``, where the ordering table gives 0.8 plus 2.
+     - minor
+     - Corrected to 28.0, 26.9 and 23.3 ns.
+     - Specification "Minimum length".
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with
@@ -432,4 +545,14 @@ unchanged through the hold cells, no chain end moved, no spare changed, the
 equivalence proof holds with ``scan_en`` at 0 (the hold cells on the scan
 path are covered by the chain trace), and the clock pins below the delays
 see at most 84.8 ps of slew at the typical corner, against 150 ps.
-
+The review of release 2.0's fixes found these sound. Port A never samples
+a word that port B writes on the same edge, a queued update stays in the
+forwarding compare until the macro writes it, credits return at every
+write and merge, and the 64-cycle rule keeps about 100 ns of margin. The
+link's credit look-ahead holds exactly for one lane with records, label
+writes and their mixes. Every input of a B3 comes from one ``HO_CFG``
+reading, each lane's partial enters once, the 240 ns rule holds for writes
+of the slot and of other slots (173 ns at most at 100 MHz), and the
+latency stays at 7. Each domain's asynchronous pins take only its own port,
+the pointer ordering keeps at least 9.3 ns of margin, and the least reset
+lengths lie under the 64.3 ns minimum.
