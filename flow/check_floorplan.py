@@ -353,8 +353,11 @@ class Checker:
         return bottom, top
 
     def check_east_end(self):
+        # The flow releases the region before repair, and legalization may then move a cell past its
+        # edge, across the band's edge as along it, so both take the same tolerance.
         units = set(self.settings["east_end_units"])
-        reach = float(self.settings["east_end_width"]) + float(self.settings["east_end_tolerance"])
+        tolerance = float(self.settings["east_end_tolerance"])
+        reach = float(self.settings["east_end_width"]) + tolerance
         bottom, top = self.band()
         cells = [n for n in self.layout["components"] if n.split(".")[0] in units]
         if not cells:
@@ -363,7 +366,7 @@ class Checker:
         outside = 0
         for name in sorted(cells):
             box = self.box(name)
-            if box[0] < self.core[2] - reach or box[1] < bottom - 1.0 or box[3] > top + 1.0:
+            if box[0] < self.core[2] - reach or box[1] < bottom - tolerance or box[3] > top + tolerance:
                 outside += 1
                 if outside <= 5:
                     self.fail("east-end cell %s at (%.1f, %.1f) is outside the last %.0f um of the band"

@@ -114,10 +114,11 @@ foreach inst [$block getInsts] {
 
 # Keep the region to whole rows of the band
 # The halos need not end on the row grid, and a row that the region only partly covers would let
-# the placer put a cell of the region partly outside the band.
+# the placer put a cell of the region partly outside the band. The top edge ends one unit below a
+# row edge, because the placer takes a row that starts on the region's top edge as inside it.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_bottom [expr {[$core yMin] + (($band_bottom - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
-set band_top [expr {[$core yMin] + (($band_top - [$core yMin]) / $row_height) * $row_height}]
+set band_top [expr {[$core yMin] + (($band_top - [$core yMin]) / $row_height) * $row_height - 1}]
 
 # Draw the region at the east end of the band
 set region_left [expr {[$core xMax] - round($east_end_width * $dbu)}]

@@ -42,14 +42,21 @@ set row_height [expr {[$site_object getHeight] / double($dbu)}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: %.0f%% of the cells and macros asks for a core of %.2f x %.2f um" \
+  [expr {100 * $utilization}] $core_width $core_height]
+
+# Hold the outline of RTL freeze
+# Later RTL changes keep the die, and the start utilization moves with the cell area instead.
+lassign $core_size_frozen core_width core_height
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 set core_left $die_margin_x
 set core_bottom $die_margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-puts [format "floorplan: core %.2f x %.2f um, target utilization %.0f%%" \
-  $core_width $core_height [expr {100 * $utilization}]]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%% at the start" \
+  $core_width $core_height [expr {100 * $start_utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

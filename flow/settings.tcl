@@ -68,6 +68,8 @@ set tile_count 4
 set macro_halo 40.0
 set die_margin_x 9.60
 set die_margin_y 7.56
+# Core of the outline at RTL freeze, which the specification's die area limit holds
+set core_size_frozen {4402.56 1103.76}
 
 # Routing
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -104,9 +106,10 @@ set port_buffer_cell sg13g2_buf_4
 set port_buffer_reach 20.0
 set clock_ports {clk_core clk_rx}
 set sequential_patterns {sg13g2_*df* sg13g2_dl* sg13g2_*lgcp*}
-# Units of the east end, by instance name, and the width of their region
+# Units of the east end, by instance name, the width of their region, and how far legalization may
+# move one of them past the region's edge once the region is released for repair
 set east_end_units {u_rx_link u_ret_link u_rx_fifo u_ret_fifo u_cfg u_merge u_init u_rx_reset u_rx_link_reset u_core_link_reset}
-set east_end_width 496.0
+set east_end_width 504.0
 set east_end_tolerance 40.0
 # Spare cells
 # Each group holds these kinds, and tie cells hold every input but a clock low. Groups stand on a
