@@ -323,73 +323,16 @@ The timing ECO rounds of the 104 MHz revision keep the spares out of their
 repair, and the ECO check compares each spare's cell, place and nets with
 the base, so the list of the base also holds for the revision.
 
-Fixed stepping
-~~~~~~~~~~~~~~
-
-Release 1.3 makes the K4 code fix with spares (the *Hatchetfish-TPOH
-specification*, "Fixed stepping"). It takes 18 spares (8 ``mux2_1``, 5
-``nor2_1``, 5 ``inv_1``) and changes only the masks of Metal1, Via1, Metal2,
-Via2 and Metal3. Every other mask of the fixed stepping, from the front end
-to Via3 and up to TopMetal2, is the base's. The pins, the LEF view and the
-clock tree are the same as the base's.
-
-.. list-table:: Spares after the fix (r17)
-   :header-rows: 1
-
-   * - Kind
-     - Free
-     - Free for a fix on Metal1 to Metal3
-   * - ``inv_1``
-     - 159
-     - 141
-   * - ``buf_2``
-     - 82
-     - 73
-   * - ``nand2_1``
-     - 164
-     - 146
-   * - ``nor2_1``
-     - 159
-     - 157
-   * - ``a21oi_1``
-     - 82
-     - 81
-   * - ``o21ai_1``
-     - 82
-     - 76
-   * - ``xor2_1``
-     - 82
-     - 76
-   * - ``xnor2_1``
-     - 82
-     - 76
-   * - ``mux2_1``
-     - 74
-     - 69
-   * - ``dfrbpq_1``
-     - 164
-     - 158
-   * - ``antennanp``
-     - 82
-     - 79
-
-A spare that a fix on Metal1 to Metal3 cannot take has a tie wire on Via3
-or above, which such a fix would have to change, or pins that the held
-wires leave no way into. The spare list of each fixed revision marks every
-spare ``free``, ``used`` or ``high``, and a later fix on the fixed stepping
-starts from that list. The free spares that a low-metal fix can take reach
-every logic cell within 326 to 350 um for most kinds (r17), so a later fix
-may need longer wires than the 240 um of the base's plan.
-
 Hand-off
 --------
 
-Five revisions are delivered, each as its own database with its own views:
-the base stepping at 100 MHz and 104 MHz, and the fixed stepping at 100 MHz,
-104 MHz and 120 MHz (the fast grade). ``make views`` writes them into
-``build/views/REVISION/`` (``tpoh``, ``tpoh_eco``, ``tpoh_fix``,
-``tpoh_eco_fix`` and ``tpoh_fast``), and ``make check-views-all`` times each
-Liberty view against the revision's own sign-off at its corner.
+Three revisions are delivered, each as its own database with its own
+views: the base at 100 MHz, its 104 MHz revision and the 120 MHz fast
+grade. ``make views`` writes them into ``build/views/REVISION/``
+(``tpoh``, ``tpoh_eco`` and ``tpoh_fast``), and ``make check-views-all``
+times each Liberty view against the revision's own sign-off at its
+corner. The five revisions of releases 1.3 to 1.5, with the K4 rule made
+in metal on the older base, are described in the release notes.
 
 .. list-table::
    :header-rows: 1
@@ -484,25 +427,15 @@ Revisions
      - 9.615 ns, setup uncertainty 0.3 ns
      - the same percentages of 9.615 ns
      - the routed base after the ECO rounds in ``eco/``
-   * - ``tpoh_fix`` (fixed base)
-     - 10.0 ns, setup uncertainty 0.3 ns
-     - percentages of 10.0 ns
-     - the routed base with the K4 code fix in metal (``eco/fix/``)
-   * - ``tpoh_eco_fix``
-     - 9.615 ns, setup uncertainty 0.3 ns
-     - the same percentages of 9.615 ns
-     - the fixed base after the ECO rounds in ``eco/``
    * - ``tpoh_fast`` (fast grade)
      - 8.333 ns, setup uncertainty 0.3 ns
      - the same percentages of 8.333 ns
-     - the fixed base after the fast grade's rounds in ``eco/``
+     - the routed base after the fast grade's rounds in ``eco/``
 
-All five share the floorplan, the macros, the pins, the power grid and the
-clock tree above its leaf buffers, so their LEF views are the same. The two revisions of a
-stepping share the netlist function. The fixed stepping's function differs
-from the base's only in K4 while ``force_vt_rdi`` is set, as the
-*Hatchetfish-TPOH interface* gives it. The clk_rx side, the scan shift mode
-and the crossing scheme are unchanged. The crossing bounds are 80% of the
+All three share the floorplan, the macros, the pins, the power grid, the
+clock tree above its leaf buffers and the netlist function, so their LEF
+views are the same. The clk_rx side, the scan shift mode and the crossing
+scheme are the same in each. The crossing bounds are 80% of the
 ``clk_core`` period in each revision. Pick the database that matches the
 chip's stepping and clock rate.
 
@@ -514,9 +447,9 @@ configuration. Each round is then a script in ``eco/`` that reads the routed
 base with that run's Liberty files and parasitics of each corner and the
 revision's constraints, and repairs only the checks that fail in its own
 session or in the sign-off's run. The instances counted are every placed
-instance but fill cells and spares, 50,074 in the base (standard cells,
+instance but fill cells and spares, 50,205 in the base (standard cells,
 antenna diodes and the eight SRAMs), and all rounds together may touch 3%
-of them (1,502). The rounds leave the spares untouched.
+of them (1,506). The rounds leave the spares untouched.
 
 .. list-table::
    :header-rows: 1
