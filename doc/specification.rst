@@ -1430,17 +1430,24 @@ counts of run r03, and the trace-reply buffers of 32 entries came after it.
    * - Count
      - Run r03
      - Synthesis at RTL freeze
+     - Synthesis of release 2.0 (r22)
    * - All cells
      - 31,514
      - 33,950
+     - 36,098
    * - Logic cells without buffers and ties
      - 30,027
      - 32,352
+     - 34,150
    * - Flops
      - 11,572
      - 12,744
+     - 12,914
 
-The count at RTL freeze is about 9.5% above the planned 31,000 cells.
+The count at RTL freeze is about 9.5% above the planned 31,000 cells, and
+release 2.0 adds about 6% to it: the queue's choice of any entry and its
+share of the write-back, the trace-reply buffer's moved head, the B3
+reading of ``HO_CFG`` with the two-way fold, and the link resets.
 ``MERGE_DEPTH`` cannot go lower, and no logic is added or removed to reach a
 size. The flop count is well above the first estimate of 7,000, because the
 high-order context, the queues and the reply buffers alone take about 6,800.

@@ -23,11 +23,13 @@ set late_ratio 1.05
 # Delays below a leaf, shortest first
 # Each is a chain of cells, with its delay at the slow corner's late and the fast corner's early
 # arrival, as the sign-off measured the single cells after the first try of this round (r18).
-# The buffer after sd2 trims the step between sd2 and sd3.
+# The buffer after sd2 and the pair of sd1 trim the step between sd2 and sd3, which the skew cap
+# of registers on an early leaf can leave no room for.
 set delay_options {
   {sg13g2_dlygate4sd1_1} {0.25 0.09}
   {sg13g2_dlygate4sd2_1} {0.32 0.13}
   {sg13g2_dlygate4sd2_1 sg13g2_buf_1} {0.42 0.17}
+  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1} {0.50 0.18}
   {sg13g2_dlygate4sd3_1} {0.61 0.26}
 }
 set hold_cells_by_size {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -197,7 +199,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     replace_cell [lindex $cells 0] [lindex $masters 0]
     foreach master [lrange $masters 1 end] {
       set cell [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
-        -buffer_name fast_clock_trim_$index -net_name fast_clock_trim_$index]
+        -buffer_name fast_clock_trim_${index}_$pass -net_name fast_clock_trim_${index}_$pass]
       set inst [$block findInst [get_full_name $cell]]
       [[$inst findITerm X] getNet] setSigType CLOCK
       lappend cells [$inst getName]
