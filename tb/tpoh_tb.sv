@@ -3319,6 +3319,24 @@ module tpoh_tb;
       drain_link();
     end
     $display("reset_edges: %0d link words taken after rst_core_n fell, and dropped", rx_dropped - dropped);
+    scan_mode_in_reset();
+  endtask
+
+  // Raise scan_mode in the middle of a reset of both domains. The bypass hands every reset pin to its
+  // own port, which is low, so the block must stay in reset and the monitors must see no port move.
+  task automatic scan_mode_in_reset();
+    assert_core_reset();
+    assert_rx_reset();
+    #(RESET_MIN);
+    scan_mode = 1;
+    #(RESET_MIN);
+    scan_mode = 0;
+    #(RESET_MIN);
+    release_rx_reset();
+    #(0.37);
+    release_core_reset();
+    wait_ready((INIT_CYCLES + 200) * core_period);
+    $display("reset_edges: scan_mode raised and dropped during both resets");
   endtask
 
   task automatic run_reset_edges();
