@@ -6,8 +6,10 @@ source [file join [file dirname [info script]] fast_session.tcl]
 # A read register gets a delay below its leaf buffer when its setup slack at the slow corner is
 # under the target, and only while the paths that it launches keep the delay and a margin. The
 # scan-input hold target is 50 ps over the hold uncertainty's own, because the round's estimate
-# of it was seen up to 57 ps high against the sign-off.
-set setup_target 0.10
+# of it was seen up to 57 ps high against the sign-off. The setup target is 0.20 ns because the
+# round sizes its delays before the new nets are routed, and on the layout of release 2.0 the
+# routed nets then took up to 0.15 ns of what the session had seen.
+set setup_target 0.20
 set hold_target 0.10
 set launch_margin 1.0
 set sinks_per_delay 3
