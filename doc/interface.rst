@@ -402,10 +402,12 @@ word is free.
 A lane completes its J2 fetches mostly in the order in which it made them.
 Once the fetches before it are done, a fetch completes with the next byte of
 its own VT, or at the latest 5 words after the next word that carries no VT
-byte (kinds 10 to 14) of the lane. A fetch that has waited 64 words at the
-head of that order while others wait behind it moves behind them, so a VT
-that stops sending bytes delays the other fetches of its lane by at most 64
-words each time its fetch comes to the head.
+byte (kinds 10 to 14) of the lane. A fetch at the head of that order that
+has seen 512 words in a row carry a VT byte of the lane, none of them of its
+own VT, moves behind the others, so a VT that stops sending bytes delays the
+other fetches of its lane by at most 512 words each time its fetch comes to
+the head. Every real frame has a word without a VT byte of the lane within
+348 words, so there the order is kept.
 
 A trace write reaches its memory within 1 us of the ``clk_rx`` edge that
 takes its last data word. For a J1 or J2 byte ``b`` and a write ``W`` of the

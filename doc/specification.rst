@@ -941,9 +941,10 @@ The head entry of the reply buffer is held in flops. Its address is compared
 with the write-back address and with the port A read address before it is
 offered to port B, and the register keeps both compares off the entry
 select. Replies are written in the order they arrive, with one exception. A
-head that has waited 64 cycles while other replies are stored is written
-back behind them, and the oldest stored reply becomes the head, in a cycle
-in which no reply arrives. In a lane with a VT byte in every word, a head
+head that has seen 512 write-backs of other VTs in a row while other replies
+are stored is written back behind them, and the oldest stored reply becomes
+the head, in a cycle in which no reply arrives. A word without write-back
+ends the count. In a lane with a VT byte in every word, a head
 whose VT no longer comes could otherwise never be written, and every reply
 behind it would wait. A VT has at most one fetch open, so replies need no
 order among themselves, and the buffer never holds more than its 32

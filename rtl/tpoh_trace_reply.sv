@@ -34,7 +34,7 @@ module tpoh_trace_reply (
   logic                  head_valid;
   logic [8:0]            head_addr;
   logic [7:0]            head_byte;
-  logic [5:0]            head_wait;
+  logic [8:0]            head_wait;
   logic                  rotate;
   logic                  load;
 
@@ -67,10 +67,12 @@ module tpoh_trace_reply (
   assign drain_addr = head_addr;
   assign drain_byte = head_byte;
 
-  // Move a head that has waited 64 words behind the stored replies
+  // Move a head that has seen 512 write-backs of other VTs in a row behind the stored replies
   // In a lane with a VT byte in every word, a head whose VT no longer comes
-  // is never written, and it would hold every reply behind it. Replies have no
-  // order among themselves, since a VT has at most one fetch open.
+  // is never written, and it would hold every reply behind it. In a real
+  // frame a word without write-back comes within 348 words and ends the count,
+  // so the move never changes the order there. Replies need no order among
+  // themselves, since a VT has at most one fetch open.
   assign rotate = head_valid & !drain & stored & !reply_valid & (&head_wait);
 
   // Refill the head from the oldest stored reply
@@ -91,7 +93,7 @@ module tpoh_trace_reply (
         rd_ptr <= rd_ptr + 1'b1;
       end
       head_valid <= load | (head_valid & !drain);
-      if (load) begin
+      if (load || !share_en) begin
         head_wait <= '0;
       end else if (head_valid && !drain) begin
         head_wait <= head_wait + 1'b1;
