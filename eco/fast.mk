@@ -4,7 +4,7 @@ FAST = $(BUILD)/fast
 FAST_PERIOD_NS = 8.333
 FAST_CONFIG = signoff/tpoh_fast.toml
 FAST_PICTURE = runs/img/fast_routed.png
-FAST_BUDGET = 1506
+FAST_BUDGET = 1503
 FAST_ENV = FLOW_DIR=$(FAST) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
   ECO_DIR=$(FAST) ECO_SDC=eco/uncertainty.sdc CORE_PERIOD_NS=$(FAST_PERIOD_NS)
 
@@ -97,7 +97,7 @@ FAST_BAD = $(FAST)/bad
 check-eco-fast-bad: $(FAST)/final.def
 	@mkdir -p $(FAST_BAD)
 	python3 eco/bad_revision.py $(FAST)/final.def $(FAST_BAD)/final.def
-	echo "round1: of 50205 instances (fill cells and 1558 spares aside): 10 resized, 1500 added, 0 moved, 0 removed" \
+	echo "round1: of 50107 instances (fill cells and 1596 spares aside): 10 resized, 1500 added, 0 moved, 0 removed" \
 	    > $(FAST_BAD)/round1_changes.txt
 	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(FAST_BAD)/final.def \
 	    --rounds $(FAST_BAD)/round1_changes.txt --budget $(FAST_BUDGET) --clock-tree > $(FAST_BAD)/check.log 2>&1; \
