@@ -1441,6 +1441,7 @@ module tpoh_tb;
     read_identity();
     depth = model.merge_depth;
     label_credit();
+    credit_lanes();
     write_labels(5);
     settle();
     background_vt = 0;
@@ -1726,6 +1727,101 @@ module tpoh_tb;
     power_up();
     read_identity();
     label_credit();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Credits of a near-full lane
+
+  // End the run at the first broken rule, with the busy lane released
+  task automatic part_fail(string part, string message);
+    fail(message);
+    $display("%s: stopped at the first failure", part);
+    stop_busy();
+    finish_run();
+  endtask
+
+  // Require the words sent since credit_begin on consecutive rx edges
+  task automatic burst_taken(string part, string what, int words, output bit ok);
+    longint offered;
+    offered = rx_edge;
+    while (rx_accept_edge.size() < words && rx_edge - offered < words + CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+    ok = 0;
+    if (rx_accept_edge.size() < words)
+      part_fail(part, $sformatf("%s: %0d of %0d words taken, the rest held %0d rx cycles", what,
+                                rx_accept_edge.size(), words, rx_edge - offered));
+    else if (rx_accept_edge[words - 1] - rx_accept_edge[0] != words - 1)
+      part_fail(part, $sformatf("%s: %0d words taken over %0d rx cycles", what, words,
+                                rx_accept_edge[words - 1] - rx_accept_edge[0] + 1));
+    else
+      ok = 1;
+    if (ok) $display("%s: %s: %0d words taken back to back", part, what, words);
+  endtask
+
+  // Read the VTs added since first back through a V5 and a K4 of each
+  task automatic read_back(string part, int first[4]);
+    logic [31:0] data;
+    logic [63:0] tags;
+    int rows;
+    int count;
+    #(2 * UPDATE_NS);
+    count = 0;
+
+    // Keep the V5 and the K4 of one VT 6 words apart at least
+    rows = 6;
+    for (int lane = 0; lane < 4; lane++) begin
+      count += credit_slot[lane].size() - first[lane];
+      if (credit_slot[lane].size() - first[lane] > rows) rows = credit_slot[lane].size() - first[lane];
+    end
+    for (int kind = 0; kind < 2; kind++)
+      for (int index = 0; index < rows; index++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          data[8 * lane +: 8] = $urandom;
+          tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
+          if (first[lane] + index < credit_slot[lane].size())
+            tags[16 * lane +: 16] = make_tag((kind == 0) ? KIND_V5 : KIND_K4, 0, credit_slot[lane][first[lane] + index],
+                                             credit_vt[lane][first[lane] + index]);
+        end
+        gen.extra_data.push_back(data);
+        gen.extra_tags.push_back(tags);
+      end
+    gen_on = 1;
+    wait_words();
+    $display("%s: V5 and K4 read back for %0d VTs", part, count);
+  endtask
+
+  // Fill lane 1 to one credit short with its port B busy, then send a burst of records for lane 0
+  task automatic credit_lanes();
+    int depth;
+    int first[4];
+    longint offered;
+    bit ok;
+    depth = model.merge_depth;
+    foreach (first[lane]) first[lane] = credit_slot[lane].size();
+
+    start_busy(1);
+    for (int index = 0; index < depth - 1; index++) credit_update(1, 0);
+    offered = rx_edge;
+    while (rx_queue.size() > 0 && rx_edge - offered < depth + CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+    if (rx_queue.size() > 0) begin
+      part_fail("credit_lanes", $sformatf("lane 1: %0d of %0d records held with its credits free", rx_queue.size(),
+                                          depth - 1));
+      return;
+    end
+
+    credit_begin();
+    for (int index = 0; index < depth; index++) credit_update(0, 0);
+    burst_taken("credit_lanes", $sformatf("lane 0, %0d records with lane 1 one credit short", depth), depth, ok);
+    if (!ok) return;
+    stop_busy();
+    drain_link();
+    read_back("credit_lanes", first);
+  endtask
+
+  task automatic run_credit_lanes();
+    watchdog_ns = 200000.0;
+    power_up();
+    read_identity();
+    credit_lanes();
   endtask
 
   // Newest remote state of a VT, with every update taken so far applied
@@ -3778,6 +3874,7 @@ module tpoh_tb;
       "reset_edges": run_reset_edges();
       "vt_force": run_vt_force();
       "label_credit": run_label_credit();
+      "credit_lanes": run_credit_lanes();
       "b3_write": run_b3_write();
       "reply_first": run_portb(5'b00001);
       "reply_phase": run_portb(5'b00010);
