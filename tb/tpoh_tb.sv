@@ -1441,6 +1441,7 @@ module tpoh_tb;
     read_identity();
     depth = model.merge_depth;
     label_credit();
+    merge_turn();
     credit_lanes();
     write_labels(5);
     settle();
@@ -1730,7 +1731,39 @@ module tpoh_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Credits of a near-full lane
+  // Credits of a near-full lane, and a merge on a queue entry's turn
+
+  // A record reaches lane 0's queue in the cycle in which port B serves the word taken 4 core edges after the
+  // first core edge that follows the record's receive FIFO write, one clk_rx edge after the link takes it.
+  // That FIFO write must keep clear of core edges, or the synchronizer could take it one edge later.
+  // merge_turn checks the count before it relies on it.
+  localparam int TURN_LANE = 0;
+  localparam int TURN_EDGES = 4;
+  localparam real TURN_CLEARANCE_NS = 0.05;
+  localparam int TURN_SPACING = 6;
+  localparam int TURN_VTS = 6;
+
+  real core_rise_time;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+
+  // Keep port B of lane 0 busy: a VT byte in every word, over the last 6 VTs of slot 0 in turn
+  task automatic turn_busy_words();
+    logic [63:0] tags;
+    int step;
+    step = 0;
+    while (busy_on) begin
+      if (gen.extra_data.size() < 8) begin
+        for (int lane = 0; lane < 4; lane++) tags[16 * lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
+        tags[16 * TURN_LANE +: 16] = make_tag(KIND_VT_BYTE, 0, TURN_LANE, NUM_VTS - TURN_VTS + step % TURN_VTS);
+        step++;
+        gen.extra_data.push_back($urandom);
+        gen.extra_tags.push_back(tags);
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
 
   // End the run at the first broken rule, with the busy lane released
   task automatic part_fail(string part, string message);
@@ -1739,6 +1772,20 @@ module tpoh_tb;
     stop_busy();
     finish_run();
   endtask
+
+  // Add a new VT of the lane to those read back, without sending an update
+  function automatic int new_vt(int lane);
+    int index;
+    index = credit_slot[lane].size();
+    credit_slot[lane].push_back(4 * (index % 12) + lane);
+    credit_vt[lane].push_back(index / 12);
+    return index;
+  endfunction
+
+  function automatic logic [31:0] new_vt_record(int lane, int index);
+    return vt_record(credit_slot[lane][index], credit_vt[lane][index], $urandom_range(15), $urandom_range(1),
+                     $urandom_range(7));
+  endfunction
 
   // Require the words sent since credit_begin on consecutive rx edges
   task automatic burst_taken(string part, string what, int words, output bit ok);
@@ -1815,6 +1862,155 @@ module tpoh_tb;
     stop_busy();
     drain_link();
     read_back("credit_lanes", first);
+  endtask
+
+  // Send a record on a clk_rx edge whose FIFO write keeps clear of core edges, and give the core edge whose
+  // word meets the record in the queue of lane 0
+  task automatic turn_send(logic [31:0] record, output longint at_edge, output bit ok);
+    real phase;
+
+    // Pick the edge: the link takes the record on the next one, and writes it on the one after
+    do begin
+      @(posedge clk_rx);
+      #0.01;
+      phase = rx_rise_time + 2.0 * RX_PERIOD - core_rise_time;
+      phase = phase - $floor(phase / core_period) * core_period;
+    end while (phase < TURN_CLEARANCE_NS || phase > core_period - TURN_CLEARANCE_NS);
+    rx_accept_edge.delete();
+    send(record);
+    @(posedge clk_rx);
+    #0.01;
+    ok = 0;
+    at_edge = 0;
+    if (rx_accept_edge.size() != 1) begin
+      part_fail("merge_turn", $sformatf("timed record %08h not taken on the edge after it was offered", record));
+      return;
+    end
+    @(posedge clk_rx);
+    #0.01;
+    at_edge = core_edge + 1 + TURN_EDGES;
+    ok = 1;
+  endtask
+
+  // Take a word without a VT byte of the busy lane on a given core edge, in place of a queued busy word
+  task automatic turn_word(longint at_edge, output bit ok);
+    logic [63:0] tags;
+    int index;
+    word_t taken;
+    @(posedge clk_core);
+    #0.01;
+    ok = 0;
+    index = int'(at_edge - core_edge) - 1;
+    if (index < 0 || index >= gen.extra_tags.size()) begin
+      part_fail("merge_turn", $sformatf("no busy word queued for core edge %0d at edge %0d", at_edge, core_edge));
+      return;
+    end
+    tags = gen.extra_tags[index];
+    tags[16 * busy_lane +: 16] = {4'(KIND_TOH), 12'($urandom)};
+    gen.extra_tags[index] = tags;
+    while (core_edge < at_edge) begin
+      @(posedge clk_core);
+      #0.01;
+    end
+    taken = expected[expected.size() - 1];
+    if (taken.edge_in != at_edge || taken.tag[16 * busy_lane + 12 +: 4] != 4'(KIND_TOH)) begin
+      part_fail("merge_turn", $sformatf("the word without a VT byte was not taken on core edge %0d", at_edge));
+      return;
+    end
+    ok = 1;
+  endtask
+
+  // Let a record merge into a queue entry on its turn, after every other entry has been written
+  task automatic merge_turn();
+    int depth;
+    int first[4];
+    int early;
+    int label;
+    longint at_edge;
+    longint offered;
+    bit ok;
+    depth = model.merge_depth;
+    foreach (first[lane]) first[lane] = credit_slot[lane].size();
+
+    // Write the trace replies still held, then let the slot's J1 and the 6 busy VTs make their first fetches,
+    // one in 16 cycles at most, before any word without a VT byte is placed. A reply would take that word
+    // ahead of the queue.
+    repeat (64) @(posedge clk_core);
+    busy_lane = TURN_LANE;
+    busy_on = 1;
+    gen_on = 1;
+    fork
+      turn_busy_words();
+    join_none
+    repeat ((1 + TURN_VTS) * 16 + 64) @(posedge clk_core);
+
+    // Check the timing: a record that meets its word in the empty queue is not written by it
+    early = new_vt(TURN_LANE);
+    turn_send(new_vt_record(TURN_LANE, early), at_edge, ok);
+    if (!ok) return;
+    turn_word(at_edge, ok);
+    if (!ok) return;
+
+    // Fill the queue, and hold a label write for a new VT on the last credit
+    rx_accept_edge.delete();
+    for (int index = 0; index < depth - 1; index++) credit_update(TURN_LANE, 0);
+    label = new_vt(TURN_LANE);
+    write_config(TARGET_LABEL, credit_slot[TURN_LANE][label], credit_vt[TURN_LANE][label], 0, $urandom_range(7));
+    offered = rx_edge;
+    while (rx_edge - offered < depth + CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+    if (rx_accept_edge.size() != depth - 1) begin
+      part_fail("merge_turn", $sformatf("lane %0d: %0d of %0d words taken with one record queued, expected %0d%s",
+                                        TURN_LANE, rx_accept_edge.size(), depth + 1, depth - 1,
+                                        (rx_accept_edge.size() > depth - 1) ?
+                                        ", so the timed record reached the queue before its word" : ""));
+      return;
+    end
+    $display("merge_turn: lane %0d, a record timed into the empty queue kept its credit past its word", TURN_LANE);
+
+    // Free one entry for the label write, which then waits behind every other entry
+    turn_word(core_edge + 4, ok);
+    if (!ok) return;
+    offered = rx_edge;
+    while (rx_accept_edge.size() < depth + 1 && rx_edge - offered < CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+    if (rx_accept_edge.size() < depth + 1) begin
+      part_fail("merge_turn", $sformatf("lane %0d: label write not taken %0d rx cycles after a word without a VT byte",
+                                        TURN_LANE, CREDIT_RETURN_CYCLES));
+      return;
+    end
+    #(UPDATE_NS);
+    for (int index = 0; index < depth - 1; index++) begin
+      turn_word(core_edge + 4, ok);
+      if (!ok) return;
+      repeat (TURN_SPACING) @(posedge clk_core);
+    end
+    $display("merge_turn: lane %0d, %0d words without a VT byte for the entries ahead of the label write for VT %0d.%0d",
+             TURN_LANE, depth - 1, credit_slot[TURN_LANE][label], credit_vt[TURN_LANE][label]);
+
+    // Merge a record into the label write's entry on its turn, with no word without a VT byte after it
+    turn_send(new_vt_record(TURN_LANE, label), at_edge, ok);
+    if (!ok) return;
+    turn_word(at_edge, ok);
+    if (!ok) return;
+    $display("merge_turn: lane %0d, record for the same VT met its turn, the word taken on core edge %0d", TURN_LANE,
+             at_edge);
+    repeat (CREDIT_RETURN_CYCLES) @(posedge clk_rx);
+
+    // Every credit must be back: a full queue of records for new VTs on consecutive edges
+    credit_begin();
+    for (int index = 0; index < depth; index++) credit_update(TURN_LANE, 0);
+    burst_taken("merge_turn", $sformatf("lane %0d, %0d records after a merge on the label write's turn", TURN_LANE,
+                                        depth), depth, ok);
+    if (!ok) return;
+    stop_busy();
+    drain_link();
+    read_back("merge_turn", first);
+  endtask
+
+  task automatic run_merge_turn();
+    watchdog_ns = 200000.0;
+    power_up();
+    read_identity();
+    merge_turn();
   endtask
 
   task automatic run_credit_lanes();
@@ -3874,6 +4070,7 @@ module tpoh_tb;
       "reset_edges": run_reset_edges();
       "vt_force": run_vt_force();
       "label_credit": run_label_credit();
+      "merge_turn": run_merge_turn();
       "credit_lanes": run_credit_lanes();
       "b3_write": run_b3_write();
       "reply_first": run_portb(5'b00001);
