@@ -461,35 +461,27 @@ of them (1,503). The rounds leave the spares untouched.
      - Moved
      - Removed
    * - 1 (``eco/round1.tcl``)
-     - nothing: setup +0.983 ns slow, hold +0.071 ns fast in the
-       sign-off's timing of the base (r15)
-     - 0
-     - 0
-     - 0
-     - 0
-   * - 1 on the fixed base
-     - nothing: setup +0.983 ns slow, hold +0.071 ns fast in the
-       sign-off's timing of the fixed base (r17)
+     - nothing: setup +1.023 ns slow, hold +0.240 ns slow in the
+       sign-off's timing of the base (r22)
      - 0
      - 0
      - 0
      - 0
 
-The first round found nothing to repair on either base, so each 104 MHz
-database is its base's layout timed at the shorter period. The spares that
-the fix used count as the fix's, and the rounds keep every spare out of
-their repair. Its netlist and DEF equal
-those of the base and its GDS holds the same layout, while its Liberty
-and SDC views are written for 9.615 ns.
+The first round found nothing to repair, so the 104 MHz database is the
+base's layout timed at the shorter period, and the rounds keep every spare
+out of their repair. Its netlist and DEF equal those of the base and its
+GDS holds the same layout, while its Liberty and SDC views are written for
+9.615 ns.
 
 Fast grade
 ~~~~~~~~~~
 
 The fast grade runs ``clk_core`` at 120 MHz for the chips whose
 shared-bus scheduler needs the extra idle slots. Its function, latency,
-``clk_rx`` side and scan shift are those of the fixed stepping, and its
-spare list equals the fixed base's. Its round added 193 cells to the fixed
-base and changed no other cell, as the table gives (r18).
+``clk_rx`` side and scan shift are those of the base, and its spare list
+equals the base's. Its round added 185 cells to the base and changed no
+other cell, as the table gives (r22).
 
 .. list-table::
    :header-rows: 1
@@ -499,12 +491,12 @@ base and changed no other cell, as the table gives (r18).
      - Where
    * - ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sg13g2_buf_1`` named
        ``fast_clock_delay_*`` and ``fast_clock_trim_*``
-     - 110 (72, 24, 14)
+     - 107 (51, 41, 15)
      - Below the leaf buffers of the 192 J2 trace read registers
        (``u_trace.g_tile[1..3].g_j2.u_ram.read_data``), which they clock
        later at the slow corner
    * - ``sg13g2_dlygate4sd1_1`` and ``sd2_1`` named ``fast_scan_hold_*``
-     - 83 (71, 12)
+     - 78 (70, 8)
      - Before the scan input of the read registers whose hold the later
        clock would break
 

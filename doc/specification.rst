@@ -1733,12 +1733,13 @@ which is 3.6% of 8.333 ns.
 Where the period goes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Timed by the sign-off at 8.333 ns, the fixed base fails setup at 113
-endpoints at the slow corner (worst -0.299 ns, r18), and every one of them
-is a J2 trace read register (``read_data`` of a 1024x64 wrapper). No other
-path fails, and hold passes at both corners. The worst path, bit 32 of the
-tile 3 J2 macro, is spent as follows (figures of the round's session, which
-reads slow setup 13 ps low against the sign-off and finds 117 endpoints):
+Timed by the sign-off at 8.333 ns, the base fails setup at 134 endpoints at
+the slow corner (worst -0.259 ns, r22), and every one of them is a J2 trace
+read register (``read_data`` of a 1024x64 wrapper). No other path fails,
+and hold passes at both corners. The layout of release 1.5 failed in the
+same way (113 endpoints, worst -0.299 ns, r18), and its worst path, bit 32
+of the tile 3 J2 macro, was spent as follows (figures of the round's
+session, which read slow setup 13 ps low against the sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -1802,6 +1803,9 @@ chains that covers the group's shortfall:
    * - ``sg13g2_dlygate4sd2_1`` and ``sg13g2_buf_1``
      - 0.42
      - 0.17
+   * - two ``sg13g2_dlygate4sd1_1``
+     - 0.50
+     - 0.18
    * - ``sg13g2_dlygate4sd3_1``
      - 0.61
      - 0.26
@@ -1818,7 +1822,7 @@ Two limits bound the delay.
   register keeps 30 ps of that. The sign-off takes arrivals midway between
   early and late, and the clock path is derated by 5% either way, so the
   round caps the late arrival at the slow corner at 1.05 times the mean plus
-  0.47 ns (2.914 ns in r18). The first try of the round used
+  0.47 ns (2.816 ns in r22, 2.914 ns in r18). The first try of the round used
   ``sg13g2_dlygate4sd3_1`` for 26 tile 3 registers, which then sat up to
   0.616 ns from the mean.
 - A later clock moves the scan capture too. Each delayed register takes its
@@ -1836,34 +1840,39 @@ Two limits bound the delay.
 New cells are legalized with every other cell locked, and the nets of new
 cells are routed again. The router also reroutes some untouched neighbours
 in the changed global-route cells, and no setting keeps it from doing so.
-In r18 it rerouted 352 nets of the fixed base. One is the force net of lane
-2 of the fixed stepping, and one is an inner net of the tile 2 clock tree
-(``clknet_6_7__f_clk_core_tile2_1``), which gained a 0.96 um jog on Metal2
-next to a new wire. The sign-off times the tree as it is routed.
+``make check-eco-fast`` reports these nets. The sign-off times the tree as
+it is routed.
 
-Round 1 selected all 192 J2 read registers on 86 leaf nets, and no other
-endpoint. It added 96 delays (72 ``sd1``, 10 ``sd2`` and 14 ``sd2`` with a
-``buf_1``) and 83 scan hold cells (71 ``sd1`` and 12 ``sd2``), 193
-instances of the 1,432, and resized, moved or removed none.
+The round sizes its delays before the new nets are routed, and the routed
+nets then take up to 0.15 ns of what its session saw, so its setup target
+is 0.20 ns. On the layout of release 2.0 the tile 3 read registers hang on
+the east end's leaves, 0.26 ns ahead of their macro, and the skew cap left
+some of them 0.516 ns of room, between ``sd2`` with a ``buf_1`` and
+``sd3``. The pair of ``sd1`` fills that step.
 
-.. list-table:: Round 1 in the sign-off's timing, func mode (r18)
+In r22, round 1 selected all 192 J2 read registers on 68 leaf nets, and no
+other endpoint. It added 90 delays (47 ``sd1``, 26 ``sd2``, 15 ``sd2``
+with a ``buf_1`` and 2 pairs of ``sd1``) and 78 scan hold cells, 185
+instances of the 1,503, and resized, moved or removed none.
+
+.. list-table:: Round 1 in the sign-off's timing, func mode (r22)
    :header-rows: 1
 
    * - Figure
-     - Fixed base at 8.333 ns
+     - Base at 8.333 ns
      - After round 1
    * - Setup WNS, slow
-     - -0.299 ns (113 failing, TNS -12.196 ns)
-     - +0.090 ns
+     - -0.259 ns (134 failing, TNS -8.155 ns)
+     - +0.122 ns
    * - Hold WNS, fast
-     - +0.071 ns
-     - +0.072 ns
+     - +0.065 ns
+     - +0.066 ns
    * - Hold WNS, slow
-     - +0.223 ns
-     - +0.227 ns
+     - +0.240 ns
+     - +0.242 ns
 
-The round's own session read slow setup 24 ps low after the round
-(+0.066 ns), because it times the new nets without wire.
+The round's own session read slow setup 36 ps low after the round
+(+0.086 ns), because it times the new nets as routed only at its end.
 
 The sign-off's frozen ``clock_tree`` item compares every cell of the tree,
 leaves and delay cells included, so ``tpoh_fast`` keeps ports, logic,
