@@ -1723,8 +1723,8 @@ latency, ``clk_rx`` and scan shift stay as they are. Frozen are the RTL, the
 netlist function, the floorplan, the macros, the pins, the power grid, the
 clock tree above its leaf buffers and every spare cell.
 
-All rounds together may resize, add or move at most 1,503 instances, 3% of
-the base's 50,107 function instances (every placed cell but fill and
+All rounds together may resize, add or move at most 1,520 instances, 3% of
+the base's 50,673 function instances (every placed cell but fill and
 spares). The port budgets keep their percentages of the period, and the
 crossing bound stays at 0.8 of the ``clk_core`` period (6.666 ns). The
 setup uncertainty stays at 0.30 ns, the specification's ``clk_core`` limit,
@@ -1853,7 +1853,8 @@ some of them 0.516 ns of room, between ``sd2`` with a ``buf_1`` and
 In r22, round 1 selected all 192 J2 read registers on 68 leaf nets, and no
 other endpoint. It added 90 delays (47 ``sd1``, 26 ``sd2``, 15 ``sd2``
 with a ``buf_1`` and 2 pairs of ``sd1``) and 78 scan hold cells, 185
-instances of the 1,503, and resized, moved or removed none.
+instances, within 3% of that base's 50,107, and resized, moved or removed
+none.
 
 .. list-table:: Round 1 in the sign-off's timing, func mode (r22)
    :header-rows: 1

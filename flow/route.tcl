@@ -25,6 +25,12 @@ report_stage_timing global_route
 # Repair timing on the global routes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Bring the repairs' buffers back to the kit's fanout limit
+# Rebuffering for setup can leave a buffer that drives more than 8 loads, as one on the scan
+# enable did, and only the design repair splits it.
+set_max_fanout 8 [current_design]
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect
