@@ -507,10 +507,7 @@ the mean ``clk_core`` arrival, so the chip's tree is balanced to the block
 pin as before. Hold ``scan_en`` low in functional operation, as for every
 revision.
 
-The fast grade passes the whole sign-off with the testbench of release
-1.5, whose REI checks no longer depend on the clock ratio: SIGNOFF PASS in
-run r20 and again in run r21, the whole sign-off of all five revisions at
-commit aeb401d. With the testbench of release 1.4 it missed the mutant bar
-at 8.333 ns, and its release 1.4 verdict with that miss listed was SIGNOFF
-OPEN. On the new bench all five revisions also pass the release runs
-(r21).
+The fast grade of release 2.0 closes timing in the sign-off's own timing
+after its round (setup +0.122 ns, hold +0.066 ns, r22). Its whole
+sign-off, with those of the other two revisions, is not finished yet, as
+the README says.

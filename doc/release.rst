@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is a new stepping, laid out anew from RTL that mends six faults
+of release 1.5's design and carries the K4 rule of the fixed stepping in the
+RTL itself. It delivers three revisions: the base ``tpoh`` at 100 MHz, its
+104 MHz revision ``tpoh_eco`` and the 120 MHz fast grade ``tpoh_fast``, both
+made from the routed base by timing ECO rounds. The metal-only K4 fix of
+releases 1.3 to 1.5 is not needed, so its scripts and patches in
+``eco/fix/`` stay in the tree outside the build and CI, and run at commit
+aeb401d. The outline, the floorplan, the pins, the power grid and the clock
+structure are those of release 1.5, and the die stays that of RTL freeze.
+The records are ``runs/r22_release_2_0.rst`` and the design review rows
+DR37 to DR49.
+
+Release 2.0 is not signed off yet. Run r22 laid it out at commit abcb2ab
+and ran the whole sign-off of all three revisions, which ended with the
+session before every check had run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Whole run (r22)
+   * - ``tpoh`` (base)
+     - 100 MHz
+     - every check passed but ``electrical`` (one inverter driving 12
+       loads, over 8); ``drc``, ``faults``, ``goals`` and ``record`` not
+       finished
+   * - ``tpoh_eco``
+     - 104 MHz
+     - the same, with ``mutants`` not finished
+   * - ``tpoh_fast``
+     - 120 MHz
+     - its first nine checks passed; the rest not finished
+
+The flow now repairs that fanout in the routing stage (commit 54dc5f6). The
+whole runs, the release runs and the views of the layout of that flow are
+the next work. Release 1.5 stays the last signed-off release.
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+The *Hatchetfish-TPOH interface* and specification state each rule as
+built. In short:
+
+* Port B of each lane's VT-context memory. The trace-reply head and a
+  queued update of the VT being written back go in the same access as the
+  write-back, since the three writers own disjoint fields. In a word
+  without write-back the reply buffer goes first, and the queue offers any
+  entry whose VT port A does not read, round robin. An update that merges
+  into the entry being written is written with it. A reply head that has
+  waited 64 cycles with others stored moves behind them. J2 replies are
+  therefore written within the fetch bound however a lane's bytes fall, and
+  a queued update waits only while port B has no free word.
+* The receive link asks for two free credits only after a VT record
+  header, and only in that record's lane. A label write that takes a lane's
+  last credit is taken whole, and records for one lane no longer wait for
+  another lane's credits.
+* Every input of one B3 comes from one reading of ``HO_CFG``. The STS-48c
+  fold runs both ways along the band, and each lane adds its own partial.
+* Each domain's asynchronous reset pins take only its own reset port. The
+  other domain's reset enters through a two-flop synchronizer and acts at a
+  clock edge, and the FIFO pointer resets wait until the far side is in
+  reset. ``rx_ready`` and ``ret_valid`` change only at ``clk_rx`` edges. A
+  reset must now be held for 5 ``clk_rx`` cycles (64.3 ns), and each reset
+  port must be driven from its own clock. ``make check-resets`` holds the
+  RTL to this.
+* K4 carries code ``100`` while ``force_vt_rdi`` is set, in every revision.
+* The J2 fetch bound is counted in words taken at ``pay_in``.
+* New bench checks: ``reply_first``, ``reply_phase``, ``reply_busy``,
+  ``queue_phase``, ``reply_stuck`` and ``merge_turn`` (port B),
+  ``label_credit`` and ``credit_lanes`` (link credits), ``b3_write`` (B3
+  across ``HO_CFG`` writes) and ``reset_edges`` with the link outputs
+  checked at each core reset. Each failed on the RTL before its mend.
+* The synthesized design grew by about 6%, to 36,098 cells and 12,914
+  flops. The floorplan holds the die of RTL freeze, so the start
+  utilization is 53.6%.
+
+Open items
+~~~~~~~~~~
+
+* The whole sign-off, the release runs and the views of all three
+  revisions on the current flow.
+* The layer density row of release 1.2.
+
+Weaknesses found and listed are in the testbench notes under "Known gaps".
+The reset crossing and the FIFO pointer order rest on ``make
+check-resets`` and on the specification's ordering argument, since
+zero-delay simulation cannot show them. A core reset asserted within one
+edge of the previous release is not held by the pointer wait.
+
 Release 1.5
 -----------
 

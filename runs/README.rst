@@ -5,7 +5,8 @@ Each run that decided something has a record beside this page. The file
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision (``tpoh``, ``tpoh_eco``, ``tpoh_fix``, ``tpoh_eco_fix`` and ``tpoh_fast``), as
 ``make signoff SIGNOFF_FLAGS=--record`` writes them, and the command's ``record`` check
-compares later runs with it. Slack is at
+compares later runs with it. Run r22 ended before its ``record`` check, so
+the file still holds release 1.5's figures. Slack is at
 the slow corner (setup) and the fast corner (hold) with 5% OCV and the
 specification's uncertainty, in the ``func`` mode. Area is the standard-cell
 area without fill, and the macros add 1,544,541 um2 to every row.
@@ -366,3 +367,14 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (deck and router)
      - as r18
      - as r18
+   * - `r22 <r22_release_2_0.rst>`__
+     - abcb2ab (release 2.0, laid out anew)
+     - whole sign-off of all three, not finished at the end of the session:
+       every finished check passed but the fanout of one inverter
+     - +1.408, +1.023, +0.122
+     - 0
+     - +0.065 (+0.066 fast grade)
+     - 0
+     - not finished
+     - 50,107 and 1,596 spares
+     - not read
