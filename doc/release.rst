@@ -17,8 +17,8 @@ The records are ``runs/r22_release_2_0.rst`` and the design review rows
 DR37 to DR49.
 
 Release 2.0 is not signed off yet. Run r22 laid it out at commit abcb2ab
-and ran the whole sign-off of all three revisions, which ended with the
-session before every check had run:
+and ran the whole sign-off of all three revisions. The runs were stopped
+or ended with the session before every check had run:
 
 .. list-table::
    :header-rows: 1

@@ -128,9 +128,11 @@ the leaves and budget, with their bad cases, and no TopMetal2 shape in any
 GDS. The most memory seen was 43.7 GB of 47 GB, with all three runs in
 their DRC decks and two other coverage builds, which were stopped.
 
-The base's run reached every check but ``drc``, ``faults``, ``goals`` and
-``record`` before the session ended, the 104 MHz revision's every check but
-those and ``mutants``, and the fast grade's only its first nine. The table
+The runs of the 104 MHz revision and the fast grade were stopped at 06:00,
+to leave the machine to the landing checks, when the first had reached
+every check but ``drc``, ``faults``, ``goals``, ``record`` and ``mutants``
+and the second its first nine. The base's run had reached every check but
+the first four of those, and it ended with the session. The table
 gives what had finished:
 
 .. list-table::
