@@ -125,7 +125,7 @@ placed one, the four-state run after reset, ``make check-resets`` and its
 bad case, the equivalence proofs of the 104 MHz revision and of the fast
 grade's round, each ECO revision's outline, pins, spares, clock tree above
 the leaves and budget, with their bad cases, and no TopMetal2 shape in any
-GDS. The most memory seen was 43.7 GB of 47 GB, with all three runs in
+GDS. The most memory seen, sampled each minute, was 46.6 GB of 47 GB, with all three runs in
 their DRC decks and two other coverage builds, which were stopped.
 
 The runs of the 104 MHz revision and the fast grade were stopped at 06:00,
