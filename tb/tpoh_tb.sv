@@ -1527,6 +1527,8 @@ module tpoh_tb;
     merge_superframe();
     portb_restart();
     portb_checks(5'b11111);
+    portb_restart();
+    reply_stopped();
   endtask
 
   // ---------------------------------------------------------------
@@ -4087,6 +4089,179 @@ module tpoh_tb;
     portb_checks(cases);
   endtask
 
+  // ---------------------------------------------------------------
+  // Replies of VTs that stopped with a fetch open
+
+  // In reply_stopped, lanes 0 and 1 carry 8 running VTs and STOP_COUNT[lane] others in turn, a VT byte
+  // in every word. Stopped VT i takes a J2 at its first turn from word STOP_FIRST + STOP_SPACING x i and
+  // one more byte at its next turn, which requests its next trace byte, and then sends no more. From
+  // 1,000 words after the last stop each running VT takes a J2 at its turn, and again 8,100 words later,
+  // which must carry trace byte 1. In lane 1 more VTs stop than the buffer has credits.
+  localparam int STOP_COUNT[2] = '{23, 34};
+  localparam int STOP_FIRST = 2000;
+  localparam int STOP_SPACING = 40;
+  localparam int STOP_RUNNING = 8;
+
+  bit stop_watch;
+  logic [63:0] stop_tags[$];
+  logic [7:0] stop_byte0[int];
+  logic [7:0] stop_byte1[int];
+  int stop_seen[int];
+  int stop_checked;
+
+  function automatic int stop_key(int lane, int index);
+    return (4 * (index % 12) + lane) * NUM_VTS + 16 + index / 12;
+  endfunction
+
+  // Follow the words through the block and check every J2 of the two lanes
+  always @(posedge clk_core) begin
+    if (stop_watch && rst_core_n) begin
+      if (pay_in_valid && pay_in_ready === 1'b1) stop_tags.push_back(pay_in_tag);
+      if (pay_out_valid === 1'b1 && pay_out_ready && stop_tags.size() > 0)
+        stop_check(stop_tags.pop_front(), pay_out_data);
+    end
+  end
+
+  function automatic void stop_check(logic [63:0] tags, logic [31:0] out);
+    logic [15:0] tag;
+    logic [7:0] expected;
+    int key;
+    for (int lane = 0; lane < 2; lane++) begin
+      tag = tags[16 * lane +: 16];
+      key = int'(tag[10:5]) * NUM_VTS + int'(tag[4:0]);
+      if (int'(tag[15:12]) != KIND_J2 || !stop_byte0.exists(key)) continue;
+      if (!stop_seen.exists(key)) stop_seen[key] = 0;
+      expected = (stop_seen[key] == 0) ? stop_byte0[key] : stop_byte1[key];
+      stop_checked++;
+      if (out[8 * lane +: 8] !== expected)
+        fail($sformatf("reply_stopped: lane %0d VT %0d.%0d J2 %0d is %02h, expected trace byte %0d %02h", lane,
+                       key / NUM_VTS, key % NUM_VTS, stop_seen[key] + 1, out[8 * lane +: 8], stop_seen[key],
+                       expected));
+      stop_seen[key]++;
+    end
+  endfunction
+
+  // Build the words of both lanes, and return the number of J2 bytes that they carry
+  function automatic int stop_words();
+    int turn[2][$];
+    int place[2];
+    int state[2][int];
+    int first_j2[2][int];
+    int last_stop[2];
+    int running_done[2];
+    int j2_total;
+    int index;
+    int kind;
+    logic [31:0] data;
+    logic [63:0] tags;
+    j2_total = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      turn[lane].delete();
+      for (int i = 0; i < STOP_COUNT[lane] + STOP_RUNNING; i++) begin
+        turn[lane].push_back(i);
+        state[lane][i] = 0;
+      end
+      place[lane] = 0;
+      last_stop[lane] = -1;
+      running_done[lane] = 0;
+    end
+    for (int word = 0; running_done[0] < STOP_RUNNING || running_done[1] < STOP_RUNNING ||
+                       word < STOP_FIRST; word++) begin
+      tags = {4{4'(KIND_TOH), 12'($urandom)}};
+      data = $urandom;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (running_done[lane] == STOP_RUNNING) continue;
+        place[lane] = place[lane] % turn[lane].size();
+        index = turn[lane][place[lane]];
+        kind = KIND_VT_BYTE;
+        if (index < STOP_COUNT[lane]) begin
+          if (state[lane][index] == 0 && word >= STOP_FIRST + STOP_SPACING * index) begin
+            kind = KIND_J2;
+            state[lane][index] = 1;
+          end else if (state[lane][index] == 1) begin
+            state[lane][index] = 2;
+            if (index == STOP_COUNT[lane] - 1) last_stop[lane] = word;
+          end
+        end else if (last_stop[lane] >= 0 && word >= last_stop[lane] + 1000) begin
+          if (state[lane][index] == 0 ||
+              (state[lane][index] == 1 && word >= first_j2[lane][index] + FETCH_CYCLES + 100)) begin
+            kind = KIND_J2;
+            if (state[lane][index] == 0) first_j2[lane][index] = word;
+            else running_done[lane]++;
+            state[lane][index]++;
+          end
+        end
+        if (kind == KIND_J2) j2_total++;
+        tags[16 * lane +: 16] = make_tag(kind, 0, 4 * (index % 12) + lane, 16 + index / 12);
+
+        // Take a stopped VT out of the turn after its last byte
+        if (index < STOP_COUNT[lane] && state[lane][index] == 2) turn[lane].delete(place[lane]);
+        else place[lane]++;
+      end
+      gen.extra_data.push_back(data);
+      gen.extra_tags.push_back(tags);
+    end
+    for (int word = 0; word < 8; word++) begin
+      gen.extra_data.push_back($urandom);
+      gen.extra_tags.push_back({4{4'(KIND_TOH), 12'($urandom)}});
+    end
+    return j2_total;
+  endfunction
+
+  task automatic reply_stopped();
+    logic [63:0] text;
+    int expected_j2;
+    int idle_percent;
+    bit strict;
+    idle_percent = gen_idle_percent;
+    strict = rx_ready_strict;
+    gen_idle_percent = 0;
+    stall_percent = 0;
+    rx_ready_strict = 0;
+    stop_byte0.delete();
+    stop_byte1.delete();
+    stop_seen.delete();
+    stop_checked = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int index = 0; index < STOP_COUNT[lane] + STOP_RUNNING; index++) begin
+        text = random_text();
+        text[63:56] = 8'($urandom_range(255, 1));
+        text[55:48] = text[63:56] ^ 8'($urandom_range(255, 1));
+        write_trace(1, 4 * (index % 12) + lane, 16 + index / 12, 0, text);
+        stop_byte0[stop_key(lane, index)] = text[63:56];
+        stop_byte1[stop_key(lane, index)] = text[55:48];
+      end
+    end
+    settle();
+
+    gen_on = 0;
+    expected_j2 = stop_words();
+    stop_tags.delete();
+    stop_watch = 1;
+    $display("reply_stopped: %0d words, %0d and %0d VTs stopped in lanes 0 and 1, %0d J2 bytes",
+             gen.extra_data.size(), STOP_COUNT[0], STOP_COUNT[1], expected_j2);
+    gen_on = 1;
+    while (gen.extra_data.size() > 0) begin
+      repeat (2000) @(posedge clk_core);
+      $display("reply_stopped: %0d words left", gen.extra_data.size());
+    end
+    wait_words();
+    drain_link();
+    stop_watch = 0;
+    $display("reply_stopped: %0d J2 bytes checked", stop_checked);
+    if (stop_checked != expected_j2)
+      fail($sformatf("reply_stopped: %0d J2 bytes checked of %0d", stop_checked, expected_j2));
+    gen_idle_percent = idle_percent;
+    rx_ready_strict = strict;
+  endtask
+
+  task automatic run_reply_stopped();
+    watchdog_ns = (INIT_CYCLES + 3 * FETCH_CYCLES + 6000) * core_period * 1.5 + 20000.0;
+    power_up();
+    read_identity();
+    reply_stopped();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -4119,6 +4294,7 @@ module tpoh_tb;
       "reply_busy": run_portb(5'b00100);
       "queue_phase": run_portb(5'b01000);
       "reply_stuck": run_portb(5'b10000);
+      "reply_stopped": run_reply_stopped();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
