@@ -598,9 +598,9 @@ write that takes the lane's last credit is still taken whole, and its data
 word can follow on the edge after its header. Only beyond that is
 ``rx_ready`` held low, for every record, until the lane returns a credit.
 An update for a VT that is already queued still takes a credit, which comes
-back as soon as it merges. A record for one lane never waits for the
-credits of another lane, an accepted record never waits for a queue, and a
-packet is never held part-way for a credit.
+back as soon as it merges. A record for one lane waits for another lane
+only while that lane has no free credit. An accepted record never waits for
+a queue, and a packet is never held part-way for a credit.
 
 A lane writes a VT update with the next byte of the same VT, or in a word
 that carries no VT byte of the lane. J2 fetches take such words first, and

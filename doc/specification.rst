@@ -791,9 +791,10 @@ in ``clk_core`` for each lane and cross into ``clk_rx`` as Gray counters.
 The receive link captures each accepted word in a register at the port and
 parses it one ``clk_rx`` cycle later. A VT record and the header of a label
 write take their credit there, and the data word of a label write takes
-none. ``rx_ready`` is registered. It is high only while both domains are out
-of reset and initialized, the receive FIFO has room, fewer than 8 reads are
-unanswered, and each lane still has a free credit. A word taken on the edge
+none. ``rx_ready`` is registered. It is high only while the receive side is out
+of reset and the core is initialized or its reset has not yet reached
+``clk_rx`` through the synchronizer, the receive FIFO has room, fewer than 8
+reads are unanswered, and each lane still has a free credit. A word taken on the edge
 that loads ``rx_ready`` is not parsed yet, so it is counted as a read and a
 FIFO word. Its credit is judged at the port instead, from bits 31:28 of
 ``rx_data`` and from whether the packet tracker expects a header. If the word
