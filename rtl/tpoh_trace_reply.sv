@@ -23,7 +23,8 @@ module tpoh_trace_reply (
   // them come together at the row start. Only replies already held can use
   // that gap, so the buffer is twice the 16 entries that the rates suggest.
   localparam int DEPTH = 32;
-  localparam int COUNT_WIDTH = $clog2(DEPTH) + 1;
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = INDEX_WIDTH + 1;
 
   logic [DEPTH-1:0]      valid;
   logic [DEPTH-1:0][1:0] age;
@@ -31,12 +32,17 @@ module tpoh_trace_reply (
   logic [DEPTH-1:0][7:0] entry_byte;
   logic [DEPTH-1:0]      free_first;
   logic [DEPTH-1:0]      alloc;
-  logic [DEPTH-1:0]      offer;
+  logic [DEPTH-1:0]      share_match;
+  logic [INDEX_WIDTH-1:0] share_index;
   logic [DEPTH-1:0]      after_last;
   logic [DEPTH-1:0]      preferred;
   logic [DEPTH-1:0]      candidates;
-  logic [DEPTH-1:0]      chosen;
   logic [DEPTH-1:0]      chosen_below;
+  logic [INDEX_WIDTH-1:0] turn_index;
+  logic                  turn_clash;
+  logic                  turn_drain;
+  logic [INDEX_WIDTH-1:0] drain_index;
+  logic [DEPTH-1:0]      drained;
   logic [DEPTH-1:0]      stale;
   logic [DEPTH-1:0]      expire;
   logic                  any_expire;
@@ -77,44 +83,57 @@ module tpoh_trace_reply (
     assign entry_byte[i] = byte_q;
   end
 
-  // Offer the reply of the VT written back, else any reply that port A does not read
-  // A VT has at most one fetch open, so at most one entry matches a write-back.
+  // Find the reply of the VT written back
+  // A VT has at most one fetch open, so at most one entry matches.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      offer[i] = valid[i] & (share_en ? (entry_addr[i] == share_addr) : !(read_en & (entry_addr[i] == read_addr)));
+      share_match[i] = valid[i] & (entry_addr[i] == share_addr);
     end
   end
 
-  // Pick round robin, from the entry after the last one written in a free word
-  assign preferred = offer & after_last;
-  assign candidates = |preferred ? preferred : offer;
+  always_comb begin
+    share_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (share_match[i]) share_index = share_index | INDEX_WIDTH'(i);
+    end
+  end
+
+  // Take stored replies round robin in free words, from the entry after the last one written there
+  assign preferred = valid & after_last;
+  assign candidates = |preferred ? preferred : valid;
 
   always_comb begin
     logic seen;
     seen = 1'b0;
+    turn_index = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      chosen[i] = candidates[i] & !seen;
       chosen_below[i] = seen;
+      if (candidates[i] && !seen) turn_index = INDEX_WIDTH'(i);
       seen = seen | candidates[i];
     end
   end
 
+  // Skip a free word whose port A read is the chosen reply's VT
+  // That VT's write-back follows five edges later and takes the reply with it.
+  assign turn_clash = read_en & (entry_addr[turn_index] == read_addr);
+  assign turn_drain = port_free & (|valid) & !turn_clash;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       after_last <= '1;
-    end else if (drain && !share_en) begin
+    end else if (turn_drain && !share_en) begin
       after_last <= chosen_below;
     end
   end
 
-  assign drain = |offer & (share_en | port_free);
+  assign drain = share_en ? (|share_match) : turn_drain;
+  assign drain_index = share_en ? share_index : turn_index;
+  assign drain_addr = entry_addr[drain_index];
+  assign drain_byte = entry_byte[drain_index];
 
   always_comb begin
-    drain_addr = '0;
-    drain_byte = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      drain_addr = drain_addr | ({9{chosen[i]}} & entry_addr[i]);
-      drain_byte = drain_byte | ({8{chosen[i]}} & entry_byte[i]);
+      drained[i] = drain & (drain_index == INDEX_WIDTH'(i));
     end
   end
 
@@ -140,7 +159,7 @@ module tpoh_trace_reply (
     logic seen;
     seen = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      stale[i] = valid[i] & age[i][1] & !(drain & chosen[i]);
+      stale[i] = valid[i] & age[i][1] & !drained[i];
       expire[i] = stale[i] & !seen;
       seen = seen | stale[i];
     end
@@ -167,7 +186,7 @@ module tpoh_trace_reply (
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~({DEPTH{drain}} & chosen) & ~expire) | alloc;
+      valid <= (valid & ~drained & ~expire) | alloc;
     end
   end
 
