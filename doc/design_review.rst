@@ -507,15 +507,16 @@ list. Flow runs are named by their record in the run table.
      - Specification "Minimum length".
    * - DR50
      - In a lane with a VT byte in every word, VTs that stop with a J2
-       fetch open each held the reply head for 512 words and kept their
-       credits. With 23 stopped VTs a running VT's second J2 came late,
-       and with 32 or more the lane could fetch no more.
+       fetch open each hold the reply head for 512 words and keep their
+       credits. With 23 stopped VTs a running VT's second J2 comes late,
+       and with 32 or more the lane can fetch no more.
      - serious
-     - Any stored reply goes with its own VT's write-back, free words go to
-       the entries in turn, and a reply that has seen 1,024 write-backs of
-       other VTs in a row is dropped and its credit returned. This mend has
-       not had a review of its own.
-     - ``reply_stopped`` (in ``merge_race``).
+     - Open. A mend that writes any stored reply with its own VT's
+       write-back and drops a reply after 1,024 write-backs of other VTs
+       in a row passes every bench run, but adds about 6,900 cells and
+       takes the placed utilization to 57.6%, over the floorplan's 57%,
+       so it is not in the RTL.
+     - ``reply_stopped`` (a run of its own, failing).
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with

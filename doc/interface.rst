@@ -399,16 +399,17 @@ from the next byte fetched after the write. Bytes fetched before the write
 keep the old value, and the order of a write and a fetch of the same trace
 word is free.
 
-A lane writes a J2 fetch into the VT's context with the next byte of that
-VT, or earlier in a word that carries no VT byte (kinds 10 to 14) of the
-lane, so a fetch never waits for the fetches of other VTs. A fetch that is
-still not written after 1,024 words in a row that each carry a VT byte of
-the lane, none of them of its own VT, is dropped and does not complete, so
-that a VT that stops sending bytes keeps none of the lane's fetch credits.
-Every real frame has a word without a VT byte of the lane within 348 words,
-so there no fetch is dropped. A J1 or J2 byte whose fetch has not completed
-carries the byte of the path's or VT's last completed fetch, or 00 if none
-has completed since the core reset.
+A lane completes its J2 fetches mostly in the order in which it made them.
+Once the fetches before it are done, a fetch completes with the next byte of
+its own VT, or at the latest 5 words after the next word that carries no VT
+byte (kinds 10 to 14) of the lane. A fetch at the head of that order that
+has seen 512 words in a row carry a VT byte of the lane, none of them of its
+own VT, moves behind the others, so a VT that stops sending bytes delays the
+other fetches of its lane by at most 512 words each time its fetch comes to
+the head. Every real frame has a word without a VT byte of the lane within
+348 words, so there the order is kept. A J1 or J2 byte whose fetch has not
+completed carries the byte of the path's or VT's last completed fetch, or 00
+if none has completed since the core reset.
 
 A trace write reaches its memory within 1 us of the ``clk_rx`` edge that
 takes its last data word. For a J1 or J2 byte ``b`` and a write ``W`` of the

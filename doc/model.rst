@@ -206,14 +206,6 @@ pipeline model.
 Pipeline model
 --------------
 
-The pipeline model's trace replies are those of the first reply buffer:
-they leave in the order they came, and the head waits for a word that it
-may use. The current buffer writes any stored reply with its own VT's
-write-back, gives free words to its entries in turn, and drops a reply
-after 1,024 write-backs of other VTs in a row. The model was not changed
-for it and has not been run on it, so its reply results below hold for the
-first buffer only.
-
 Each rule firing of the pipeline model is one ``clk_core`` edge. On every
 edge the model chooses a new byte for R0 (either VT word or none), an update
 from the band (either word, record or label field, or none), a trace reply

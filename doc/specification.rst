@@ -687,11 +687,11 @@ a VT requests byte 0 of its trace.
 During the initialization sweep the sweep owns port B. After it, one port
 B access can carry the fields of all three writers, because their masks never
 overlap. In a word whose R5 byte is a VT byte of the lane, the access writes
-that VT's word back, and the stored trace reply and the queue entry of the
-same VT go with it. Port A read that word five edges earlier,
+that VT's word back, and the head of the trace-reply buffer and the queue
+entry of the same VT go with it. Port A read that word five edges earlier,
 and the next byte of the VT comes at least 6 words later, so no read meets
-the write. In a word without write-back, a stored reply goes first, and a
-queue entry takes the word only when the reply cannot. Neither writes the
+the write. In a word without write-back, the reply head goes first, and a
+queue entry takes the word only when the head cannot. Neither writes the
 address that port A samples on the same edge, because the macro does not
 define a read of a word that the other port is writing.
 
@@ -934,28 +934,22 @@ later byte tries again. J1 works the same way with ``j1_index`` and
 A lane makes at most one trace request, J1 or J2, in 16 cycles. A J2
 request also needs a credit of the lane's trace-reply buffer, which has 32
 entries and 32 credits. The credit is taken at the request and returned when
-the entry has been written to port B or dropped, and a request is allowed while fewer
+the entry has been written to port B, and a request is allowed while fewer
 than 32 credits are out. A J1 reply needs no credit, because it is written
 straight into the HO flops.
 
-The reply buffer stores each reply in a free entry, and each entry compares
-its address with the write-back address. An entry whose VT is written back
-goes in that access. A VT has at most one fetch open, so at most one entry
-matches, and replies need no order among themselves. Words without
-write-back are given to the stored replies round robin, from the entry
-after the one last written in such a word. When port A samples the VT of
-the entry whose turn it is on that edge, the word goes to the merge queue
-instead, and the entry goes five edges later with that VT's write-back.
-
-In a lane with a VT byte in every word, a reply whose VT has stopped could
-never be written and would keep its credit. A count of write-backs in a row
-therefore ticks every 1,024 of them, and a word without write-back clears it
-and the age of every entry. An entry that is still stored at its second
-tick has seen at least 1,024 write-backs in a row, none of them of its own
-VT. It is dropped, one entry a cycle, and its credit is returned. The VT's
-context keeps the byte of its last completed fetch, and its next J2 sends
-that byte. A word without write-back comes within 348 words in every frame,
-so no reply is dropped there.
+The head entry of the reply buffer is held in flops. Its address is compared
+with the write-back address and with the port A read address before it is
+offered to port B, and the register keeps both compares off the entry
+select. Replies are written in the order they arrive, with one exception. A
+head that has seen 512 write-backs of other VTs in a row while other replies
+are stored is written back behind them, and the oldest stored reply becomes
+the head, in a cycle in which no reply arrives. A word without write-back
+ends the count. In a lane with a VT byte in every word, a head
+whose VT no longer comes could otherwise never be written, and every reply
+behind it would wait. A VT has at most one fetch open, so replies need no
+order among themselves, and the buffer never holds more than its 32
+credits allow.
 
 The trace engine serves the four lanes' requests and the configuration
 accesses to trace words round robin, one access a cycle for each macro. It
@@ -996,12 +990,12 @@ over the row.
 
 No VT byte passes in the gap at the row start, so the lane makes no request
 there, and only replies that the buffer already holds can use the gap. The
-buffer writes a reply in every free word unless port A samples the VT of
-the reply whose turn it is on that edge. Port A samples the word five words further
-on, so in a run of ``n`` free words the first ``n - 5`` meet no read, and the
-run writes at least ``n - 5`` replies when the buffer holds them. The merge
-queue takes a free word only when the reply buffer does not, so VT records
-do not change this count.
+buffer writes its head in every free word unless port A samples the head's
+VT on that edge. Port A samples the word five words further on, so in a run
+of ``n`` free words the first ``n - 5`` meet no read, and the run writes at
+least ``n - 5`` replies when the buffer holds them. The merge queue takes a
+free word only when the reply head cannot use it, so VT records do not
+change this count.
 
 .. list-table::
    :header-rows: 1
@@ -1063,12 +1057,13 @@ still gets through.
 
 A J2 reply reaches the reply buffer within about 20 cycles of its request
 (four hops to the trace engine, the round robin, the two-edge macro read and
-four hops back). It is then written with the next write-back of its VT, or
-earlier in a free word as derived above, whatever the other stored replies
-do. In a stream without free words a reply waits for its own VT, and a reply
-whose VT has stopped is dropped after 1,024 to 2,048 words, which returns its
-credit. The runs named above check every J2 byte that leaves, so a fetch
-that comes too late for its J2 shows there as a wrong byte.
+four hops back). It then waits behind the replies ahead of it, and is
+written with the next write-back of its VT or in a free word, as derived
+above. In a stream without free words, the head waits for its own VT, and
+the replies behind it wait with it, which is the condition that the
+interface adds to its fetch bound. The runs named above check every J2 byte
+that leaves, so a fetch that comes too late for its J2 shows there as a
+wrong byte.
 
 
 STS-48c fold

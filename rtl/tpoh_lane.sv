@@ -294,8 +294,8 @@ module tpoh_lane #(
   );
 
   // Arbitrate port B: sweep, then write-back, reply and queue
-  // A reply and a queue entry of the VT being written back go in the same access, since the three
-  // writers own disjoint fields.
+  // The reply head and a queue entry of the VT being written back go in the same access, since
+  // the three writers own disjoint fields.
   logic        wr_en;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
