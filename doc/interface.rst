@@ -247,7 +247,7 @@ rules the output is undefined, but the block never hangs.
   between them.
 * The ``B3`` byte of a path comes at least 16 words after the
   ``spe_first`` bytes of all slots of that path, and no ``spe_first`` byte
-  of the path comes within the 16 words before it. In a real frame the gap
+  of the path comes fewer than 16 words before it. In a real frame the gap
   is a row.
 * Bytes of one HO slot may come in any order and any spacing.
 
@@ -266,7 +266,8 @@ High order (STS-1, STS-3c, STS-12c, STS-48c)
 Each slot ``s`` keeps a running BIP-8 ``run[s]`` and a finished one
 ``prev[s]``. For each counted byte ``b`` (after insertion) of slot ``s``:
 if ``spe_first`` is set, ``prev[s] = run[s]`` and ``run[s] = b``; otherwise
-``run[s] = run[s] xor b``.
+``run[s] = run[s] xor b``. After a core reset, ``run``, ``prev`` and every
+running BIP-2 are 0.
 
 ``HO_CFG[s]`` (see `Registers`_) says which path a slot belongs to. A slot
 belongs to the path of master slot ``m`` (same lane) when
@@ -364,10 +365,10 @@ REI rule
 ~~~~~~~~
 
 The receive monitor sends, for each path, a running total of errors modulo
-256 (high order) or modulo 16 (VT). The block keeps, for each path, the last
-total received (``rcvd``), whether any total has been received since the
-core reset (``known``), and the total it has already sent (``sent``). At
-each G1 or V5:
+256 (high order) or modulo 16 (VT). The block keeps, for each high-order
+slot and each VT, the last total received (``rcvd``), whether any total has
+been received since the core reset (``known``), and the total it has
+already sent (``sent``). At each G1 or V5:
 
 * If ``known`` is 0, nothing is sent (REI 0).
 * If ``known`` is 1 and the path has not sent since it became known,
@@ -465,7 +466,8 @@ shown as 0 must be sent as 0 and are ignored.
    * - ``4'h1`` HO defect record
      - 1
      - ``[27:22]`` slot, ``[21:14]`` REI total modulo 256, ``[13:11]`` RDI
-       code (G1 bits 3:1), ``[10:0]`` 0
+       code (G1 bits 3:1), ``[10:0]`` 0. Send the records of a concatenated
+       path for its first slot.
    * - ``4'h2`` VT defect record
      - 1
      - ``[27:22]`` slot, ``[21:17]`` vt, ``[16:13]`` REI total modulo 16,
@@ -525,7 +527,8 @@ Configuration targets
 
 A read of target 0 or 2 whose slot is 48 or more, and a read of target 3
 whose slot is 48 or more, whose vt is 28 or more or whose word is 2 or more,
-is out of range. It answers 0 and makes no memory or register access.
+is out of range. It answers 0 and makes no memory or register access. A
+write of target 3 whose word is 2 or more is dropped.
 
 A write takes effect only once its last data word has been taken, so a
 packet cut by a reset changes nothing.
@@ -545,7 +548,8 @@ Registers
    * - 3:0
      - ``master``
      - ``s / 4``
-     - Slot in lane (0 to 11) of the path's first slot.
+     - Slot in lane (0 to 11) of the path's first slot. Values 12 to 15
+       put the slot in no path.
    * - 4
      - ``sts48c``
      - 0
@@ -655,12 +659,11 @@ Remote updates
 --------------
 
 A defect record or label write accepted at time ``T`` (the ``clk_rx`` edge
-that takes its last word) is carried by every G1 or V5 of its path whose
-word is taken at ``pay_in`` 240 ns or more after ``T``. Without
-back-pressure a word leaves 7 cycles after it is taken, so a record is
-carried by the next G1 or V5 of its path that leaves 64 or more core cycles
-after ``T``, as long as that word waited no more than 32 cycles in the
-output FIFO. A longer output stall holds a G1 or V5 that was formed with the
+that takes its last word) is carried by every G1, V5 or K4 of its path
+whose word is taken at ``pay_in`` 240 ns or more after ``T``. In every
+revision a record is carried by the next G1 or V5 of its path that leaves
+64 or more core cycles after ``T``, as long as that word waited no more than
+32 cycles in the output FIFO. A longer output stall holds a G1 or V5 that was formed with the
 older values, because its B3 and BIP-2 already count the byte as formed. The
 update then appears in the next G1 or V5 of the path.
 
@@ -718,7 +721,9 @@ Resets
        sides of both FIFOs, and drops answers not yet in the return FIFO.
        The next word after release starts a new packet. Updates already
        queued in the lanes are kept and written, and the link's credit
-       count restarts from what each lane still holds.
+       count restarts from what each lane still holds. A record or write
+       accepted less than 240 ns before the reset (a trace write, 1 us)
+       may be lost.
      - All payload, context, configuration and trace state.
 
 No port takes a transfer while the logic behind it is in reset or
