@@ -729,7 +729,11 @@ Resets
 No port takes a transfer while the logic behind it is in reset or
 initializing, apart from the links in the first ``clk_rx`` cycles of a core
 reset (below). ``pay_in_ready`` is low during a core reset and the
-initialization sweep, and ``pay_out_valid`` is low during a core reset. A
+initialization sweep, and ``pay_out_valid`` is low during a core reset.
+``pay_in_ready`` rises at most 1,032 ``clk_core`` cycles after ``rst_core_n``
+is released. ``rx_ready``, unless a full FIFO, 8 unanswered reads or a
+missing credit holds it low, rises at most 4 ``clk_rx`` cycles after the end
+of the 1,031st ``clk_core`` cycle after that release. A
 word offered in the first cycle that ``pay_in_ready`` or ``rx_ready`` is high
 is taken normally.
 
