@@ -378,3 +378,14 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - not finished
      - 50,107 and 1,596 spares
      - not read
+   * - `r23 <r23_reply_buffer.rst>`__
+     - 564f302, c00f0d3 (reply buffer mend, taken out again)
+     - routed (first form), placed (second form); floorplan check failed at
+       57.7% and 57.6% utilization
+     - +1.019 (flow's own timing, first form)
+     - 0
+     - +0.027 (flow's own timing)
+     - not read
+     - 0 (router)
+     - 58,204 and 1,748 spares (first form)
+     - not read
