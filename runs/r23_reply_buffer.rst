@@ -29,7 +29,7 @@ placement, where the same check read 57.6%.
    :header-rows: 1
 
    * - Figure
-     - Release 2.0 RTL (r22)
+     - Release 2.0 RTL (r22 build folder)
      - First form
      - Second form
    * - Synthesis cells
