@@ -73,7 +73,7 @@ var
   pipe : array [stage_t] of byte_t;
   port_b : write_t;
   queue : array [slot_t] of entry_t;
-  replies : array [reply_slot_t] of reply_t;  -- in arrival order, the head first
+  replies : array [reply_slot_t] of reply_t;  -- stored in any free slot, in no order
   credits : 0..DEPTH;
   passed : array [slot_t] of boolean;
   reply_passed : boolean;
@@ -138,22 +138,22 @@ begin
   return SHARE_WRITE_BACK & pipe[5].valid;
 end;
 
--- The reply head goes with the write-back of its word, or alone in a
--- word without write-back that port A does not read.
-function reply_eligible() : boolean;
+-- A stored reply goes only with the write-back of its word, the lowest
+-- matching slot first.
+function reply_pick() : reply_or_none_t;
 begin
-  if !replies[0].valid then
-    return false;
+  if sharing() then
+    for r : reply_slot_t do
+      if replies[r].valid & replies[r].address = pipe[5].address then
+        return r;
+      end;
+    end;
   end;
-  if pipe[5].valid then
-    return sharing() & replies[0].address = pipe[5].address;
-  end;
-  return !blocked_by_read(replies[0].address);
+  return REPLIES;
 end;
 
 -- A queue entry goes with the write-back of its word, or alone in a word
--- that neither the write-back nor the reply head takes and whose read is
--- for another word.
+-- without write-back whose read is for another word.
 function queue_eligible(q : slot_t; u : update_in_t) : boolean;
 begin
   if !queue[q].valid | merging(q, u) then
@@ -162,7 +162,7 @@ begin
   if pipe[5].valid then
     return sharing() & queue[q].address = pipe[5].address;
   end;
-  return !reply_eligible() & !blocked_by_read(queue[q].address);
+  return !blocked_by_read(queue[q].address);
 end;
 
 -- Input guards
@@ -187,7 +187,7 @@ end;
 
 function reply_allowed(r : address_in_t) : boolean;
 begin
-  return r = ENTRIES | !replies[REPLIES - 1].valid;
+  return r = ENTRIES | exists s : reply_slot_t do !replies[s].valid end;
 end;
 
 -- The queue takes an eligible entry whenever it has one. Which one is left
@@ -273,7 +273,7 @@ var
   forward_fresh : array [field_t] of boolean;
   next_port_b : write_t;
   leaving : slot_or_none_t;
-  reply_leaves : boolean;
+  reply_leaving : reply_or_none_t;
   target : slot_or_none_t;
   free_slot : slot_or_none_t;
   free_reply : reply_or_none_t;
@@ -314,36 +314,34 @@ begin
       if pipe[5].valid then
         passed[q] := queue[q].address = pipe[5].address & q != pick;
       elsif !blocked_by_read(queue[q].address) then
-        passed[q] := pick = DEPTH & !(replies[0].valid & !blocked_by_read(replies[0].address));
+        passed[q] := pick = DEPTH;
       end;
     end;
   end;
+  reply_leaving := reply_pick();
   reply_passed := false;
-  if replies[0].valid & !reply_eligible() then
-    reply_passed := !pipe[5].valid & !blocked_by_read(replies[0].address) |
-                    pipe[5].valid & replies[0].address = pipe[5].address;
+  if reply_leaving = REPLIES & pipe[5].valid then
+    reply_passed := exists r : reply_slot_t do
+      replies[r].valid & replies[r].address = pipe[5].address
+    end;
   end;
 
-  -- Arbitrate port B: the write-back with the reply head and queue entry
-  -- of its word, else the reply head, else a queue entry
+  -- Arbitrate port B: the write-back with a reply and the queue entry of
+  -- its word, else a queue entry
   clear_write(next_port_b);
   clear_mask(next_port_b.mask);
   leaving := pick;
-  reply_leaves := reply_eligible();
   if pipe[5].valid then
     next_port_b.valid := true;
     next_port_b.address := pipe[5].address;
     next_port_b.mask.lane := true;
-  elsif reply_leaves then
-    next_port_b.valid := true;
-    next_port_b.address := replies[0].address;
   elsif pick != DEPTH then
     next_port_b.valid := true;
     next_port_b.address := queue[pick].address;
   end;
-  if reply_leaves then
+  if reply_leaving != REPLIES then
     next_port_b.mask.trace := true;
-    next_port_b.trace_address := replies[0].address;
+    next_port_b.trace_address := replies[reply_leaving].address;
   end;
   if pick != DEPTH then
     next_port_b.remote_address := queue[pick].address;
@@ -446,17 +444,12 @@ begin
     clear_entry(queue[leaving]);
     credits := credits + 1;
   end;
-  if reply_leaves then
-    for r : reply_slot_t do
-      if r + 1 < REPLIES then
-        replies[r] := replies[r + 1];
-      end;
-    end;
-    undefine replies[REPLIES - 1];
-    replies[REPLIES - 1].valid := false;
+  if reply_leaving != REPLIES then
+    undefine replies[reply_leaving];
+    replies[reply_leaving].valid := false;
   end;
 
-  -- Accept a trace reply behind the others
+  -- Accept a trace reply into a free slot
   if reply_in != ENTRIES then
     free_reply := REPLIES;
     for r : reply_slot_t do

@@ -128,6 +128,7 @@ module tpoh #(
   logic [3:0]       trep_valid;
   logic [3:0]       trep_j1;
   logic [3:0][8:0]  trep_addr;
+  logic [3:0][1:0]  trep_index;
   logic [3:0][7:0]  trep_byte;
 
   logic [3:0][7:0]  fold_partial;
@@ -185,6 +186,7 @@ module tpoh #(
       .trep_valid(trep_valid[l]),
       .trep_j1(trep_j1[l]),
       .trep_addr(trep_addr[l]),
+      .trep_index(trep_index[l]),
       .trep_byte(trep_byte[l]),
       .fold_partial(fold_partial[l]),
       .fold_rest(fold_rest[l])
@@ -514,6 +516,7 @@ module tpoh #(
   logic [1:0] reply_lane;
   logic       reply_j1;
   logic [8:0] reply_addr;
+  logic [1:0] reply_index;
   logic [7:0] reply_byte;
 
   tpoh_trace u_trace (
@@ -531,6 +534,7 @@ module tpoh #(
     .reply_lane(reply_lane),
     .reply_j1(reply_j1),
     .reply_addr(reply_addr),
+    .reply_index(reply_index),
     .reply_byte(reply_byte),
     .cfg_valid(cfg_trace_valid),
     .cfg_write(cfg_trace_write),
@@ -550,6 +554,7 @@ module tpoh #(
   logic [3:0][1:0] reply_hop_lane;
   logic [3:0]      reply_hop_j1;
   logic [3:0][8:0] reply_hop_addr;
+  logic [3:0][1:0] reply_hop_index;
   logic [3:0][7:0] reply_hop_byte;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -567,6 +572,7 @@ module tpoh #(
     reply_hop_lane <= {reply_lane, reply_hop_lane[3:1]};
     reply_hop_j1 <= {reply_j1, reply_hop_j1[3:1]};
     reply_hop_addr <= {reply_addr, reply_hop_addr[3:1]};
+    reply_hop_index <= {reply_index, reply_hop_index[3:1]};
     reply_hop_byte <= {reply_byte, reply_hop_byte[3:1]};
   end
 
@@ -574,6 +580,7 @@ module tpoh #(
     assign trep_valid[l] = reply_hop_valid[l] && reply_hop_lane[l] == 2'(l);
     assign trep_j1[l] = reply_hop_j1[l];
     assign trep_addr[l] = reply_hop_addr[l];
+    assign trep_index[l] = reply_hop_index[l];
     assign trep_byte[l] = reply_hop_byte[l];
   end
 

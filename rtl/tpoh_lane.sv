@@ -34,6 +34,7 @@ module tpoh_lane #(
   input  logic        trep_valid,
   input  logic        trep_j1,
   input  logic [8:0]  trep_addr,
+  input  logic [1:0]  trep_index,
   input  logic [7:0]  trep_byte,
   output logic [7:0]  fold_partial,
   input  logic [7:0]  fold_rest
@@ -232,18 +233,15 @@ module tpoh_lane #(
   logic [11:0] held_remote_mask;
   logic [11:0] held_remote_data;
   logic        port_idle;
-  logic        queue_free;
   logic        queue_drain;
   logic [8:0]  queue_addr;
   logic [11:0] queue_mask;
   logic [11:0] queue_data;
   logic        reply_drain;
-  logic [8:0]  reply_addr;
   logic [7:0]  reply_byte;
 
-  // Give a word without write-back to the reply buffer first, then to the queue
+  // Give a word without write-back to the queue
   assign port_idle = !init_run && !ctx_wr_en;
-  assign queue_free = port_idle && !reply_drain;
 
   tpoh_merge_queue #(
     .DEPTH (MERGE_DEPTH)
@@ -262,7 +260,7 @@ module tpoh_lane #(
     .held_data  (held_remote_data),
     .fwd_mask   (ctx_fwd_mask),
     .fwd_data   (ctx_fwd_data),
-    .port_free  (queue_free),
+    .port_free  (port_idle),
     .share_en   (ctx_wr_en),
     .share_addr (ctx_wr_addr),
     .read_en    (ctx_rd_en),
@@ -280,21 +278,19 @@ module tpoh_lane #(
     .scan_en     (scan_en),
     .reply_valid (trep_valid && !trep_j1),
     .reply_addr  (trep_addr),
+    .reply_index (trep_index),
     .reply_byte  (trep_byte),
-    .port_free   (port_idle),
     .share_en    (ctx_wr_en),
     .share_addr  (ctx_wr_addr),
-    .read_en     (ctx_rd_en),
-    .read_addr   (ctx_rd_addr),
+    .share_index (ctx_wr_data[8:7]),
     .drain       (reply_drain),
-    .drain_addr  (reply_addr),
     .drain_byte  (reply_byte),
     .credit_take (reply_take),
     .credit_ok   (reply_credit)
   );
 
-  // Arbitrate port B: sweep, then write-back, reply and queue
-  // The reply head and a queue entry of the VT being written back go in the same access, since
+  // Arbitrate port B: sweep, then write-back and queue
+  // A reply and a queue entry of the VT being written back go in the same access, since
   // the three writers own disjoint fields.
   logic        wr_en;
   logic [8:0]  wr_addr;
@@ -302,8 +298,8 @@ module tpoh_lane #(
   logic [31:0] wr_mask;
 
   always_comb begin
-    wr_en = ctx_wr_en | reply_drain | queue_drain;
-    wr_addr = ctx_wr_en ? ctx_wr_addr : (reply_drain ? reply_addr : queue_addr);
+    wr_en = ctx_wr_en | queue_drain;
+    wr_addr = ctx_wr_en ? ctx_wr_addr : queue_addr;
     wr_data = {queue_data, reply_byte, ctx_wr_data};
     wr_mask = {{12{queue_drain}} & queue_mask, {8{reply_drain}}, {12{ctx_wr_en}}};
     if (init_run) begin

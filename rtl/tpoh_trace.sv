@@ -18,6 +18,7 @@ module tpoh_trace (
   output logic [1:0]      reply_lane,
   output logic            reply_j1,
   output logic [8:0]      reply_addr,
+  output logic [1:0]      reply_index,
   output logic [7:0]      reply_byte,
 
   input  logic            cfg_valid,
@@ -374,6 +375,7 @@ module tpoh_trace (
     reply_lane <= arriving.lane;
     reply_j1 <= arriving.j1;
     reply_addr <= arriving.addr;
+    reply_index <= arriving.byte_index;
     reply_byte <= selected_byte;
     answer_tag <= arriving.tag;
     answer_data <= result_data[3];

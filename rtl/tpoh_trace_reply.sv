@@ -6,117 +6,164 @@ module tpoh_trace_reply (
   input  logic       scan_en,
   input  logic       reply_valid,
   input  logic [8:0] reply_addr,
+  input  logic [1:0] reply_index,
   input  logic [7:0] reply_byte,
-  input  logic       port_free,
   input  logic       share_en,
   input  logic [8:0] share_addr,
-  input  logic       read_en,
-  input  logic [8:0] read_addr,
+  input  logic [1:0] share_index,
   output logic       drain,
-  output logic [8:0] drain_addr,
   output logic [7:0] drain_byte,
   input  logic       credit_take,
   output logic       credit_ok
 );
 
-  // With VC-12s back to back, port B is free in 72 words of a row, and 36 of
-  // them come together at the row start. Only replies already held can use
-  // that gap, so the buffer is twice the 16 entries that the rates suggest.
+  // A reply waits for the next write-back of its VT, which comes about 336
+  // words later in a frame. At one request every 16 cycles that keeps about
+  // 22 replies stored, so 32 entries never hold the requests back.
   localparam int DEPTH = 32;
-  localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH) + 1;
 
-  logic [INDEX_WIDTH:0]  wr_ptr;
-  logic [INDEX_WIDTH:0]  rd_ptr;
-  logic [INDEX_WIDTH:0]  outstanding;
-  logic [DEPTH-1:0][8:0] entry_addr;
-  logic [DEPTH-1:0][7:0] entry_byte;
-  logic                  stored;
-  logic                  head_valid;
-  logic [8:0]            head_addr;
-  logic [7:0]            head_byte;
-  logic [8:0]            head_wait;
-  logic                  rotate;
-  logic                  load;
+  logic [DEPTH-1:0]       valid;
+  logic [DEPTH-1:0][1:0]  entry_index;
+  logic [DEPTH-1:0][1:0]  age;
+  logic [DEPTH-1:0][8:0]  entry_addr;
+  logic [DEPTH-1:0][7:0]  entry_byte;
+  logic [DEPTH-1:0]       free_first;
+  logic [DEPTH-1:0]       alloc;
+  logic [DEPTH-1:0]       same_vt;
+  logic [DEPTH-1:0]       index_ok;
+  logic [DEPTH-1:0]       chosen;
+  logic                   leave;
+  logic [DEPTH-1:0]       stale;
+  logic [DEPTH-1:0]       expire;
+  logic                   any_expire;
+  logic [10:0]            share_count;
+  logic                   share_tick;
+  logic [COUNT_WIDTH-1:0] outstanding;
+  logic [DEPTH-1:0]       age_high;
+  logic                   drained;
 
-  // Store replies in arrival order, and a head moved behind them
+  // OR of each entry's flag with those of the entries below it, in log depth
+  function automatic logic [DEPTH-1:0] lower_or(input logic [DEPTH-1:0] flags);
+    logic [DEPTH-1:0] result;
+    result = flags;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age_high
+    assign age_high[i] = age[i][1];
+  end
+
+  // Store a reply in the lowest free entry
+  assign free_first = ~valid & ~(lower_or(~valid) << 1);
+
+  assign alloc = {DEPTH{reply_valid}} & free_first;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic       gclk;
     logic [8:0] addr_q;
     logic [7:0] byte_q;
+    logic [1:0] index_q;
 
     tpoh_clock_gate u_gate (
       .clk     (clk),
-      .enable  ((reply_valid || rotate) && wr_ptr[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i)),
+      .enable  (alloc[i]),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      addr_q <= rotate ? head_addr : reply_addr;
-      byte_q <= rotate ? head_byte : reply_byte;
+      addr_q <= reply_addr;
+      byte_q <= reply_byte;
+      index_q <= reply_index;
     end
 
     assign entry_addr[i] = addr_q;
     assign entry_byte[i] = byte_q;
+    assign entry_index[i] = index_q;
   end
 
-  // Write the head with the write-back of its VT, or in a free word that port A does not read
-  // The head comes from flops so that the compares do not follow the entry select.
-  assign drain = head_valid & (share_en ? (head_addr == share_addr)
-                                            : port_free & !(read_en & (read_addr == head_addr)));
-  assign drain_addr = head_addr;
-  assign drain_byte = head_byte;
+  // Take the lowest stored reply of the VT being written back, and write it if the VT still points at its byte
+  // A J2 that leaves before its fetch is written moves the index on. The old
+  // reply is then taken off with the VT's next write-back and not written, so
+  // it never lands over the reply for the new index.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      same_vt[i] = valid[i] & !age_high[i] & (entry_addr[i] == share_addr);
+      index_ok[i] = entry_index[i] == share_index;
+    end
+  end
 
-  // Move a head that has seen 512 write-backs of other VTs in a row behind the stored replies
-  // In a lane with a VT byte in every word, a head whose VT no longer comes
-  // is never written, and it would hold every reply behind it. In a real
-  // frame a word without write-back comes within 348 words and ends the count,
-  // so the move never changes the order there. Replies need no order among
-  // themselves, since a VT has at most one fetch open.
-  assign rotate = head_valid & !drain & stored & !reply_valid & (&head_wait);
+  assign chosen = {DEPTH{share_en}} & same_vt & ~(lower_or(same_vt) << 1);
+  assign leave = share_en & (|same_vt);
+  assign drain = |(chosen & index_ok);
 
-  // Refill the head from the oldest stored reply
-  assign stored = (wr_ptr != rd_ptr);
-  assign load = stored & (!head_valid | drain | rotate);
+  always_comb begin
+    drain_byte = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      drain_byte = drain_byte | ({8{chosen[i]}} & entry_byte[i]);
+    end
+  end
+
+  // Count the lane's write-backs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_count <= '0;
+    end else if (share_en) begin
+      share_count <= share_count + 1'b1;
+    end
+  end
+
+  assign share_tick = share_en & (&share_count);
+
+  // Drop a reply that has stayed through two ticks of the count, one a cycle
+  // Such a reply has seen 2,048 or more write-backs, none of its VT, so its VT
+  // has stopped or its pointer has moved on. Dropping it gives the credit back
+  // to the VTs that still run. In a frame a VT's bytes are at most 1,092 words
+  // apart, so there no reply is dropped. A stale entry is only dropped, which
+  // keeps the drop off the address compare.
+  assign stale = valid & age_high;
+  assign expire = stale & ~(lower_or(stale) << 1);
+
+  assign any_expire = |stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      head_valid <= 1'b0;
-      head_wait <= '0;
+      age <= '0;
     end else begin
-      if (reply_valid || rotate) begin
-        wr_ptr <= wr_ptr + 1'b1;
-      end
-      if (load) begin
-        rd_ptr <= rd_ptr + 1'b1;
-      end
-      head_valid <= load | (head_valid & !drain);
-      if (load || !share_en) begin
-        head_wait <= '0;
-      end else if (head_valid && !drain) begin
-        head_wait <= head_wait + 1'b1;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc[i]) begin
+          age[i] <= 2'd0;
+        end else if (share_tick && valid[i] && !age[i][1]) begin
+          age[i] <= age[i] + 2'd1;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      head_addr <= entry_addr[rd_ptr[INDEX_WIDTH-1:0]];
-      head_byte <= entry_byte[rd_ptr[INDEX_WIDTH-1:0]];
-    end
-  end
-
-  // Count credits from request to port B write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      outstanding <= '0;
-    end else if (credit_take != drain) begin
-      outstanding <= credit_take ? outstanding + 1'b1 : outstanding - 1'b1;
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~chosen & ~expire) | alloc;
     end
   end
 
-  assign credit_ok = !outstanding[INDEX_WIDTH];
+  // Count credits from request to port B write or drop
+  // A reply returns its credit one edge after it leaves, which keeps the address compare off the count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      drained <= leave;
+      outstanding <= outstanding + COUNT_WIDTH'(credit_take) - COUNT_WIDTH'(drained) - COUNT_WIDTH'(any_expire);
+    end
+  end
+
+  assign credit_ok = !outstanding[COUNT_WIDTH-1];
 
 endmodule

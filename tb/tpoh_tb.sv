@@ -1527,6 +1527,8 @@ module tpoh_tb;
     merge_superframe();
     portb_restart();
     portb_checks(5'b11111);
+    portb_restart();
+    reply_stopped();
   endtask
 
   // ---------------------------------------------------------------
