@@ -458,6 +458,7 @@ clock-slack:
 
 include eco/fast.mk
 include tests/rei_trace/rei_trace.mk
+include tests/fetch_probe/fetch_probe.mk
 
 # Landing checks
 ci:
