@@ -511,12 +511,41 @@ list. Flow runs are named by their record in the run table.
        credits. With 23 stopped VTs a running VT's second J2 comes late,
        and with 32 or more the lane can fetch no more.
      - serious
-     - Open. A mend that writes any stored reply with its own VT's
-       write-back and drops a reply after 1,024 write-backs of other VTs
-       in a row passes every bench run, but adds about 6,900 cells and
-       takes the placed utilization to 57.6%, over the floorplan's 57%,
-       so it is not in the RTL.
-     - ``reply_stopped`` (a run of its own, failing).
+     - Any stored reply goes with its own VT's write-back and only then,
+       matched on address and the low index bit, and a reply that has seen
+       2,048 write-backs without its own is dropped and its credit
+       returned (*Hatchetfish-TPOH specification*, "Trace prefetch").
+     - ``reply_stopped`` in ``merge_race`` (r24); pipeline model.
+   * - DR51
+     - Review of the DR50 buffer. With only the low index bit matched, a
+       reply left behind by a J2 that came before its fetch matched again
+       two J2 bytes later and overwrote the right byte, or was written as
+       the byte for index k+2.
+     - serious
+     - Entries keep two index bits, and the lowest entry of the VT being
+       written back always leaves, written only if its index bits match.
+       An old reply can land only after four J2 bytes of its VT within one
+       fetch, which the interface states.
+     - Not run as a bench case (testbench notes, "Known gaps").
+   * - DR52
+     - Review of the DR50 buffer. The interface's fetch bound for streams
+       other than frames did not hold: requests of other VTs placed just
+       ahead of each byte of a VT hold its request back with every stated
+       condition met.
+     - serious
+     - The bound is stated for streams of frames only, and the interface
+       says how a request can be held back in other streams.
+     - Specification "Prefetch rates".
+   * - DR53
+     - Review of the DR50 buffer. The drop figures were counted from the
+       request, the rate derivation counted V1 to V4 as visits and left
+       out the V-byte row, where a reply waits up to 732 words.
+     - minor
+     - Figures corrected (103 further visits, 7,004 words with the V-byte
+       row, drop after 2,048 to 4,096 write-backs from the data's
+       arrival).
+     - Specification "Trace prefetch" and "Prefetch rates";
+       ``make fetch-probe``.
 
 The reviews also checked the following and found them sound: each STS-3c
 and STS-12c stays in one lane, the STS-48c partials close on one word with

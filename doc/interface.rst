@@ -387,30 +387,44 @@ Traces
 
 J1 traces are 64 or 16 bytes a path and J2 traces 16 bytes a VT. Both are
 held in single-port memories and fetched ahead of use, so a J1 or J2 byte is
-the trace's value at the time it was fetched. The fetch for the next byte
-is made at a later byte of the same path or VT, after the J1 or J2 that used
-the previous one, and completes within 8,000 words taken at ``pay_in``
-after the J1 or J2 byte that used the previous one, provided that bytes of
-the path or VT keep arriving in that time. Cycles in which ``pay_in`` takes
-no word do not count, since a fetch is requested only at a byte of its path
-or VT. The bound covers a lane whose 336 VTs all need a fetch at once, at
-one request every 16 cycles. A
-trace rewritten through the configuration link therefore reaches the line
-from the next byte fetched after the write. Bytes fetched before the write
-keep the old value, and the order of a write and a fetch of the same trace
-word is free.
+the trace's value at the time it was fetched. A trace rewritten through the
+configuration link therefore reaches the line from the next byte fetched
+after the write. Bytes fetched before the write keep the old value, and the
+order of a write and a fetch of the same trace word is free.
 
-A lane completes its J2 fetches mostly in the order in which it made them.
-Once the fetches before it are done, a fetch completes with the next byte of
-its own VT, or at the latest 5 words after the next word that carries no VT
-byte (kinds 10 to 14) of the lane. A fetch at the head of that order that
-has seen 512 words in a row carry a VT byte of the lane, none of them of its
-own VT, moves behind the others, so a VT that stops sending bytes delays the
-other fetches of its lane by at most 512 words each time its fetch comes to
-the head. Every real frame has a word without a VT byte of the lane within
-348 words, so there the order is kept. A J1 or J2 byte whose fetch has not
-completed carries the byte of the path's or VT's last completed fetch, or 00
-if none has completed since the core reset.
+The fetch for the next byte is requested at a later byte of the same path
+or VT, other than its J1 or J2, that finds the lane's request timer free
+and, for a J2, fewer than 32 of the lane's J2 fetches open. The timer lets
+a lane make one request, J1 or J2, in 16 core cycles, and a J1 request goes
+first. The fetch's data comes back about 20 core cycles after the request.
+A J1 fetch is then complete. A J2 fetch is written into the VT's context
+with the first byte of that VT (kinds 10 to 14) that the lane takes after
+its data has come back, whatever the lane's other VTs do, and is then
+complete.
+
+In a stream of G.707 frames, with any mappings, pointers and
+justifications and with payload words at any rate, every fetch completes
+within 8,000 words taken at ``pay_in`` after the J1 or J2 byte that used the
+previous one. This covers a lane whose 336 VTs all need a fetch at once.
+The bound is in words, because requests are made only at bytes of the path
+or VT. In other streams the fetch completes while the path's or VT's bytes
+keep coming, but a stream that puts requests of other paths or VTs just
+ahead of each of its bytes can hold its request back for longer.
+
+A J2 fetch whose data has waited through 2,048 VT bytes of the lane without
+being written is dropped and does not complete, and one that has waited
+through 4,096 always is. A VT that stops sending bytes therefore holds one
+of the 32 open fetches for at most its request, 4,096 VT bytes of the lane
+and 32 cycles more. In a frame a VT's bytes are never more than 1,092 words
+apart, so there no fetch is dropped. When a J2 of the VT leaves before its
+fetch is written, that J2 moves the VT on to the following byte. The
+fetch is then not written, and the lane fetches the following byte. A J1
+or J2 byte whose fetch has not completed carries the byte of the path's or
+VT's last completed fetch, or 00 if none has completed since the core
+reset. This holds unless four J2 bytes of one VT follow one another, with
+no other byte of the VT between them, each less than 30 core cycles after
+the byte of the VT before it. The next J2 can then carry an older byte of
+the trace.
 
 A trace write reaches its memory within 1 us of the ``clk_rx`` edge that
 takes its last data word. For a J1 or J2 byte ``b`` and a write ``W`` of the
@@ -609,11 +623,10 @@ only while that lane has no free credit. An accepted record never waits for
 a queue, and a packet is never held part-way for a credit.
 
 A lane writes a VT update with the next byte of the same VT, or in a word
-that carries no VT byte of the lane. J2 fetches take such words first, and
-the updates waiting in the lane take the rest in turn. An update that has
-reached its lane is therefore written, and its credit returned, within 5
-words of the ``MERGE_DEPTH``-th word without a VT byte that no J2 fetch
-takes, or with the next byte of its VT if that comes first. A further update
+that carries no VT byte of the lane, where the updates waiting in the lane
+take their turn. An update that has reached its lane is therefore written,
+and its credit returned, within 5 words of the ``MERGE_DEPTH``-th word
+without a VT byte, or with the next byte of its VT if that comes first. A further update
 for the same VT that merges into it as it is written is written with it.
 
 Return link

@@ -49,7 +49,7 @@ its counterexample if there is one, stays in ``build/model/NAME.log``.
        1 thread
      - port A and port B meet on one word
    * - ``share-race``
-     - pipeline model whose reply head and queue entries never go with a
+     - pipeline model whose replies and queue entries never go with a
        write-back, 1 thread
      - a reply or update waits past a port B word it could use
 
@@ -74,37 +74,37 @@ the proofs.
    * - ``messages``
      - 2,697,306
      - 16,890,136
-     - 121 s
+     - 118 s
      - no error
    * - ``pipeline``
-     - 22,974
-     - 410,450
-     - 10 s
+     - 30,142
+     - 516,718
+     - 11 s
      - no error
    * - ``pipeline-race``
-     - 4,607
-     - 21,344
-     - under 1 s
+     - 3,316
+     - 14,380
+     - 1 s
      - read misses an update accepted into the queue before it
    * - ``merge-race``
-     - 262
-     - 367
+     - 156
+     - 183
      - under 1 s
      - invariant "newest value wins" failed
    * - ``block-race``
-     - 1,030
-     - 1,620
+     - 1,238
+     - 2,720
      - under 1 s
      - port A samples the word that port B writes on the same edge
    * - ``gap-race``
-     - 31,836
-     - 337,540
-     - 5 s
+     - 33,036
+     - 255,742
+     - 4 s
      - port A samples the word that port B writes on the same edge
    * - ``share-race``
-     - 13,822
-     - 149,577
-     - 3 s
+     - 12,972
+     - 114,303
+     - 2 s
      - invariant "a trace reply never waits past a port B word it could
        use" failed
 
@@ -199,8 +199,8 @@ next J2 of a VT comes a superframe later and a fetch completes within
 8,000 cycles (see *Hatchetfish-TPOH interface*, "Traces"). A queue entry or
 reply that goes to port B with the write-back of its VT is a lane step
 followed at once by the queue's or the reply buffer's own step, and the
-reply buffer may write its entries in any order, which includes the order
-of arrival that the design keeps. The port B arbiter itself is left to the
+reply buffer may write its entries in any order, as the design does. The
+port B arbiter itself is left to the
 pipeline model.
 
 Pipeline model
@@ -215,12 +215,12 @@ offers to port B. It then does, in this order:
 #. Port A samples the word in R1 and port B writes the word in the port B
    register. The two on one word is an error.
 #. The arbiter loads the port B register. With a byte in R5 it takes that
-   word's write-back, and with it the reply head and the queue entry of the
-   same word. Otherwise it takes the reply head, else the chosen queue
-   entry, each only if the byte in R0, which is sampled on the next edge,
-   is for another word. A queue entry also waits while an update merges
-   into it. Replies leave in the order they came, and the queue must take
-   an eligible entry whenever it has one, but which one is left open.
+   word's write-back, and with it the lowest stored reply and the queue
+   entry of the same word. Otherwise it takes the chosen queue entry, only
+   if the byte in R0, which is sampled on the next edge, is for another
+   word. A queue entry also waits while an update merges into it. Replies
+   go only with a write-back of their word, and the queue must take an
+   eligible entry whenever it has one, but which one is left open.
 #. The R2 address is compared with the port B register and the queue, the
    queue ranking as newer, and the overlaid value is checked.
 #. The update from the band merges or takes a free entry, and the credit
@@ -261,10 +261,9 @@ the edge that forms its new value until the edge that writes it.
    * - a queued update never waits past a port B word it could use
      - no queue entry stays while port B takes the write-back of its word,
        or while port B is left empty in a word whose R0 byte is for another
-       word and that the reply head does not take
+       word
    * - a trace reply never waits past a port B word it could use
-     - the reply head never stays while port B takes the write-back of its
-       word, or in a word without write-back whose R0 byte is for another
+     - no write-back of a word leaves without a reply stored for that
        word
    * - pipeline, queue and replies drain (liveness)
      - from every reachable state all stages, the queue, the port B
@@ -273,7 +272,8 @@ the edge that forms its new value until the edge that writes it.
 The pipeline model leaves out the output FIFO and back-pressure, the
 high-order context, the bytes that make no context access (they are the
 "no byte" choice), the trace-pending logic and the values of the trace
-byte, the initialization sweep and resets, and the band's latency, which
+byte, the reply buffer's index-bit match and its drop of a reply after
+2,048 write-backs, the initialization sweep and resets, and the band's latency, which
 only delays an update before it reaches the queue.
 
 Decisions
@@ -309,7 +309,7 @@ targets shows what happens without the rule.
        that works.
      - At 5 words the lane's write-back and the second read meet on one
        edge (``gap-race``).
-   * - The reply head and the queue entry of a word go to port B with the
+   * - A stored reply and the queue entry of a word go to port B with the
        write-back of that word.
      - A word that port A reads in every word without write-back is
        otherwise never written, and with no word free at all nothing but
@@ -408,10 +408,8 @@ Edges are counted from the first rule of the trace.
        design also returns wrong V5 bytes.
    * - ``share-race``
      - Edge 1 takes a byte of word 0 into R0 and a reply for word 0, and
-       edge 2 a byte of word 1 and a second reply for word 0. The first
-       reply leaves on edge 3, while R0 holds the byte of word 1. On edge 7
-       port B takes the write-back of word 0 alone, while the second reply
-       for word 0 is at the head of the buffer.
+       edge 2 a byte of word 1. On edge 7 port B takes the write-back of
+       word 0 alone, while the reply for word 0 is stored.
      - ``+test=merge_race``, port B part (see *Testbench*): in one lane a
        word without a VT byte comes every 6 words and port A always reads
        the same VT in it, and in another every word carries a VT byte. The

@@ -4,7 +4,7 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 is a new stepping, laid out anew from RTL that mends six faults
+Release 2.0 is a new stepping, laid out anew from RTL that mends seven faults
 of release 1.5's design and carries the K4 rule of the fixed stepping in the
 RTL itself. It delivers three revisions: the base ``tpoh`` at 100 MHz, its
 104 MHz revision ``tpoh_eco`` and the 120 MHz fast grade ``tpoh_fast``, both
@@ -13,8 +13,8 @@ releases 1.3 to 1.5 is not needed, so its scripts and patches in
 ``eco/fix/`` stay in the tree outside the build and CI, and run at commit
 aeb401d. The outline, the floorplan, the pins, the power grid and the clock
 structure are those of release 1.5, and the die stays that of RTL freeze.
-The records are ``runs/r22_release_2_0.rst`` and the design review rows
-DR37 to DR49.
+The records are ``runs/r22_release_2_0.rst``, ``runs/r23_reply_buffer.rst``
+and ``runs/r24_release_2_0.rst``, and the design review rows DR37 to DR53.
 
 Release 2.0 is not signed off yet. Run r22 laid it out at commit abcb2ab
 and ran the whole sign-off of all three revisions. The runs were stopped
@@ -48,15 +48,17 @@ Changes since 1.5
 The *Hatchetfish-TPOH interface* and specification state each rule as
 built. In short:
 
-* Port B of each lane's VT-context memory. The trace-reply head and a
+* Port B of each lane's VT-context memory. A stored trace reply and a
   queued update of the VT being written back go in the same access as the
-  write-back, since the three writers own disjoint fields. In a word
-  without write-back the reply buffer goes first, and the queue offers any
-  entry whose VT port A does not read, round robin. An update that merges
-  into the entry being written is written with it. A reply head that has
-  waited 64 cycles with others stored moves behind them. J2 replies are
-  therefore written within the fetch bound however a lane's bytes fall, and
-  a queued update waits only while port B has no free word.
+  write-back, since the three writers own disjoint fields. Any stored reply
+  goes with its own VT's write-back, so a VT that stops never delays
+  another, and a reply that has seen 2,048 write-backs without its own is
+  dropped and returns its credit. In a word without write-back the queue
+  offers any entry whose VT port A does not read, round robin. An update
+  that merges into the entry being written is written with it. J2 replies
+  are therefore written within the fetch bound however a lane's bytes fall
+  and whatever its other VTs do, and a queued update waits only while port
+  B has no free word.
 * The receive link asks for two free credits only after a VT record
   header, and only in that record's lane. A label write that takes a lane's
   last credit is taken whole, and records for one lane no longer wait for
@@ -74,6 +76,7 @@ built. In short:
 * The J2 fetch bound is counted in words taken at ``pay_in``.
 * New bench checks: ``reply_first``, ``reply_phase``, ``reply_busy``,
   ``queue_phase``, ``reply_stuck`` and ``merge_turn`` (port B),
+  ``reply_stopped`` (VTs that stop with a fetch open),
   ``label_credit`` and ``credit_lanes`` (link credits), ``b3_write`` (B3
   across ``HO_CFG`` writes) and ``reset_edges`` with the link outputs
   checked at each core reset. Each failed on the RTL before its mend.

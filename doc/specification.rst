@@ -687,13 +687,13 @@ a VT requests byte 0 of its trace.
 During the initialization sweep the sweep owns port B. After it, one port
 B access can carry the fields of all three writers, because their masks never
 overlap. In a word whose R5 byte is a VT byte of the lane, the access writes
-that VT's word back, and the head of the trace-reply buffer and the queue
-entry of the same VT go with it. Port A read that word five edges earlier,
-and the next byte of the VT comes at least 6 words later, so no read meets
-the write. In a word without write-back, the reply head goes first, and a
-queue entry takes the word only when the head cannot. Neither writes the
-address that port A samples on the same edge, because the macro does not
-define a read of a word that the other port is writing.
+that VT's word back, and a stored trace reply and the queue entry of the
+same VT go with it. Port A read that word five edges earlier, and the next
+byte of the VT comes at least 6 words later, so no read meets the write.
+Trace replies are written only this way. In a word without write-back a
+queue entry can take port B, but never for the address that port A samples
+on the same edge, because the macro does not define a read of a word that
+the other port is writing.
 
 High-order context
 ~~~~~~~~~~~~~~~~~~
@@ -829,18 +829,17 @@ therefore sees it, whether it is still queued, in the port B register or
 already in the macro.
 
 When the lane writes back a VT that has a queued entry, the entry goes with
-the write-back. In a word without write-back that the reply buffer leaves
-free, the queue offers every entry whose VT port A does not sample on that
-edge, and takes them round robin, from the entry after the one it last wrote
-in such a word. An entry whose VT port A samples leaves five edges later with
-that byte's write-back, and an entry that an update merges into on its
-turn leaves with the update. An entry therefore waits for at most ``MERGE_DEPTH`` words without
-write-back that the reply buffer leaves free, and five edges more if port A
-samples its VT in the last of them, as the interface states under "Flow
-control". Rides on write-backs do not move the turn, so that they cannot
-pass an entry over. An update that merges into the entry being written on
-that edge is written with it, its masked fields over the entry's, and both
-credits return.
+the write-back. In a word without write-back, the queue offers every entry
+whose VT port A does not sample on that edge, and takes them round robin,
+from the entry after the one it last wrote in such a word. An entry whose VT
+port A samples leaves five edges later with that byte's write-back, and an
+entry that an update merges into on its turn leaves with the update. An
+entry therefore waits for at most ``MERGE_DEPTH`` words without write-back,
+and five edges more if port A samples its VT in the last of them, as the
+interface states under "Flow control". Rides on write-backs do not move the
+turn, so that they cannot pass an entry over. An update that merges into
+the entry being written on that edge is written with it, its masked fields
+over the entry's, and both credits return.
 
 Update timing
 ~~~~~~~~~~~~~
@@ -934,28 +933,46 @@ later byte tries again. J1 works the same way with ``j1_index`` and
 A lane makes at most one trace request, J1 or J2, in 16 cycles. A J2
 request also needs a credit of the lane's trace-reply buffer, which has 32
 entries and 32 credits. The credit is taken at the request and returned when
-the entry has been written to port B, and a request is allowed while fewer
-than 32 credits are out. A J1 reply needs no credit, because it is written
+the entry has been written to port B or dropped, and a request is allowed
+while fewer than 32 credits are out. A J1 reply needs no credit, because it is written
 straight into the HO flops.
 
-The head entry of the reply buffer is held in flops. Its address is compared
-with the write-back address and with the port A read address before it is
-offered to port B, and the register keeps both compares off the entry
-select. Replies are written in the order they arrive, with one exception. A
-head that has seen 512 write-backs of other VTs in a row while other replies
-are stored is written back behind them, and the oldest stored reply becomes
-the head, in a cycle in which no reply arrives. A word without write-back
-ends the count. In a lane with a VT byte in every word, a head
-whose VT no longer comes could otherwise never be written, and every reply
-behind it would wait. A VT has at most one fetch open, so replies need no
-order among themselves, and the buffer never holds more than its 32
-credits allow.
+The reply buffer stores each reply in its lowest free entry, with the VT
+address, the byte and the low two bits of the index it was fetched for.
+Every entry compares its address with the lane's write-back. The lowest
+entry that matches leaves in that access and returns its credit, and its
+byte is written only if its index bits equal those of the ``j2_index`` being
+written back. Replies are therefore written only with a write-back of their
+own VT, in any order among themselves, and one VT that stops never delays
+another. The index bits matter when a J2 leaves before its fetch is
+written. The J2 moves ``j2_index`` on, the old reply leaves unwritten with
+the VT's next write-back, and the reply for the new index is the one
+written. An old reply lands only if the index has moved on by four before
+its first write-back, that is, after four J2 bytes of the VT within one
+fetch's latency, as the interface states.
+
+A reply whose VT has stopped would never be written and would keep its
+credit. A count of the lane's write-backs therefore ticks every 2,048 of
+them. An entry still stored at its second tick has seen at least 2,048
+write-backs, none of them a match. It is dropped, one entry a cycle, and its
+credit is returned. An entry is counted from the write-back after its data
+arrived, so it is dropped after 2,048 to 4,096 write-backs. The VT's context
+keeps the byte of its last completed fetch, which its next J2 sends. A stale
+entry is not written even if its VT's write-back comes in the cycle of the
+drop, so that the drop does not wait for the address compare.
+
+In a frame the longest gap between two bytes of a VT is that of a VT1.5
+across a positive VT justification. From its last byte before V3 to its next
+VT byte it skips V3 and the stuff byte after it, which is 90 bytes of its
+slot, and a positive pointer justification of the slot in the same span
+adds the stuff byte after H3. A lane takes a byte of each of its slots every
+12 words, so the gap is at most 91 x 12 = 1,092 words. Fewer than 2,048
+write-backs fit in it, so no reply is dropped in a frame.
 
 The trace engine serves the four lanes' requests and the configuration
 accesses to trace words round robin, one access a cycle for each macro. It
 returns a J2 byte to the lane's reply buffer, which writes it to port B with
-the write-back of its VT or in a word without write-back, ahead of the merge
-queue, and a J1 byte straight into the HO flops. Trace replies
+the write-back of its VT, and a J1 byte straight into the HO flops. Trace replies
 do not use the merge queue or its credits. The next byte of a trace is needed
 a frame (J1) or a superframe (J2) later. The request and reply paths can
 therefore be pipelined along the whole strip without a timing exception.
@@ -979,23 +996,9 @@ and the 1 us bound keeps a margin of about a quarter.
 Prefetch rates
 ~~~~~~~~~~~~~~
 
-With rows back to back, the lane writes back its context on almost every
-word, so port B is free only in words that carry no VT byte of the lane. In
-each row, those are 6 of the 90 columns of each of the lane's 12 STS-1s
-(section and line overhead, path overhead and fixed stuff), or 72 words.
-In a lane carrying VC-12s in VC-4s the count is the same, 18 columns of each
-of the 4 VC-4s. Each row begins with the three overhead columns of the
-lane's 12 slots, a gap of 36 words, and the other 36 free words are spread
-over the row.
-
-No VT byte passes in the gap at the row start, so the lane makes no request
-there, and only replies that the buffer already holds can use the gap. The
-buffer writes its head in every free word unless port A samples the head's
-VT on that edge. Port A samples the word five words further on, so in a run
-of ``n`` free words the first ``n - 5`` meet no read, and the run writes at
-least ``n - 5`` replies when the buffer holds them. The merge queue takes a
-free word only when the reply head cannot use it, so VT records do not
-change this count.
+A J2 request is made at a byte of its VT and its reply is written with a
+later byte of the same VT, so the rates follow from how often each VT comes
+and from the pacing of one request in 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1007,64 +1010,70 @@ change this count.
    * - 12 STS-1s of VT1.5
      - 12 x 28 = 336
      - 9.3
-     - 108
+     - 104
    * - 12 STS-1s of VT2
      - 12 x 21 = 252
      - 7
-     - 144
+     - 140
    * - 4 VC-4s of VC-12
      - 4 x 63 = 252
      - 7
-     - 144
+     - 140
 
 A superframe has 36 rows. The worst case is equal pointers on all STS-1s.
-Each lane then meets its 336 J2 bytes back to back, and each VT has 107
-further visits in which to make its request. Pacing allows one request in 16
+Each lane then meets its 336 J2 bytes back to back, and each VT has 103
+further visits in which to make its request. V1 to V4 make no context
+access, so they are not visits. Pacing allows one request in 16
 cycles, about 2,400 in a superframe of 38,880 words, so the pacing does not
 limit the rate. The 48 J1 requests of a lane's 12 slots in a superframe need
 no credit and add little to the pacing.
 
-With VT1.5 or VT2 and equal pointers, the other free words come as three
-columns of 12 words (path overhead and the two fixed-stuff columns), at
-most 29 columns apart. A row then writes at least 31 + 3 x 7 = 52 replies,
-and at least 40 in a row whose H3 bytes carry payload, which shortens the
-gap to 24 words. Pacing allows 67 requests a row, more than the buffer
-writes, so when a lane's 336 J2 bytes come together the buffer holds replies
-until the last of them is written, and later requests wait for its credits.
-Seven rows then write at least 6 x 52 + 40 = 352 replies, since a pointer
-moves at most once in four frames. The 336 fetches of the run therefore
-complete within 7,560 words of the first reply, about 7,600 of the first J2,
-inside the 8,000 words of the interface. The bound is in words taken at
-``pay_in`` because requests are made only at VT bytes. In the fast grade a
-frame of 9,720 words takes 15,000 cycles, and pauses in the payload stream
-add cycles but no requests. Outside such a run, the 22
-requests that full pace allows in 348 words without a free word fit in the 32
-entries, so requests do not wait for credits.
-
-A negative pointer justification turns H3 bytes into payload and shortens
-the gap. A pointer moves at most once in four frames, so the 12 slots of a
-lane lose at most 12 words of gap a superframe. The bench run
-``+test=vc12_rows +seed=5`` makes this case in every lane. Each VC-4 pointer
-moves once in each of the two superframes run, at the H3 of frames 3 and 7,
-back in one and forward in the other, so in every lane all 12 H3 bytes of
-one row carry payload. Each VC-12 pointer moves at the V3 of SPEs 2 and 6,
-which then carries a VC-12 byte or is followed by a stuffed byte. Every J2
-byte of the two superframes arrives in time. ``+test=vt_equal_ptr`` moves
-all pointers of its 48 STS-1s of VT1.5 alike in its second and third
-superframe, which shifts the run of 336 J2 bytes of each lane, and its J2
-bytes arrive in time as well. Neither run measures how many replies a row
-still gets through.
-
 A J2 reply reaches the reply buffer within about 20 cycles of its request
 (four hops to the trace engine, the round robin, the two-edge macro read and
-four hops back). It then waits behind the replies ahead of it, and is
-written with the next write-back of its VT or in a free word, as derived
-above. In a stream without free words, the head waits for its own VT, and
-the replies behind it wait with it, which is the condition that the
-interface adds to its fetch bound. The runs named above check every J2 byte
-that leaves, so a fetch that comes too late for its J2 shows there as a
-wrong byte.
+four hops back). It is written with the next byte of its VT, so it holds its
+credit for about 20 cycles and one gap between two bytes of the VT. A J2
+byte of a VT1.5 is the byte after V3, and for the rest of that frame the
+VT's bytes come 29 or 32 columns of its slot apart, 348 or 384 words. At one
+request every 16 cycles, at most 384 / 16 + 2 = 26 credits are out, so the
+32 credits never hold a request back. The 336 requests of the run then need
+336 x 16 = 5,376 cycles, and the 12 J1 requests that can fall in the same
+span 192 more. The last reply is written at most 404 words after its
+request. Counting a word in every cycle, which is the slowest case in
+words, the last fetch of the run completes within 336 + 5,568 + 404 = 6,308
+words of the first J2, inside the 8,000 words of the interface.
 
+With another VT pointer the run of requests can cross the row of the next
+frame's V bytes, where a VT's bytes are 61 columns apart (732 words).
+Replies whose next byte lies beyond that row hold their credits for up to
+752 words, so the credits can run out there. They hold requests back by at
+most the 348 words by which that gap exceeds the 384 of the rest of the
+frame, and the last reply can wait as much longer, so the run completes
+within 6,308 + 2 x 348 = 7,004 words. VT2 and VC-12 bytes come closer
+together, so their runs are shorter.
+
+Outside frames the lane gives no bound of its own. A request needs a byte of
+its own VT that finds the timer free, and a stream that puts one request of
+another VT just ahead of each such byte holds it back for as long as it
+does so.
+
+The bound is in words taken at ``pay_in`` because requests are made only at
+VT bytes. In the fast grade a frame of 9,720 words takes 15,000 cycles, and
+pauses in the payload stream add cycles but no requests.
+
+Pointer justifications move a VT's bytes by one byte of its slot, and a
+positive VT justification right after J2 delays the request by one gap. The
+bench run ``+test=vc12_rows +seed=5`` moves every VC-4 pointer once in each
+of its two superframes, at the H3 of frames 3 and 7, back in one and forward
+in the other, and every VC-12 pointer at the V3 of SPEs 2 and 6, which then
+carries a VC-12 byte or is followed by a stuffed byte. ``+test=vt_equal_ptr``
+moves all pointers of its 48 STS-1s of VT1.5 alike in its second and third
+superframe, which shifts the run of 336 J2 bytes of each lane. Every J2 byte
+of both runs arrives in time.
+
+A run that ends with a wrong J2 byte shows a fetch that came too late,
+since the runs named above check every J2 byte that leaves. The bench's own
+probe (``make fetch-probe``) reports the longest time from a J2 to the write
+of the VT's next fetch in each lane.
 
 STS-48c fold
 ------------
@@ -1380,14 +1389,14 @@ this specification fixes already exceeds the 7,000 flops of that estimate.
        mask 12, value 12)
      - 2,176
    * - Trace-reply buffers
-     - 4 lanes x 32 x 18 bits (valid, address 9, byte 8)
-     - 2,304
+     - 4 lanes x 32 x 21 bits (valid, age 2, index bit, address 9, byte 8)
+     - 2,688
    * - Return FIFO
      - 8 x 32 bits
      - 256
    * - Total
      -
-     - 8,096
+     - 8,480
 
 The pipelines, the memory wrappers, the band registers, the receive FIFO and
 the output FIFOs come on top, and are to be measured at first synthesis. The
@@ -1433,23 +1442,28 @@ counts of run r03, and the trace-reply buffers of 32 entries came after it.
      - Run r03
      - Synthesis at RTL freeze
      - Synthesis of release 2.0 (r22)
+     - Synthesis of release 2.0 with the reply buffer of DR50 (r24)
    * - All cells
      - 31,514
      - 33,950
      - 36,098
+     - 38,869
    * - Logic cells without buffers and ties
      - 30,027
      - 32,352
      - 34,150
+     - 37,244
    * - Flops
      - 11,572
      - 12,744
      - 12,914
+     - 13,468
 
 The count at RTL freeze is about 9.5% above the planned 31,000 cells, and
-release 2.0 adds about 6% to it: the queue's choice of any entry and its
-share of the write-back, the trace-reply buffer's moved head, the B3
-reading of ``HO_CFG`` with the two-way fold, and the link resets.
+release 2.0 adds about 15% to it: the queue's choice of any entry and its
+share of the write-back, the trace-reply buffer's address compare in every
+entry with its ages and index bits, the B3 reading of ``HO_CFG`` with the
+two-way fold, and the link resets.
 ``MERGE_DEPTH`` cannot go lower, and no logic is added or removed to reach a
 size. The flop count is well above the first estimate of 7,000, because the
 high-order context, the queues and the reply buffers alone take about 6,800.
