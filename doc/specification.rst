@@ -1073,7 +1073,27 @@ of both runs arrives in time.
 A run that ends with a wrong J2 byte shows a fetch that came too late,
 since the runs named above check every J2 byte that leaves. The bench's own
 probe (``make fetch-probe``) reports the longest time from a J2 to the write
-of the VT's next fetch in each lane.
+of the VT's next fetch in each lane. At commit 3adc297 it measured these
+longest times, the same at 10 and 8.333 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fetches timed
+     - Longest, words
+   * - ``vt_equal_ptr``
+     - 1,008 in each lane
+     - 6,866 in each lane
+   * - ``vc12_rows +seed=5``
+     - 502 to 504 in each lane
+     - 4,574 (lane 2)
+   * - ``workload``
+     - 624 in lanes 1 to 3
+     - 5,786 (lane 2)
+   * - ``reply_stopped``
+     - 8 in each of lanes 0 and 1
+     - 1,946 (lane 1, with 34 VTs stopped)
 
 STS-48c fold
 ------------
