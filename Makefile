@@ -304,8 +304,8 @@ equiv-eco: $(ECO)/final.v
 
 # Hold the revision's outline, pins and instance budget to the base
 # The sign-off's frozen check compares netlists. This check compares the two DEFs and adds the
-# moved cells of every round to the budget of 3% of the base's 50,673 instances, spares aside.
-ECO_BUDGET = 1520
+# moved cells of every round to the budget of 3% of the base's 55,652 instances, spares aside.
+ECO_BUDGET = 1669
 ECO_CHANGES = $(foreach round,$(ECO_ROUNDS),$(ECO)/reports/$(round)_changes.txt)
 check-eco: $(ECO)/final.def
 	python3 eco/check_eco.py --base $(ECO_BASE)/final.def --revision $(ECO)/final.def --rounds $(ECO_CHANGES) \
@@ -318,7 +318,7 @@ check-eco-bad: $(ECO)/final.def
 	perl -pe 's/^(\s+\+ FIXED \( )838560 1118520( \) N ;)/$${1}839040 1118520$$2/ if $$pin; $$pin = /^    - pay_in_data\[0\] / if /^    - /;' \
 	    -e 's/^(\s+- spare_0_inv_1_0 \S+ .*?\( )(\d+)/$$1 . ($$2 + 480)/e' \
 	    $(ECO)/final.def > $(ECO_BAD)/final.def
-	echo "round1: of 50673 instances (fill cells and 1596 spares aside): 0 resized, 900 added, 700 moved, 0 removed" > $(ECO_BAD)/round1_changes.txt
+	echo "round1: of 55652 instances (fill cells and 1691 spares aside): 0 resized, $(ECO_BUDGET) added, 100 moved, 0 removed" > $(ECO_BAD)/round1_changes.txt
 	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(ECO_BAD)/final.def \
 	    --rounds $(ECO_BAD)/round1_changes.txt --budget $(ECO_BUDGET) > $(ECO_BAD)/check.log 2>&1; status=$$?; \
 	  cat $(ECO_BAD)/check.log; \

@@ -447,9 +447,9 @@ configuration. Each round is then a script in ``eco/`` that reads the routed
 base with that run's Liberty files and parasitics of each corner and the
 revision's constraints, and repairs only the checks that fail in its own
 session or in the sign-off's run. The instances counted are every placed
-instance but fill cells and spares, 50,673 in the base (standard cells,
+instance but fill cells and spares, 55,652 in the base (standard cells,
 antenna diodes and the eight SRAMs), and all rounds together may touch 3%
-of them (1,520). The rounds leave the spares untouched.
+of them (1,669). The rounds leave the spares untouched.
 
 .. list-table::
    :header-rows: 1

@@ -1758,8 +1758,8 @@ latency, ``clk_rx`` and scan shift stay as they are. Frozen are the RTL, the
 netlist function, the floorplan, the macros, the pins, the power grid, the
 clock tree above its leaf buffers and every spare cell.
 
-All rounds together may resize, add or move at most 1,520 instances, 3% of
-the base's 50,673 function instances (every placed cell but fill and
+All rounds together may resize, add or move at most 1,669 instances, 3% of
+the base's 55,652 function instances (every placed cell but fill and
 spares). The port budgets keep their percentages of the period, and the
 crossing bound stays at 0.8 of the ``clk_core`` period (6.666 ns). The
 setup uncertainty stays at 0.30 ns, the specification's ``clk_core`` limit,

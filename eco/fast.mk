@@ -4,7 +4,7 @@ FAST = $(BUILD)/fast
 FAST_PERIOD_NS = 8.333
 FAST_CONFIG = signoff/tpoh_fast.toml
 FAST_PICTURE = runs/img/fast_routed.png
-FAST_BUDGET = 1520
+FAST_BUDGET = 1669
 FAST_ENV = FLOW_DIR=$(FAST) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
   ECO_DIR=$(FAST) ECO_SDC=eco/uncertainty.sdc CORE_PERIOD_NS=$(FAST_PERIOD_NS)
 
@@ -97,13 +97,13 @@ FAST_BAD = $(FAST)/bad
 check-eco-fast-bad: $(FAST)/final.def
 	@mkdir -p $(FAST_BAD)
 	python3 eco/bad_revision.py $(FAST)/final.def $(FAST_BAD)/final.def
-	echo "round1: of 50673 instances (fill cells and 1596 spares aside): 10 resized, 1520 added, 0 moved, 0 removed" \
+	echo "round1: of 55652 instances (fill cells and 1691 spares aside): 10 resized, $(FAST_BUDGET) added, 0 moved, 0 removed" \
 	    > $(FAST_BAD)/round1_changes.txt
 	@python3 eco/check_eco.py --base $(FLOW)/final.def --revision $(FAST_BAD)/final.def \
 	    --rounds $(FAST_BAD)/round1_changes.txt --budget $(FAST_BUDGET) --clock-tree > $(FAST_BAD)/check.log 2>&1; \
 	  status=$$?; cat $(FAST_BAD)/check.log; \
 	  test $$status -eq 1 || { echo "fast: expected exit 1 from the check, got $$status"; exit 1; }; \
-	  grep -q "FAIL budget: the rounds touched 1530 instances" $(FAST_BAD)/check.log || \
+	  grep -q "FAIL budget: the rounds touched $$(($(FAST_BUDGET) + 10)) instances" $(FAST_BAD)/check.log || \
 	    { echo "fast: round over budget not reported"; exit 1; }; \
 	  grep -q "FAIL spares: .* spare_0_inv_1_0" $(FAST_BAD)/check.log || { echo "fast: moved spare not reported"; exit 1; }; \
 	  grep -q "FAIL clock tree: clk_core_trunk_2_buffer changed" $(FAST_BAD)/check.log || \

@@ -14,7 +14,7 @@ figure = "period_ns"
 max = 9.615
 
 # Instance budget of all ECO rounds together
-# 3% of the base's 50,673 instances, which are every placed instance but
+# 3% of the base's 55,652 instances, which are every placed instance but
 # fill cells and spares (standard cells, antenna diodes and the eight
 # SRAMs). The rounds leave the spares untouched. The
 # frozen check compares netlists, so it counts added and resized cells. The
@@ -22,4 +22,4 @@ max = 9.615
 [[goal]]
 figure = "eco_instances_touched"
 value = "cells_added + cells_resized"
-max = 1520
+max = 1669

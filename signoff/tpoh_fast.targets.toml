@@ -14,10 +14,10 @@ figure = "period_ns"
 max = 8.333
 
 # Instance budget of all the fast grade's rounds together
-# 3% of the base's 50,673 function instances (every placed instance but fill
+# 3% of the base's 55,652 function instances (every placed instance but fill
 # cells and spares). The project's own ECO check adds moved cells to the same
 # budget.
 [[goal]]
 figure = "eco_instances_touched"
 value = "cells_added + cells_resized"
-max = 1520
+max = 1669
