@@ -16,31 +16,33 @@ structure are those of release 1.5, and the die stays that of RTL freeze.
 The records are ``runs/r22_release_2_0.rst``, ``runs/r23_reply_buffer.rst``
 and ``runs/r24_release_2_0.rst``, and the design review rows DR37 to DR53.
 
-Release 2.0 is not signed off yet. Run r22 laid it out at commit abcb2ab
-and ran the whole sign-off of all three revisions. The runs were stopped
-or ended with the session before every check had run:
+Release 2.0 is not signed off yet. Run r22 laid out the first form of its
+RTL, and run r24 lays out the current one, whose trace-reply buffer writes
+a reply only with its own VT's write-back (DR50). Run r24 ran ``make
+signoff`` at commit 1b17312, and the stop came before every check had
+ended:
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - ``clk_core``
-     - Whole run (r22)
+     - Whole run (r24)
    * - ``tpoh`` (base)
      - 100 MHz
-     - every check passed but ``electrical`` (one inverter driving 12
-       loads, over 8); ``drc``, ``faults``, ``goals`` and ``record`` not
-       finished
+     - every finished check passed; ``drc``, ``levels``, ``goals``,
+       ``faults`` and ``record`` not finished
    * - ``tpoh_eco``
      - 104 MHz
-     - the same, with ``mutants`` not finished
+     - the same
    * - ``tpoh_fast``
      - 120 MHz
-     - its first nine checks passed; the rest not finished
+     - not run; after round 1 the sign-off's timing misses setup by 0.242
+       ns, recovery by 0.364 ns and the port register skew by 0.035 ns
 
-The flow now repairs that fanout in the routing stage (commit 54dc5f6). The
-whole runs, the release runs and the views of the layout of that flow are
-the next work. Release 1.5 stays the last signed-off release.
+The rest of the whole runs, a second round of the fast grade, the release
+runs and the views are the next work. Release 1.5 stays the last
+signed-off release.
 
 Changes since 1.5
 ~~~~~~~~~~~~~~~~~
@@ -80,15 +82,15 @@ built. In short:
   ``label_credit`` and ``credit_lanes`` (link credits), ``b3_write`` (B3
   across ``HO_CFG`` writes) and ``reset_edges`` with the link outputs
   checked at each core reset. Each failed on the RTL before its mend.
-* The synthesized design grew by about 6%, to 36,098 cells and 12,914
+* The synthesized design grew by about 15%, to 38,869 cells and 13,468
   flops. The floorplan holds the die of RTL freeze, so the start
-  utilization is 53.6%.
+  utilization is 54.8% and the placed one 56.9%.
 
 Open items
 ~~~~~~~~~~
 
-* The whole sign-off, the release runs and the views of all three
-  revisions on the current flow.
+* The unfinished checks of the base and the 104 MHz revision, the fast
+  grade's second round and whole run, the release runs and the views.
 * The layer density row of release 1.2.
 
 Weaknesses found and listed are in the testbench notes under "Known gaps".
