@@ -30,8 +30,8 @@ ended:
      - Whole run (r24)
    * - ``tpoh`` (base)
      - 100 MHz
-     - every finished check passed; ``drc``, ``levels``, ``goals``,
-       ``faults`` and ``record`` not finished
+     - every finished check passed, DRC and goals among them; ``faults``
+       and ``record`` not finished
    * - ``tpoh_eco``
      - 104 MHz
      - the same

@@ -392,12 +392,12 @@ area without fill, and the macros add 1,544,541 um2 to every row.
    * - `r24 <r24_release_2_0.rst>`__
      - 1b17312 (release 2.0 with the reply buffer of DR50)
      - whole sign-off of the base and the 104 MHz revision: every finished
-       check passed, ``drc``, ``levels``, ``goals``, ``faults`` and
-       ``record`` not finished; fast grade after round 1 only
+       check passed, ``faults`` and ``record`` not finished; fast grade
+       after round 1 only
      - +0.972, +0.701, -0.242 (fast grade)
      - 0, 0, not read
      - +0.029 (fast corner)
      - 0
-     - 0 (router); deck not finished
+     - 0 (router and deck)
      - 55,652 and 1,691 spares
      - not read

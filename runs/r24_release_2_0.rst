@@ -105,10 +105,10 @@ Sign-off runs
 ``make signoff SIGNOFF_FLAGS=--record`` then ran the project's own checks,
 which all passed, and the sign-off command's whole runs of the base and the
 104 MHz revision side by side, from 19:28. They used at most about 30 GB of
-the machine's 47 GB. When this record was written, at 21:30, both had passed
-every check but five whose runs had not ended: ``drc`` (the kit's deck, in
-its first extra deck for 100 minutes), ``levels``, ``goals``, ``faults`` and
-``record``. The fast grade's whole run had not started, and ``signoff.csv``
+the machine's 47 GB. When this record was written, at 22:05, both had passed
+every check but two whose runs had not ended, ``faults`` and ``record``.
+The kit's DRC deck passed after 137 and 143 minutes, and ``levels`` is not
+applicable, since no macro is a hardened block of the project. The fast grade's whole run had not started, and ``signoff.csv``
 still holds release 1.5's figures.
 
 .. list-table:: Sign-off command, finished checks
@@ -130,6 +130,9 @@ still holds release 1.5's figures.
      - PASS
      - PASS
    * - sdc, constrained, exceptions
+     - PASS
+     - PASS
+   * - drc, goals
      - PASS
      - PASS
 
