@@ -16,11 +16,11 @@ structure are those of release 1.5, and the die stays that of RTL freeze.
 The records are ``runs/r22_release_2_0.rst``, ``runs/r23_reply_buffer.rst``
 and ``runs/r24_release_2_0.rst``, and the design review rows DR37 to DR53.
 
-Release 2.0 is not signed off yet. Run r22 laid out the first form of its
-RTL, and run r24 lays out the current one, whose trace-reply buffer writes
-a reply only with its own VT's write-back (DR50). Run r24 ran ``make
-signoff`` at commit 1b17312, and the stop came before every check had
-ended:
+Release 2.0 is signed off for the base and the 104 MHz revision, and not
+yet for the fast grade. Run r22 laid out the first form of its RTL, and run
+r24 lays out the current one, whose trace-reply buffer writes a reply only
+with its own VT's write-back (DR50). Run r24 ran ``make signoff`` at commit
+1b17312:
 
 .. list-table::
    :header-rows: 1
@@ -30,19 +30,18 @@ ended:
      - Whole run (r24)
    * - ``tpoh`` (base)
      - 100 MHz
-     - every finished check passed, DRC and goals among them; ``faults``
-       and ``record`` not finished
+     - SIGNOFF PASS, 30 checks passed
    * - ``tpoh_eco``
      - 104 MHz
-     - the same
+     - SIGNOFF PASS, 31 checks passed, no instance touched by its round
    * - ``tpoh_fast``
      - 120 MHz
      - not run; after round 1 the sign-off's timing misses setup by 0.242
        ns, recovery by 0.364 ns and the port register skew by 0.035 ns
 
-The rest of the whole runs, a second round of the fast grade, the release
-runs and the views are the next work. Release 1.5 stays the last
-signed-off release.
+A second round of the fast grade and its whole run, the release runs and
+the views are the next work. Release 1.5 stays the last release signed off
+in all its revisions.
 
 Changes since 1.5
 ~~~~~~~~~~~~~~~~~
@@ -89,8 +88,8 @@ built. In short:
 Open items
 ~~~~~~~~~~
 
-* The unfinished checks of the base and the 104 MHz revision, the fast
-  grade's second round and whole run, the release runs and the views.
+* The fast grade's second round and whole run, the release runs and the
+  views.
 * The layer density row of release 1.2.
 
 Weaknesses found and listed are in the testbench notes under "Known gaps".

@@ -5,8 +5,8 @@ Each run that decided something has a record beside this page. The file
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision (``tpoh``, ``tpoh_eco``, ``tpoh_fix``, ``tpoh_eco_fix`` and ``tpoh_fast``), as
 ``make signoff SIGNOFF_FLAGS=--record`` writes them, and the command's ``record`` check
-compares later runs with it. Runs r22 and r24 ended before their ``record``
-checks, so the file still holds release 1.5's figures. Slack is at
+compares later runs with it. Run r24 wrote the rows of ``tpoh`` and
+``tpoh_eco``, and the other rows still hold release 1.5's figures. Slack is at
 the slow corner (setup) and the fast corner (hold) with 5% OCV and the
 specification's uncertainty, in the ``func`` mode. Area is the standard-cell
 area without fill, and the macros add 1,544,541 um2 to every row.
@@ -391,9 +391,8 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - not read
    * - `r24 <r24_release_2_0.rst>`__
      - 1b17312 (release 2.0 with the reply buffer of DR50)
-     - whole sign-off of the base and the 104 MHz revision: every finished
-       check passed, ``faults`` and ``record`` not finished; fast grade
-       after round 1 only
+     - whole sign-off of the base and the 104 MHz revision: SIGNOFF PASS
+       for both; fast grade after round 1 only, not signed off
      - +0.972, +0.701, -0.242 (fast grade)
      - 0, 0, not read
      - +0.029 (fast corner)

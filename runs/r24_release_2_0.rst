@@ -105,13 +105,18 @@ Sign-off runs
 ``make signoff SIGNOFF_FLAGS=--record`` then ran the project's own checks,
 which all passed, and the sign-off command's whole runs of the base and the
 104 MHz revision side by side, from 19:28. They used at most about 30 GB of
-the machine's 47 GB. When this record was written, at 22:05, both had passed
-every check but two whose runs had not ended, ``faults`` and ``record``.
-The kit's DRC deck passed after 137 and 143 minutes, and ``levels`` is not
-applicable, since no macro is a hardened block of the project. The fast grade's whole run had not started, and ``signoff.csv``
-still holds release 1.5's figures.
+the machine's 47 GB. Both ended with SIGNOFF PASS, at 22:08 and 22:17::
 
-.. list-table:: Sign-off command, finished checks
+   SIGNOFF PASS tpoh: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS tpoh_eco: 31 passed; not applicable: rebuilt, levels, record
+
+The kit's DRC deck took 137 and 143 minutes, the planted faults (7 items)
+about 20 minutes, and ``record`` wrote the revisions' rows of
+``signoff.csv``. ``levels`` is not applicable, since no macro is a hardened
+block of the project. The fast grade's whole run was stopped at its start,
+to land.
+
+.. list-table:: Sign-off command
    :header-rows: 1
 
    * - Check
@@ -132,7 +137,7 @@ still holds release 1.5's figures.
    * - sdc, constrained, exceptions
      - PASS
      - PASS
-   * - drc, goals
+   * - drc, goals, faults
      - PASS
      - PASS
 

@@ -1,35 +1,35 @@
 name,figure,value
 tpoh,bench_frame_cycles,9720
 tpoh,bench_latency_cycles,7
-tpoh,cell_area_um2,1.26091e+06
+tpoh,cell_area_um2,1.39188e+06
 tpoh,core_area_um2,4.85937e+06
 tpoh,die_area_um2,4.94742e+06
-tpoh,excepted_endpoints,2700
+tpoh,excepted_endpoints,2184
 tpoh,exceptions,14
-tpoh,hold_slack_ns,0.070616
+tpoh,hold_slack_ns,0.028715
 tpoh,max_delays_ns,57.144
 tpoh,period_ns,10
-tpoh,power_mw,48.5493
-tpoh,setup_slack_ns,1.36752
-tpoh,synth_cells,33942
-tpoh,timed_endpoints,75652
-tpoh,wire_length_um,3.65553e+06
+tpoh,power_mw,52.3962
+tpoh,setup_slack_ns,0.649005
+tpoh,synth_cells,38861
+tpoh,timed_endpoints,80132
+tpoh,wire_length_um,4.08745e+06
 tpoh_eco,bench_frame_cycles,9720
 tpoh_eco,bench_latency_cycles,7
-tpoh_eco,cell_area_um2,1.26091e+06
+tpoh_eco,cell_area_um2,1.39188e+06
 tpoh_eco,core_area_um2,4.85937e+06
 tpoh_eco,die_area_um2,4.94742e+06
 tpoh_eco,eco_instances_touched,0
-tpoh_eco,excepted_endpoints,2700
+tpoh_eco,excepted_endpoints,2184
 tpoh_eco,exceptions,14
-tpoh_eco,hold_slack_ns,0.070616
+tpoh_eco,hold_slack_ns,0.028715
 tpoh_eco,max_delays_ns,64.066
 tpoh_eco,period_ns,9.615
-tpoh_eco,power_mw,50.2818
-tpoh_eco,setup_slack_ns,0.982516
-tpoh_eco,synth_cells,33942
-tpoh_eco,timed_endpoints,75652
-tpoh_eco,wire_length_um,3.65553e+06
+tpoh_eco,power_mw,54.3881
+tpoh_eco,setup_slack_ns,0.418006
+tpoh_eco,synth_cells,38861
+tpoh_eco,timed_endpoints,80132
+tpoh_eco,wire_length_um,4.08745e+06
 tpoh_eco_fix,bench_frame_cycles,9720
 tpoh_eco_fix,bench_latency_cycles,7
 tpoh_eco_fix,cell_area_um2,1.26091e+06
