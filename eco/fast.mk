@@ -5,16 +5,13 @@ FAST_PERIOD_NS = 8.333
 FAST_CONFIG = signoff/tpoh_fast.toml
 FAST_PICTURE = runs/img/fast_routed.png
 FAST_BUDGET = 1669
+FAST_HOOKS = tools/eco_options.tcl
 FAST_ENV = FLOW_DIR=$(FAST) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
-  ECO_DIR=$(FAST) ECO_SDC=eco/uncertainty.sdc CORE_PERIOD_NS=$(FAST_PERIOD_NS)
+  ECO_DIR=$(FAST) ECO_SDC=eco/uncertainty.sdc CORE_PERIOD_NS=$(FAST_PERIOD_NS) ECO_HOOKS=$(FAST_HOOKS)
 
 # Rounds, each with its start and the sign-off's timing of that start
-FAST_ROUNDS = round1
-FAST_LAST = round1
-FAST_START_round1 = $(FLOW)
-FAST_START_DEF_round1 = $(FLOW)/final.def
-FAST_START_ODB_round1 = $(FLOW)/final.odb
-FAST_STAMP_round1 = $(FLOW)/finish.sha256
+FAST_ROUNDS = round1 round2
+FAST_LAST = round2
 
 .PHONY: fast fast-timing equiv-fast check-eco-fast check-eco-fast-bad scan-shift-fast fast-picture check-layers-fast
 
@@ -51,6 +48,17 @@ $(FAST)/round1.def $(FAST)/round1.v $(FAST)/round1.odb &: $(FAST)/round1.sha256
 	$(FAST_ENV) ECO_ROUND=round1 ECO_START=$(FLOW)/final.odb ECO_SIGNOFF_DIR=$(FAST)/start_timing \
 	    $(PNR_RUN) $(PNR_LOG_FLAG) $(FAST)/round1.log eco/fast_round1.tcl
 	@head -1 $(FAST)/reports/round1_changes.txt
+
+# Round 2, on round 1 and the sign-off's timing of it
+$(FAST)/round2.sha256: $(FAST)/round1.odb $(FAST)/round1_timing/parasitics/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(FAST)/round1.sha256 $(FAST)/round1_timing/parasitics/slow_1p08V_125C.spef $(FLOW_SDC) \
+	  flow/settings.tcl eco/uncertainty.sdc eco/fast_session.tcl eco/fast_round2.tcl $(FAST_HOOKS))
+
+$(FAST)/round2.def $(FAST)/round2.v $(FAST)/round2.odb &: $(FAST)/round2.sha256
+	@echo "fast: round2 at $(FAST_PERIOD_NS) ns"
+	$(FAST_ENV) ECO_ROUND=round2 ECO_START=$(FAST)/round1.odb ECO_SIGNOFF_DIR=$(FAST)/round1_timing \
+	    $(PNR_RUN) $(PNR_LOG_FLAG) $(FAST)/round2.log eco/fast_round2.tcl
+	@head -1 $(FAST)/reports/round2_changes.txt
 
 # Sign-off timing after each round
 $(FAST)/%_timing/parasitics/slow_1p08V_125C.spef: $(FAST)/%.def $(FAST)/design.json $(FAST_CONFIG)
