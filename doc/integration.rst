@@ -480,8 +480,8 @@ Fast grade
 The fast grade runs ``clk_core`` at 120 MHz for the chips whose
 shared-bus scheduler needs the extra idle slots. Its function, latency,
 ``clk_rx`` side and scan shift are those of the base, and its spare list
-equals the base's. Its round added 185 cells to the base and changed no
-other cell, as the table gives (r22).
+equals the base's. Its two rounds changed the base as the table gives
+(r25), 271 instances touched against the budget of 1,669.
 
 .. list-table::
    :header-rows: 1
@@ -489,16 +489,25 @@ other cell, as the table gives (r22).
    * - Cells
      - Count
      - Where
-   * - ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sg13g2_buf_1`` named
-       ``fast_clock_delay_*`` and ``fast_clock_trim_*``
-     - 107 (51, 41, 15)
-     - Below the leaf buffers of the 192 J2 trace read registers
+   * - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1`` and ``sg13g2_buf_1``
+       named ``fast_clock_delay_*``, ``fast_clock_trim_*`` and
+       ``fast_clock_step_*``
+     - 115 added
+     - Below the leaf buffers of the J2 trace read registers
        (``u_trace.g_tile[1..3].g_j2.u_ram.read_data``), which they clock
        later at the slow corner
-   * - ``sg13g2_dlygate4sd1_1`` and ``sd2_1`` named ``fast_scan_hold_*``
-     - 78 (70, 8)
+   * - ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1`` named
+       ``fast_scan_hold_*``
+     - 79 added
      - Before the scan input of the read registers whose hold the later
        clock would break
+   * - Buffers of the ``scan_mode`` and ``rst_core_n`` trunks and of late
+       paths
+     - 62 taken out
+     - Along the band, where a driver reaches the loads within its span
+   * - Buffers and inverters, mostly the J2 macros' output buffers
+     - 37 resized, 1 added
+     - Next to the macros and along the repaired paths
 
 The clock arrival that the views give is that of the common tree, as in
 the other revisions. The delay cells sit below the leaves, inside the
@@ -508,6 +517,6 @@ pin as before. Hold ``scan_en`` low in functional operation, as for every
 revision.
 
 The fast grade of release 2.0 closes timing in the sign-off's own timing
-after its round (setup +0.122 ns, hold +0.066 ns, r22). Its whole
-sign-off, with those of the other two revisions, is not finished yet, as
-the README says.
+after its second round (setup +0.022 ns, recovery +0.610 ns, hold
++0.060 ns at the fast corner, port-register skew 0.446 ns, r25). The README
+gives the state of its whole sign-off.

@@ -1768,11 +1768,14 @@ which is 3.6% of 8.333 ns.
 Where the period goes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Timed by the sign-off at 8.333 ns, the base fails setup at 134 endpoints at
-the slow corner (worst -0.259 ns, r22), and every one of them is a J2 trace
-read register (``read_data`` of a 1024x64 wrapper). No other path fails,
-and hold passes at both corners. The layout of release 1.5 failed in the
-same way (113 endpoints, worst -0.299 ns, r18), and its worst path, bit 32
+Timed by the sign-off at 8.333 ns, the base of release 2.0 fails 133
+endpoints at the slow corner (r24). Of these, 79 are J2 trace read
+registers (``read_data`` of a 1024x64 wrapper, worst -0.581 ns), 46 are
+reset pins at the east end that the test and reset ports reach from the
+west edge (recovery, worst -0.359 ns), and 8 are the reply buffers' compare
+into the port B data register (worst -0.242 ns). Hold passes at both
+corners. The layout of release 1.5 failed at J2 reads alone (113
+endpoints, worst -0.299 ns, r18), and its worst path, bit 32
 of the tile 3 J2 macro, was spent as follows (figures of the round's
 session, which read slow setup 13 ps low against the sign-off):
 
@@ -1857,7 +1860,7 @@ Two limits bound the delay.
   register keeps 30 ps of that. The sign-off takes arrivals midway between
   early and late, and the clock path is derated by 5% either way, so the
   round caps the late arrival at the slow corner at 1.05 times the mean plus
-  0.47 ns (2.816 ns in r22, 2.914 ns in r18). The first try of the round used
+  0.47 ns (2.918 ns in r24, 2.914 ns in r18). The first try of the round used
   ``sg13g2_dlygate4sd3_1`` for 26 tile 3 registers, which then sat up to
   0.616 ns from the mean.
 - A later clock moves the scan capture too. Each delayed register takes its
@@ -1885,30 +1888,94 @@ the east end's leaves, 0.26 ns ahead of their macro, and the skew cap left
 some of them 0.516 ns of room, between ``sd2`` with a ``buf_1`` and
 ``sd3``. The pair of ``sd1`` fills that step.
 
-In r22, round 1 selected all 192 J2 read registers on 68 leaf nets, and no
-other endpoint. It added 90 delays (47 ``sd1``, 26 ``sd2``, 15 ``sd2``
-with a ``buf_1`` and 2 pairs of ``sd1``) and 78 scan hold cells, 185
-instances, within 3% of that base's 50,107, and resized, moved or removed
-none.
+On the layout of release 2.0 (r24), round 1 selected 198 read registers on
+81 leaf nets and left 158 other endpoints. It added 117 delay cells (96
+chains) and 79 scan hold cells, 196 instances, and resized, moved or
+removed none. Three faults remained in the sign-off's timing of round 1:
 
-.. list-table:: Round 1 in the sign-off's timing, func mode (r22)
+- Recovery and the crossing bound missed by up to 0.364 ns on 46
+  endpoints. ``scan_mode`` and ``rst_core_n`` enter on the west edge and
+  reach the reset pins of the link, FIFO, reply buffer and decoder
+  registers 3 to 4.4 mm east through chains of 20 to 30 buffers, one every
+  100 to 300 um, each about 0.12 ns, where the wire between two of them
+  costs under 10 ps. At 10 ns the 40% input budget leaves room for them;
+  at 8.333 ns it does not.
+- Setup missed by up to 0.242 ns on 24 endpoints, the reply buffers'
+  address compare into the lane 2 port B data register and a few tile 3
+  read registers.
+- Eight delayed read registers of tiles 1 to 3 came out up to 0.535 ns
+  from the mean arrival, because their routed delay cells were slower
+  than the round's table.
+
+Round 2
+~~~~~~~
+
+Round 2 (``eco/fast_round2.tcl``) starts from round 1 and the sign-off's
+parasitics of it, so its session reads the clock arrivals of the routed
+delay cells within 1 ps of the sign-off. It makes four changes, in this
+order.
+
+1. Control trunks. For each west-edge input among ``scan_mode``,
+   ``scan_en``, ``rst_core_n`` and ``rst_rx_n`` whose worst path misses
+   0.15 ns, the round walks the buffer tree from the port buffer and takes
+   a buffer out wherever its driver reaches the loads of both nets within
+   its span (300 um for ``sg13g2_buf_4``, 500 um for ``buf_8``, 700 um for
+   ``buf_16``) and with at most eight loads. The spans keep the wire's
+   slew near that of the trunk as it was.
+2. Delay chains. Each group of registers below one chain of round 1 steps
+   down the table above (with a lone ``sg13g2_buf_1``, 0.14 ns, below
+   ``sd1``) where one of its registers is later than 1.05 times the mean
+   arrival plus 0.46 ns, which keeps 40 ps inside the bar. A group steps up
+   where one register misses 0.15 ns of setup, the step stays under the
+   cap, the paths that it launches keep the step and 0.3 ns, and the shift
+   mode's hold at its scan inputs keeps 0.05 ns. A group that stepped down
+   never steps up again.
+3. Setup repair to 0.15 ns, which sizes cells and keeps every placed cell
+   where it stands. Hold is then repaired only where it fails.
+4. Series buffers. On every path still under 0.15 ns, a buffer driven by
+   another buffer is taken out under the rule of step 1. The repair of
+   step 3 leaves such pairs, as on the J2 read paths, where a buffer of
+   the layout flow sat between the macro's output buffer and the register.
+
+Changed cells are legalized with every other cell locked, and the nets of
+changed cells and of drivers that lost a buffer are routed again. The
+sign-off's frozen placement lists the base cells that the round takes out
+or moves.
+
+In r25 the round took 36 buffers off the trunks (21 of ``scan_mode``, 15 of
+``rst_core_n``) and 26 off late paths, stepped four chains down (three
+``sd2`` with a ``buf_1`` to ``sd2``, and the one ``sd3`` to two ``sd1``),
+resized 37 cells (most of them the macros' output buffers, to
+``sg13g2_buf_8``) and added one hold buffer. Both rounds together touched
+271 instances (234 added, 38 resized, 35 moved by legalization) of the
+budget of 1,669, and took 62 base buffers out.
+
+.. list-table:: Fast grade in the sign-off's timing, func mode (r25)
    :header-rows: 1
 
    * - Figure
      - Base at 8.333 ns
      - After round 1
+     - After round 2
    * - Setup WNS, slow
-     - -0.259 ns (134 failing, TNS -8.155 ns)
-     - +0.122 ns
+     - -0.581 ns (133 failing)
+     - -0.242 ns
+     - +0.022 ns
+   * - Recovery and crossing bound WNS, slow
+     - -0.359 ns
+     - -0.364 ns
+     - +0.610 ns
    * - Hold WNS, fast
-     - +0.065 ns
-     - +0.066 ns
-   * - Hold WNS, slow
-     - +0.240 ns
-     - +0.242 ns
+     - +0.029 ns
+     - +0.030 ns
+     - +0.060 ns
+   * - Port-register skew, slow
+     - within 0.5 ns
+     - 0.535 ns
+     - 0.446 ns
 
-The round's own session read slow setup 36 ps low after the round
-(+0.086 ns), because it times the new nets as routed only at its end.
+The worst setup path after round 2 is again a tile 3 J2 read (bit 31), so
+the macro's own delay is what sets the fast grade's margin.
 
 The sign-off's frozen ``clock_tree`` item compares every cell of the tree,
 leaves and delay cells included, so ``tpoh_fast`` keeps ports, logic,
