@@ -107,7 +107,12 @@ if {[info exists ::env(PICTURE_CHANGES)]} {
     set channel [open $file]
     foreach line [lrange [split [read $channel] "\n"] 1 end] {
       if {[lindex $line 0] in {added resized}} {
+
+        # Skip a cell that a later round took out again
         set inst [$block findInst [lindex $line 1]]
+        if {$inst eq "NULL"} {
+          continue
+        }
         gui::highlight_inst [$inst getName] 0
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
