@@ -13,35 +13,39 @@ releases 1.3 to 1.5 is not needed, so its scripts and patches in
 ``eco/fix/`` stay in the tree outside the build and CI, and run at commit
 aeb401d. The outline, the floorplan, the pins, the power grid and the clock
 structure are those of release 1.5, and the die stays that of RTL freeze.
-The records are ``runs/r22_release_2_0.rst``, ``runs/r23_reply_buffer.rst``
-and ``runs/r24_release_2_0.rst``, and the design review rows DR37 to DR53.
+The records are ``runs/r22_release_2_0.rst``,
+``runs/r23_reply_buffer.rst``, ``runs/r24_release_2_0.rst`` and
+``runs/r25_fast_round2.rst``, and the design review rows DR37 to DR53.
 
-Release 2.0 is signed off for the base and the 104 MHz revision, and not
-yet for the fast grade. Run r22 laid out the first form of its RTL, and run
-r24 lays out the current one, whose trace-reply buffer writes a reply only
-with its own VT's write-back (DR50). Run r24 ran ``make signoff`` at commit
-1b17312:
+Release 2.0 is signed off in all three revisions. Run r22 laid out the
+first form of its RTL, and run r24 lays out the current one, whose
+trace-reply buffer writes a reply only with its own VT's write-back (DR50).
+Run r24 ran ``make signoff`` at commit 1b17312, and run r25 added the fast
+grade's round 2 at commit 3815767 on a copy of r24's build:
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - ``clk_core``
-     - Whole run (r24)
+     - Whole run with the record
+     - Release run (r25)
    * - ``tpoh`` (base)
      - 100 MHz
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed (r24)
+     - SIGNOFF PASS, 31 checks passed
    * - ``tpoh_eco``
      - 104 MHz
      - SIGNOFF PASS, 31 checks passed, no instance touched by its round
+       (r24)
+     - SIGNOFF PASS, 32 checks passed
    * - ``tpoh_fast``
      - 120 MHz
-     - not run; after round 1 the sign-off's timing misses setup by 0.242
-       ns, recovery by 0.364 ns and the port register skew by 0.035 ns
+     - SIGNOFF PASS, 31 checks passed, 271 instances touched by its two
+       rounds (r25)
+     - not finished at this commit
 
-A second round of the fast grade and its whole run, the release runs and
-the views are the next work. Release 1.5 stays the last release signed off
-in all its revisions.
+The density of the layers stays open, since fill is the chip's.
 
 Changes since 1.5
 ~~~~~~~~~~~~~~~~~

@@ -6,7 +6,8 @@ Each run that decided something has a record beside this page. The file
 each revision (``tpoh``, ``tpoh_eco``, ``tpoh_fix``, ``tpoh_eco_fix`` and ``tpoh_fast``), as
 ``make signoff SIGNOFF_FLAGS=--record`` writes them, and the command's ``record`` check
 compares later runs with it. Run r24 wrote the rows of ``tpoh`` and
-``tpoh_eco``, and the other rows still hold release 1.5's figures. Slack is at
+``tpoh_eco``, run r25 those of ``tpoh_fast``, and the rows of the fixed
+revisions still hold release 1.5's figures. Slack is at
 the slow corner (setup) and the fast corner (hold) with 5% OCV and the
 specification's uncertainty, in the ``func`` mode. Area is the standard-cell
 area without fill, and the macros add 1,544,541 um2 to every row.
@@ -400,3 +401,14 @@ area without fill, and the macros add 1,544,541 um2 to every row.
      - 0 (router and deck)
      - 55,652 and 1,691 spares
      - not read
+   * - `r25 <r25_fast_round2.rst>`__
+     - 3815767 (the RTL of r24, fast grade round 2)
+     - fast grade round 2 on r24's layout and its whole sign-off: SIGNOFF
+       PASS; release runs of the base and the 104 MHz revision: SIGNOFF PASS
+     - +0.022 (fast grade)
+     - 0
+     - +0.060 (fast corner)
+     - 0
+     - 0 (router and deck)
+     - 55,785 and 1,691 spares
+     - 1,393,220

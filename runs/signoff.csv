@@ -48,20 +48,20 @@ tpoh_eco_fix,timed_endpoints,75652
 tpoh_eco_fix,wire_length_um,3.66137e+06
 tpoh_fast,bench_frame_cycles,9720
 tpoh_fast,bench_latency_cycles,7
-tpoh_fast,cell_area_um2,1.26361e+06
+tpoh_fast,cell_area_um2,1.39322e+06
 tpoh_fast,core_area_um2,4.85937e+06
 tpoh_fast,die_area_um2,4.94742e+06
-tpoh_fast,eco_instances_touched,193
-tpoh_fast,excepted_endpoints,2700
+tpoh_fast,eco_instances_touched,232
+tpoh_fast,excepted_endpoints,2184
 tpoh_fast,exceptions,14
-tpoh_fast,hold_slack_ns,0.072272
+tpoh_fast,hold_slack_ns,0.059786
 tpoh_fast,max_delays_ns,60.4764
 tpoh_fast,period_ns,8.333
-tpoh_fast,power_mw,58.0159
-tpoh_fast,setup_slack_ns,0.08983
-tpoh_fast,synth_cells,33956
-tpoh_fast,timed_endpoints,75652
-tpoh_fast,wire_length_um,3.66584e+06
+tpoh_fast,power_mw,62.6544
+tpoh_fast,setup_slack_ns,0.022455
+tpoh_fast,synth_cells,38861
+tpoh_fast,timed_endpoints,80132
+tpoh_fast,wire_length_um,4.09223e+06
 tpoh_fix,bench_frame_cycles,9720
 tpoh_fix,bench_latency_cycles,7
 tpoh_fix,cell_area_um2,1.26091e+06
