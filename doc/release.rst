@@ -45,8 +45,6 @@ grade's round 2 at commit 3815767 on a copy of r24's build:
        rounds (r25)
      - not finished at this commit
 
-The density of the layers stays open, since fill is the chip's.
-
 Changes since 1.5
 ~~~~~~~~~~~~~~~~~
 
@@ -92,8 +90,10 @@ built. In short:
 Open items
 ~~~~~~~~~~
 
-* The fast grade's second round and whole run, the release runs and the
-  views.
+* The fast grade's release run and its view check, which had not
+  finished at this commit.
+* A whole ``make signoff`` of all three revisions from one clean checkout
+  of commit 3815767 or later.
 * The layer density row of release 1.2.
 
 Weaknesses found and listed are in the testbench notes under "Known gaps".
