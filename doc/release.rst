@@ -43,7 +43,7 @@ grade's round 2 at commit 3815767 on a copy of r24's build:
      - 120 MHz
      - SIGNOFF PASS, 31 checks passed, 271 instances touched by its two
        rounds (r25)
-     - not finished at this commit
+     - not run
 
 Changes since 1.5
 ~~~~~~~~~~~~~~~~~
@@ -90,8 +90,7 @@ built. In short:
 Open items
 ~~~~~~~~~~
 
-* The fast grade's release run and its view check, which had not
-  finished at this commit.
+* The fast grade's release run.
 * A whole ``make signoff`` of all three revisions from one clean checkout
   of commit 3815767 or later.
 * The layer density row of release 1.2.

@@ -122,10 +122,11 @@ up to date at commit 3815767:
    SIGNOFF PASS tpoh_eco: 32 passed; not applicable: rebuilt, levels
 
 ``make views`` wrote the 12 hand-off views of each revision from this
-build, and ``make check-views`` compared the Liberty views of the base and
-the 104 MHz revision with the sign-off's timing of the whole block: 221
-arcs at each corner, no failure, the largest difference 10 ps against a
-tolerance of 20 ps.
+build, and ``make check-views`` compared the Liberty views of all three
+revisions with the sign-off's timing of the whole block: 221 arcs at each
+corner, no failure, the largest difference 10 ps against a tolerance of
+20 ps. The fast grade's release run was started on this build and stopped
+in its first minutes, to give the machine to the whole run r26.
 
 .. image:: img/fast_routed.png
    :width: 600
