@@ -14,8 +14,9 @@ releases 1.3 to 1.5 is not needed, so its scripts and patches in
 aeb401d. The outline, the floorplan, the pins, the power grid and the clock
 structure are those of release 1.5, and the die stays that of RTL freeze.
 The records are ``runs/r22_release_2_0.rst``,
-``runs/r23_reply_buffer.rst``, ``runs/r24_release_2_0.rst`` and
-``runs/r25_fast_round2.rst``, and the design review rows DR37 to DR53.
+``runs/r23_reply_buffer.rst``, ``runs/r24_release_2_0.rst``,
+``runs/r25_fast_round2.rst`` and ``runs/r26_clean_signoff.rst``, and the
+design review rows DR37 to DR53.
 
 Release 2.0 is signed off in all three revisions. Run r22 laid out the
 first form of its RTL, and run r24 lays out the current one, whose
@@ -90,9 +91,9 @@ built. In short:
 Open items
 ~~~~~~~~~~
 
-* The fast grade's release run.
-* A whole ``make signoff`` of all three revisions from one clean checkout
-  of commit 3815767 or later.
+* The fast grade's release run, and its whole run from the clean
+  checkout of run r26, which passed the base and the 104 MHz revision
+  again.
 * The layer density row of release 1.2.
 
 Weaknesses found and listed are in the testbench notes under "Known gaps".
