@@ -22,7 +22,9 @@ Release 2.0 is signed off in all three revisions. Run r22 laid out the
 first form of its RTL, and run r24 lays out the current one, whose
 trace-reply buffer writes a reply only with its own VT's write-back (DR50).
 Run r24 ran ``make signoff`` at commit 1b17312, and run r25 added the fast
-grade's round 2 at commit 3815767 on a copy of r24's build:
+grade's round 2 at commit 3815767 on a copy of r24's build. Run r26 made
+all three layouts again from an empty build folder at commit 6d1b062, with
+equal DEFs, and ``make signoff`` gave SIGNOFF PASS for each of them again:
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +93,7 @@ built. In short:
 Open items
 ~~~~~~~~~~
 
-* The fast grade's release run, and its whole run from the clean
-  checkout of run r26, which passed the base and the 104 MHz revision
-  again.
+* The fast grade's release run.
 * The layer density row of release 1.2.
 
 Weaknesses found and listed are in the testbench notes under "Known gaps".

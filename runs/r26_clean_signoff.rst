@@ -56,4 +56,16 @@ compiling beside three DRC decks, 2 GB were free and the guard stopped it.
 The pair was not touched. A third call for the fast grade started alone at
 17:46.
 
-The third call had not finished at this commit.
+It ran the project's checks again, all passed, and the whole run ended
+with SIGNOFF PASS at 20:30:
+
+.. code-block:: text
+
+   SIGNOFF PASS tpoh_fast: 31 passed; not applicable: rebuilt, levels, record
+
+Its ``record`` rewrote the fast grade's rows of ``signoff.csv`` with the
+figures of r25 (setup +0.022 ns, hold +0.060 ns, 232 instances touched as
+the command counts them). The DRC deck alone took 117 minutes, as beside
+the pair. All three revisions of release 2.0 are thereby signed off from
+one clean checkout at commit 6d1b062, in three calls of ``make signoff`` on
+one build folder that made no stage again after the first.
